@@ -1,0 +1,638 @@
+Interface
+=========
+
+Pilotfish-STC is seen from outside as the top level ``stc_top``. This page
+gives everything that can be observed at its ports and registers, cycle by
+cycle, so that the design can be verified from it. The partition
+``stc_part`` is described at the end, because the top's floorplan and the
+partition's port budgets depend on it.
+
+``LANES`` is 24. Where a figure depends on it, the formula is given too, and
+both levels also build at ``LANES`` = 16.
+
+Cycle numbering
+---------------
+
+All core-domain timing counts rising edges of ``core_clk``. Cycle *n* is the
+clock period that starts at rising edge *n*. A value "at the pins in cycle
+*n*" is sampled by rising edge *n* + 1.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, middle
+     - core clock, 80 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``mod0_cells`` .. ``mod3_cells``
+     - in
+     - 7 x LANES (168)
+     - core_clk
+     - south, in module order
+     - one beat of trigger-cell codes per cycle for each module
+   * - ``fast_cmd``
+     - in
+     - 2
+     - core_clk
+     - north
+     - fast command
+   * - ``slot_data``
+     - out
+     - 96
+     - core_clk
+     - north
+     - four 24-bit output slots
+   * - ``slot_first``
+     - out
+     - 1
+     - core_clk
+     - north
+     - first cycle of an output frame
+   * - ``slot_trunc``
+     - out
+     - 1
+     - core_clk
+     - north
+     - the frame dropped objects
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - east
+     - AHB-Lite clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - east
+     - AHB-Lite reset, active low, released on an ``hclk`` edge
+   * - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``
+     - in
+     - 1, 2, 1, 3, 1
+     - hclk
+     - east
+     - AHB-Lite control
+   * - ``haddr``
+     - in
+     - 16
+     - hclk
+     - east
+     - byte address
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - east
+     - write data
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - east
+     - read data
+   * - ``hreadyout``, ``hresp``
+     - out
+     - 1, 1
+     - hclk
+     - east
+     - AHB-Lite response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - west
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11, 11
+     - per chain
+     - west
+     - scan chains
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0. The scan
+outputs are tied low in the RTL and are driven only once the chains are
+stitched in the layout. Chains 0 to 7 belong to the partitions (chain
+2p + j is chain j of partition p), chains 8 and 9 hold the top's
+``core_clk`` registers and chain 10 its ``hclk`` registers.
+
+Trigger-cell data
+-----------------
+
+A module has 2 x LANES = 48 trigger cells, laid out as a grid 8 cells wide
+and 6 rows high. Cell *c* is in row *c* / 8 and column *c* mod 8, row 0 being
+the south row and column 0 the west column. A crossing is two consecutive
+cycles, beat 0 and beat 1. In beat *b*, bits 7i+6 .. 7i of ``modM_cells``
+hold lane *i*, which is cell b x LANES + i of module M.
+
+Each cell is a 7-bit code {e[3:0], m[2:0]}. It stands for an energy in
+half-LSB units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exponent
+     - Energy
+   * - e = 0
+     - 2m
+   * - e = 1
+     - 16 + 2m
+   * - e >= 2
+     - (17 + 2m) << (e - 1)
+
+The largest code, 127, stands for 507,904, so every energy fits 19 bits.
+The same code is used for object energies. An energy *E* is encoded as the
+largest code whose energy is at most *E*, so energies of 507,904 and more
+give 127, and energies of 0 and 1 give 0.
+
+Fast command and the beat phase
+-------------------------------
+
+``fast_cmd`` is sampled every cycle. Code 1 is the bunch-counter reset
+(BCR). Codes 0, 2 and 3 do nothing.
+
+A BCR at the pins in cycle *c* declares that the crossing whose beat 0 is at
+the module inputs in cycle *c* + 8 has bunch number 0. From then on beat 0
+falls on cycles *c* + 8 + 2j. The bunch number rises by one with each
+crossing and wraps to 0 after ``ORBIT`` - 1: the next number after *n* is 0
+when *n* + 1 equals ``ORBIT`` (in 12 bits), and *n* + 1 modulo 4096
+otherwise.
+
+A BCR is *in phase* when the current beat phase already puts beat 0 in cycle
+*c* + 8. It then only reloads the bunch counter, and every crossing is
+processed as usual. The crossings with beat 0 in cycles *c* + 4 and *c* + 6
+keep the numbers that the counter gives them.
+
+A BCR that is not in phase *moves the phase*. So does the first BCR after a
+core reset, because until then there is no phase. A BCR that moves the
+phase has these effects, and they are all that happens to the crossings in
+flight:
+
+- The output pins show empty slots (all zero), ``slot_first`` low and
+  ``slot_trunc`` low in cycles *c* + 4 to *c* + 17. The first frame after it
+  is that of bunch 0, starting in cycle *c* + 18.
+- Beats at the module inputs in cycles *c* - 1 to *c* + 7 update neither the
+  pileup table nor the running sums.
+- The crossings with beat 0 in cycles *c* + 4 and *c* + 6 are transition
+  crossings. They advance no pointer, and their frames fall inside the
+  blanked cycles.
+
+Until the first BCR after a core reset, the slots are empty, ``slot_first``
+and ``slot_trunc`` are low, no update is made and no pointer moves.
+``STATUS.PHASE_VALID`` shows that the phase has been set.
+
+Bunch classes
+-------------
+
+Sixteen ranges ``RANGE0`` to ``RANGE15`` each hold a first and a last bunch
+number. A crossing takes the class of the lowest-numbered range with
+first <= bunch <= last, and class 0 if none matches. A range whose first
+number is above its last number matches nothing, which is the reset state.
+
+Objects
+-------
+
+Each module gives 12 objects per crossing (LANES / 2), one for each
+super-cell position. An object is 24 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:22
+     - module number
+   * - 21:17
+     - footprint code
+   * - 16:12
+     - x centroid, in eighths of a cell from the footprint's south-west cell
+   * - 11:7
+     - y centroid, in eighths of a cell from the footprint's south-west cell
+   * - 6:0
+     - energy code
+
+An object is *empty* when its energy code is 0. An empty object is all
+zero, takes no slot and does not count towards truncation.
+
+Cell energies
+~~~~~~~~~~~~~
+
+The energy of cell *c* after pileup subtraction is
+
+   max(energy(code) - floor(density x W[k] / 64), 0)
+
+where ``density`` is the module's density for this crossing (see "Median
+update and density"), ``W[k]`` is the module's cell-area weight number *k*
+(8 bits, 64 stands for 1.0) and *k* is the cell's 2-bit weight index.
+
+Super-cells
+~~~~~~~~~~~
+
+Super-cell *s* covers cells (2r, 2q), (2r, 2q + 1), (2r + 1, 2q) and
+(2r + 1, 2q + 1), given as (row, column), where r = s / 4 and q = s mod 4.
+It therefore spans 4 columns by 3 rows of super-cells (2 rows at
+``LANES`` = 16). With the cell energies SW, SE, NW and NE:
+
+- energy E = SW + SE + NW + NE,
+- x moment X = SE + NE,
+- y moment Y = NW + NE.
+
+Cold merge
+~~~~~~~~~~
+
+A super-cell is cold when E < ``COLD``. Super-cells are visited in index
+order. A cold super-cell *s* that is not yet merged is merged with its east
+neighbour *s* + 1 if *s* is not in column 3 and *s* + 1 is cold and not yet
+merged. Otherwise it is merged with its north neighbour *s* + 4 if *s* is
+not in the top row and *s* + 4 is cold and not yet merged. The neighbour is
+then merged too.
+
+An east pair has E = E(s) + E(s+1), X = X(s) + X(s+1) + 2 E(s+1) and
+Y = Y(s) + Y(s+1). A north pair has E = E(s) + E(s+4), X = X(s) + X(s+4)
+and Y = Y(s) + Y(s+4) + 2 E(s+4). The moments are therefore taken about the
+pair's own south-west cell.
+
+Position *s* holds the object of super-cell *s* if *s* stays single, the
+pair's object if *s* starts a pair, and an empty object if *s* was merged
+into the pair of an earlier super-cell.
+
+Footprint codes
+~~~~~~~~~~~~~~~
+
+Codes are numbered in order of the footprint's south-west super-cell, and
+for one super-cell in the order single, east pair, north pair, skipping the
+pairs that do not exist. Code order is therefore the position order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SW super-cell
+     - single
+     - east pair
+     - north pair
+   * - 0, 1, 2
+     - 3s
+     - 3s + 1
+     - 3s + 2
+   * - 3
+     - 9
+     -
+     - 10
+   * - 4, 5, 6
+     - 3s - 1
+     - 3s
+     - 3s + 1
+   * - 7
+     - 20
+     -
+     - 21
+   * - 8, 9, 10
+     - 22 + 2(s - 8)
+     - 23 + 2(s - 8)
+     -
+   * - 11
+     - 28
+     -
+     -
+
+At ``LANES`` = 16 the rows of super-cells 0 to 3 are numbered as above and
+super-cells 4 to 7 take codes 11 to 17 in the same way as 8 to 11 here.
+
+Centroid and energy
+~~~~~~~~~~~~~~~~~~~
+
+The energy code is the code of E. If it is 0, the object is empty.
+Otherwise x = floor(8 X / E) and y = floor(8 Y / E), with the full E, and
+the module number comes from the module's input port (module M at
+``modM_cells``). A single super-cell gives centroids of 0 to 8 and a pair
+up to 24 along its length.
+
+Output frames
+-------------
+
+The 48 objects of a crossing are taken in order of module and then
+position (which is also footprint code order). The first eight nonempty
+objects fill slots 0 to 7 in that order. Unused slots are zero.
+``slot_trunc`` is 1 in both cycles of the frame when more than eight
+objects were nonempty.
+
+For the crossing whose beat 0 is at the module inputs in cycle *T*, slots 0
+to 3 are at the output pins in cycle *T* + 10 with ``slot_first`` = 1, and
+slots 4 to 7 in cycle *T* + 11 with ``slot_first`` = 0. Slot 4i + j is in
+``slot_data[24j+23:24j]`` in the frame's cycle i. The last beat is at the
+inputs in cycle *T* + 1, so the latency is 10 cycles.
+
+A frame is sent for every crossing once the phase is set, empty or not.
+``STATUS.TRUNC_SEEN`` is set by every frame sent with ``slot_trunc``.
+
+Median update and density
+-------------------------
+
+The pileup table holds a 16-bit estimate for each class, module and cell,
+in half-LSB units. The running sum of module *m* and class *k* is the sum
+of the module's 48 estimates of that class, kept in 24 bits (modulo 2^24).
+
+Each class *k* has a 3-bit pointer P[k]. Its bits 2:1 are a module *m* and
+bit 0 a lane half *h*. For a crossing of class *k*, both beats use the
+pointer as it stands at its beat 0. In beat *b*, the update takes the
+LANES / 2 cells of lanes (LANES / 2) h to (LANES / 2) h + LANES / 2 - 1 of
+module *m*. For each cell, with *E* the energy of its code (no pileup
+subtracted) and *e* its estimate:
+
+- if E > e, the estimate becomes min(e + ``STEP``, 65535);
+- if E < e, it becomes max(e - ``STEP``, 0);
+- otherwise it is kept.
+
+The differences of the LANES / 2 estimates are added to the running sum of
+module *m* and class *k*. The table write and the sum update of one beat are
+made together or not at all.
+
+A beat is *issued* when ``CTRL.UPDATE_EN`` is 1, the hardware clear is done,
+the phase is set, the beat belongs to a crossing that is not a transition
+crossing, and it lies outside cycles *c* - 1 to *c* + 7 of every BCR that
+moved the phase. After a crossing whose beat 1 was issued, P[k] advances by
+one, modulo 8. Every class therefore visits all 192 cells in 8 of its own
+crossings, whatever the length of its range. When ``UPDATE_EN`` changes
+while traffic runs, the first beat that sees the new value is not
+specified.
+
+The density of module *m* for the crossing with beat 0 in cycle *T* is
+
+   min(floor(S / (2 x LANES)), 65535)
+
+where *S* is the running sum of module *m* and of the crossing's class,
+including the updates of every beat at the module inputs up to cycle
+*T* - 9 and none later.
+
+Pileup table layout
+~~~~~~~~~~~~~~~~~~~
+
+The table is held in LANES / 4 = 6 memories of 256 words of 32 bits. Word
+{class[3:0], pointer[2:0], beat} of memory *j* holds two estimates of module
+m = pointer[2:1], lane half h = pointer[0] and beat *b*: bits 15:0 hold
+lane (LANES / 2) h + 2j and bits 31:16 lane (LANES / 2) h + 2j + 1. The
+row-major cell number of lane *i* in beat *b* is b x LANES + i.
+
+Hardware clear
+~~~~~~~~~~~~~~
+
+After a core reset the table, the running sums and the pointers are
+cleared in 256 cycles. ``STATUS.CLEAR_DONE`` then rises.
+
+AHB-Lite slave
+--------------
+
+The slave accepts only 32-bit transfers (``hsize`` = 2) at word-aligned
+addresses. A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are
+1. Each transfer crosses into the core domain by a four-phase handshake, so
+the slave inserts wait states (``hreadyout`` = 0) until the core domain has
+answered. The number of wait states is not fixed, and the next transfer
+waits until the handshake has returned to idle. ``hrdata`` holds read data
+in the cycle in which a read ends with OKAY.
+
+A transfer ends with the two-cycle ERROR response when:
+
+- ``hsize`` is not 2, ``haddr[1:0]`` is not 0, or ``haddr`` is not in the
+  register map;
+- the core domain is in reset, as the slave sees it;
+- it accesses the pileup table or a running sum while ``STATUS.TABLE_READY``
+  is 0.
+
+An ERROR transfer has no effect. Writes to read-only registers and to
+unused bits are ignored, and unused bits read as 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5354_0118
+     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES``
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``UPDATE_EN``
+   * - 0x0008
+     - ``STATUS``
+     - RO, bit 3 W1C
+     - 0
+     - 0 ``CLEAR_DONE``, 1 ``PHASE_VALID``, 2 ``TABLE_READY``, 3 ``TRUNC_SEEN``
+   * - 0x000C
+     - ``ORBIT``
+     - RW
+     - 3564
+     - 11:0 orbit length in crossings
+   * - 0x0010
+     - ``STEP``
+     - RW
+     - 1
+     - 7:0 median step
+   * - 0x0040 + 4k
+     - ``RANGEk``, k = 0..15
+     - RW
+     - 0x0000_0FFF
+     - 11:0 first bunch, 27:16 last bunch
+   * - 0x0080 + 0x20 m + 4r
+     - partition *m* register *r*
+     - RW
+     - 0
+     - see the partition registers
+   * - 0x0100 + 4(16 m + k)
+     - ``SUMm_k``
+     - RW when ready
+     - 0 after the clear
+     - 23:0 running sum of module *m*, class *k*
+   * - 0x8000 + 0x400 j + 4w
+     - ``TABLEj_w``, j = 0..LANES/4 - 1
+     - RW when ready
+     - 0 after the clear
+     - word *w* of memory *j*
+
+``TABLE_READY`` is 1 when ``CLEAR_DONE`` is 1, ``UPDATE_EN`` is 0 and no
+update is left in the pipeline. Software clears ``UPDATE_EN`` and polls
+``TABLE_READY`` before it reads or loads the table.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Bits
+   * - 0
+     - ``WEIGHTS``
+     - 8k + 7 .. 8k: weight W[k], k = 0..3
+   * - 1
+     - ``COLD``
+     - 20:0 cold threshold, in half-LSB units
+   * - 2 .. 2 + LANES/8 - 1
+     - ``WSELi``
+     - bits 2n + 1 .. 2n: weight index of cell 16i + n
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB access to the table or a running sum while updates run
+     - ERROR, no effect; the update goes on
+   * - AHB access to the table or a running sum during the hardware clear
+     - ERROR, no effect; the clear goes on
+   * - Configuration write while crossings are in flight
+     - The register changes at once. Objects and updates of crossings with
+       any beat at the inputs in the 12 cycles before or the cycle of the
+       change are not specified. Later crossings use the new value
+   * - ``RANGEk`` or ``ORBIT`` write while traffic runs
+     - Classes and bunch numbers of the next two crossings are not
+       specified
+   * - BCR while updates are in flight
+     - In phase: no effect on them. Moving the phase: see "Fast command and
+       the beat phase"
+   * - ``hresetn`` during an AHB transfer
+     - The transfer is abandoned. If the core domain has already taken the
+       request, the access is completed with the address and data of that
+       transfer; otherwise it has no effect
+   * - ``core_rst_n`` during an AHB transfer
+     - The slave ends the transfer with ERROR. The core-side read data
+       register is not reset, so a read whose acknowledge has already
+       reached the slave ends with OKAY and correct data
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it resets
+   * - ``core_rst_n``
+     - 4 ``hclk`` periods (80 ns)
+     - every core-domain register that holds state or control, the
+       partitions, the bunch counter, the phase, the registers of the
+       register map and the pointers; then the hardware clear runs
+   * - ``hresetn``
+     - 4 ``hclk`` periods (80 ns)
+     - the AHB slave's control and handshake registers
+   * - both
+     - 4 ``hclk`` periods (80 ns), in any order
+     - both of the above
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser. When it is first sampled high at edge *n*, the core domain
+leaves reset after edge *n* + 1, so ``fast_cmd`` is sampled from edge
+*n* + 2 on. The slave sees the core domain's reset through its own
+synchroniser in the ``hclk`` domain. It answers ERROR from the first
+``hclk`` edge after ``core_rst_n`` falls until at most three ``hclk`` edges
+after it rises, and serves every transfer that starts later.
+
+``hresetn`` is used directly by the slave, so a transfer in the first
+``hclk`` cycle after ``hresetn`` rises is taken. The core domain sees it
+through a synchroniser and abandons its side of the handshake.
+
+The address, write data and read data registers of the handshake have no
+reset. They are loaded only by a new transfer, so a transfer abandoned by
+either reset completes with its own values or not at all. The minimum
+lengths cover the slave's two-flop view of the core reset and the core's
+two-flop view of ``hresetn``, with one cycle to act and one spare.
+
+No port takes a transfer while the logic behind it is in reset. AHB
+transfers end with ERROR, and module data and fast commands are ignored
+until the first BCR after the core reset.
+
+In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
+the clock gates are held open.
+
+Partition ``stc_part``
+----------------------
+
+The partition serves one module and is free-running: every cycle's input is
+processed, and the top knows which outputs belong to a crossing. It uses
+``core_rst_n`` from the top's synchroniser as a synchronous reset, which
+clears its configuration and control registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Timing
+   * - ``cell_in``
+     - in
+     - 7 x LANES
+     - the module's beat, as at the top's pins in the same cycle
+   * - ``beat``
+     - in
+     - 1
+     - 0 in the cycles in which ``cell_in`` holds beat 0
+   * - ``tap_sel``
+     - in
+     - 1
+     - lane half to copy to ``tap_cells``, in the same cycle as ``cell_in``
+   * - ``density``
+     - in
+     - 16
+     - sampled in cycles with ``beat`` = 1, for the crossing that starts in
+       the next cycle
+   * - ``tap_cells``
+     - out
+     - 7 x LANES / 2
+     - cycle t + 2: the lanes of half ``tap_sel`` of ``cell_in``, both of
+       cycle t
+   * - ``obj_data``
+     - out
+     - 24 x LANES / 4
+     - positions 0 to 5 in cycle T + 7, positions 6 to 11 in cycle T + 8,
+       for beat 0 in cycle T; object i of a cycle in bits 24i + 23 .. 24i
+   * - ``module_id``
+     - in
+     - 2
+     - tied, module number
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 4, 32
+     - a write in cycle n takes effect at edge n + 1
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - register ``cfg_addr`` of cycle n, in cycle n + 1
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - two chains
