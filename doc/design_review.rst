@@ -1,0 +1,133 @@
+Design review
+=============
+
+Rows R1 to R10 are the faults found when the plan was first reviewed
+against the requirements, and rows S1 to S5 those of a second review of
+the plan, each with the case that fails, its fix and what covers it. Runs
+are named by their ``+test`` value and vector cases by their name in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update group followed the crossing number, and an orbit of 3564
+       crossings is 4 modulo 8. A class of one bunch then updated only
+       module 0, or modules 0 and 2, and kept estimates of 0 elsewhere
+     - High
+     - Each class has a 3-bit (module, lane half) pointer that advances on
+       each crossing of that class, and the word is {class, pointer, beat}
+     - Case ``r1_short_class``
+   * - R2
+     - A row of super-cells at 40, 50, 30 and 20 with ``COLD`` = 100 gave
+       the pairs (0, 1), (1, 2) and (2, 3), 220 of energy from 140
+     - Medium
+     - Only a super-cell that is not yet merged starts or joins a pair
+     - Case ``r2_merge_row``
+   * - R3
+     - Super-cells 3 and 7 cold, with 2 and 6 hot, gave two cold objects,
+       because only east pairs were formed
+     - Medium
+     - East neighbour first, else north neighbour. A 5-bit footprint code
+       of 29 values keeps the object at 24 bits
+     - Case ``r3_north_pairs``
+   * - R4
+     - The class was looked up one crossing ahead from the counter plus
+       one. At bunch 3563 that gave 3564, outside every range, so bunch 0
+       always took class 0
+     - Medium
+     - ``ORBIT`` is programmable (3564 after reset), and the counter and
+       the look-ahead both wrap at it
+     - Case ``r4_orbit_wrap``
+   * - R5
+     - At ``LANES`` = 16 the group size, tap width and density divisor
+       stayed at 12, 84 and 48. 128 cells do not divide into groups of
+       12, and the density came out at two thirds of its value
+     - Medium
+     - The group is ``LANES``/2 cells on ``LANES``/4 memories, the tap is
+       7 x ``LANES``/2 bits and the divisor is 2 x ``LANES``
+     - ``make lint16``, both levels and the model at ``LANES`` = 16
+   * - R6
+     - A two-flop synchroniser on ``hresetn`` held the slave in reset two
+       ``hclk`` cycles longer than the master, so a write in the first
+       cycle after ``hresetn`` was dropped with an OKAY response
+     - High
+     - The slave uses ``hresetn`` directly, timed as an AHB input. Only
+       its copy into the core domain is synchronised
+     - ``+test=ahb`` (write and read in the first cycle), ``+test=reset_ahb``
+   * - R7
+     - A table write during the 256-cycle clear after ``core_rst_n`` ended
+       OKAY and was then overwritten, or took port 0 from the clear and
+       left a word uncleared
+     - Medium
+     - Table and running-sum accesses end with ERROR until
+       ``STATUS.TABLE_READY``, which needs ``CLEAR_DONE``
+     - ``+test=ahb``, ``+test=reset_core``
+   * - R8
+     - A BCR in beat 1 that declares a new beat 0 read one group again
+       before its write-back. One difference was lost from the table but
+       kept in the running sum, which then drifted for good
+     - Medium
+     - A BCR that moves the phase suppresses the updates of the beats in
+       flight
+     - Case ``r8_phase_move``, with a readback in which each sum equals
+       its estimates
+   * - R9
+     - Two cells at e = 15, m = 0 sum to 557,056, which wrapped the 4-bit
+       exponent to 0. The hot object read as empty and was dropped
+     - Medium
+     - Energies of 507,904 and more encode as code 127
+     - Case ``r9_saturation``
+   * - R10
+     - ``hclk`` and ``hresetn`` begin with h, and the plan held every such
+       port to the AHB budget without saying how these two are treated
+     - Medium
+     - ``hclk`` is a clock and has no port budget. ``hresetn`` is held to
+       the AHB input budget
+     - Sign-off checks ``sdc`` and ``constrained`` on ``stc_top``, in
+       ``func`` and ``scan``
+   * - S1
+     - A reset of one side in mid-handshake cleared the address, write-data
+       or read-data register, and the other side captured the cleared
+       value
+     - High
+     - These registers have no reset and load only for a new transfer.
+       The minimum reset lengths cover the abandonment on the other side
+     - ``+test=reset_sweep``, ``+test=reset_ahb``
+   * - S2
+     - After a core reset, objects were built and the table updated before
+       the beat phase was known
+     - Medium
+     - Until the first BCR the slots are empty, ``slot_first`` is low and
+       no update is made. ``STATUS.PHASE_VALID`` shows when the phase is
+       set
+     - Case ``no_bcr`` (``+test=phase``), ``+test=reset_core``
+   * - S3
+     - Compaction in footprint-code order did not match the position
+       order in which the partitions emit objects, so a truncated frame
+       could keep different objects
+     - Medium
+     - Footprint codes are numbered in order of the south-west super-cell,
+       so code order equals position order, and compaction follows it
+     - Case ``order_by_position``
+   * - S4
+     - The cell formula of the pileup table contradicted its group
+       mapping. Group 1 (module 0, beat 1, lane half 0) gave cells 12 to
+       23, where beat 1 holds cells 24 to 47
+     - Medium
+     - The layout is given per memory and lane, with the row-major cell
+       number b x ``LANES`` + i (Interface, "Pileup table layout")
+     - Case ``table_map``
+   * - S5
+     - An object of one half-LSB was nonzero but had energy code 0, so it
+       was both present and empty
+     - Low
+     - An object is empty when its 7-bit energy code is 0. It takes no
+       slot and does not count towards truncation
+     - Case ``tiny_energy``
