@@ -193,8 +193,10 @@ flight:
   crossings. They advance no pointer, and their frames fall inside the
   blanked cycles.
 
-Until the first BCR after a core reset, the slots are empty, ``slot_first``
-and ``slot_trunc`` are low, no update is made and no pointer moves.
+After a core reset the output pins stay blank (empty slots, ``slot_first``
+and ``slot_trunc`` low) up to cycle *c* + 17 of the first BCR, no update is
+made and no pointer moves. Two BCRs less than 8 cycles apart are not
+supported, and the effect of the second one is not specified.
 ``STATUS.PHASE_VALID`` shows that the phase has been set.
 
 Bunch classes
@@ -432,7 +434,7 @@ Register map
      - ``ID``
      - RO
      - 0x5354_0118
-     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES``
+     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES`` (0x5354_0110 at 16)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -440,7 +442,8 @@ Register map
      - 0 ``UPDATE_EN``
    * - 0x0008
      - ``STATUS``
-     - RO, bit 3 W1C
+     - RO, bit 3 W1C (a new frame with ``slot_trunc`` wins over a clear
+       in the same cycle)
      - 0
      - 0 ``CLEAR_DONE``, 1 ``PHASE_VALID``, 2 ``TABLE_READY``, 3 ``TRUNC_SEEN``
    * - 0x000C
@@ -497,6 +500,9 @@ Partition registers
      - ``WSELi``
      - bits 2n + 1 .. 2n: weight index of cell 16i + n
 
+The other offsets of a partition's 0x20 window, and memories *j* of
+LANES / 4 and above, are outside the register map.
+
 Requests that meet
 ------------------
 
@@ -520,13 +526,17 @@ Requests that meet
      - In phase: no effect on them. Moving the phase: see "Fast command and
        the beat phase"
    * - ``hresetn`` during an AHB transfer
-     - The transfer is abandoned. If the core domain has already taken the
-       request, the access is completed with the address and data of that
-       transfer; otherwise it has no effect
+     - The transfer is abandoned. The core domain can still take the
+       request until it has seen ``hresetn`` through its synchroniser, up
+       to three ``core_clk`` edges later. A request it takes is completed
+       with the address and data of that transfer; otherwise the transfer
+       has no effect
    * - ``core_rst_n`` during an AHB transfer
-     - The slave ends the transfer with ERROR. The core-side read data
-       register is not reset, so a read whose acknowledge has already
-       reached the slave ends with OKAY and correct data
+     - If the acknowledge has already reached the slave, the transfer ends
+       with its own answer, because the core-side read data and error
+       registers are not reset. A write that ended so is then cleared by
+       the reset like every other register. Otherwise the slave ends the
+       transfer with ERROR
 
 Resets
 ------
@@ -558,14 +568,19 @@ synchroniser in the ``hclk`` domain. It answers ERROR from the first
 after it rises, and serves every transfer that starts later.
 
 ``hresetn`` is used directly by the slave, so a transfer in the first
-``hclk`` cycle after ``hresetn`` rises is taken. The core domain sees it
+``hclk`` cycle after ``hresetn`` rises is taken. While ``hresetn`` is low
+the slave drives ``hreadyout`` 1 and ``hresp`` 0. The core domain sees it
 through a synchroniser and abandons its side of the handshake.
 
 The address, write data and read data registers of the handshake have no
 reset. They are loaded only by a new transfer, so a transfer abandoned by
-either reset completes with its own values or not at all. The minimum
-lengths cover the slave's two-flop view of the core reset and the core's
-two-flop view of ``hresetn``, with one cycle to act and one spare.
+either reset completes with its own values or not at all. ``hrdata`` is
+therefore unknown until the first read completes. The minimum lengths
+cover the core's two-flop view of ``hresetn`` with one edge lost to
+metastability and one edge to act (about 50 ns), rounded up to whole
+``hclk`` periods with one spare. The slave's view of the core reset is
+asserted at once and needs no length of its own, and we give the core
+reset the same minimum so that one figure serves both.
 
 No port takes a transfer while the logic behind it is in reset. AHB
 transfers end with ERROR, and module data and fast commands are ignored
