@@ -1,0 +1,27 @@
+# Tools of the flow
+# gatesyn synthesises, and laypnr runs every layout step under the flow's make and writes DEF
+# for the pictures, which openroad draws.
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+NUM_CORES ?= 4
+
+# Synthesis of a level: $(call synthesize,LEVEL,FILES)
+synthesize = NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth_$(1).tcl $(BUILD)/$(1) $(2) \
+	> $(BUILD)/$(1)/logs/synth.log 2>&1
+
+# Stages of the flow's make on a level: $(call flow,LEVEL,TARGETS)
+# The make goes straight to the do- targets, because the top-level Makefile decides by content
+# which stages are out of date.
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
+	WORK_HOME=$(abspath $(BUILD)/$(1)) \
+	RESULTS_DIR=$(abspath $(BUILD)/$(1)) \
+	LOG_DIR=$(abspath $(BUILD)/$(1)/logs) \
+	REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
+	OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) \
+	$(2)
+
+# A layout script on a saved database: $(call layout,SCRIPT)
+layout = $(LAYPNR) -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
