@@ -1,0 +1,115 @@
+# Pilotfish-STC build
+# Each stage saves its database under build/LEVEL/. A stage runs again when the content of one
+# of its inputs changes: its stamp holds their hashes and is rewritten only when one differs.
+
+PROJECT_DIR := $(CURDIR)
+export PROJECT_DIR
+BUILD ?= build
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all FORCE
+all: part-place-timing part-picture part-abstract
+
+include tools/tools.mk
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Partition stc_part
+
+PART := $(BUILD)/stc_part
+PART_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
+PART_SDC := $(wildcard constraints/stc_part/*.sdc)
+PART_FLOW := tools/tools.mk flow/stc_part/config.mk $(PART_SDC)
+
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-clean
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/2_floorplan.odb
+part-place: $(PART)/3_place.odb $(PART)/3_place.def
+part-cts: $(PART)/4_cts.odb
+part-route: $(PART)/5_route.odb
+part-finish: $(PART)/6_final.odb
+part-clean:
+	rm -rf $(PART)
+
+$(PART)/synth.stamp: $(PART_RTL) tools/synth_stc_part.tcl tools/tools.mk $(PART_SDC) FORCE
+	$(stamp)
+
+$(PART)/synth.v: $(PART)/synth.stamp
+	@mkdir -p $(PART)/logs $(PART)/reports
+	$(call synthesize,stc_part,$(PART_RTL))
+	grep -E 'FLOW-04[0-6]' $(PART)/logs/synth.log
+
+$(PART)/floorplan.stamp: $(PART)/synth.v $(PART_FLOW) flow/stc_part/floorplan.mk \
+		flow/stc_part/floorplan.tcl flow/stc_part/pins.tcl flow/stc_part/pdn.tcl flow/common/scan_swap.tcl FORCE
+	$(stamp)
+
+$(PART)/2_floorplan.odb: $(PART)/floorplan.stamp
+	$(call flow,stc_part,do-yosys do-1_synth do-floorplan)
+
+$(PART)/place.stamp: $(PART)/2_floorplan.odb $(PART_FLOW) flow/stc_part/place.mk \
+		flow/common/scan_stitch.tcl flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(PART)/3_place.odb: $(PART)/place.stamp
+	$(call flow,stc_part,do-place)
+
+$(PART)/cts.stamp: $(PART)/3_place.odb $(PART_FLOW) flow/stc_part/cts.mk \
+		flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(PART)/4_cts.odb: $(PART)/cts.stamp
+	$(call flow,stc_part,do-cts)
+
+$(PART)/route.stamp: $(PART)/4_cts.odb $(PART_FLOW) flow/stc_part/route.mk \
+		flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(PART)/5_route.odb: $(PART)/route.stamp
+	$(call flow,stc_part,do-route)
+
+$(PART)/6_final.odb: $(PART)/5_route.odb
+	$(call flow,stc_part,do-finish)
+
+# Placed views: a DEF, timing in each mode at ss, a picture and the abstract
+
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+kit_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+SS_LIB := $(call kit_lib,ss_100C_1v60)
+
+.PHONY: part-place-timing part-picture part-abstract
+part-place-timing: $(PART)/reports/place_func_ss.rpt $(PART)/reports/place_scan_ss.rpt
+part-picture: $(PART)/stc_part_placed.png
+part-abstract: $(PART)/abstract/stc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/abstract/stc_part_$(corner).lib)
+
+$(PART)/3_place.def: $(PART)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_def.tcl)
+
+$(PART)/reports/place_%_ss.rpt: $(PART)/3_place.odb $(PART_SDC) flow/common/report_timing.tcl
+	CLOCK_TREE_BUILT=0 TIMING_DB=$< TIMING_SDC=constraints/stc_part/$*.sdc TIMING_LIBERTY=$(SS_LIB) \
+		$(call layout,flow/common/report_timing.tcl) > $@
+
+$(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 \
+		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/picture.log 2>&1
+
+# Each timing view is written in a session of its own, since a session with several corners
+# would give every view the slow corner's clock to output.
+$(PART)/abstract/stc_part_%.lib: $(PART)/3_place.odb $(PART_SDC) flow/common/timing_view.tcl
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_SDC=constraints/stc_part/abstract.sdc VIEW_LIBERTY=$(call kit_lib,$*) \
+		VIEW_NAME=stc_part_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(PART)/logs/view_$*.log
+
+$(PART)/abstract/stc_part.lef: $(PART)/3_place.odb flow/common/abstract_lef.tcl
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_FILE=$@ $(call layout,flow/common/abstract_lef.tcl) > $(PART)/logs/view_lef.log
+
+FORCE:
+
+# Top level
+-include flow/stc_top/top.mk

@@ -1,0 +1,3 @@
+# LEF abstract of the placed block
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
