@@ -1,0 +1,41 @@
+# Planted faults for the project's own checks
+
+# Floorplan and scan targets
+[[fault]]
+name = "partition_clock_pin_off_middle"
+build = 'sed -i "/- core_clk + NET/,/FIXED\|PLACED/s/\(FIXED\|PLACED\) ( [0-9]* /\1 ( 5750 /" build/stc_part/3_place.def'
+command = "python3 scripts/check_floorplan.py stc_part"
+says = "FAIL core_clk pin"
+needs = ["build/stc_part/3_place.def", "build/stc_part/synth.v"]
+
+[[fault]]
+name = "partition_routed_on_met5"
+build = 'sed -i "s/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/" flow/stc_part/config.mk'
+command = "python3 scripts/check_floorplan.py stc_part"
+says = "FAIL routing layers"
+needs = ["build/stc_part/3_place.def", "build/stc_part/synth.v"]
+
+[[fault]]
+name = "upper_sram_row_not_mirrored"
+build = 'sed -i "/ sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED /s/ FS ;/ N ;/" build/stc_top/3_place.def'
+command = "python3 scripts/check_floorplan.py stc_top"
+says = "FAIL sram orientation"
+needs = [
+  "build/stc_top/3_place.def",
+  "build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
+  "build/stc_top/views/stc_part.lef",
+]
+
+# LANES = 16: the density divisor of the usual build
+[[fault]]
+name = "density_divisor_fixed_at_48"
+build = 'sed -i "s/divisor = 2 [*] self.layout.lanes/divisor = 48/" model/stc_model.py'
+command = "python3 scripts/lint_lanes.py"
+says = "FAIL sums and density"
+
+# Four-state reset: an output register without reset
+[[fault]]
+name = "slot_first_without_reset"
+build = 'sed -i "/slot_first <= 1.b0;/d" rtl/top/stc_output_regs.sv'
+command = "bash tools/fourstate.sh 1"
+says = "FAIL fourstate"
