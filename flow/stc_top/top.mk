@@ -1,0 +1,74 @@
+# Top level stc_top
+# The partition is placed from its abstract in build/stc_part/abstract, which a placed
+# partition writes (part-abstract). PART_ABSTRACT may point elsewhere.
+
+TOP := $(BUILD)/stc_top
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_SDC := $(wildcard constraints/stc_top/*.sdc)
+TOP_FLOW := tools/tools.mk tools/top.mk flow/stc_top/config.mk $(TOP_SDC)
+PART_ABSTRACT ?= $(BUILD)/stc_part/abstract
+override PART_ABSTRACT := $(abspath $(PART_ABSTRACT))
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+TOP_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
+export PART_ABSTRACT
+
+include tools/top.mk
+
+.PHONY: top-views top-synth top-floorplan top-place top-place-timing top-congestion top-picture
+top-views: $(TOP)/views/stc_part.lef
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-place-timing: $(TOP)/reports/place_func_ss.rpt $(TOP)/reports/place_scan_ss.rpt
+top-congestion: $(TOP)/reports/place_congestion.rpt
+top-picture: $(TOP)/stc_top_placed.png
+
+# Run-time copies of the macro views
+$(TOP)/views/stc_part.lef $(TOP)/views/$(SRAM).lef $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib &: \
+		$(PART_ABSTRACT)/stc_part.lef flow/stc_top/macro_views.py
+	python3 flow/stc_top/macro_views.py --out $(TOP)/views \
+		--lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --lef $(SRAM_DIR)/lef/$(SRAM).lef --lef $<
+
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_LIBS) tools/synth_top.tcl tools/top.mk $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(call synthesize_top,$(TOP_LIBS) $(TOP_RTL))
+	grep -E 'FLOW-04[0-6]' $(TOP)/logs/synth.log
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/floorplan.tcl \
+		flow/stc_top/pins.tcl flow/stc_top/pdn.tcl flow/stc_top/post_floorplan.tcl \
+		flow/common/scan_swap.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	$(call flow,stc_top,do-yosys do-1_synth do-floorplan)
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/common/scan_stitch.tcl \
+		flow/stc_top/input_buffers.tcl flow/stc_top/place_repair.tcl flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(TOP)/3_place.odb: $(TOP)/place.stamp
+	$(call flow,stc_top,do-place)
+
+# Placed views: timing in each mode at ss, a DEF and a picture
+$(TOP)/reports/place_%_ss.rpt: $(TOP)/3_place.odb constraints/stc_top/%.sdc flow/stc_top/report_timing.tcl
+	CLOCK_TREE_BUILT=0 TIMING_DB=$< TIMING_SDC=constraints/stc_top/$*.sdc \
+		TIMING_LIBERTY="$(SS_LIB) $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib" \
+		$(call layout,flow/stc_top/report_timing.tcl) > $@
+
+$(TOP)/reports/place_congestion.rpt: $(TOP)/3_place.odb flow/stc_top/congestion.tcl
+	CONGESTION_DB=$< CONGESTION_REPORT=$(TOP)/reports/place_congestion_cells.rpt \
+		$(call layout,flow/stc_top/congestion.tcl) > $(TOP)/logs/congestion.log
+	grep -A12 'Final congestion report' $(TOP)/logs/congestion.log > $@
+	grep -E 'GRT-90(11|12)|GRT-0018' $(TOP)/logs/congestion.log >> $@
+
+$(TOP)/3_place.def: $(TOP)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_def.tcl)
+
+$(TOP)/stc_top_placed.png: $(TOP)/3_place.def $(TOP)/views/stc_part.lef flow/stc_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
+		openroad -gui -no_init flow/stc_top/picture.tcl > $(TOP)/logs/picture.log 2>&1
