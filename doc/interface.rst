@@ -7,8 +7,9 @@ cycle, so that the design can be verified from it. The partition
 ``stc_part`` is described at the end, because the top's floorplan and the
 partition's port budgets depend on it.
 
-``LANES`` is 24. Where a figure depends on it, the formula is given too, and
-both levels also build at ``LANES`` = 16.
+``LANES``, the number of trigger cells a module sends per cycle, is 16.
+Where a figure depends on it, the formula is given too, and both levels also
+build at the other legal value, 24. The plan says why 16 was chosen.
 
 Cycle numbering
 ---------------
@@ -43,7 +44,7 @@ Top-level ports
      - core reset, active low
    * - ``mod0_cells`` .. ``mod3_cells``
      - in
-     - 7 x LANES (168)
+     - 7 x LANES (112)
      - core_clk
      - south, in module order
      - one beat of trigger-cell codes per cycle for each module
@@ -135,8 +136,8 @@ stitched in the layout. Chains 0 to 7 belong to the partitions (chain
 Trigger-cell data
 -----------------
 
-A module has 2 x LANES = 48 trigger cells, laid out as a grid 8 cells wide
-and 6 rows high. Cell *c* is in row *c* / 8 and column *c* mod 8, row 0 being
+A module has 2 x LANES = 32 trigger cells, laid out as a grid 8 cells wide
+and LANES / 4 = 4 rows high. Cell *c* is in row *c* / 8 and column *c* mod 8, row 0 being
 the south row and column 0 the west column. A crossing is two consecutive
 cycles, beat 0 and beat 1. In beat *b*, bits 7i+6 .. 7i of ``modM_cells``
 hold lane *i*, which is cell b x LANES + i of module M.
@@ -210,7 +211,7 @@ number is above its last number matches nothing, which is the reset state.
 Objects
 -------
 
-Each module gives 12 objects per crossing (LANES / 2), one for each
+Each module gives LANES / 2 = 8 objects per crossing, one for each
 super-cell position. An object is 24 bits:
 
 .. list-table::
@@ -248,8 +249,8 @@ Super-cells
 
 Super-cell *s* covers cells (2r, 2q), (2r, 2q + 1), (2r + 1, 2q) and
 (2r + 1, 2q + 1), given as (row, column), where r = s / 4 and q = s mod 4.
-It therefore spans 4 columns by 3 rows of super-cells (2 rows at
-``LANES`` = 16). With the cell energies SW, SE, NW and NE:
+The super-cells form a grid of 4 columns by LANES / 8 = 2 rows (3 rows at
+``LANES`` = 24). With the cell energies SW, SE, NW and NE:
 
 - energy E = SW + SE + NW + NE,
 - x moment X = SE + NE,
@@ -258,7 +259,8 @@ It therefore spans 4 columns by 3 rows of super-cells (2 rows at
 Cold merge
 ~~~~~~~~~~
 
-A super-cell is cold when E < ``COLD``. Super-cells are visited in index
+A super-cell is cold when E < ``COLD``, so an empty super-cell is cold
+whenever ``COLD`` is above 0 and can be merged like any other. Super-cells are visited in index
 order. A cold super-cell *s* that is not yet merged is merged with its east
 neighbour *s* + 1 if *s* is not in column 3 and *s* + 1 is cold and not yet
 merged. Otherwise it is merged with its north neighbour *s* + 4 if *s* is
@@ -297,24 +299,17 @@ pairs that do not exist. Code order is therefore the position order.
      -
      - 10
    * - 4, 5, 6
-     - 3s - 1
-     - 3s
-     - 3s + 1
+     - 11 + 2(s - 4)
+     - 12 + 2(s - 4)
+     -
    * - 7
-     - 20
-     -
-     - 21
-   * - 8, 9, 10
-     - 22 + 2(s - 8)
-     - 23 + 2(s - 8)
-     -
-   * - 11
-     - 28
+     - 17
      -
      -
 
-At ``LANES`` = 16 the rows of super-cells 0 to 3 are numbered as above and
-super-cells 4 to 7 take codes 11 to 17 in the same way as 8 to 11 here.
+That gives 18 codes. At ``LANES`` = 24 a middle row of super-cells 4 to 7
+takes codes 11 to 21 like the first row, and the top row 8 to 11 takes
+codes 22 to 28, so there are 29.
 
 Centroid and energy
 ~~~~~~~~~~~~~~~~~~~
@@ -328,7 +323,7 @@ up to 24 along its length.
 Output frames
 -------------
 
-The 48 objects of a crossing are taken in order of module and then
+The 4 x LANES / 2 = 32 objects of a crossing are taken in order of module and then
 position (which is also footprint code order). The first eight nonempty
 objects fill slots 0 to 7 in that order. Unused slots are zero.
 ``slot_trunc`` is 1 in both cycles of the frame when more than eight
@@ -348,7 +343,7 @@ Median update and density
 
 The pileup table holds a 16-bit estimate for each class, module and cell,
 in half-LSB units. The running sum of module *m* and class *k* is the sum
-of the module's 48 estimates of that class, kept in 24 bits (modulo 2^24).
+of the module's 2 x LANES = 32 estimates of that class, kept in 24 bits (modulo 2^24).
 
 Each class *k* has a 3-bit pointer P[k]. Its bits 2:1 are a module *m* and
 bit 0 a lane half *h*. For a crossing of class *k*, both beats use the
@@ -369,8 +364,8 @@ A beat is *issued* when ``CTRL.UPDATE_EN`` is 1, the hardware clear is done,
 the phase is set, the beat belongs to a crossing that is not a transition
 crossing, and it lies outside cycles *c* - 1 to *c* + 7 of every BCR that
 moved the phase. After a crossing whose beat 1 was issued, P[k] advances by
-one, modulo 8. Every class therefore visits all 192 cells in 8 of its own
-crossings, whatever the length of its range. When ``UPDATE_EN`` changes
+one, modulo 8. Every class therefore visits all 4 x 2 x LANES = 128 cells in 8 of its
+own crossings, whatever the length of its range. When ``UPDATE_EN`` changes
 while traffic runs, the first beat that sees the new value is not
 specified.
 
@@ -385,7 +380,7 @@ including the updates of every beat at the module inputs up to cycle
 Pileup table layout
 ~~~~~~~~~~~~~~~~~~~
 
-The table is held in LANES / 4 = 6 memories of 256 words of 32 bits. Word
+The table is held in LANES / 4 = 4 memories of 256 words of 32 bits. Word
 {class[3:0], pointer[2:0], beat} of memory *j* holds two estimates of module
 m = pointer[2:1], lane half h = pointer[0] and beat *b*: bits 15:0 hold
 lane (LANES / 2) h + 2j and bits 31:16 lane (LANES / 2) h + 2j + 1. The
@@ -433,8 +428,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0118
-     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES`` (0x5354_0110 at 16)
+     - 0x5354_0110
+     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES`` (0x5354_0118 at 24)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -496,7 +491,7 @@ Partition registers
    * - 1
      - ``COLD``
      - 20:0 cold threshold, in half-LSB units
-   * - 2 .. 2 + LANES/8 - 1
+   * - 2 + i, i = 0 .. LANES/8 - 1
      - ``WSELi``
      - bits 2n + 1 .. 2n: weight index of cell 16i + n
 
@@ -606,7 +601,7 @@ clears its configuration and control registers.
      - Timing
    * - ``cell_in``
      - in
-     - 7 x LANES
+     - 7 x LANES (112)
      - the module's beat, as at the top's pins in the same cycle
    * - ``beat``
      - in
@@ -623,14 +618,15 @@ clears its configuration and control registers.
        the next cycle
    * - ``tap_cells``
      - out
-     - 7 x LANES / 2
+     - 7 x LANES / 2 (56)
      - cycle t + 2: the lanes of half ``tap_sel`` of ``cell_in``, both of
        cycle t
    * - ``obj_data``
      - out
-     - 24 x LANES / 4
-     - positions 0 to 5 in cycle T + 7, positions 6 to 11 in cycle T + 8,
-       for beat 0 in cycle T; object i of a cycle in bits 24i + 23 .. 24i
+     - 24 x LANES / 4 (96)
+     - positions 0 to LANES / 4 - 1 in cycle T + 7, the rest in cycle
+       T + 8, for beat 0 in cycle T; object i of a cycle in bits
+       24i + 23 .. 24i
    * - ``module_id``
      - in
      - 2

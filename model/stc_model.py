@@ -48,7 +48,7 @@ def energy_code(energy):
 class Layout:
     """Sizes and numbering that follow from LANES."""
 
-    def __init__(self, lanes=24):
+    def __init__(self, lanes=16):
         if lanes not in (16, 24):
             raise ValueError("LANES must be 16 or 24")
         self.lanes = lanes
@@ -192,7 +192,7 @@ def pack_slots(slots):
 class StcModel:
     """State after the hardware clear, configured over AHB, then run on one stream."""
 
-    def __init__(self, lanes=24):
+    def __init__(self, lanes=16):
         self.layout = Layout(lanes)
         self.update_enable = 0
         self.orbit = 3564

@@ -3,19 +3,28 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from gen_cases import input_line  # noqa: E402
 from stc_model import (  # noqa: E402
     CODE_ENERGIES, Layout, Partition, StcModel, energy_code, module_objects,
 )
+
+BOTH = pytest.mark.parametrize("lanes", (16, 24))
 
 
 def object_word(module, footprint, x, y, code):
     return (module << 22) | (footprint << 17) | (x << 12) | (y << 7) | code
 
 
-def partition(cold, lanes=24):
+def partition(cold, lanes=16):
     return Partition(weights=0x40404040, cold=cold, wsel=[0] * (lanes // 8))
+
+
+def idle(lanes=16):
+    return [[0] * lanes for _ in range(4)]
 
 
 def test_code_energy():
@@ -34,36 +43,18 @@ def test_energy_code():
         assert energy_code(CODE_ENERGIES[code]) == code
 
 
-def test_merge_row_takes_each_supercell_once():
-    # row 40, 50, 30, 20 with a threshold of 100 gives two pairs, 140 in all
-    cells = [0] * 48
-    cells[0], cells[9] = 0x0F, 0x05
-    cells[2], cells[3] = 0x0F, 0x0A
-    cells[12] = 0x0F
-    cells[7] = 0x0A
-    objects = module_objects(Layout(24), partition(100), 0, cells, 0)
-    assert objects[0] == object_word(0, 1, 11, 0, 0x1A)
-    assert objects[2] == object_word(0, 7, 9, 4, 0x14)
-    assert objects[1] == 0 and objects[3] == 0
-    assert all(item == 0 for item in objects[4:])
-
-
-def test_north_pair_beside_hot_neighbours():
-    # 3 and 7 cold, 2 and 6 hot
-    cells = [0] * 48
-    cells[4] = 0x2C
-    cells[20] = 0x2C
-    cells[7] = 0x0A
-    cells[30] = 0x0F
-    objects = module_objects(Layout(24), partition(100), 2, cells, 0)
-    assert objects[2] == object_word(2, 6, 0, 0, 0x2C)
-    assert objects[6] == object_word(2, 17, 0, 0, 0x2C)
-    assert objects[3] == object_word(2, 10, 3, 14, 0x14)
-    assert objects[7] == 0
-
-
 def test_footprint_codes():
-    layout = Layout(24)
+    small = Layout(16)
+    expected = {
+        0: (0, 1, 2), 1: (3, 4, 5), 2: (6, 7, 8), 3: (9, None, 10),
+        4: (11, 12, None), 5: (13, 14, None), 6: (15, 16, None), 7: (17, None, None),
+    }
+    for supercell, codes in expected.items():
+        for kind, code in zip(("single", "east", "north"), codes):
+            assert small.footprint.get((supercell, kind)) == code
+    assert len(small.footprint) == 18
+
+    large = Layout(24)
     expected = {}
     for supercell in range(12):
         if supercell < 3:
@@ -77,41 +68,132 @@ def test_footprint_codes():
     expected[11] = (28, None, None)
     for supercell, codes in expected.items():
         for kind, code in zip(("single", "east", "north"), codes):
-            assert layout.footprint.get((supercell, kind)) == code
-
-    small = Layout(16)
-    assert [small.footprint.get((4, kind)) for kind in ("single", "east", "north")] == [11, 12, None]
-    assert small.footprint[7, "single"] == 17 and len(small.footprint) == 18
+            assert large.footprint.get((supercell, kind)) == code
+    assert len(large.footprint) == 29
 
 
-def idle(lanes=24):
-    return [[0] * lanes for _ in range(4)]
+@BOTH
+def test_merge_row_takes_each_supercell_once(lanes):
+    # row 40, 50, 30, 20 with a threshold of 100 gives two pairs, 140 in all
+    cells = [0] * (2 * lanes)
+    cells[0], cells[9] = 0x0F, 0x05
+    cells[2], cells[3] = 0x0F, 0x0A
+    cells[12] = 0x0F
+    cells[7] = 0x0A
+    objects = module_objects(Layout(lanes), partition(100, lanes), 0, cells, 0)
+    assert objects[0] == object_word(0, 1, 11, 0, 0x1A)
+    assert objects[2] == object_word(0, 7, 9, 4, 0x14)
+    assert objects[1] == 0 and objects[3] == 0
+    assert all(item == 0 for item in objects[4:])
 
 
-def test_density_counts_beats_up_to_nine_cycles_before():
-    # every beat of module 0 raises 12 estimates by 4, that is the density by 1
-    model = StcModel(24)
+def test_merge_row_in_top_row():
+    # the same row as super-cells 4 to 7, which have no north neighbour
+    cells = [0] * 32
+    cells[16], cells[25] = 0x0F, 0x05
+    cells[18], cells[19] = 0x0F, 0x0A
+    cells[28] = 0x0F
+    cells[23] = 0x0A
+    objects = module_objects(Layout(16), partition(100), 1, cells, 0)
+    assert objects[4] == object_word(1, 12, 11, 0, 0x1A)
+    assert objects[6] == object_word(1, 16, 9, 4, 0x14)
+    assert objects[5] == 0 and objects[7] == 0
+    assert all(item == 0 for item in objects[:4])
+
+
+@BOTH
+def test_north_pair_beside_hot_neighbours(lanes):
+    # 3 and 7 cold, 2 and 6 hot
+    cells = [0] * (2 * lanes)
+    cells[4] = 0x2C
+    cells[20] = 0x2C
+    cells[7] = 0x0A
+    cells[30] = 0x0F
+    objects = module_objects(Layout(lanes), partition(100, lanes), 2, cells, 0)
+    single_six = {16: 15, 24: 17}[lanes]
+    assert objects[2] == object_word(2, 6, 0, 0, 0x2C)
+    assert objects[6] == object_word(2, single_six, 0, 0, 0x2C)
+    assert objects[3] == object_word(2, 10, 3, 14, 0x14)
+    assert objects[7] == 0
+
+
+def test_weight_index_of_upper_cells():
+    # WSEL1 bits 11:10 give cell 21 weight 2, which takes its 100 away
+    layout = Layout(16)
+    cells = [0] * 32
+    cells[20] = 0x1C
+    cells[21] = 0x1C
+    weights = Partition(weights=0x00800000, cold=0, wsel=[0, 2 << 10])
+    objects = module_objects(layout, weights, 0, cells, 50)
+    assert objects[6] == object_word(0, 15, 0, 0, 0x1C)
+
+
+@BOTH
+def test_density_counts_beats_up_to_nine_cycles_before(lanes):
+    # every beat of module 0 raises LANES / 2 estimates by 4, that is the density by 1
+    model = StcModel(lanes)
     model.write(0x0010, 4)
     model.write(0x0004, 1)
     stream = []
     for cycle in range(24):
-        cells = idle()
+        cells = idle(lanes)
         if cycle >= 8:
-            cells[0] = [0x20] * 24
+            cells[0] = [0x20] * lanes
         stream.append((1 if cycle == 0 else 0, cells))
     model.run(stream)
     densities = {crossing.start: crossing.densities[0] for crossing in model.crossings}
     assert densities[16] == 0
     assert densities[18] == 2
     assert densities[20] == 4
-    assert model.sums[0][0] == 4 * 48
+    assert model.sums[0][0] == 4 * 2 * lanes
 
 
-def test_phase_move_blanks_and_restarts():
-    model = StcModel(24)
+def test_class_visits_every_cell_in_eight_crossings():
+    model = StcModel(16)
+    model.write(0x0004, 1)
+    stream = []
+    for cycle in range(24):
+        cells = [[1] * 16 for _ in range(4)]
+        stream.append((1 if cycle == 0 else 0, cells))
+    seven = StcModel(16)
+    seven.write(0x0004, 1)
+    seven.run(stream[:22])
+    untouched = [(module, cell) for module in range(4) for cell in range(32)
+                 if seven.table[0][module][cell] == 0]
+    assert untouched == [(3, cell) for cell in list(range(8, 16)) + list(range(24, 32))]
+
+    model.run(stream)
+    assert all(model.table[0][module] == [1] * 32 for module in range(4))
+    assert model.sums == [[32] + [0] * 15 for _ in range(4)]
+    assert model.pointers[0] == 0
+
+
+@BOTH
+def test_table_word_holds_two_lanes(lanes):
+    # memory LANES / 4 - 1, class 5, module 1, lane half 1, beat 1
+    model = StcModel(lanes)
+    memory = lanes // 4 - 1
+    address = 0x8000 + 0x400 * memory + 4 * ((5 << 4) | (3 << 1) | 1)
+    model.write(address, 0x1234ABCD)
+    cell = {16: 30, 24: 46}[lanes]
+    written = [(bunch_class, module, index)
+               for bunch_class in range(16) for module in range(4)
+               for index, value in enumerate(model.table[bunch_class][module]) if value]
+    assert written == [(5, 1, cell), (5, 1, cell + 1)]
+    assert model.table[5][1][cell] == 0xABCD and model.table[5][1][cell + 1] == 0x1234
+    assert model.read(address) == 0x1234ABCD
+    with pytest.raises(ValueError):
+        model.read(0x8000 + 0x400 * (lanes // 4))
+    with pytest.raises(ValueError):
+        model.read(0x0080 + 4 * (2 + lanes // 8))
+
+
+@BOTH
+def test_phase_move_blanks_and_restarts(lanes):
+    model = StcModel(lanes)
     stream = []
     for cycle in range(80):
-        cells = idle()
+        cells = idle(lanes)
         cells[1][0] = 0x30
         stream.append((1 if cycle in (0, 41) else 0, cells))
     outputs = model.run(stream)
@@ -122,16 +204,51 @@ def test_phase_move_blanks_and_restarts():
     assert outputs[59][0] & 0xFFFFFF == object_word(1, 0, 0, 0, 0x30)
 
 
-def test_sixteen_lanes():
+def test_ninth_object_sets_trunc():
+    # eight hot super-cells in module 0 and one more in module 1
     model = StcModel(16)
     stream = []
+    for cycle in range(20):
+        cells = idle()
+        if cycle in (8, 9):
+            cells[0] = [0x10] * 16
+            cells[1][0] = 0x10 if cycle == 8 else 0
+        stream.append((1 if cycle == 0 else 0, cells))
+    outputs = model.run(stream)
+    slots = [object_word(0, code, 4, 4, 0x20) for code in (0, 3, 6, 9, 11, 13, 15, 17)]
+    first = sum(item << (24 * index) for index, item in enumerate(slots[:4]))
+    second = sum(item << (24 * index) for index, item in enumerate(slots[4:]))
+    assert outputs[18] == (first, 1, 1)
+    assert outputs[19] == (second, 0, 1)
+
+
+@BOTH
+def test_last_cell_and_id(lanes):
+    model = StcModel(lanes)
+    stream = []
     for cycle in range(40):
-        cells = idle(16)
+        cells = idle(lanes)
         if cycle % 2 == 0:
-            cells[3][15] = 0x40
+            cells[3][lanes - 1] = 0x40
         stream.append((1 if cycle == 1 else 0, cells))
     outputs = model.run(stream)
     assert outputs[19][1] == 1
-    # lane 15 of beat 1 is cell 31, the north-east cell of super-cell 7
-    assert outputs[19][0] == object_word(3, 17, 8, 8, 0x40)
-    assert model.read(0x0000) == 0x53540110
+    # the last lane of beat 1 is the north-east cell of the last super-cell
+    last_code = {16: 17, 24: 28}[lanes]
+    assert outputs[19][0] == object_word(3, last_code, 8, 8, 0x40)
+    assert model.read(0x0000) == {16: 0x53540110, 24: 0x53540118}[lanes]
+
+
+@BOTH
+def test_input_line_follows_lanes(lanes):
+    cells = idle(lanes)
+    cells[0][0] = 0x01
+    cells[1][0] = 0x02
+    cells[3][lanes - 1] = 0x7F
+    line = input_line(lanes, 1, cells)
+    assert len(line) == {16: 113, 24: 169}[lanes]
+    value = int(line, 16)
+    assert value >> (28 * lanes) == 1
+    assert value & 0x7F == 0x01
+    assert (value >> (7 * lanes)) & 0x7F == 0x02
+    assert (value >> (28 * lanes - 7)) & 0x7F == 0x7F
