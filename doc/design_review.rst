@@ -35,7 +35,7 @@ are named by their ``+test`` value and vector cases by their name in
        because only east pairs were formed
      - Medium
      - East neighbour first, else north neighbour. A 5-bit footprint code
-       of 29 values keeps the object at 24 bits
+       (18 values, 29 at ``LANES`` = 24) keeps the object at 24 bits
      - Case ``r3_north_pairs``
    * - R4
      - The class was looked up one crossing ahead from the counter plus
@@ -51,8 +51,10 @@ are named by their ``+test`` value and vector cases by their name in
        12, and the density came out at two thirds of its value
      - Medium
      - The group is ``LANES``/2 cells on ``LANES``/4 memories, the tap is
-       7 x ``LANES``/2 bits and the divisor is 2 x ``LANES``
-     - ``make lint16``, both levels and the model at ``LANES`` = 16
+       7 x ``LANES``/2 bits and the divisor is 2 x ``LANES``. The design
+       now runs at 16, and 24 stays buildable
+     - The testbench and every vector case, at 16. ``make lint-lanes``
+       elaborates both levels and runs the model at 24
    * - R6
      - A two-flop synchroniser on ``hresetn`` held the slave in reset two
        ``hclk`` cycles longer than the master, so a write in the first
@@ -118,8 +120,8 @@ are named by their ``+test`` value and vector cases by their name in
      - Case ``order_by_position``
    * - S4
      - The cell formula of the pileup table contradicted its group
-       mapping. Group 1 (module 0, beat 1, lane half 0) gave cells 12 to
-       23, where beat 1 holds cells 24 to 47
+       mapping. At ``LANES`` = 24, group 1 (module 0, beat 1, lane half 0)
+       gave cells 12 to 23, where beat 1 holds cells 24 to 47
      - Medium
      - The layout is given per memory and lane, with the row-major cell
        number b x ``LANES`` + i (Interface, "Pileup table layout")

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,900 x
-2,200 um in sky130hd. It contains four hardened partitions and six SRAM
+Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,775 x
+2,170 um in sky130hd. It contains four hardened partitions and four SRAM
 macros, routes on met1 to met5 and is handed over as GDS, LEF, Liberty, a
 netlist, SPEF and SDC for the ``func`` and ``scan`` modes. The module data
 enter on the south edge and the output slots leave on the north edge. The
@@ -33,7 +33,7 @@ Clocks
 Both clocks shift at 25 MHz in the ``scan`` mode. The port budgets count
 from the mean clock arrival at the registers inside the block, and the
 receivers and serializers around the core must be balanced to the same
-insertion delay. The planned insertion is about 4.2 ns, and the
+insertion delay. The planned insertion is about 4.0 ns, and the
 specification's limit is 6.0 ns. The measured figure comes with the
 block's timing views.
 
@@ -81,7 +81,7 @@ Ports and budgets
 The ports, their widths and their edges are listed in the Interface
 section "Top-level ports". Pin positions and pitches are in the design
 plan, section "Pins", and the port budgets in its section "Port budgets".
-Each module's 168 input pins lie directly below the partition that serves
+Each module's 112 input pins lie directly below the partition that serves
 it, in module order from the west, and each receiver should abut the south
 edge below its group of pins. The output slots and the fast command
 occupy 592 um in the middle of the north edge, the AHB-Lite ports 186 um
@@ -104,12 +104,12 @@ Scan
 The block has 11 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. Chains 0 to 7 run through the partitions, chains 8 and 9
 through the top ``core_clk`` registers and chain 10 through the ``hclk``
-registers. The longest is planned at about 1,750 flops. For shift, the
-tester sets ``test_mode`` and ``scan_en`` to 1 and clocks both clock pins
-at 25 MHz. ``test_mode`` bypasses the reset synchronisers, letting
-``core_rst_n`` act directly, and it holds the clock gates open. In
-the functional mode both pins are 0. The SRAM macros are not on the
-chains.
+registers. The longest are the two top chains, planned at about 2,050
+flops each. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
+and clocks both clock pins at 25 MHz. ``test_mode`` bypasses the reset
+synchronisers, letting ``core_rst_n`` act directly, and it holds the clock
+gates open. In the functional mode both pins are 0. The SRAM macros are
+not on the chains.
 
 Estimates
 ---------
@@ -117,6 +117,6 @@ Estimates
 The SRAM macros have a typical Liberty view only. Every timing figure on a
 macro path is therefore an estimate that carries a 10% derate, and the
 macro power for the IR analysis is the assumed 6 mW each, not a
-characterised figure. The planned insertion delay and chain lengths above
-are planning figures, which the timing views and the scan netlist of the
-delivered block replace.
+characterised figure. The block size, the planned insertion delay and the
+chain lengths above are planning figures, which the layout, the timing
+views and the scan netlist of the delivered block replace.

@@ -8,19 +8,52 @@ builds super-trigger-cell objects with centroids and sends the first eight
 nonempty ones to six output links. The core runs on ``core_clk`` at 80 MHz,
 two cycles per crossing, and is configured over AHB-Lite on ``hclk`` at
 50 MHz. The top level ``stc_top`` holds four copies of the hardened
-partition ``stc_part``, one per module, six SRAM macros for the pileup
-table and about 14,000 cells of its own.
+partition ``stc_part``, one per module, four SRAM macros for the pileup
+table and about 18,000 cells of its own.
 
 Ports, cycle timing, the object format and the registers are specified in
 the Interface document, which this plan cites by section.
 
+Lanes
+-----
+
+``LANES`` is the number of trigger cells that a module sends per cycle,
+and it sets the size of almost everything else. Cells lie 8 to a row and
+super-cells are 2 x 2, so ``LANES`` must be a multiple of 8. The table was
+planned for at most six macros, which hold the 192 cells of 24 lanes, so
+the legal values are 16 and 24. The specification plans a partition
+of 16,000 cells, and we take the legal value whose partition comes nearest
+that figure. The first synthesis of the partition (12.5 ns at the slow
+corner, registers kept, no scan) measured the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 24
+     - 23,376
+     - 3,395
+     - 205,354
+   * - 16
+     - 16,373
+     - 2,323
+     - 141,359
+
+``LANES`` is therefore 16. A module has 32 cells in 4 rows of 8, and 8
+super-cells in 2 rows of 4. The pileup table holds 128 cells x 16 classes
+x 16 bits and fills four 256 x 32 macros exactly. Both levels still build
+at 24, with six macros, and the figures below are all for 16.
+
 Data path
 ---------
 
-A partition serves one module and processes the input of each cycle. The
-48 cells of a module form a grid 8 cells wide, and beat 0 of a crossing
-carries rows 0 to 2 and beat 1 rows 3 to 5. The partition pipeline is as
-follows.
+A partition serves one module and processes the input of each cycle. Beat
+0 of a crossing carries cell rows 0 and 1 and beat 1 rows 2 and 3. The
+partition pipeline is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +71,7 @@ follows.
        are formed once per crossing, before beat 0 arrives
      - 1
    * - Super-cell sums
-     - Energy and x and y moments of the 12 super-cells, once both beats
+     - Energy and x and y moments of the 8 super-cells, once both beats
        are in
      - 1
    * - Cold merge
@@ -46,8 +79,9 @@ follows.
        footprint code
      - 1
    * - Divider
-     - Centroids floor(8X/E) and floor(8Y/E) for six objects per cycle.
-       The first six objects of a crossing lead the last six by one cycle
+     - Centroids floor(8X/E) and floor(8Y/E) for four objects per cycle.
+       The first four objects of a crossing lead the last four by one
+       cycle
      - 2, the second is the output register by the north edge
 
 The top does the work that needs all four modules or the memories.
@@ -65,19 +99,21 @@ The top does the work that needs all four modules or the memories.
        next crossing to one of 16 classes
    * - Tap select
      - South band, centre
-     - Picks the 84 tap bits of the module and lane half that the class
+     - Picks the 56 tap bits of the module and lane half that the class
        pointer names
    * - Median update
      - Channel between the macro rows
-     - Reads 12 estimates on port 1, steps each towards its cell energy
-       and writes them back on port 0
+     - Reads 8 estimates on port 1, steps each towards its cell energy
+       and writes them back on port 0, in four slices of two cells, one
+       per macro
    * - Running sums and density
      - South band, centre
-     - Keeps 64 sums of 24 bits (4 modules by 16 classes) and divides the
-       sum of the next crossing's class by 48 for each module
+     - Keeps 64 sums of 24 bits (4 modules by 16 classes). The density of
+       each module is the sum of the next crossing's class divided by 32,
+       which is a shift by five bits and a clamp
    * - Compaction
-     - South band
-     - Keeps the first eight nonempty objects of 48 and sets the
+     - South band, centre
+     - Keeps the first eight nonempty objects of 32 and sets the
        truncation flag
    * - Output and fast-command registers
      - North band
@@ -93,7 +129,7 @@ The top does the work that needs all four modules or the memories.
 Memories
 ~~~~~~~~
 
-The pileup table lives in six ``sky130_sram_1kbyte_1rw1r_32x256_8``
+The pileup table lives in four ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros, laid out as in the Interface section "Pileup table layout". Each
 macro does one read on port 1 and one write on port 0 per cycle. The
 read and the write of one cycle always address different words, and a word
@@ -104,7 +140,8 @@ updates in flight.
 
 The macros give read data after the falling edge of the clock. We register
 ``dout1`` in the same cycle with flops placed along the macro's ``dout1``
-edge, and the update arithmetic gets the whole of the following cycle.
+edge, 128 of them in all, and the update arithmetic gets the whole of the
+following cycle.
 
 Latency
 ~~~~~~~
@@ -147,11 +184,11 @@ module pins. With beat 0 in cycle *T* (Interface numbering) that is cycle
      - Partition
    * - 6
      - *T* + 7
-     - Divider output register, positions 0 to 5
+     - Divider output register, positions 0 to 3
      - Partition, north edge
    * - 7
      - *T* + 8
-     - Positions 6 to 11 at the partition output
+     - Positions 4 to 7 at the partition output
      - Partition, north edge
    * - 8
      - *T* + 9
@@ -184,41 +221,48 @@ cross the macro field.
 ::
 
    y (um)
-   2200 +----------------------------------------------------------+
-        | north band: output and fast-command registers            |
-   2067 |       +---------+     +---------+     +---------+        |
-        |       | SRAM3   |     | SRAM4   |     | SRAM5   |  MX    |
-   1610 |       +---------+     +---------+     +---------+        |
-        | channel: dout1 registers, median update                  |
-   1550 |       +---------+     +---------+     +---------+        |
-        |       | SRAM0   |     | SRAM1   |     | SRAM2   |  R0    |
-   1152 |       +---------+     +---------+     +---------+        |
-        | south band: taps, running sums, density, compaction,     | AHB
-   1092 | register block, AHB slave at the east end                | pins
-    892 | +--------+  +--------+  +--------+  +--------+           |
-        | |   P0   |  |   P1   |  |   P2   |  |   P3   |           |
-        | |        |  |        |  |        |  |        |           |
-     16 | +--------+  +--------+  +--------+  +--------+           |
-      0 +----------------------------------------------------------+
-          mod0_cells  mod1_cells  core_clk  mod2_cells  mod3_cells
+   2170 +-------------------------------------------------------+
+        | north band: output and fast-command registers         |
+   1976 |            +------------+    +------------+           |
+        |            |   SRAM2    |    |   SRAM3    |  MX       |
+   1579 |            +------------+    +------------+           |
+        |        channel: dout1 registers, median update        |
+   1519 |            +------------+    +------------+           |
+        |            |   SRAM0    |    |   SRAM1    |  R0       |
+   1121 |            +------------+    +------------+           |
+        |                                                       |
+   1061 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
+        | south band: taps, running sums, density, compaction,  | AHB
+        | register block, AHB slave at the east end             | pins
+    821 | +----------+ +----------+ +----------+ +----------+   |
+        | |    P0    | |    P1    | |    P2    | |    P3    |   |
+     16 | +----------+ +----------+ +----------+ +----------+   |
+      0 +-------------------------------------------------------+
+           mod0_cells   mod1_cells  core_clk mod2_cells  mod3_cells
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The planning estimate for a partition is 16,000 cells, of which about
-3,500 are flops at 26 um2 with scan and the rest average 8 um2. The first
-synthesis count replaces this estimate, and the outline is then recomputed
-with the same formula.
+The first synthesis measured 141,359 um2 of cells for the partition,
+without scan. The flow swaps every register for its scan twin after the
+floorplan, and in sky130hd the scan flop is 6.26 um2 larger than the plain
+one at every drive strength. The 2,323 registers therefore add 14,533 um2
+(10.3%). The ``scan_en`` net then needs a buffer tree to its 2,323 loads,
+which we estimate at one buf_4 (7.5 um2) per 16 flops, about 1,200 um2.
+Together that is 11% on the measured area.
 
 ::
 
-   cell area  = 3,500 x 26 + 12,500 x 8 = 191,000 um2
-   core area  = 191,000 / 0.50        = 382,000 um2
-   1:2 shape  = w x 2w = 382,000      ->  w = 437.0 um, h = 874.1 um
+   cell area  = 141,359 + 14,533 + 1,200 = 157,100 um2
+   core area  = 157,100 / 0.50          = 314,200 um2
+   1:2 shape  = w x 2w = 314,200        ->  w = 396.3 um, h = 792.6 um
 
-On the placement grid (0.46 um sites, 2.72 um rows) this becomes 951
-sites by 322 rows, 437.46 x 875.84 um. The partition is tall and narrow
-because four of them stand side by side along the south edge.
+On the placement grid (0.46 um sites, 2.72 um rows) the core becomes 862
+sites by 292 rows, 396.52 x 794.24 um, at 49.9% with scan. A margin of 10
+sites at either side and 2 rows at top and bottom keeps the core on whole
+sites and rows of the top, so the block is 405.72 x 805.12 um. The
+partition is tall and narrow because four of them stand side by side along
+the south edge.
 
 Die
 ~~~
@@ -229,24 +273,30 @@ channels of at most 40 um, and the widest on the site grid is 39.56 um
 
 ::
 
-   row of partitions = 4 x 437.46 + 3 x 39.56     = 1,868.5 um
-   macro field width = 3 x 479.78 + 4 x 60        = 1,679.3 um
-   macro field height = 2 x 397.5 + 3 x 60       =   975.0 um
+   row of partitions  = 4 x 405.72 + 3 x 39.56 = 1,741.6 um
+   macro field width  = 2 x 479.78 + 3 x 60    = 1,139.6 um
+   macro field height = 2 x 397.5 + 3 x 60     =   975.0 um
 
 The 60 um around each macro, between them and on their outer sides,
 leaves room for the wires to the macro pins, which lie on all four sides,
 and for full rows of cells in the channel between the two rows.
 
-The south band holds most of the top logic. Applying the flop mix of the
-partition to the 14,000 top cells gives about 3,060 flops and 167,000 um2.
-At 55% density that is 304,000 um2, which is 160 um of height across the
-die. We plan 200 um, because the band also carries the east-west buses
-described under "Routing channels". The north band holds about 100
-registers and their pin buffers, and its height is set by routing. The 100
-output and command wires leave the two inner macro gaps and fan out along
-the edge, which 60 um of band would carry. We plan 120 um for now, with
-room for the pin and hold buffers and two pairs of met5 straps, and shrink
-the band once the first layout shows what it uses.
+The south band holds most of the top logic, for which we have no synthesis
+at 16 lanes yet. At 24 lanes the first synthesis of the top measured about
+20,900 cells, 208,000 um2 and 4,670 registers, of which the compaction
+took 7,560 cells. With 32 objects in place of 48 we take a third off the
+compaction and keep the rest as it was, although the update and tap paths
+also shrink by a third. This planning estimate of about 18,400 cells,
+184,000 um2 and 4,200 registers therefore errs high. Scan flops and their
+``scan_en`` tree bring it to about 212,000 um2. At 55% density that is
+386,000 um2, which is 217 um of height across the die. We plan 240 um,
+because the band also carries the east-west buses described under
+"Routing channels". The north band holds about 100 registers and their
+pin buffers, and its height is set by routing. The 100 output and command
+wires come up the gap between the macro columns and fan out along the
+edge, which 60 um of band would carry. We plan 120 um for now, with room
+for the pin and hold buffers and two pairs of met5 straps, and shrink the
+band once the first layout shows what it uses.
 
 .. list-table::
    :header-rows: 1
@@ -255,29 +305,32 @@ the band once the first layout shows what it uses.
    * - Band, south to north
      - Height (um)
      - Top edge (um)
-   * - South margin, for the pin drops
-     - 16.3
-     - 16.3
+   * - South margin, for the pin drops and input buffers
+     - 16.32
+     - 16.32
    * - Partitions
-     - 875.8
-     - 892.2
+     - 805.12
+     - 821.44
    * - South band
-     - 200.0
-     - 1,092.2
+     - 240.00
+     - 1,061.44
    * - Macro field, including 60 um below, between and above the rows
-     - 975.0
-     - 2,067.2
+     - 975.00
+     - 2,036.44
    * - North band
-     - 120.0
-     - 2,187.2
+     - 120.00
+     - 2,156.44
    * - North margin
-     - 12.8
-     - 2,200.0
+     - 13.56
+     - 2,170.00
 
-The die is 1,900 x 2,200 um (4.18 mm2). Its width is the row of partitions
-with about 16 um on either side for the edge pins and the strap ends. The
-six macros take 1.14 mm2, 27% of the die, and the planned cell area of the
-partitions and the top about 0.93 mm2.
+The die is 1,775 x 2,170 um (3.85 mm2). Its width is the row of partitions
+with about 17 um on either side for the edge pins and the strap ends. The
+four macros take 0.76 mm2, 20% of the die, and the planned cell area of
+the partitions and the top about 0.84 mm2. On either side of the macro
+field about 360 um of the die holds no macro. The placer may use that
+room for buffers and for top logic near the macro pins, and it is the
+reserve if the top comes out larger than estimated.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,16 +348,16 @@ routing grids.
      - y (um)
      - Orientation
    * - P0 to P3 (modules 0 to 3)
-     - 15.64, 492.66, 969.68, 1,446.70
+     - 16.56, 461.84, 907.12, 1,352.40
      - 16.32
      - R0
-   * - Memories 0 to 2, row A
-     - 170.33, 710.11, 1,249.89
-     - 1,152.2
+   * - Memories 0 and 1, row A
+     - 377.72, 917.50
+     - 1,121.44
      - R0
-   * - Memories 3 to 5, row B
-     - 170.33, 710.11, 1,249.89
-     - 1,609.7
+   * - Memories 2 and 3, row B
+     - 377.72, 917.50
+     - 1,578.94
      - MX
 
 The macro has its read data ``dout1`` and the port 1 clock on its north
@@ -312,12 +365,13 @@ edge, and its write data, port 0 clock and write mask on its south edge.
 Row A stands in R0 and row B is mirrored (MX). Each ``dout1`` edge then
 faces the channel between the rows, where the update logic sits. The
 write ports then face the south band (row A) and the north band (row B),
-and the write data reach them through the gaps between the macros, with a
-full cycle to do so. Note that the port 1 address is split over three
-edges of the macro (four bits on the south edge, three and ``csb1`` on the
-east edge, one on the north edge), and the read address register drives
-around the macro too. It also has a full cycle. No macro stands against
-the core edge, since its pins lie on all four sides.
+and the write data reach them through the gap between the macro columns
+or around the outer sides of the field, with a full cycle to do so. Note
+that the port 1 address is split over three edges of the macro (four bits
+on the south edge, three and ``csb1`` on the east edge, one on the north
+edge), and the read address register drives around the macro too. It also
+has a full cycle. No macro stands against the core edge, since its pins
+lie on all four sides.
 
 All four partitions are placed R0 with the clock pin at the middle of
 their north edge, and the four placed contexts differ only in their
@@ -339,60 +393,58 @@ route on met1 to met4, and the top on met1 to met5.
      - Tracks along it
      - Planned use
    * - Between partitions, three
-     - 39.56 x 876
+     - 39.56 x 805
      - 86 met2, 43 met4
      - Clock trunk and its buffers in the P1 to P2 channel, top straps.
        The channels are equal so that the four contexts match
    * - South band
-     - 200 x 1,900
-     - 588 met1, 294 met3, 58 met5
-     - About 400 east-west wires at the centre cut
+     - 240 x 1,775
+     - 705 met1, 352 met3, 70 met5
+     - About 450 east-west wires at the centre cut
    * - Below row A
-     - 60 x 1,679
+     - 60 x 1,140
      - 176 met1, 88 met3, 17 met5
      - Row A write ports, overflow of the south band
-   * - Gaps between macro columns, two
+   * - Gap between the macro columns
      - 60 x 975
-     - 130 met2, 65 met4 each
+     - 130 met2, 65 met4
      - Output slots and fast command, write and read address wires
    * - Beside the macro field, two
-     - 170 x 975
-     - 370 met2, 185 met4 each
-     - Write and read address wires of the outer macros
+     - 360 x 975
+     - 782 met2, 391 met4 each
+     - Write and read address wires of the outer macro edges, taps and
+       write data around the field
    * - Between the macro rows
-     - 60 x 1,900
+     - 60 x 1,775
      - 176 met1, 88 met3, 17 met5
-     - ``dout1`` registers and update logic, about 120 wires at the cut
-       between two macro columns
+     - ``dout1`` registers and update logic, about 80 wires at the cut
+       between the two macro columns
    * - North band
-     - 120 x 1,900
+     - 120 x 1,775
      - 352 met1, 176 met3, 35 met5
      - The 100 output and command wires
 
-Across the macro field the demand is about 440 wires past row A (taps,
-table access data, the row A write ports, the output slots) and about 250
-past row B, against about 1,500 vertical tracks in the gaps and beside the
+Across the macro field the demand is about 350 wires past row A (taps,
+table access data, the row A write data, the output slots) and about 200
+past row B, against about 2,500 vertical tracks in the gap and beside the
 field.
 
-The centre cut of the south band is the one to watch. If all 48 objects
-went to one compaction block at the centre, the cut would carry about 560
-wires against some 540 free tracks (met3, met5 less its straps and a third
-of met1). We therefore split the compaction in two levels. The objects of
-P0 and P1, and of P2 and P3, are first reduced to eight slots and a count
-near the channel between each pair, and the two lists are merged at the
-centre. The tap and configuration read-data selects are split the same
-way. The cut then carries about 400 wires, and the 88 met3 tracks of the
-row below row A are spare.
+The centre cut of the south band is the one to watch. One compaction block
+sits at the centre, next to the tap select and the running sums, so the
+cut carries the objects, taps, density and configuration of two
+partitions, about 450 wires. Against it stand some 640 free tracks (met3,
+met5 less its straps and a third of met1), so the compaction needs no
+first level near the partitions.
 
 Pins
 ~~~~
 
-The 168 input pins of each module sit directly below its partition, at the
+The 112 input pins of each module sit directly below its partition, at the
 same offsets as the ``cell_in`` pins of the partition, and each input wire
-is a straight drop of 16 um. Spread evenly over the whole edge, the 672
-bits would sit 2.83 um apart (1,900 / 672), and grouping them under the
-partitions at 2.30 um costs little against that. The other edges are
-lightly loaded.
+is a straight drop of about 16 um through its input buffer. Spread evenly
+over the whole edge, the 448 bits would sit 3.96 um apart (1,775 / 448),
+and grouping them under the partitions at about 3.5 um costs little
+against that. The other edges are lightly loaded.
 
 .. list-table::
    :header-rows: 1
@@ -405,18 +457,18 @@ lightly loaded.
      - Pitch and layer
    * - South
      - ``mod0_cells`` to ``mod3_cells``, in module order from the west
-     - 672
-     - 4 x 384 um, centred under each partition
-     - 2.30 um (5 tracks), met2
+     - 448
+     - 4 x 397 um, under the core of each partition
+     - About 3.5 um (7 or 8 tracks), met2
    * - South
      - ``core_clk``
      - 1
-     - x = 949.9 um, the middle of the P1 to P2 channel
+     - x = 887.3 um, the middle of the P1 to P2 channel
      - met2
    * - North
      - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
      - 100
-     - 592 um, centred between the two inner macro gaps
+     - 592 um, centred on the gap between the macro columns
      - 5.98 um (13 tracks), met2
    * - East
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
@@ -430,13 +482,13 @@ lightly loaded.
      - 163 um, beside the south band
      - 6.80 um (10 tracks), met3
 
-The partition has its 168 ``cell_in`` pins on the south edge at the same
-2.30 um pitch. Its other 325 pins (the Interface section "Partition
-stc_part" lists them) are on the north edge. At three met2 tracks they
-would need 448 um, more than the edge. They take alternate met2 tracks
-instead (0.92 um) over the middle 298 um, grouped by bus, with
-``core_clk`` at the middle. The pin plan is the same for the four copies,
-because they share one layout.
+The partition spreads its 112 ``cell_in`` pins evenly along the south
+edge of its core (396.5 um), so they fall on met2 tracks 3.2 or 3.7 um
+apart. Its other 249 pins (the Interface section "Partition stc_part"
+lists them) are on the north edge, grouped by bus with ``core_clk`` at the
+middle. Spread over the core width they are about 1.6 um apart (three or
+four met2 tracks). The pin plan is the same for the four copies, because
+they share one layout.
 
 Timing budgets
 --------------
@@ -454,7 +506,7 @@ skew budget. For wires we plan on 1.0 ns per mm. A buf_8 driving 400 um of
 met3 takes about 0.38 ns at the slow corner, and the wire resistance adds
 little. Gate delays below come from the slow Liberty tables at 0.3 ns
 input slew, and all of these are planning figures until the first
-synthesis and placement.
+placement.
 
 SRAM read
 ~~~~~~~~~
@@ -510,7 +562,8 @@ classes, or 16-to-1 if the module is decoded a cycle ahead.
      - 8.1
      - 6.7
 
-Either form fits. The adder must not be a ripple chain, whose 24 carry
+Either form fits. None of the loop depends on ``LANES``, since the eight
+differences of a beat are summed in the cycle before. The adder must not be a ripple chain, whose 24 carry
 stages take about 10 ns on their own.
 
 Divider and compaction
@@ -523,12 +576,13 @@ carry-save remainder, whose step is about 2 ns (a row of full adders and a
 quotient choice from the top bits). This is the tightest partition path at
 the planning level, and it is the first claim on the spare latency cycle.
 
-The compaction works in cycle 7 on the last six objects of each partition,
-whose empty flags arrive with them. The counts of the first six are known
-a cycle earlier. From the partition output register to the compaction
-register we have 9.7 ns (10.4 ns less the 0.7 ns skew). The pair stage,
-the wire to the centre and the final merge take about 6 ns of logic and
-0.8 ns of wire.
+The compaction works in cycle 7 on the last four objects of each
+partition, whose empty flags arrive with them. The ranks of the first four
+are registered a cycle earlier. From the partition output register to the
+compaction register we have 9.7 ns (10.4 ns less the 0.7 ns skew). The
+wire from the outer partitions to the centre takes about 1.0 ns, and the
+ranks of the 16 late objects and the select of four slots take about 6 ns
+of logic.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -618,7 +672,7 @@ are those of the outer partitions.
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - Register block, east end
-     - 1.7 mm
+     - 1.6 mm
      - 3.5
      - 8.6
    * - ``tap_cells``
@@ -636,7 +690,7 @@ are those of the outer partitions.
    * - ``cfg_rdata``
      - out
      - Register block (1.4 ns of select)
-     - 1.7 mm
+     - 1.6 mm
      - 4.5
      - 7.6
 
@@ -661,7 +715,7 @@ Clocks
    * - ``core_clk``
      - 80 MHz
      - South edge, middle
-     - Everything but the AHB slave, all four partitions and the six
+     - Everything but the AHB slave, all four partitions and the four
        macros
    * - ``hclk``
      - 50 MHz
@@ -698,24 +752,24 @@ macro clock pin. These are the planning figures at the slow corner.
      - Length
      - Delay (ns)
    * - Pin to the trunk, up the P1 to P2 channel
-     - 1.0 mm
-     - 1.0
+     - 0.9 mm
+     - 0.9
    * - Trunk to the partition clock pins (P1 and P2 padded to match P0
        and P3)
      - 0.8 mm
      - 0.8
    * - Inside the partition, pin to flops through one clock gate
-     - 1.1 mm
-     - 2.4
+     - 1.0 mm
+     - 2.3
    * - Total to the partition flops
      -
-     - 4.2
-   * - Trunk to the top sinks, padded so that they also arrive at 4.2 ns
+     - 4.0
+   * - Trunk to the top sinks, padded so that they also arrive at 4.0 ns
        (the farthest, at the east end of the north band, is 2.0 mm away)
      - 2.0 mm
-     - 3.2
+     - 3.1
 
-All sinks of ``core_clk`` then land near 4.2 ns, 1.8 ns inside the
+All sinks of ``core_clk`` then land near 4.0 ns, 2.0 ns inside the
 limit. The ``hclk`` tree serves only the AHB slave at the east end, about
 0.3 mm from its pin, and we plan about 1 ns.
 
@@ -816,14 +870,14 @@ the partition pins and the met4 supply pins of the macros from met5. The
 core is fed from the chip ring at its four edges, and the sources for the
 IR analysis are therefore the strap ends on the core boundary.
 
-The specification allows 3% of static drop per rail, assuming 6 mW per SRAM.
-Each level is analysed alone. The partition is fed at its met4 pins, and the
+The specification allows 3% of static drop per rail, assuming 6 mW per SRAM,
+24 mW for the four. Each level is analysed alone. The partition is fed at its met4 pins, and the
 top is analysed from the core boundary to the partition pins and the macro
 pins. Because a cell in a partition sees the two drops in series, the 3% is
 shared out as 2% for the top (36 mV of 1.8 V) and 1% for the partition (18
 mV), and both are locked in the specification's limits. The top gets the
 larger share because its straps carry the current of the whole core over
-about 1 mm from the edges to the centre of the south band. The partition
+about 0.9 mm from the edges to the centre of the south band. The partition
 straps carry only the current of one partition to the nearest met5 via. The
 strap widths and pitch are set from the first IR analysis with the activity
 of the workload run.
@@ -833,9 +887,10 @@ Scan
 
 The design has 11 scan chains, with ports on the west edge. Chain
 2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
-registers, and chain 10 holds the ``hclk`` registers. From the estimate, a
-partition chain has about 1,750 flops and the two top core chains about
-1,500 each, and one load takes about 70 us at 25 MHz. The scan ports are
+registers, and chain 10 holds the ``hclk`` registers. The partition's 2,323
+registers give its two chains about 1,160 flops each. The top's core
+chains are longer, about 2,050 flops each on the estimate of 4,200 top
+registers, and one load takes about 82 us at 25 MHz. The scan ports are
 declared in the RTL of both levels with their outputs tied low, and the
 chains are stitched by location after placement. No chain ends on the
 first flop of a synchroniser, and the macros are not on any chain.
@@ -843,9 +898,13 @@ first flop of a synchroniser, and the macros are not on any chain.
 Planning figures
 ----------------
 
-The cell counts (16,000 per partition and 14,000 at the top) are the
-planning estimate, and the sizes derived from them are recomputed from
-the first synthesis count. The wire, gate and clock delays above come from
+The partition figures rest on its first synthesis at 16 lanes (16,373
+cells, 2,323 registers and 141,359 um2, measured), with the scan swap and
+the ``scan_en`` tree added as an estimate. The top's own figures (18,400
+cells, 4,200 registers, 212,000 um2 with scan) are a planning estimate
+scaled from its first synthesis at 24 lanes. The height of the south band,
+the length of the top scan chains and so the die height follow from it,
+and they are recomputed from the top's first synthesis at 16. The wire, gate and clock delays above come from
 the slow Liberty tables with a simple repeater model and are planning
 figures until the first placement and clock tree. The SRAM macros have a
 typical Liberty view only, so every figure on a macro path is an estimate
