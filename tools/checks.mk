@@ -1,0 +1,117 @@
+# Checks of the project and continuous integration
+# Every check writes under $(BUILD). `make ci` runs them all in order, goes on past a failure
+# and ends with the count that CI reads.
+
+CHECKS := $(BUILD)/checks
+SIGNOFF_CHECKS := $(BUILD)/signoff/ci
+SIGNOFF_THREADS := 4
+
+.PHONY: lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check
+.PHONY: bench mutants part-ci part-eq early ci
+
+# Model, vectors and RTL
+
+lint-lanes:
+	python3 scripts/lint_lanes.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+cases-check:
+	rm -rf $(CHECKS)/cases
+	python3 model/gen_cases.py --out $(CHECKS)/cases
+	diff -rq tests/cases $(CHECKS)/cases
+
+fourstate:
+	FOURSTATE_DIR=$(BUILD)/fourstate bash tools/fourstate.sh
+
+# Floorplan and scan targets of the placed levels
+
+floorplan-check-part: $(PART)/3_place.def $(PART)/synth.v
+	python3 scripts/check_floorplan.py stc_part --def $(PART)/3_place.def --synth $(PART)/synth.v
+
+# The top's flow reads every corner view of the partition, while its synthesis asks only for the
+# slow one, so the views are made first.
+floorplan-check: part-abstract $(TOP)/3_place.def
+	python3 scripts/check_floorplan.py stc_top --def $(TOP)/3_place.def
+
+# Testbench and mutants, each run in a folder of its own
+
+bench:
+	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+		--out $(SIGNOFF_CHECKS)/stc_top_bench
+
+mutants:
+	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only mutants \
+		--out $(SIGNOFF_CHECKS)/stc_top_mutants
+
+# Placed partition: constraints, placement and supplies in each mode
+
+PART_MODES := func scan
+
+part-ci: $(PART)/3_place.odb
+	@status=0; \
+	for mode in $(PART_MODES); do \
+		CHECK_DB=$< CHECK_SDC=constraints/stc_part/$$mode.sdc CHECK_LIBERTY=$(SS_LIB) \
+			$(call layout,scripts/ci_flow_checks.tcl) || status=1; \
+	done; \
+	exit $$status
+
+# Equivalence of the placed partition with its RTL
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below. The scan outputs leave both designs, and scan_en
+# is held at 0.
+
+PART_EQ := $(BUILD)/eqcheck/stc_part
+
+$(PART)/3_place.v: $(PART)/3_place.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_verilog.tcl)
+
+part-eq: $(PART)/3_place.v tools/eqcheck_stc_part.yaml
+	rm -rf $(PART_EQ)
+	mkdir -p $(PART_EQ)/inputs
+	$(GATESYN) ref --top stc_part --lib $(SS_LIB) --remove-port scan_out \
+		--findings $(PART_EQ)/inputs/findings.txt -o $(PART_EQ)/inputs/reference.v $(PART_RTL)
+	sed -E -e '/^module /,/\);/{/^\s*scan_out,$$/d}' \
+		-e 's/^(\s*)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' \
+		$(PART)/3_place.v > $(PART_EQ)/inputs/netlist.v
+	cp $(SS_LIB) $(PART_EQ)/inputs/cells.lib
+	cp tools/eqcheck_stc_part.yaml $(PART_EQ)/job.yaml
+	cd "$$(realpath $(PART_EQ))" && timeout 900 eqcheck --config job.yaml
+
+# Constraints and taps of both levels before routing
+
+early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
+	@status=0; \
+	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --early $(PART)/3_place.def \
+		--out $(SIGNOFF_CHECKS)/stc_part_early || status=1; \
+	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --early $(TOP)/3_place.def \
+		--out $(SIGNOFF_CHECKS)/stc_top_early || status=1; \
+	exit $$status
+
+# Continuous integration
+# One line per step, with the tail of each failed step's log at the end.
+
+CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
+	bench mutants part-ci part-eq early
+
+ci:
+	@mkdir -p $(CHECKS)/logs
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(CHECKS)/logs/$$step.log 2>&1; then \
+			result=PASS; passed=$$((passed + 1)); \
+		else \
+			result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; \
+		fi; \
+		printf '%s %-21s %5d s  %s\n' $$result $$step $$(($$(date +%s) - start)) $(CHECKS)/logs/$$step.log; \
+	done; \
+	for step in $$failures; do \
+		echo; \
+		echo "$$step, last lines of its log:"; \
+		tail -n 20 $(CHECKS)/logs/$$step.log | cut -c1-200 | sed 's/^/    /'; \
+	done; \
+	echo; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
