@@ -39,3 +39,16 @@ name = "slot_first_without_reset"
 build = 'sed -i "/slot_first <= 1.b0;/d" rtl/top/stc_output_regs.sv'
 command = "bash tools/fourstate.sh 1"
 says = "FAIL fourstate"
+
+# Flow checks of the placed partition
+[[fault]]
+name = "object_outputs_without_delay"
+build = 'sed -i "/obj_data/d" constraints/stc_part/ports.sdc'
+command = "make part-ci"
+says = "FAIL endpoints func"
+
+[[fault]]
+name = "constraint_on_a_missing_port"
+build = 'echo "set_false_path -to [get_ports obj_valid]" >> constraints/stc_part/func.sdc'
+command = "make part-ci"
+says = "FAIL constraints func"
