@@ -115,3 +115,15 @@ ci:
 	echo; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Flat timing of the assembled core, clock insertion and skew, scan shift through every chain
+
+.PHONY: flat-timing clock-insertion scan-shift
+flat-timing:
+	BUILD=$(BUILD) bash tools/flat_timing.sh
+
+clock-insertion:
+	python3 scripts/clock_insertion.py $(BUILD)/flat_timing
+
+scan-shift:
+	BUILD=$(BUILD) bash tools/scan_shift.sh
