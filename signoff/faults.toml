@@ -52,3 +52,19 @@ name = "constraint_on_a_missing_port"
 build = 'echo "set_false_path -to [get_ports obj_valid]" >> constraints/stc_part/func.sdc'
 command = "make part-ci"
 says = "FAIL constraints func"
+
+# Flat timing and clock skew: a resistive clock root in the partition's parasitics
+[[fault]]
+name = "partition_clock_root_resistive"
+build = "for f in build/signoff/stc_part/parasitics/ss_100C_1v60.spef build/signoff/stc_part/parasitics/ff_n40C_1v95.spef; do awk '$2 == \"clknet_0_core_clk\" { m = $1 } $1 == \"*D_NET\" { net = $2 } /^[*]RES/ { res = net == m; print; next } /^[*]END/ { res = 0 } res && NF == 4 { $4 = $4 * 1000 } { print }' $f > $f.new && mv $f.new $f; done"
+command = "bash tools/flat_timing.sh; python3 scripts/clock_insertion.py"
+says = "FAIL clock skew"
+needs = ["build/signoff/stc_part/layout/final.v", "build/signoff/stc_part/parasitics/ss_100C_1v60.spef", "build/signoff/stc_part/parasitics/ff_n40C_1v95.spef", "build/stc_top/6_final.def"]
+
+# Scan shift: one flop of the partition leaves its scan enable tied low
+[[fault]]
+name = "scan_enable_tied_low_in_one_flop"
+build = "sed -i \"0,/[.]SCE([^)]*)/s//.SCE(1'b0)/\" build/stc_part/6_final.v"
+command = "bash tools/scan_shift.sh"
+says = "FAIL scan shift stc_part"
+needs = ["build/stc_part/6_final.v", "build/stc_top/6_final.v", "build/stc_part/scan_chains.txt", "build/stc_top/scan_chains.txt"]
