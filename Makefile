@@ -25,19 +25,22 @@ endef
 PART := $(BUILD)/stc_part
 PART_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv))
 PART_SDC := $(wildcard constraints/stc_part/*.sdc)
-PART_FLOW := tools/tools.mk flow/stc_part/config.mk $(PART_SDC)
+PART_FLOW_SDC := $(filter-out %/abstract.sdc,$(PART_SDC))
+PART_FLOW := tools/tools.mk flow/stc_part/config.mk $(PART_FLOW_SDC)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-clean
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-finish part-gds part-clean
 part-synth: $(PART)/synth.v
 part-floorplan: $(PART)/2_floorplan.odb
 part-place: $(PART)/3_place.odb $(PART)/3_place.def
 part-cts: $(PART)/4_cts.odb
+part-grt: $(PART)/5_1_grt.odb
 part-route: $(PART)/5_route.odb
-part-finish: $(PART)/6_final.odb
+part-finish: $(PART)/6_final.odb $(PART)/6_final.def
+part-gds: $(PART)/stc_part.gds
 part-clean:
 	rm -rf $(PART)
 
-$(PART)/synth.stamp: $(PART_RTL) tools/synth_stc_part.tcl tools/tools.mk $(PART_SDC) FORCE
+$(PART)/synth.stamp: $(PART_RTL) tools/synth_stc_part.tcl tools/tools.mk $(PART_FLOW_SDC) FORCE
 	$(stamp)
 
 $(PART)/synth.v: $(PART)/synth.stamp
@@ -66,17 +69,29 @@ $(PART)/cts.stamp: $(PART)/3_place.odb $(PART_FLOW) flow/stc_part/cts.mk \
 $(PART)/4_cts.odb: $(PART)/cts.stamp
 	$(call flow,stc_part,do-cts)
 
-$(PART)/route.stamp: $(PART)/4_cts.odb $(PART_FLOW) flow/stc_part/route.mk \
-		flow/common/tie_padding.tcl FORCE
+$(PART)/grt.stamp: $(PART)/4_cts.odb $(PART_FLOW) flow/stc_part/route.mk flow/stc_part/global_route.tcl \
+		flow/common/tie_padding.tcl flow/common/antennas.tcl FORCE
+	$(stamp)
+
+$(PART)/5_1_grt.odb: $(PART)/grt.stamp
+	$(call flow,stc_part,do-5_1_grt)
+
+$(PART)/route.stamp: $(PART)/5_1_grt.odb $(PART_FLOW) flow/stc_part/route.mk FORCE
 	$(stamp)
 
 $(PART)/5_route.odb: $(PART)/route.stamp
-	$(call flow,stc_part,do-route)
+	$(call flow,stc_part,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(PART)/6_final.odb: $(PART)/5_route.odb
+$(PART)/6_final.odb $(PART)/6_final.def &: $(PART)/5_route.odb
 	$(call flow,stc_part,do-finish)
 
-# Placed views: a DEF, timing in each mode at ss, a picture and the abstract
+# The flow streams pin shapes on the pin datatype alone. They are copied to the drawing datatype,
+# since the top's wires end on the pin shapes and must meet drawn metal there.
+$(PART)/stc_part.gds: $(PART)/6_final.def flow/common/pin_shapes.py
+	$(call flow,stc_part,do-gds)
+	$(PYTHON_EXE) flow/common/pin_shapes.py $(PART)/6_final.gds $@
+
+# Placed views: a DEF, timing in each mode at ss and a picture
 
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 kit_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
@@ -98,14 +113,22 @@ $(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 \
 		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/picture.log 2>&1
 
+# Views of the routed partition, which the top reads from abstract/
 # Each timing view is written in a session of its own, since a session with several corners
-# would give every view the slow corner's clock to output.
-$(PART)/abstract/stc_part_%.lib: $(PART)/3_place.odb $(PART_SDC) flow/common/timing_view.tcl
+# would give every view the slow corner's clock to output. Each corner is extracted with the
+# kit's rules for its own corner of wire.
+kit_rc_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+VIEW_RC_ss_100C_1v60 := max
+VIEW_RC_tt_025C_1v80 := nom
+VIEW_RC_ff_n40C_1v95 := min
+
+$(PART)/abstract/stc_part_%.lib: $(PART)/6_final.odb $(PART_SDC) flow/common/timing_view.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_SDC=constraints/stc_part/abstract.sdc VIEW_LIBERTY=$(call kit_lib,$*) \
+		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) \
 		VIEW_NAME=stc_part_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(PART)/logs/view_$*.log
 
-$(PART)/abstract/stc_part.lef: $(PART)/3_place.odb flow/common/abstract_lef.tcl
+$(PART)/abstract/stc_part.lef: $(PART)/6_final.odb flow/common/abstract_lef.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_FILE=$@ $(call layout,flow/common/abstract_lef.tcl) > $(PART)/logs/view_lef.log
 
@@ -113,3 +136,6 @@ FORCE:
 
 # Top level
 -include flow/stc_top/top.mk
+
+# Checks of the project and continuous integration
+-include tools/checks.mk

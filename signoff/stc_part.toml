@@ -3,8 +3,8 @@ design = "designs/stc_part.json"
 
 [files]
 synth = "build/stc_part/synth.v"
-def = "build/stc_part/final.def"
-gds = "build/stc_part/final.gds"
+def = "build/stc_part/6_final.def"
+gds = "build/stc_part/stc_part.gds"
 
 [[mode]]
 name = "func"
@@ -13,3 +13,34 @@ sdc = ["constraints/stc_part/func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/stc_part/scan.sdc"]
+
+# Port budgets, as constraints/stc_part/ports.sdc sets them
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["cell_in*"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["core_rst_n", "scan_en", "test_mode", "scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["obj_data*"]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the two chains after placement"
+
+# The top's testbench, which tests the partition where it stands, holds the pileup memories.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
