@@ -78,7 +78,7 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep"
     ]
   },

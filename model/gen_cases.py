@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from stc_model import (  # noqa: E402
     ADDRESS_CTRL, ADDRESS_ID, ADDRESS_ORBIT, ADDRESS_PARTITION, ADDRESS_RANGE,
     ADDRESS_STATUS, ADDRESS_STEP, ADDRESS_SUM, ADDRESS_TABLE, CLASSES, CODE_ENERGIES,
-    Layout, MODULES, StcModel,
+    Layout, MODULES, StcModel, module_objects,
 )
 
 LANES = 16
@@ -215,14 +215,13 @@ def build(case):
 
     model = StcModel(case.lanes)
     case.configure(model)
+    offsets = sum_offsets(model)
     outputs = model.run(case.stream(length))
     if model.table != extended.table or model.sums != extended.sums:
         raise RuntimeError(f"{case.name}: readback depends on the end of the stream")
-    for module in range(MODULES):
-        for bunch_class in range(CLASSES):
-            total_estimate = sum(model.table[bunch_class][module])
-            if model.sums[module][bunch_class] != total_estimate & 0xFFFFFF:
-                raise RuntimeError(f"{case.name}: sum {module}/{bunch_class} drifted")
+    for (module, bunch_class), offset in sum_offsets(model).items():
+        if offset != offsets[module, bunch_class]:
+            raise RuntimeError(f"{case.name}: sum {module}/{bunch_class} drifted")
 
     # TRUNC_SEEN is read back only where it cannot depend on frames that were
     # formed and then blanked, because the flag is defined by frames sent.
@@ -238,6 +237,14 @@ def build(case):
         for address in model.table_addresses():
             reads.append((address, model.read(address)))
     return model, length, outputs, reads
+
+
+def sum_offsets(model):
+    """Each running sum less the sum of its estimates. A case may load a sum
+    that differs from its estimates, and the updates must keep the difference."""
+    return {(module, bunch_class):
+            (model.sums[module][bunch_class] - sum(model.table[bunch_class][module])) & 0xFFFFFF
+            for module in range(MODULES) for bunch_class in range(CLASSES)}
 
 
 def quiet_windows(case, model, length):
@@ -675,6 +682,74 @@ def case_table_map(lanes):
     return case
 
 
+# Weights whose products at density 65535 lie a few units below a code energy
+# and have bit 14 set, with the code of that energy
+CLAMP_WEIGHTS = (248, 216, 184, 152)
+CLAMP_CODES = (119, 117, 115, 113)
+
+
+def case_density_clamp(lanes):
+    case = Case("density_clamp", lanes, 1501, 60)
+    rng = case.rng
+    layout = case.layout
+    divisor = 2 * lanes
+
+    # weight index k in columns 2k and 2k + 1 of the lowest cell rows, random above
+    column_index = sum(((cell % 8) // 2) << (2 * cell) for cell in range(16))
+    for module in range(MODULES):
+        case.write(partition_address(module, 0),
+                   sum(weight << (8 * k) for k, weight in enumerate(CLAMP_WEIGHTS)))
+        case.write(partition_address(module, 2), column_index)
+        for register in range(1, layout.wsel_registers):
+            case.write(partition_address(module, 2 + register), rng.getrandbits(32))
+
+    # Class 0 has sums above the clamp in modules 0, 1 and 3 (a single high
+    # bit, the largest sum and exactly 65536 x 2 x LANES) and one just below it
+    # in module 2. Class 1, for bunch 1 only, has large densities below the clamp.
+    case.write(ADDRESS_RANGE + 4 * 1, range_word(1, 1))
+    for module, total in enumerate((1 << 23, 0xFFFFFF, divisor * 65536 - 1, divisor * 65536)):
+        case.write(sum_address(module, 0), total)
+    for module, density in enumerate((30000, 40000, 20000, 50000)):
+        case.write(sum_address(module, 1), divisor * density + rng.randrange(divisor))
+    case.bcr(2)
+
+    def near_product(frame, module):
+        # a few half-LSB units left in one or two cells of each lowest super-cell
+        case.put_supercell(frame, module, 0, [CLAMP_CODES[0], 0, 0, 0])
+        case.put_supercell(frame, module, 1, [CLAMP_CODES[1], 0, 0, CLAMP_CODES[1]])
+        case.put_supercell(frame, module, 2, [0, CLAMP_CODES[2], 0, 0])
+        case.put_supercell(frame, module, 3, [127, 0, CLAMP_CODES[3], 0])
+
+    def hot(frame, module, supercells):
+        for supercell in supercells:
+            codes = [rng.choice((0, rng.randint(100, 127))) for _ in range(4)]
+            codes[rng.randrange(4)] = rng.randint(100, 127)
+            case.put_supercell(frame, module, supercell, codes)
+
+    # module 1 alone, so that all its objects reach the slots
+    frame = case.empty_frame()
+    near_product(frame, 1)
+    hot(frame, 1, range(4, layout.supercells))
+    case.frame(10, frame)
+
+    frame = case.empty_frame()
+    hot(frame, 1, range(layout.supercells))
+    case.frame(12, frame)
+
+    # the other modules, two objects each
+    frame = case.empty_frame()
+    for module in (0, 2, 3):
+        case.put_supercell(frame, module, 0, [CLAMP_CODES[0], 0, 0, 0])
+        case.put_supercell(frame, module, 3, [127, 0, CLAMP_CODES[3], 0])
+    case.frame(14, frame)
+
+    frame = case.empty_frame()
+    hot(frame, 1, range(4))
+    near_product(frame, 3)
+    case.frame(16, frame)
+    return case
+
+
 def case_no_bcr(lanes):
     case = Case("no_bcr", lanes, 1401, 120)
     rng = case.rng
@@ -829,6 +904,26 @@ def check_table_map(case, model, outputs):
     assert all(len(set(values)) == MODULES for values in densities)
 
 
+def check_density_clamp(case, model, outputs):
+    count = model.layout.supercells
+    for start in (10, 14, 16):
+        assert crossing_at(model, start).densities == (0xFFFF,) * MODULES
+    assert crossing_at(model, 12).densities[1] == 40000
+
+    # only module 1 reaches the slots, its first three objects keep a few units, and
+    # any other density near the clamp changes them
+    crossing = crossing_at(model, 10)
+    words, trunc = frames_of(model, outputs, 10)
+    assert all(module_of(word) == 1 for word in words if word) and all(words[:4]) and not trunc
+    assert all(0 < energy_of(word) < 8 for word in words[:3])
+    codes = list(case.cells[10][1]) + list(case.cells[11][1])
+    for density in (0xFFFF - 32, 0xFFFF - 1):
+        other = module_objects(model.layout, model.partitions[1], 1, codes, density)
+        assert all(other[position] != crossing.objects[count + position] for position in range(3))
+    words, trunc = frames_of(model, outputs, 14)
+    assert [module_of(word) for word in words[:6]] == [0, 0, 2, 2, 3, 3]
+
+
 def check_workload(case, model, outputs):
     sent = [crossing for crossing in model.crossings if not crossing.transition]
     truncated = sum(crossing.trunc for crossing in sent)
@@ -848,12 +943,13 @@ CHECKS = {
     "r8_phase_move": check_r8,
     "table_map": check_table_map,
     "workload": check_workload,
+    "density_clamp": check_density_clamp,
 }
 
 BUILDERS = (
     case_workload, case_r1_short_class, case_r2_merge_row, case_r3_north_pairs,
     case_r4_orbit_wrap, case_r8_phase_move, case_r9_saturation, case_trunc,
-    case_order_by_position, case_tiny_energy, case_table_map, case_no_bcr,
+    case_order_by_position, case_tiny_energy, case_table_map, case_density_clamp, case_no_bcr,
 )
 
 

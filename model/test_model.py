@@ -148,6 +148,16 @@ def test_density_counts_beats_up_to_nine_cycles_before(lanes):
     assert model.sums[0][0] == 4 * 2 * lanes
 
 
+@BOTH
+def test_density_clamps_a_loaded_sum(lanes):
+    # sums written over AHB can exceed what the estimates add up to
+    divisor = 2 * lanes
+    model = StcModel(lanes)
+    for module, total in enumerate((0xFFFFFF, divisor * 65536, divisor * 65536 - 1, divisor * 300 + 7)):
+        model.write(0x0100 + 4 * 16 * module, total)
+    assert model.densities(0) == (65535, 65535, 65535, 300)
+
+
 def test_class_visits_every_cell_in_eight_crossings():
     model = StcModel(16)
     model.write(0x0004, 1)
