@@ -60,7 +60,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=phase",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep"
     ],
     "instance": "dut.g_part[0].u_part"
   },
