@@ -9,6 +9,7 @@ export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/stc_top/flow.sdc
 # SRAM's Liberty view are run-time copies made by macro_views.py.
 TOP_VIEWS = $(RESULTS_DIR)/views
 PART_ABSTRACT ?= $(PROJECT_DIR)/build/stc_part/abstract
+PART_GDS ?= $(PROJECT_DIR)/build/stc_part/stc_part.gds
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/stc_part.lef
@@ -23,10 +24,10 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # The die follows from the partition and SRAM outlines and these bands and gaps, in um
 # (die.tcl). The floorplan script places the macros with the same figures.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/stc_top/die.tcl
-export TOP_SOUTH_BAND = 240
+export TOP_SOUTH_BAND = 320
 export TOP_ROW_CHANNEL = 100
-export TOP_COLUMN_GAP = 90
-export TOP_NORTH_BAND = 130
+export TOP_COLUMN_GAP = 150
+export TOP_NORTH_BAND = 80
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/stc_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/stc_top/floorplan.tcl
 # A small halo keeps the dout1 registers at the SRAM edge and the input buffers in the six
@@ -38,14 +39,42 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # Placement
-# Chains 8 and 9 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are the
-# partitions' own and pass through their ports.
-export PLACE_DENSITY = 0.40
+# The compaction's wiring fills the south band, so the top logic is spread thinner than the
+# stock density, and routability-driven placement aims at 80% of the global router's capacity.
+export PLACE_DENSITY = 0.30
 # Global placement ends at 5% overflow in place of 10%. At 10% it left cells over the SRAMs,
 # which legalisation then moved past them, 200 um and more from their nets.
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/input_buffers.tcl
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -routability_target_rc_metric 0.8
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/stc_top/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/post_global_place.tcl
+# Chains 8 and 9 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are the
+# partitions' own and pass through their ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {8 9} hclk {10}
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/place_repair.tcl
+
+# Clock tree
+# The partitions' timing views give the insertion delay inside them, which the tree
+# balances, and the SRAM clock pins are sinks like the registers. Timing is repaired after the
+# tree in our own hook, once the port budgets follow the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+# Antenna diodes at the SRAM and partition pins raise the slew of long nets, so repair keeps
+# a fifth of each limit in hand. Antennas are repaired after global routing in our own hook,
+# with a margin on the ratio, in place of the flow's pass without one. The flow's passes
+# after detailed routing stay.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/pre_global_route.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+
+# Finishing
+# The GDS takes the SRAM from the kit and the partition from its own signed-off run.
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PART_GDS)

@@ -2,5 +2,5 @@
 read_db $::env(CONGESTION_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1-met5 0.2
+source $::env(PROJECT_DIR)/flow/stc_top/pre_global_route.tcl
 global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT) -verbose

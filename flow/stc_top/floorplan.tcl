@@ -51,7 +51,10 @@ set partition_top [expr {$partition_bottom + $partition_height}]
 
 # SRAMs in two rows, the first half of the memories in row A
 # Row A stands in R0 with its dout1 edge to the north, row B is mirrored so that its dout1
-# edge faces south. Both read ports then face the channel between the rows.
+# edge faces south. Both read ports then face the channel between the rows. The east column
+# is also mirrored about the vertical axis. The write port (din0, wmask0 and most of addr0)
+# lies in the western part of the macro, so in each column it then faces the free area
+# beside the field, while the read address pins of all four face the gap between columns.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -63,13 +66,19 @@ set columns [expr {[llength $srams] / 2}]
 lassign [size_of [lindex $srams 0]] sram_width sram_height
 
 # The global router's cells are 15 met2 tracks (6.9 um) high, and the SRAM pins route best
-# with the top edge about 0.8 um above a cell boundary (2.5 and 3.6 um overflow there). Each
-# row is moved north to the nearest placement row that gives about that offset.
-proc sram_row_bottom {target core_bottom row_height sram_height} {
+# where the macro covers only about 0.8 um of the router cell at its edge (2.5 and 3.6 um
+# overflow there). The write port's edge matters most, since its pins crowd the outer corner
+# of each macro: the south edge of row A and the north edge of row B. Each row is moved north
+# to the nearest placement row that puts that edge about 0.8 um into its router cell.
+proc sram_row_bottom {target edge core_bottom row_height sram_height} {
   set best {}
   for {set step 0} {$step <= 6} {incr step} {
     set bottom [expr {$core_bottom + (round(($target - $core_bottom) / $row_height) + $step) * $row_height}]
-    set offset [expr {fmod($bottom + $sram_height, 6.9)}]
+    if {$edge eq "north"} {
+      set offset [expr {fmod($bottom + $sram_height, 6.9)}]
+    } else {
+      set offset [expr {6.9 - fmod($bottom, 6.9)}]
+    }
     set cost [expr {abs($offset - 0.8) + abs($bottom - $target) / 100.0}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $bottom]
@@ -85,8 +94,8 @@ set gap 60.0
 set south_band $::env(TOP_SOUTH_BAND)
 set channel_between_rows $::env(TOP_ROW_CHANNEL)
 set column_gap $::env(TOP_COLUMN_GAP)
-set row_a [sram_row_bottom [expr {$partition_top + $south_band + $gap}] $core_bottom $row_height $sram_height]
-set row_b [sram_row_bottom [expr {$row_a + $sram_height + $channel_between_rows}] $core_bottom $row_height $sram_height]
+set row_a [sram_row_bottom [expr {$partition_top + $south_band + $gap}] south $core_bottom $row_height $sram_height]
+set row_b [sram_row_bottom [expr {$row_a + $sram_height + $channel_between_rows}] north $core_bottom $row_height $sram_height]
 set field_width [expr {$columns * $sram_width + ($columns - 1) * $column_gap}]
 set field_left [expr {($core_left + $core_right - $field_width) / 2}]
 set column_left {}
@@ -94,11 +103,17 @@ for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$field_left + $column * ($sram_width + $column_gap)}]
   lappend column_left [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
 }
-foreach inst [lrange $srams 0 $columns-1] x $column_left {
-  place_macro -macro_name [$inst getName] -location [list $x $row_a] -orientation R0 -exact
+set row_a_orientations [lrepeat $columns R0]
+set row_b_orientations [lrepeat $columns MX]
+if {$columns > 1} {
+  lset row_a_orientations end MY
+  lset row_b_orientations end R180
 }
-foreach inst [lrange $srams $columns end] x $column_left {
-  place_macro -macro_name [$inst getName] -location [list $x $row_b] -orientation MX -exact
+foreach inst [lrange $srams 0 $columns-1] x $column_left orientation $row_a_orientations {
+  place_macro -macro_name [$inst getName] -location [list $x $row_a] -orientation $orientation -exact
+}
+foreach inst [lrange $srams $columns end] x $column_left orientation $row_b_orientations {
+  place_macro -macro_name [$inst getName] -location [list $x $row_b] -orientation $orientation -exact
 }
 
 # Gaps between the SRAM columns
@@ -109,5 +124,20 @@ foreach left [lrange $column_left 0 end-1] {
   set x2 [expr {$x1 + $column_gap}]
   create_blockage -region [list $x1 $row_a $x2 [expr {$row_b + $sram_height}]] -soft
 }
+
+# Outer corners of row A
+# The write port's control pins and the write data of row A turn round these corners, where
+# the wires from the sides meet those of the south band. Cells are kept out of a square at
+# each corner, so that their pins take no routing there.
+set corner 50.0
+set field_right [expr {[lindex $column_left end] + $sram_width}]
+create_blockage -region [list [expr {[lindex $column_left 0] - $corner}] [expr {$row_a - $corner}] [lindex $column_left 0] [expr {$row_a + $corner}]] -soft
+create_blockage -region [list $field_right [expr {$row_a - $corner}] [expr {$field_right + $corner}] [expr {$row_a + $corner}]] -soft
+
+# Strip above the partitions
+# Each partition brings about 250 pins up on met2 along its north edge, and their wires turn
+# east or west within a few rows. A strip kept free of cells there leaves room for the turns.
+set strip [expr {8 * $row_height}]
+create_blockage -region [list $core_left $partition_top $core_right [expr {$partition_top + $strip}]] -soft
 
 puts "Floorplan: partitions at y $partition_bottom, SRAM rows at y $row_a and $row_b, columns at x $column_left"

@@ -11,9 +11,14 @@ import sys
 # The limit is taken out of the copy and held by the SDC instead.
 PIN_SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
 
-# Neither the SRAM LEF nor the partition abstract states antenna gate area, so
-# the router would never repair long nets into them.  Each input pin gets the
-# gate area of a small standard cell input.
+# The SRAM LEF states no antenna gate area, so the router would never repair
+# long nets into it.  Each input pin without one gets the gate area of a small
+# standard cell input.  A partition abstract written from a routed layout
+# states its own, which is kept.  It states that area for one layer, which the
+# router's antenna check counts only from that layer up, while the sign-off's
+# check counts it on every layer.  The copy states it without a layer, so that
+# both judge a top-level wire on met2 or met3 alike.
+LAYER_GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;", re.M)
 GATE_AREA = 0.06
 
 
@@ -26,21 +31,25 @@ def strip_pin_slew(text):
 
 def add_gate_area(text):
     pin = re.compile(r"(PIN\s+(\S+)\s*\n)(.*?)(END\s+\2\s*\n)", re.S)
+    inputs = 0
     count = 0
 
     def mark(match):
-        nonlocal count
+        nonlocal inputs, count
         head, name, body, tail = match.groups()
-        if not re.search(r"DIRECTION\s+INPUT\s*;", body) or "ANTENNAGATEAREA" in body:
+        if not re.search(r"DIRECTION\s+INPUT\s*;", body):
             return match.group(0)
         if re.search(r"USE\s+(POWER|GROUND)\s*;", body):
+            return match.group(0)
+        inputs += 1
+        if "ANTENNAGATEAREA" in body:
             return match.group(0)
         count += 1
         indent = re.match(r"\s*", body).group(0)
         return f"{head}{indent}ANTENNAGATEAREA {GATE_AREA} ;\n{body}{tail}"
 
-    marked = pin.sub(mark, text)
-    if count == 0:
+    marked = LAYER_GATE_AREA.sub(r"\1 ;", pin.sub(mark, text))
+    if inputs == 0:
         sys.exit("macro_views: no input pin found in the LEF view")
     return marked, count
 
@@ -60,7 +69,7 @@ def main():
     for lef in args.lef:
         text, count = add_gate_area(lef.read_text())
         (args.out / lef.name).write_text(text)
-        print(f"{lef.name}: antenna gate area on {count} input pins")
+        print(f"{lef.name}: antenna gate area added on {count} input pins")
 
 
 if __name__ == "__main__":

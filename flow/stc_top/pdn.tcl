@@ -7,10 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on met1, met4 straps up and down, met5 straps across. The strap ends on the core
-# boundary are where the chip's ring feeds the core.
+# boundary are where the chip's ring feeds the core. Each met4 strap takes a stack of vias
+# down to every rail it crosses, which blocks met2 and met3 tracks beside it, so the met4
+# pair repeats every 54.28 um, twice the usual pitch. The top's own cells draw little, and
+# the partitions are fed through the met5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {met4 met5}
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -8,14 +8,17 @@ TOP_SDC := $(wildcard constraints/stc_top/*.sdc)
 TOP_FLOW := tools/tools.mk tools/top.mk flow/stc_top/config.mk $(TOP_SDC)
 PART_ABSTRACT ?= $(BUILD)/stc_part/abstract
 override PART_ABSTRACT := $(abspath $(PART_ABSTRACT))
+PART_GDS ?= $(BUILD)/stc_part/stc_part.gds
+override PART_GDS := $(abspath $(PART_GDS))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 TOP_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
-export PART_ABSTRACT
+export PART_ABSTRACT PART_GDS
 
 include tools/top.mk
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-timing top-congestion top-picture
+.PHONY: top-cts top-grt top-route top-finish top-gds top-routed-picture top-power-sources
 top-views: $(TOP)/views/stc_part.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -23,6 +26,12 @@ top-place: $(TOP)/3_place.odb
 top-place-timing: $(TOP)/reports/place_func_ss.rpt $(TOP)/reports/place_scan_ss.rpt
 top-congestion: $(TOP)/reports/place_congestion.rpt
 top-picture: $(TOP)/stc_top_placed.png
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-finish: $(TOP)/6_final.def
+top-gds: $(TOP)/stc_top.gds
+top-routed-picture: $(TOP)/stc_top_routed.png
 
 # Run-time copies of the macro views
 $(TOP)/views/stc_part.lef $(TOP)/views/$(SRAM).lef $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib &: \
@@ -53,13 +62,47 @@ $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/common/scan_stitch.t
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call flow,stc_top,do-place)
 
+# Clock tree, routing and finishing
+$(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP_FLOW) flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	$(call flow,stc_top,$(TOP_CTS_VARS) do-cts)
+
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(TOP_FLOW) flow/stc_top/pre_global_route.tcl flow/common/antennas.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	$(call flow,stc_top,do-grt)
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(call flow,stc_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP)/6_final.def: $(TOP)/5_route.odb
+	$(call flow,stc_top,do-finish)
+
+# The partition's GDS is merged as its own run signed it off, and the top's pin shapes are
+# copied to drawn metal, as for the partition.
+$(TOP)/stc_top.gds: $(TOP)/6_final.def $(PART_GDS) flow/common/pin_shapes.py
+	$(call flow,stc_top,do-gds)
+	$(PYTHON_EXE) flow/common/pin_shapes.py $(TOP)/6_final.gds $@
+
+# Feed points of the IR analysis, printed as the [power] sources of signoff/stc_top.toml
+top-power-sources: $(TOP)/6_final.def
+	@SOURCES_DB=$(TOP)/6_final.odb $(call layout,flow/stc_top/power_sources.tcl) | grep -v '^read '
+
+$(TOP)/stc_top_routed.png: $(TOP)/6_final.def $(TOP)/views/stc_part.lef flow/stc_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
+		openroad -gui -no_init flow/stc_top/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
+
 # Placed views: timing in each mode at ss, a DEF and a picture
 $(TOP)/reports/place_%_ss.rpt: $(TOP)/3_place.odb constraints/stc_top/%.sdc flow/stc_top/report_timing.tcl
 	CLOCK_TREE_BUILT=0 TIMING_DB=$< TIMING_SDC=constraints/stc_top/$*.sdc \
 		TIMING_LIBERTY="$(SS_LIB) $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib" \
 		$(call layout,flow/stc_top/report_timing.tcl) > $@
 
-$(TOP)/reports/place_congestion.rpt: $(TOP)/3_place.odb flow/stc_top/congestion.tcl
+$(TOP)/reports/place_congestion.rpt: $(TOP)/3_place.odb flow/stc_top/congestion.tcl flow/stc_top/pre_global_route.tcl
 	CONGESTION_DB=$< CONGESTION_REPORT=$(TOP)/reports/place_congestion_cells.rpt \
 		$(call layout,flow/stc_top/congestion.tcl) > $(TOP)/logs/congestion.log
 	grep -A12 'Final congestion report' $(TOP)/logs/congestion.log > $@

@@ -1,0 +1,48 @@
+# Read data registers at the SRAM read ports
+# The SRAMs give read data after the falling clock edge, so the register on each dout1 pin has
+# half a cycle and must stand at the dout1 edge. Each is put in one of the two rows outside
+# that edge, straight across from its pin, and held there while the placer runs, so that the
+# update logic gathers in the channel between the SRAM rows. The post-placement hook frees them
+# again for legalisation.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+
+set held 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+
+  # The two placement rows nearest the dout1 edge, outside the macro and its halo
+  set box [$sram getBBox]
+  set pins [lsearch -all -inline -glob [lmap iterm [$sram getITerms] { [$iterm getMTerm] getName }] dout1*]
+  set north [expr {[[[$sram findITerm [lindex $pins 0]] getBBox] yCenter] > [$box yCenter]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xCenter] || [$row_box xMax] < [$box xCenter]} continue
+    if {$north && [$row_box yMin] >= [$box yMax]} {
+      lappend rows [$row_box yMin]
+    } elseif {!$north && [$row_box yMax] <= [$box yMin]} {
+      lappend rows [$row_box yMin]
+    }
+  }
+  set rows [lrange [lsort -integer {*}[expr {$north ? "-increasing" : "-decreasing"}] -unique $rows] 0 1]
+
+  foreach pin $pins {
+    set iterm [$sram findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    regexp {\[([0-9]+)\]} $pin -> bit
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $sram || ![[$flop getMaster] isSequential]} continue
+      set width [[$flop getMaster] getWidth]
+      set x [expr {[[$iterm getBBox] xCenter] - $width / 2}]
+      set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+      $flop setLocation $x [lindex $rows [expr {$bit % 2}]]
+      $flop setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+puts "Read registers: $held held at the SRAM read ports"
