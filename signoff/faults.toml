@@ -53,13 +53,18 @@ build = 'echo "set_false_path -to [get_ports obj_valid]" >> constraints/stc_part
 command = "make part-ci"
 says = "FAIL constraints func"
 
-# Flat timing and clock skew: a resistive clock root in the partition's parasitics
+# Flat timing: the core clock period cut to 8 ns, which the partition's longest paths miss
 [[fault]]
-name = "partition_clock_root_resistive"
-build = "for f in build/signoff/stc_part/parasitics/ss_100C_1v60.spef build/signoff/stc_part/parasitics/ff_n40C_1v95.spef; do awk '$2 == \"clknet_0_core_clk\" { m = $1 } $1 == \"*D_NET\" { net = $2 } /^[*]RES/ { res = net == m; print; next } /^[*]END/ { res = 0 } res && NF == 4 { $4 = $4 * 1000 } { print }' $f > $f.new && mv $f.new $f; done"
-command = "bash tools/flat_timing.sh; python3 scripts/clock_insertion.py"
-says = "FAIL clock skew"
-needs = ["build/signoff/stc_part/layout/final.v", "build/signoff/stc_part/parasitics/ss_100C_1v60.spef", "build/signoff/stc_part/parasitics/ff_n40C_1v95.spef", "build/stc_top/6_final.def"]
+name = "flat_timing_at_a_shorter_period"
+build = "sed -i 's/^set core_period 12.5$/set core_period 8.0/' constraints/stc_top/func.sdc"
+command = "bash tools/flat_timing.sh"
+says = "FAIL flat timing"
+needs = [
+  "build/stc_part/6_final.def",
+  "build/stc_top/6_final.def",
+  "build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
+  "build/stc_top/views/stc_part.lef",
+]
 
 # Scan shift: one flop of the partition leaves its scan enable tied low
 [[fault]]

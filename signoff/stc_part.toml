@@ -14,13 +14,16 @@ sdc = ["constraints/stc_part/func.sdc"]
 name = "scan"
 sdc = ["constraints/stc_part/scan.sdc"]
 
+[timing]
+max_slew_ns = 0.75
+
 # Port budgets, as constraints/stc_part/ports.sdc sets them
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 4.0]
 driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
+load_ff = 20
 
 [[timing.port]]
 name = ["cell_in*"]

@@ -1,6 +1,8 @@
-# Top-level loads
-# Each output drives one top-level buffer and about 50 um of wire.
-set_load 0.010 [all_outputs]
+# Top-level loads and slew
+# Each output drives one top-level buffer and about 100 um of wire. The top holds every pin to
+# 0.75 ns of slew, so our outputs must leave at that limit with their load attached.
+set_load 0.020 [all_outputs]
+set_max_transition 0.75 [current_design]
 
 # Budgets count from the mean clock arrival at the partition's registers.
 source /opt/signoff/sdc.tcl
