@@ -139,3 +139,20 @@ FORCE:
 
 # Checks of the project and continuous integration
 -include tools/checks.mk
+
+# Sign-off of every level from a clean build: each level to GDS, the sign-off command on the
+# partition and then the top, with their figures recorded, and the project's own checks of the
+# assembled core. Every step runs, and the target fails if any did.
+SIGNOFF_RECORD ?= --record
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory part-gds part-abstract || status=1; \
+	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
+	for step in flat-timing clock-insertion scan-shift fourstate; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
