@@ -38,7 +38,7 @@ floorplan-check: part-abstract $(TOP)/3_place.def
 # Testbench and mutants, each run in a folder of its own
 
 bench:
-	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
 		--out $(SIGNOFF_CHECKS)/stc_top_bench
 
 mutants:
