@@ -767,6 +767,85 @@ def case_no_bcr(lanes):
     return case
 
 
+# Cells of a super-cell (SW, SE, NW, NE) that carry energy, by which edges are empty
+EDGE_CELLS = {
+    "full": (1, 1, 1, 1),
+    "east": (0, 1, 0, 1),
+    "north": (0, 0, 1, 1),
+    "corner": (0, 0, 0, 1),
+    "empty": (0, 0, 0, 0),
+}
+
+# Columns 0 to 3 as lower and upper pattern, in capitals where the super-cell is
+# hot, with a cold threshold of 100. Each column puts an empty west column, south
+# row or super-cell on one side of the row boundary and not on the other, where
+# that decides a whole-cell part of a centroid.
+EDGE_LAYOUTS = (
+    # singles with an empty west column
+    ("FULL/EAST", "EAST/FULL", "CORNER/FULL", "FULL/CORNER"),
+    # singles with an empty south row
+    ("FULL/NORTH", "NORTH/FULL", "FULL/CORNER", "CORNER/FULL"),
+    # top-row east pairs that start with an empty super-cell, or end on an empty
+    # west column, above hot cells and above an empty pair
+    ("FULL/empty", "FULL/east", "empty/full", "empty/east"),
+    ("empty/full", "empty/east", "FULL/empty", "FULL/east"),
+    # top-row east pairs with and without an empty south row
+    ("FULL/north", "FULL/north", "empty/full", "empty/corner"),
+    ("empty/full", "empty/corner", "FULL/north", "FULL/north"),
+    # north pairs from an empty and from an east-only super-cell
+    ("empty/north", "FULL/FULL", "east/east", "FULL/FULL"),
+    # a top-row east pair from column 1, above hot cells and above an empty pair
+    ("FULL/FULL", "FULL/empty", "FULL/corner", "FULL/CORNER"),
+    ("FULL/EAST", "empty/full", "empty/east", "FULL/NORTH"),
+)
+
+
+def edge_codes(rng, pattern, hot):
+    """Codes with energy only in the pattern's cells. A hot super-cell has a
+    cell of 116 or more, and a cold one stays below 100 with all four cells."""
+    used = [index for index, flag in enumerate(EDGE_CELLS[pattern]) if flag]
+    codes = [0] * 4
+    for index in used:
+        codes[index] = rng.randint(1, 70) if hot else rng.randint(1, 12)
+    if hot and used:
+        codes[rng.choice(used)] = rng.randint(30, 70)
+    return codes
+
+
+def case_empty_edges(lanes):
+    case = Case("empty_edges", lanes, 1601, 130)
+    rng = case.rng
+    lower = case.lower
+    upper = case.upper
+    for module in range(MODULES):
+        case.write(partition_address(module, 0), 0x40404040)
+        case.write(partition_address(module, 1), 100)
+    case.bcr(2)
+
+    # every layout in each module alone, so that all its objects reach the slots
+    start = 10
+    for module in range(MODULES):
+        for layout in EDGE_LAYOUTS:
+            frame = case.empty_frame()
+            for column, patterns in enumerate(layout):
+                for row_start, pattern in zip((lower, upper), patterns.split("/")):
+                    codes = edge_codes(rng, pattern.lower(), pattern.isupper())
+                    case.put_supercell(frame, module, row_start + column, codes)
+            case.frame(start, frame)
+            start += 2
+
+    # random patterns, one module at a time
+    for index in range(16):
+        frame = case.empty_frame()
+        for supercell in range(lower, case.layout.supercells):
+            pattern = rng.choice(tuple(EDGE_CELLS))
+            case.put_supercell(frame, index % MODULES, supercell,
+                               edge_codes(rng, pattern, rng.random() < 0.4))
+        case.frame(start, frame)
+        start += 2
+    return case
+
+
 # per-case checks of what each case is about
 
 def check_r2(case, model, outputs):
@@ -930,6 +1009,44 @@ def check_workload(case, model, outputs):
     assert 380 <= len(sent) <= 420 and truncated > 10
 
 
+def check_empty_edges(case, model, outputs):
+    footprints = model.layout.footprint
+    lower = case.lower
+    upper = case.upper
+
+    def x_of(word):
+        return (word >> 12) & 0x1F
+
+    def y_of(word):
+        return (word >> 7) & 0x1F
+
+    # module 0 comes first, layouts in order from cycle 10
+    objects = [crossing_at(model, 10 + 2 * index).objects for index in range(len(EDGE_LAYOUTS))]
+    singles = objects[0]
+    assert x_of(singles[upper]) == 8 and x_of(singles[upper + 1]) < 8
+    assert x_of(singles[lower + 1]) == 8 and x_of(singles[lower]) < 8
+    singles = objects[1]
+    assert y_of(singles[upper]) == 8 and y_of(singles[upper + 1]) < 8
+    for layout, first, second in ((2, upper, upper + 2), (3, upper + 2, upper)):
+        pairs = objects[layout]
+        assert footprint(pairs[first]) == footprints[first, "east"] and x_of(pairs[first]) == 24
+        assert footprint(pairs[second]) == footprints[second, "east"] and x_of(pairs[second]) < 24
+    for layout, first, second in ((4, upper, upper + 2), (5, upper + 2, upper)):
+        pairs = objects[layout]
+        assert y_of(pairs[first]) == 8 and y_of(pairs[second]) < 8
+    pairs = objects[6]
+    assert footprint(pairs[lower]) == footprints[lower, "north"] and y_of(pairs[lower]) == 24
+    assert footprint(pairs[lower + 2]) == footprints[lower + 2, "north"]
+    assert x_of(pairs[lower + 2]) == 8
+    pairs = objects[7]
+    assert footprint(pairs[upper + 1]) == footprints[upper + 1, "east"]
+    assert x_of(pairs[upper + 1]) == 24 and y_of(pairs[upper + 1]) == 8
+    pairs = objects[8]
+    assert footprint(pairs[upper + 1]) == footprints[upper + 1, "east"]
+    assert x_of(pairs[upper + 1]) < 24 and y_of(pairs[upper + 1]) < 8
+    assert all(not crossing.trunc for crossing in model.crossings if not crossing.transition)
+
+
 CHECKS = {
     "r2_merge_row": check_r2,
     "r3_north_pairs": check_r3,
@@ -944,12 +1061,14 @@ CHECKS = {
     "table_map": check_table_map,
     "workload": check_workload,
     "density_clamp": check_density_clamp,
+    "empty_edges": check_empty_edges,
 }
 
 BUILDERS = (
     case_workload, case_r1_short_class, case_r2_merge_row, case_r3_north_pairs,
     case_r4_orbit_wrap, case_r8_phase_move, case_r9_saturation, case_trunc,
     case_order_by_position, case_tiny_energy, case_table_map, case_density_clamp, case_no_bcr,
+    case_empty_edges,
 )
 
 

@@ -117,6 +117,21 @@ def test_north_pair_beside_hot_neighbours(lanes):
     assert objects[7] == 0
 
 
+def test_whole_cells_of_empty_edges():
+    # an empty super-cell 4 and an east-only super-cell 5 give a pair at x = 24
+    cells = [0] * 32
+    cells[9] = 0x2C
+    cells[19], cells[27] = 0x0A, 0x05
+    objects = module_objects(Layout(16), partition(100), 0, cells, 0)
+    assert objects[0] == object_word(0, 0, 8, 8, 0x2C)
+    assert objects[4] == object_word(0, 12, 24, 2, 0x0F)
+    assert objects[5] == 0
+
+    # two half-LSB units in the pair's first super-cell take it below 24
+    cells[16] = 0x01
+    objects = module_objects(Layout(16), partition(100), 0, cells, 0)
+    assert objects[4] == object_word(0, 12, 22, 2, 0x0F)
+
 def test_weight_index_of_upper_cells():
     # WSEL1 bits 11:10 give cell 21 weight 2, which takes its 100 away
     layout = Layout(16)
