@@ -148,9 +148,9 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory part-gds part-abstract || status=1; \
+	$(MAKE) --no-print-directory part-place part-gds part-abstract || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
+	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
 	for step in flat-timing clock-insertion scan-shift fourstate; do \
 		$(MAKE) --no-print-directory $$step || status=1; \

@@ -37,7 +37,7 @@ set_output_delay {*}$outside -max 4.0 $south_band_outputs
 set_output_delay {*}$outside -min 0.0 $south_band_outputs
 
 # Objects
-# The top compacts all 48 objects into eight slots in one cycle: about 8.0 ns of logic at ss,
+# The top compacts all 32 objects into eight slots in one cycle: about 8.0 ns of logic at ss,
 # 1.0 ns of wire into the band, 0.3 ns of setup and 0.4 ns of skew. We keep 2.1 ns for the
 # output register's clock to output and the wire to our north edge.
 set_output_delay {*}$outside -max 10.0 [get_ports {obj_data[*]}]
