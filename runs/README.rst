@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Slack is setup at ss_100C_1v60 in
+One row per run that decided something. RTL freeze is at commit dc5818b:
+after it an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. Slack is setup at ss_100C_1v60 in
 the functional mode, hold at the fast corner after the clock tree, or with
 ideal clocks where the stage has none. Overflow is the global router's
 estimate in tracks. Records of the runs are beside this file.
@@ -49,3 +51,43 @@ estimate in tracks. Records of the runs are beside this file.
      -
      - 245,880 (cells), 3.65 mm2 die
      - stc_top_route.rst
+   * - top-l16-route
+     - stc_top
+     - GDS, whole sign-off OPEN (slew at partition outputs listed)
+     - +0.926
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 263,515 (cells), 3.70 mm2 die
+     - stc_top_route.rst
+   * - part-l16-route
+     - stc_part
+     - GDS, whole sign-off OPEN (control mutants)
+     - +0.264
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 167,110 (cells), 294,630 die
+     - stc_part_route.rst
+   * - signoff-84df189
+     - stc_part
+     - GDS, whole sign-off OPEN (control mutants)
+     - +0.439
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 179,236 (cells), 296,031 die
+     - signoff.rst
+   * - signoff-84df189
+     - stc_top
+     - GDS, whole sign-off OPEN (levels)
+     - +0.414
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 259,820 (cells), 3.71 mm2 die
+     - signoff.rst
