@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,775 x
-2,170 um in sky130hd. It contains four hardened partitions and four SRAM
-macros, routes on met1 to met5 and is handed over as GDS, LEF, Liberty, a
-netlist, SPEF and SDC for the ``func`` and ``scan`` modes. The module data
-enter on the south edge and the output slots leave on the north edge. The
-link receivers therefore sit along the south side of the block and the
-serializers along the north side.
+Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,694 x
+2,192 um (3.71 mm2) in sky130hd. It contains four hardened partitions and
+four SRAM macros, routes on met1 to met5 and is handed over as GDS, LEF,
+Liberty, a netlist, SPEF and SDC for the ``func`` and ``scan`` modes. The
+module data enter on the south edge and the output slots leave on the
+north edge. The link receivers therefore sit along the south side of the
+block and the serializers along the north side.
 
 Clocks
 ------
@@ -33,9 +33,11 @@ Clocks
 Both clocks shift at 25 MHz in the ``scan`` mode. The port budgets count
 from the mean clock arrival at the registers inside the block, and the
 receivers and serializers around the core must be balanced to the same
-insertion delay. The planned insertion is about 4.0 ns, and the
-specification's limit is 6.0 ns. The measured figure comes with the
-block's timing views.
+insertion delay. Measured on the routed block, ``core_clk`` reaches its
+flops and SRAM clock pins 3.03 to 3.59 ns after the pin at ss and 1.10 to
+1.28 ns at ff, with 0.56 ns of skew at ss and 0.18 ns at ff. The
+specification's limits are 6.0 ns and 0.7 ns. The block's timing views
+give the mean arrival.
 
 Resets
 ------
@@ -82,21 +84,24 @@ The ports, their widths and their edges are listed in the Interface
 section "Top-level ports". Pin positions and pitches are in the design
 plan, section "Pins", and the port budgets in its section "Port budgets".
 Each module's 112 input pins lie directly below the partition that serves
-it, in module order from the west, and each receiver should abut the south
-edge below its group of pins. The output slots and the fast command
-occupy 592 um in the middle of the north edge, the AHB-Lite ports 186 um
-of the east edge and the reset and scan ports 163 um of the west edge,
-all beside the band of top logic above the partitions.
+it, about 3.4 um apart over 377 um, in module order from the west, and
+each receiver should abut the south edge below its group of pins. The
+output slots and the fast command occupy 592 um in the middle of the north
+edge, the AHB-Lite ports 186 um of the east edge and the reset and scan
+ports 163 um of the west edge, both of these beside the band of top logic
+above the partitions.
 
 Power
 -----
 
-The block has one supply and one ground. Its straps are met4 (vertical)
-and met5 (horizontal), and they end on the core boundary on all four
-edges, where the chip ring must connect to them. The static IR drop of the
-block is held to 3% of the supply, shared as 2% for the top level and 1%
-for the partitions, with 6 mW assumed for each SRAM. The drop of the chip
-ring up to the strap ends comes on top of this.
+The block has one supply and one ground. Its straps are met4 (vertical,
+every 54.28 um) and met5 (horizontal, every 27.2 um), and they end on the
+core boundary on all four edges, where the chip ring must connect to them.
+The static IR drop of the block is held to 3% of the supply, shared as 2%
+for the top level and 1% for the partitions, with 6 mW assumed for each
+SRAM. The routed block shows 0.12% on the top's grid, an estimate because
+of the assumed SRAM power, and 0.007% inside a partition. The drop of the
+chip ring up to the strap ends comes on top of this.
 
 Scan
 ----
@@ -104,19 +109,19 @@ Scan
 The block has 11 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. Chains 0 to 7 run through the partitions, chains 8 and 9
 through the top ``core_clk`` registers and chain 10 through the ``hclk``
-registers. The longest are the two top chains, planned at about 2,050
-flops each. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
+registers. The longest are the two top chains, with 1,983 and 1,982
+flops. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
 and clocks both clock pins at 25 MHz. ``test_mode`` bypasses the reset
 synchronisers, letting ``core_rst_n`` act directly, and it holds the clock
 gates open. In the functional mode both pins are 0. The SRAM macros are
 not on the chains.
 
-Estimates
----------
+Measured figures and estimates
+------------------------------
 
 The SRAM macros have a typical Liberty view only. Every timing figure on a
 macro path is therefore an estimate that carries a 10% derate, and the
 macro power for the IR analysis is the assumed 6 mW each, not a
-characterised figure. The block size, the planned insertion delay and the
-chain lengths above are planning figures, which the layout, the timing
-views and the scan netlist of the delivered block replace.
+characterised figure, so the top's IR drop is an estimate too. The block
+size, the clock arrivals, the partition's IR drop and the chain lengths
+above are measured on the routed layout.

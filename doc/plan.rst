@@ -9,7 +9,7 @@ nonempty ones to six output links. The core runs on ``core_clk`` at 80 MHz,
 two cycles per crossing, and is configured over AHB-Lite on ``hclk`` at
 50 MHz. The top level ``stc_top`` holds four copies of the hardened
 partition ``stc_part``, one per module, four SRAM macros for the pileup
-table and about 18,000 cells of its own.
+table and about 16,000 cells of its own.
 
 Ports, cycle timing, the object format and the registers are specified in
 the Interface document, which this plan cites by section.
@@ -216,128 +216,145 @@ Floorplan
 The data flow from the south edge to the north edge. The partitions take
 their inputs straight from the south pins, the top logic sits in a band
 directly north of them, and only the 98 output bits and the fast command
-cross the macro field.
+cross the macro field. The figures in this section are measured on the
+routed layout.
 
 ::
 
    y (um)
-   2170 +-------------------------------------------------------+
+   2192 +-------------------------------------------------------+
         | north band: output and fast-command registers         |
-   1976 |            +------------+    +------------+           |
-        |            |   SRAM2    |    |   SRAM3    |  MX       |
-   1579 |            +------------+    +------------+           |
-        |        channel: dout1 registers, median update        |
-   1519 |            +------------+    +------------+           |
-        |            |   SRAM0    |    |   SRAM1    |  R0       |
-   1121 |            +------------+    +------------+           |
-        |                                                       |
-   1061 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
+   2070 |       +------------+            +------------+        |
+        |       | SRAM2, MX  |            | SRAM3, R180|        |
+   1673 |       +------------+            +------------+        |
+        |       channel: dout1 registers, median update         |
+   1570 |       +------------+            +------------+        |
+        |       | SRAM0, R0  |            | SRAM1, MY  |        |
+   1172 |       +------------+            +------------+        |
+   1109 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
         | south band: taps, running sums, density, compaction,  | AHB
         | register block, AHB slave at the east end             | pins
-    821 | +----------+ +----------+ +----------+ +----------+   |
+    789 | +----------+ +----------+ +----------+ +----------+   |
         | |    P0    | |    P1    | |    P2    | |    P3    |   |
-     16 | +----------+ +----------+ +----------+ +----------+   |
+     22 | +----------+ +----------+ +----------+ +----------+   |
       0 +-------------------------------------------------------+
            mod0_cells   mod1_cells  core_clk mod2_cells  mod3_cells
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The first synthesis measured 141,359 um2 of cells for the partition,
-without scan. The flow swaps every register for its scan twin after the
-floorplan, and in sky130hd the scan flop is 6.26 um2 larger than the plain
-one at every drive strength. The 2,323 registers therefore add 14,533 um2
-(10.3%). The ``scan_en`` net then needs a buffer tree to its 2,323 loads,
-which we estimate at one buf_4 (7.5 um2) per 16 flops, about 1,200 um2.
-Together that is 11% on the measured area.
+The flow sizes the partition from its synthesised netlist at the
+specification's 50% starting utilisation, with a core twice as tall as it
+is wide. At 16 lanes the synthesis gives 16,316 cells, 2,323 of them
+registers, with 141,846 um2 of cell area.
 
 ::
 
-   cell area  = 141,359 + 14,533 + 1,200 = 157,100 um2
-   core area  = 157,100 / 0.50          = 314,200 um2
-   1:2 shape  = w x 2w = 314,200        ->  w = 396.3 um, h = 792.6 um
+   core area    = 141,846 / 0.50                = 283,692 um2
+   1:2 shape    = w x 2w                         ->  w = 376.6 um
+   width        = 819 sites                      = 376.74 um
+   height       = 2 x 376.74 = 753.48, 278 rows  = 756.16 um
+   utilisation  = 141,846 / (376.74 x 756.16)    = 49.8%
+   block        = core + 10 sites, 2 rows each side = 385.94 x 767.04 um
 
-On the placement grid (0.46 um sites, 2.72 um rows) the core becomes 862
-sites by 292 rows, 396.52 x 794.24 um, at 49.9% with scan. A margin of 10
-sites at either side and 2 rows at top and bottom keeps the core on whole
-sites and rows of the top, so the block is 405.72 x 805.12 um. The
-partition is tall and narrow because four of them stand side by side along
-the south edge.
+The margin is whole sites and rows, so the top can place the partition on
+its own rows. Scan is left out of the sizing. After the floorplan the
+layout swaps each of the 2,323 registers for its scan twin, which is
+6.26 um2 larger at every drive strength and adds 14,542 um2 in all. That
+swap, the tap cells and the repairs in placement bring the core to about
+63% when placed. The routed partition holds 20,106 cells and fills 64.6%
+of its core with 179,236 um2 of cells and about 4,730 um2 of tap cells.
+
+The outline follows each synthesis, so a few hundred um2 more of cells can
+add a site or a row to it and move the top's die with it. The 20 fF output
+load and the top's 0.75 ns slew limit in the partition's constraints show
+this. They added 487 um2 (0.3%) to the synthesis, one site and one row to
+the outline, and 2 x 3 um to the die.
 
 Die
 ~~~
 
-The widest row is the row of partitions. The specification allows
-channels of at most 40 um, and the widest on the site grid is 39.56 um
-(86 sites).
+The row of partitions sets the width. The specification allows channels
+of at most 40 um, and the widest on the site grid is 39.56 um (86 sites).
 
 ::
 
-   row of partitions  = 4 x 405.72 + 3 x 39.56 = 1,741.6 um
-   macro field width  = 2 x 479.78 + 3 x 60    = 1,139.6 um
-   macro field height = 2 x 397.5 + 3 x 60     =   975.0 um
+   row of partitions = 4 x 385.94 + 3 x 39.56  = 1,662.44 um
+   side margins      = 2 x 15.64 (34 sites)    =    31.28 um
+   die width         = 1,693.72, rounded up    =  1,694    um
 
-The 60 um around each macro, between them and on their outer sides,
-leaves room for the wires to the macro pins, which lie on all four sides,
-and for full rows of cells in the channel between the two rows.
+The side margins take the east and west pins and the strap ends. The macro
+field is 2 x 479.78 + 150 = 1,109.56 um wide and leaves about 276.5 um of
+the core free on either side of it.
 
-The south band holds most of the top logic, for which we have no synthesis
-at 16 lanes yet. At 24 lanes the first synthesis of the top measured about
-20,900 cells, 208,000 um2 and 4,670 registers, of which the compaction
-took 7,560 cells. With 32 objects in place of 48 we take a third off the
-compaction and keep the rest as it was, although the update and tap paths
-also shrink by a third. This planning estimate of about 18,400 cells,
-184,000 um2 and 4,200 registers therefore errs high. Scan flops and their
-``scan_en`` tree bring it to about 212,000 um2. At 55% density that is
-386,000 um2, which is 217 um of height across the die. We plan 240 um,
-because the band also carries the east-west buses described under
-"Routing channels". The north band holds about 100 registers and their
-pin buffers, and its height is set by routing. The 100 output and command
-wires come up the gap between the macro columns and fan out along the
-edge, which 60 um of band would carry. We plan 120 um for now, with room
-for the pin and hold buffers and two pairs of met5 straps, and shrink the
-band once the first layout shows what it uses.
+The height is the stack from the south edge. Each band of top logic has
+the height that routing needed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 56 14 14
 
    * - Band, south to north
      - Height (um)
      - Top edge (um)
-   * - South margin, for the pin drops and input buffers
+   * - South margin, 2 rows
+     - 5.44
+     - 5.44
+   * - Module input buffers, 6 rows
      - 16.32
-     - 16.32
+     - 21.76
    * - Partitions
-     - 805.12
-     - 821.44
+     - 767.04
+     - 788.80
    * - South band
-     - 240.00
-     - 1,061.44
-   * - Macro field, including 60 um below, between and above the rows
-     - 975.00
-     - 2,036.44
-   * - North band
-     - 120.00
-     - 2,156.44
-   * - North margin
-     - 13.56
-     - 2,170.00
+     - 320.00
+     - 1,108.80
+   * - Below row A, 60 um and 3.52 um of grid alignment
+     - 63.52
+     - 1,172.32
+   * - SRAM row A
+     - 397.50
+     - 1,569.82
+   * - Channel between the rows, 100 um and 2.98 um of alignment
+     - 102.98
+     - 1,672.80
+   * - SRAM row B
+     - 397.50
+     - 2,070.30
+   * - North band, 60 um above row B and the output registers
+     - 80.00
+     - 2,150.30
+   * - Unused alignment reserve and rounding to whole rows
+     - 28.42
+     - 2,178.72
+   * - North margin, 13 um and rounding to whole microns
+     - 13.28
+     - 2,192.00
 
-The die is 1,775 x 2,170 um (3.85 mm2). Its width is the row of partitions
-with about 17 um on either side for the edge pins and the strap ends. The
-four macros take 0.76 mm2, 20% of the die, and the planned cell area of
-the partitions and the top about 0.84 mm2. On either side of the macro
-field about 360 um of the die holds no macro. The placer may use that
-room for buffers and for top logic near the macro pins, and it is the
-reserve if the top comes out larger than estimated.
+The south band holds the compaction, whose wiring set its height. At 240
+um about 900 nets crossed its centre cut, where the first floorplan had
+counted 450, and global routing overflowed there. At 320 um, with the
+measures under "Routing channels", it routes with no overflow. The north
+band holds the output and fast-command registers and the wires to the 100
+north pins, and 80 um carries them. The channel between the SRAM rows
+holds the 128 read-data registers and the update logic. Each SRAM row is
+moved north by up to 6 rows to align its write edge on the router's grid,
+and the die keeps 12 rows (32.64 um) for this wherever the rows fall. This
+floorplan uses 6.50 um of them. The other 26.14 um and 2.28 um of rounding
+to whole rows lie unused above the north band.
+
+The die is 1,694 x 2,192 um, which is 3,713,248 um2 (3.71 mm2). This
+routed area is the top's goal on ``die_area_um2`` in the specification's
+limits, which take it at RTL freeze. It carries no margin beyond the
+alignment reserve, which the die needs because the rows fall elsewhere
+whenever the partition outline changes. The four SRAMs take 0.76 mm2 (21%
+of the die) and the routed cells of the partitions and the top 0.98 mm2.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the planning positions of the lower-left corners. The floorplan
-script finds the instances by query and snaps them to the site and
-routing grids.
+The floorplan script finds the instances by query and places them at
+these lower-left corners.
 
 .. list-table::
    :header-rows: 1
@@ -348,30 +365,34 @@ routing grids.
      - y (um)
      - Orientation
    * - P0 to P3 (modules 0 to 3)
-     - 16.56, 461.84, 907.12, 1,352.40
-     - 16.32
+     - 15.64, 441.14, 866.64, 1,292.14
+     - 21.76
      - R0
    * - Memories 0 and 1, row A
-     - 377.72, 917.50
-     - 1,121.44
-     - R0
+     - 292.10, 921.84
+     - 1,172.32
+     - R0, MY
    * - Memories 2 and 3, row B
-     - 377.72, 917.50
-     - 1,578.94
-     - MX
+     - 292.10, 921.84
+     - 1,672.80
+     - MX, R180
 
 The macro has its read data ``dout1`` and the port 1 clock on its north
-edge, and its write data, port 0 clock and write mask on its south edge.
-Row A stands in R0 and row B is mirrored (MX). Each ``dout1`` edge then
-faces the channel between the rows, where the update logic sits. The
-write ports then face the south band (row A) and the north band (row B),
-and the write data reach them through the gap between the macro columns
-or around the outer sides of the field, with a full cycle to do so. Note
-that the port 1 address is split over three edges of the macro (four bits
-on the south edge, three and ``csb1`` on the east edge, one on the north
-edge), and the read address register drives around the macro too. It also
-has a full cycle. No macro stands against the core edge, since its pins
-lie on all four sides.
+edge. Its write data, write mask and port 0 clock lie on the western half
+of its south edge, and the rest of the write port on its west edge, while
+the read address lies on its east edge and the east end of its south edge.
+Row A stands as drawn in the macro view and row B is mirrored about the
+horizontal axis, so every ``dout1`` faces the channel between the rows.
+The east column is also mirrored about the vertical axis. The write ports
+then lie at the outer corners of the field and face the free core beside
+it, and the read addresses of all four macros face the gap between the
+columns. No macro stands against the core edge, since its pins lie on all
+four sides.
+
+The read-data registers are placed straight across from their ``dout1``
+pins and held there during global placement, because they have half a
+cycle. The update logic then gathers around them in the channel between
+the rows.
 
 All four partitions are placed R0 with the clock pin at the middle of
 their north edge, and the four placed contexts differ only in their
@@ -391,60 +412,52 @@ route on met1 to met4, and the top on met1 to met5.
    * - Channel
      - Size (um)
      - Tracks along it
-     - Planned use
+     - Use
    * - Between partitions, three
-     - 39.56 x 805
+     - 39.56 x 767
      - 86 met2, 43 met4
-     - Clock trunk and its buffers in the P1 to P2 channel, top straps.
-       The channels are equal so that the four contexts match
+     - Clock input in the P1 to P2 channel. The channels are equal so
+       that the four contexts match
    * - South band
-     - 240 x 1,775
-     - 705 met1, 352 met3, 70 met5
-     - About 450 east-west wires at the centre cut
-   * - Below row A
-     - 60 x 1,140
-     - 176 met1, 88 met3, 17 met5
-     - Row A write ports, overflow of the south band
-   * - Gap between the macro columns
-     - 60 x 975
-     - 130 met2, 65 met4
-     - Output slots and fast command, write and read address wires
-   * - Beside the macro field, two
-     - 360 x 975
-     - 782 met2, 391 met4 each
-     - Write and read address wires of the outer macro edges, taps and
-       write data around the field
-   * - Between the macro rows
-     - 60 x 1,775
-     - 176 met1, 88 met3, 17 met5
-     - ``dout1`` registers and update logic, about 80 wires at the cut
-       between the two macro columns
+     - 320 x 1,662
+     - 941 met1, 470 met3, 94 met5
+     - About 900 nets at the centre cut
+   * - Gap between the SRAM columns
+     - 150 x 898
+     - 326 met2, 163 met4
+     - Output slots, fast command and read addresses
+   * - Beside the SRAM field, two
+     - 276 x 898
+     - 601 met2, 300 met4 each
+     - Write data, mask and address of all four macros
+   * - Between the SRAM rows
+     - 103 x 1,110
+     - 302 met1, 151 met3, 30 met5
+     - ``dout1`` registers and update logic
    * - North band
-     - 120 x 1,775
-     - 352 met1, 176 met3, 35 met5
+     - 108 x 1,662
+     - 318 met1, 159 met3, 31 met5
      - The 100 output and command wires
 
-Across the macro field the demand is about 350 wires past row A (taps,
-table access data, the row A write data, the output slots) and about 200
-past row B, against about 2,500 vertical tracks in the gap and beside the
-field.
-
-The centre cut of the south band is the one to watch. One compaction block
-sits at the centre, next to the tap select and the running sums, so the
-cut carries the objects, taps, density and configuration of two
-partitions, about 450 wires. Against it stand some 640 free tracks (met3,
-met5 less its straps and a third of met1), so the compaction needs no
-first level near the partitions.
+Soft blockages keep cells out of the gap between the SRAM columns, out of
+a 50 um square at each outer corner of row A, where the write wiring turns
+into the south band, and out of 8 rows above the partitions, where their
+north pins turn east or west. The top's met4 straps repeat every 54.28 um
+(see "Power"). Detailed routing of the top leaves no violation. Global
+routing leaves no edge short of tracks, and 16 edges over their derated
+capacity by 17 tracks in all. Most of them lie in the input buffer rows
+under the east end of P0, and the rest at the south-east corner of SRAM 1.
 
 Pins
 ~~~~
 
 The 112 input pins of each module sit directly below its partition, at the
 same offsets as the ``cell_in`` pins of the partition, and each input wire
-is a straight drop of about 16 um through its input buffer. Spread evenly
-over the whole edge, the 448 bits would sit 3.96 um apart (1,775 / 448),
-and grouping them under the partitions at about 3.5 um costs little
-against that. The other edges are lightly loaded.
+runs straight up through its input buffer in the 6 rows below the
+partition. Spread evenly over the whole edge, the 448 bits would sit
+3.78 um apart (1,694 / 448), and grouping them under the partitions at
+about 3.4 um costs little against that. The other edges are lightly
+loaded.
 
 .. list-table::
    :header-rows: 1
@@ -458,37 +471,38 @@ against that. The other edges are lightly loaded.
    * - South
      - ``mod0_cells`` to ``mod3_cells``, in module order from the west
      - 448
-     - 4 x 397 um, under the core of each partition
-     - About 3.5 um (7 or 8 tracks), met2
+     - 4 x 377 um, under the core of each partition
+     - About 3.4 um (7 or 8 tracks), met2
    * - South
      - ``core_clk``
      - 1
-     - x = 887.3 um, the middle of the P1 to P2 channel
+     - x = 847.09 um, the met2 track nearest the middle of the P1 to P2
+       channel (846.86 um)
      - met2
    * - North
      - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
      - 100
-     - 592 um, centred on the gap between the macro columns
+     - 592 um, centred on the gap between the SRAM columns
      - 5.98 um (13 tracks), met2
    * - East
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
      - 92
-     - 186 um, beside the south band
+     - 186 um, centred on the south band
      - 2.04 um (3 tracks), met3
    * - West
      - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 25
-     - 163 um, beside the south band
+     - 163 um, centred on the south band
      - 6.80 um (10 tracks), met3
 
 The partition spreads its 112 ``cell_in`` pins evenly along the south
-edge of its core (396.5 um), so they fall on met2 tracks 3.2 or 3.7 um
+edge of its core (376.74 um), so they fall on met2 tracks 3.22 or 3.68 um
 apart. Its other 249 pins (the Interface section "Partition stc_part"
-lists them) are on the north edge, grouped by bus with ``core_clk`` at the
-middle. Spread over the core width they are about 1.6 um apart (three or
-four met2 tracks). The pin plan is the same for the four copies, because
-they share one layout.
+lists them) are on the north edge with ``core_clk`` at the middle. The
+rest are grouped by bus, inputs from the west and outputs to the east,
+about 1.5 um apart (three or four met2 tracks). The pin
+plan is the same for the four copies, because they share one layout.
 
 Timing budgets
 --------------
@@ -501,12 +515,12 @@ and wire at the slow corner (ss, 1.60 V, 100 C):
    12.5 period - 0.4 uncertainty - 0.7 clock-to-output - 0.5 setup = 10.9 ns
    10.9 / 1.05 (5% derate)                                         = 10.4 ns
 
-A path that crosses between the top and a partition also loses the 0.7 ns
-skew budget. For wires we plan on 1.0 ns per mm. A buf_8 driving 400 um of
-met3 takes about 0.38 ns at the slow corner, and the wire resistance adds
-little. Gate delays below come from the slow Liberty tables at 0.3 ns
-input slew, and all of these are planning figures until the first
-placement.
+A path that crosses between the top and a partition also loses the skew
+between the levels, which the port budgets take as 0.4 ns. For wires we
+plan on 1.0 ns per mm. A buf_8 driving 400 um of met3 takes about 0.38 ns
+at the slow corner, and the wire resistance adds little. Gate delays below
+come from the slow Liberty tables at 0.3 ns input slew, and all of these
+are planning figures.
 
 SRAM read
 ~~~~~~~~~
@@ -563,8 +577,8 @@ classes, or 16-to-1 if the module is decoded a cycle ahead.
      - 6.7
 
 Either form fits. None of the loop depends on ``LANES``, since the eight
-differences of a beat are summed in the cycle before. The adder must not be a ripple chain, whose 24 carry
-stages take about 10 ns on their own.
+differences of a beat are summed in the cycle before. The adder must not
+be a ripple chain, whose 24 carry stages take about 10 ns on their own.
 
 Divider and compaction
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -578,11 +592,9 @@ the planning level, and it is the first claim on the spare latency cycle.
 
 The compaction works in cycle 7 on the last four objects of each
 partition, whose empty flags arrive with them. The ranks of the first four
-are registered a cycle earlier. From the partition output register to the
-compaction register we have 9.7 ns (10.4 ns less the 0.7 ns skew). The
-wire from the outer partitions to the centre takes about 1.0 ns, and the
-ranks of the 16 late objects and the select of four slots take about 6 ns
-of logic.
+are registered a cycle earlier. The ranks of the 16 late objects and the
+select of four slots get the time that the ``obj_data`` budget leaves the
+top (see "Port budgets").
 
 Port budgets
 ~~~~~~~~~~~~
@@ -630,76 +642,72 @@ The minimum input and output delays are 0 ns. The setup uncertainty is
 0.4 ns on ``core_clk`` and 0.6 ns on ``hclk``, and the hold uncertainty is
 50 ps on both. ``hclk`` and ``core_clk`` carry no port budget.
 
-The partition port budgets are derived in the constraints from the top
-floorplan and the top port budgets. We give a first cut here. For each
-partition port we find the register at the top end of the path and its
-distance from the farthest partition pin across the south band. The
-budget is then the top side of the path:
-
-* input delay = 0.7 skew + 0.7 clock-to-output + wire + top logic,
-* output delay = 0.7 skew + wire + top logic + 0.5 setup,
-
-rounded up. The partition keeps the rest of 12.1 ns (period less
-uncertainty). For ``cell_in`` the top side is the pin budget of 5.0 ns,
-the pin buffer and the 16 um drop (0.3 ns) and the skew. ``obj_data`` is
-the exception. The compaction is the long side of that path, and the
-partition keeps only the 2.1 ns that its output register and buffer need.
-Because one set of budgets must hold in all four contexts, the distances
-are those of the outer partitions.
+The partition port budgets count from the mean clock arrival at the
+partition's registers, like the top's. Each gives the top's side of the
+path, from the top register or pin at its far end, as a sum rounded up,
+and the partition keeps the rest of 12.1 ns (the period less the
+uncertainty). One set of budgets must hold in all four placed contexts, so
+the distances are those of the outer partitions. The paths to and from top
+registers carry 0.4 ns of skew between those registers and the partition's
+mean. In the routed core at ss the top registers arrive up to 0.49 ns
+after the mean of a partition's flops, which is more than the 0.4 ns
+assumed. Flat timing still leaves at least +1.505 ns of setup slack at ss
+and +0.104 ns of hold slack at ff on the paths through the partition pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 30 12 10 12
+   :widths: 26 7 43 11 13
 
    * - Port
      - Dir
-     - Top end of the path
-     - Distance
+     - Top side of the path (ns)
      - Budget (ns)
      - Partition (ns)
    * - ``cell_in``
      - in
-     - South pins
-     - 16 um
-     - 6.0
-     - 6.1
-   * - ``beat``, ``tap_sel``, ``density``, ``core_rst_n``
+     - The top's own input budget of 5.0, then 0.5 for its port buffer
+       and under 100 um of wire to the partition's south edge
+     - 5.5
+     - 6.6
+   * - ``beat``, ``tap_sel``, ``density``, ``module_id``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - Registers and reset synchroniser, south band centre
-     - 1.0 mm
-     - 2.5
-     - 9.6
-   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - From registers in the south band: clock to output 0.6, up to
+       700 um of buffered wire 1.0, skew 0.4
+     - 2.0
+     - 10.1
+   * - ``core_rst_n``
      - in
-     - Register block, east end
-     - 1.6 mm
-     - 3.5
-     - 8.6
-   * - ``tap_cells``
+     - From the top's synchroniser to all four partitions: clock to
+       output 0.6, up to 2,000 um of buffered tree 3.0, skew 0.4
+     - 4.0
+     - 8.1
+   * - ``tap_cells``, ``cfg_rdata``
      - out
-     - Tap select and register (1.4 ns of select)
-     - 1.0 mm
+     - To the tap select and the register block: up to 1,400 um of wire
+       2.4, four-way select 0.8, setup 0.3, skew 0.4
      - 4.0
      - 8.1
    * - ``obj_data``
      - out
-     - Compaction register (about 6 ns of logic)
-     - 1.0 mm
+     - To the compaction register: wire into the band 1.0, compaction of
+       the 32 objects about 8.0, setup 0.3, skew 0.4
      - 10.0
      - 2.1
-   * - ``cfg_rdata``
-     - out
-     - Register block (1.4 ns of select)
-     - 1.6 mm
-     - 4.5
-     - 7.6
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - From and to the west pins: up to 2,000 um of buffered wire 3.0,
+       the top's port buffer 0.6, skew 0.4
+     - 4.0
+     - 8.1
 
-The output register for ``obj_data`` must therefore sit by the north edge
-of the partition. The scan ports are timed only in the scan mode, at
-40 ns, with 15 ns on each side as a first cut. ``scan_en`` and
-``test_mode`` are constant in each mode, and ``module_id`` is tied. On the
-minimum side we count the skew against the partition. Hold across the
-boundary is then repaired inside the partition, once for all four copies.
+``module_id`` is tied at the top and timed like the other south-band
+inputs. The test ports are used only in shift, at 40 ns. ``obj_data``
+leaves the partition's output register, which must therefore sit by its
+north edge. Every partition output is held to 20 fF of load (one top
+buffer and about 100 um of wire) and to at most 0.75 ns of slew, the top's
+limit. On the minimum side the budgets are 0 ns, and hold across the
+boundary is repaired inside the partition, once for all four copies.
 
 Clocks
 ------
@@ -731,72 +739,49 @@ no capture check.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the south edge and runs north up the
-channel between P1 and P2 to a trunk in the south band. From the trunk the
-tree feeds the four partition clock pins, the top registers and both clock
-pins of each macro. Inside each partition a separate tree runs from its
-clock pin, and the top tree is balanced to that insertion delay. The arrival
-at a partition pin plus the insertion inside the partition must then equal
-the arrival at the top registers and at the macro pins. The macro clock pins
-are sinks of the same tree as the top registers and not of a separate macro
-tree, since a macro has no internal clock tree to balance.
+``core_clk`` enters at the middle of the south edge, in the channel
+between P1 and P2. One tree feeds the four partition clock pins, the top
+registers and both clock pins of each macro. Inside each partition a
+separate tree runs from its clock pin, and the top tree builder reads that
+insertion delay from the partition's timing view and balances the four
+clock pins against it. The macro clock pins are sinks of the same tree as
+the top registers, since a macro has no internal clock tree to balance,
+and the tree is built to a skew bound of 0.3 ns.
 
 The specification allows at most 6.0 ns of insertion to every flop and
-macro clock pin. These are the planning figures at the slow corner.
+macro clock pin and 0.7 ns of skew across partitions and macros. Flat
+timing of the routed core, with both levels extracted, measures these
+arrivals of ``core_clk``, the same in both modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 48 14 16
+   :widths: 16 16 16 16 14 12
 
-   * - Segment
-     - Length
-     - Delay (ns)
-   * - Pin to the trunk, up the P1 to P2 channel
-     - 0.9 mm
-     - 0.9
-   * - Trunk to the partition clock pins (P1 and P2 padded to match P0
-       and P3)
-     - 0.8 mm
-     - 0.8
-   * - Inside the partition, pin to flops through one clock gate
-     - 1.0 mm
-     - 2.3
-   * - Total to the partition flops
-     -
-     - 4.0
-   * - Trunk to the top sinks, padded so that they also arrive at 4.0 ns
-       (the farthest, at the east end of the north band, is 2.0 mm away)
-     - 2.0 mm
-     - 3.1
-
-All sinks of ``core_clk`` then land near 4.0 ns, 2.0 ns inside the
-limit. The ``hclk`` tree serves only the AHB slave at the east end, about
-0.3 mm from its pin, and we plan about 1 ns.
-
-The skew across partitions and macros must stay within 0.7 ns. We share
-it out as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Share
+   * - Corner
+     - Partition flops (ns)
+     - Top registers (ns)
+     - SRAM clock pins (ns)
+     - Insertion (ns)
      - Skew (ns)
-   * - Spread inside one partition
-     - 0.25
-   * - Mismatch between the four partition clock pins
-     - 0.10
-   * - Top registers and macro pins against the mean partition arrival
-     - 0.25
-   * - Reserve
-     - 0.10
-   * - Total
-     - 0.70
+   * - ss, 1.60 V, 100 C
+     - 3.05 to 3.22
+     - 3.18 to 3.59
+     - 3.03 to 3.54
+     - 3.592
+     - 0.558
+   * - ff, 1.95 V, -40 C
+     - 1.12 to 1.19
+     - 1.16 to 1.28
+     - 1.10 to 1.24
+     - 1.279
+     - 0.180
 
-Sign-off also holds the registers on port paths within 0.5 ns of the
-mean arrival, which this split keeps. Insertion and skew are measured on
-flat timing of the assembled core, where partition flops, top flops and
-macro pins are seen together.
+Inside the partition the clock arrives 1.67 ns after its clock pin at ss,
+with 0.10 ns of skew. The insertion figure covers every flop of both
+clocks. The skew at ss runs from the port 0 clock of SRAM 0 (3.034 ns) to
+a read-data register of SRAM 3 (3.592 ns). The arrivals at the SRAM pins
+come from the standard-cell tree and are measured, while every delay
+inside the macro is an estimate.
 
 Modes
 ~~~~~
@@ -864,48 +849,83 @@ the clock of the other side. The hardware clear of 256 cycles after
 Power
 -----
 
-The top straps are met4 (vertical) and met5 (horizontal). The partition
-grid has met1 rails and met4 straps, which end in met4 pins. The top joins
-the partition pins and the met4 supply pins of the macros from met5. The
-core is fed from the chip ring at its four edges, and the sources for the
-IR analysis are therefore the strap ends on the core boundary.
+The top's grid has met1 rails, met4 straps 1.6 um wide every 54.28 um and
+met5 straps 3.2 um wide every 27.2 um. The met4 pitch is twice the usual
+because each met4 strap takes a stack of vias down to every rail, which
+blocks the met2 and met3 tracks beside it. The partition's grid has met1
+rails and met4 straps 1.6 um wide every 27.6 um, which end in met4 pins.
+The top's met5 straps cross them and the met4 supply rings of the macros
+and join them. The core is fed from the chip ring at its four edges, and
+the sources for the IR analysis are therefore the strap ends on the core
+boundary.
 
-The specification allows 3% of static drop per rail, assuming 6 mW per SRAM,
-24 mW for the four. Each level is analysed alone. The partition is fed at its met4 pins, and the
-top is analysed from the core boundary to the partition pins and the macro
-pins. Because a cell in a partition sees the two drops in series, the 3% is
-shared out as 2% for the top (36 mV of 1.8 V) and 1% for the partition (18
-mV), and both are locked in the specification's limits. The top gets the
-larger share because its straps carry the current of the whole core over
-about 0.9 mm from the edges to the centre of the south band. The partition
-straps carry only the current of one partition to the nearest met5 via. The
-strap widths and pitch are set from the first IR analysis with the activity
-of the workload run.
+The specification allows 3% of static drop per rail, assuming 6 mW per
+SRAM. Each level is analysed alone. The partition is fed at its met4
+straps, and the top is analysed from the core boundary to the partition
+pins and the macro pins. A cell in a partition sees the two drops in
+series, so the 3% is shared out as 2% for the top (36 mV of 1.8 V) and 1%
+for the partition (18 mV), and both are locked in the specification's
+limits. The top gets the larger share because its straps carry the
+current of the whole core in from the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Static drop
+     - Limit
+     - Basis
+   * - Top grid
+     - 0.12% (2.2 mV)
+     - 2%
+     - Estimate, with 6 mW assumed per SRAM
+   * - Partition
+     - 0.007% (0.12 mV)
+     - 1%
+     - Measured, 11.2 mW from the workload's activity
 
 Scan
 ----
 
 The design has 11 scan chains, with ports on the west edge. Chain
 2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
-registers, and chain 10 holds the ``hclk`` registers. The partition's 2,323
-registers give its two chains about 1,160 flops each. The top's core
-chains are longer, about 2,050 flops each on the estimate of 4,200 top
-registers, and one load takes about 82 us at 25 MHz. The scan ports are
-declared in the RTL of both levels with their outputs tied low, and the
-chains are stitched by location after placement. No chain ends on the
-first flop of a synchroniser, and the macros are not on any chain.
+registers, and chain 10 holds the ``hclk`` registers. The partition's
+2,323 registers give its two chains 1,162 and 1,161 flops. In the routed
+top chains 8 and 9 hold 1,983 and 1,982 flops and chain 10 holds 86, so
+one load takes about 79 us at 25 MHz. The scan ports are declared in the
+RTL of both levels with their outputs tied low, and the chains are
+stitched by location after placement. No chain ends on the first flop of
+a synchroniser, and the macros are not on any chain.
 
-Planning figures
-----------------
+Measured and estimated figures
+------------------------------
 
-The partition figures rest on its first synthesis at 16 lanes (16,373
-cells, 2,323 registers and 141,359 um2, measured), with the scan swap and
-the ``scan_en`` tree added as an estimate. The top's own figures (18,400
-cells, 4,200 registers, 212,000 um2 with scan) are a planning estimate
-scaled from its first synthesis at 24 lanes. The height of the south band,
-the length of the top scan chains and so the die height follow from it,
-and they are recomputed from the top's first synthesis at 16. The wire, gate and clock delays above come from
-the slow Liberty tables with a simple repeater model and are planning
-figures until the first placement and clock tree. The SRAM macros have a
-typical Liberty view only, so every figure on a macro path is an estimate
-and carries the 10% derate.
+Every measured figure in this plan comes from the sign-off run of both
+levels from a clean build, whose figures are recorded in
+``runs/signoff.csv``. The partition outline, the die, the band heights, the
+placement, the pin positions, the clock arrivals, the chain lengths and
+the partition's IR drop are measured on its routed layout and its flat
+timing. The gate and wire delays under "Timing budgets" and the port
+budgets rest on the slow Liberty tables with a simple repeater model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slack (ns)
+     - ``stc_part``
+     - ``stc_top``
+     - Flat core
+   * - Setup, ss, both modes
+     - +0.439
+     - +0.414
+     - +0.414
+   * - Hold, ff, both modes
+     - +0.088
+     - +0.124
+     - +0.102
+
+The SRAM macros have a typical Liberty view only, so every figure on a
+macro path, the SRAM power and the top's IR drop are estimates, and macro
+delays carry the 10% derate.

@@ -87,7 +87,7 @@ estimate in tracks. Records of the runs are beside this file.
      - +0.414
      - 0
      - +0.124
-     - 0
+     - 17 over the derated capacity on 16 edges, none short of tracks
      - 0
      - 259,820 (cells), 3.71 mm2 die
      - signoff.rst
