@@ -58,7 +58,7 @@ def microns(value, block):
 
 # Flow settings
 
-def flow_settings(root, level):
+def flow_settings(root, level, results):
     config = os.path.join(root, "flow", level, "config.mk")
     flow_home = os.environ.get("FLOW_HOME", "")
     if not os.path.isfile(config) or not flow_home:
@@ -73,7 +73,7 @@ def flow_settings(root, level):
     )
     result = subprocess.run(
         ["make", "-s", "-f", "-", f"DESIGN_CONFIG={config}", f"PROJECT_DIR={root}",
-         f"RESULTS_DIR={os.path.join(root, 'build', level)}", f"NAMES={names}"],
+         f"RESULTS_DIR={results}", f"NAMES={names}"],
         input=printer, capture_output=True, text=True, cwd=root)
     if result.returncode:
         raise RuntimeError(f"make could not read {config}: {result.stderr.strip()}")
@@ -528,7 +528,8 @@ def main():
     def_path = args.def_path or os.path.join(root, "build", args.level, "3_place.def")
 
     try:
-        settings = flow_settings(root, args.level)
+        # The flow's settings name the views under the level's results, the DEF's folder
+        settings = flow_settings(root, args.level, os.path.dirname(os.path.abspath(def_path)))
         db, block = load(settings, def_path)
         print(f"{args.level}: {def_path}")
         if args.level == "stc_part":
