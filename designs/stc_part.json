@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=test_mode"
     ],
     "instance": "dut.g_part[0].u_part"
   },

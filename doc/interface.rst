@@ -582,7 +582,17 @@ transfers end with ERROR, and module data and fast commands are ignored
 until the first BCR after the core reset.
 
 In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
-the clock gates are held open.
+the clock gates are held open. The core reset then acts and releases at once
+in both domains, so that with ``hresetn`` high a transfer that starts in the
+first ``hclk`` cycle after ``core_rst_n`` rises is served. A register behind
+a clock gate loads on every ``core_clk`` edge, whatever its enable. The
+partition registers of all four modules therefore take the configuration
+write data on every edge, and that data is the ``hwdata`` of the last
+transfer that the slave passed to the core, a read's included. After a write
+of a word to any partition register, every partition register of every
+module reads back that word cut to its width, as long as the following reads
+carry the same ``hwdata``. Test mode serves structural test, and the trigger
+outputs are not specified in it.
 
 Partition ``stc_part``
 ----------------------
