@@ -118,7 +118,7 @@ ci:
 
 # Flat timing of the assembled core, clock insertion and skew, scan shift through every chain
 
-.PHONY: flat-timing clock-insertion scan-shift
+.PHONY: flat-timing clock-insertion scan-shift partition-budgets
 flat-timing:
 	BUILD=$(BUILD) bash tools/flat_timing.sh
 
@@ -127,3 +127,6 @@ clock-insertion:
 
 scan-shift:
 	BUILD=$(BUILD) bash tools/scan_shift.sh
+
+partition-budgets:
+	BUILD=$(BUILD) FLAT_DONE=$(FLAT_DONE) bash tools/partition_budgets.sh
