@@ -155,4 +155,5 @@ signoff:
 	for step in flat-timing clock-insertion scan-shift fourstate; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
+	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \
 	exit $$status

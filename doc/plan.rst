@@ -265,11 +265,12 @@ swap, the tap cells and the repairs in placement bring the core to about
 63% when placed. The routed partition holds 20,106 cells and fills 64.6%
 of its core with 179,236 um2 of cells and about 4,730 um2 of tap cells.
 
-The outline follows each synthesis, so a few hundred um2 more of cells can
-add a site or a row to it and move the top's die with it. The 20 fF output
-load and the top's 0.75 ns slew limit in the partition's constraints show
-this. They added 487 um2 (0.3%) to the synthesis, one site and one row to
-the outline, and 2 x 3 um to the die.
+Until RTL freeze the outline followed each synthesis, and a few hundred
+um2 more of cells could add a site or a row to it and move the top's die
+with it. At freeze we fixed it at 819 sites and 278 rows, the figures
+above. Later syntheses fill it to just under 50% (142,299 um2 with the
+final port loads, 49.95%), and the floorplan stops the flow if the cells
+would fill more than 51% of the core.
 
 Die
 ~~~
@@ -644,70 +645,103 @@ The minimum input and output delays are 0 ns. The setup uncertainty is
 
 The partition port budgets count from the mean clock arrival at the
 partition's registers, like the top's. Each gives the top's side of the
-path, from the top register or pin at its far end, as a sum rounded up,
-and the partition keeps the rest of 12.1 ns (the period less the
-uncertainty). One set of budgets must hold in all four placed contexts, so
-the distances are those of the outer partitions. The paths to and from top
-registers carry 0.4 ns of skew between those registers and the partition's
-mean. In the routed core at ss the top registers arrive up to 0.49 ns
-after the mean of a partition's flops, which is more than the 0.4 ns
-assumed. Flat timing still leaves at least +1.505 ns of setup slack at ss
-and +0.104 ns of hold slack at ff on the paths through the partition pins.
+path, from the top register or pin at its far end, and the partition keeps
+the rest of 12.1 ns (the period less the uncertainty). One set must hold in
+all four placed contexts. The first cut came from distances on the
+floorplan. Flat timing of the routed core showed that the reset tree, the
+configuration bus and the compaction's reach across the south band take
+longer than that cut allowed, so each budget is now the latest arrival (or
+the latest required time) over the four copies, with about 0.5 to 1 ns
+added. The margin column is the smallest left in the routed core of the
+sign-off run, over both modes at ss and ff.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 7 43 11 13
+   :widths: 26 7 41 11 15
 
    * - Port
      - Dir
-     - Top side of the path (ns)
+     - Top side of the path
      - Budget (ns)
-     - Partition (ns)
+     - Margin (ns)
    * - ``cell_in``
      - in
-     - The top's own input budget of 5.0, then 0.5 for its port buffer
-       and under 100 um of wire to the partition's south edge
-     - 5.5
-     - 6.6
-   * - ``beat``, ``tap_sel``, ``density``, ``module_id``,
-       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - The top's input budget of 5.0, its port buffer and the buffered
+       wire to the partition's south edge
+     - 8.0
+     - 1.53
+   * - ``beat``, ``tap_sel``, ``density``, ``module_id``
      - in
-     - From registers in the south band: clock to output 0.6, up to
-       700 um of buffered wire 1.0, skew 0.4
-     - 2.0
-     - 10.1
+     - From registers in the south band
+     - 4.5
+     - 0.69
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - From the register block, one buffer tree to all four copies
+     - 6.5
+     - 0.95
    * - ``core_rst_n``
      - in
-     - From the top's synchroniser to all four partitions: clock to
-       output 0.6, up to 2,000 um of buffered tree 3.0, skew 0.4
-     - 4.0
-     - 8.1
-   * - ``tap_cells``, ``cfg_rdata``
+     - From the top's synchroniser, one buffer tree to all four copies
+     - 5.0
+     - 1.83
+   * - ``tap_cells``
      - out
-     - To the tap select and the register block: up to 1,400 um of wire
-       2.4, four-way select 0.8, setup 0.3, skew 0.4
+     - To the tap select in the south band
      - 4.0
-     - 8.1
+     - 0.73
+   * - ``cfg_rdata``
+     - out
+     - To the read select at the east end of the band
+     - 5.5
+     - 0.88
    * - ``obj_data``
      - out
-     - To the compaction register: wire into the band 1.0, compaction of
-       the 32 objects about 8.0, setup 0.3, skew 0.4
+     - To the compaction register: the wire into the band and the
+       compaction of the 32 objects
      - 10.0
-     - 2.1
+     - 0.82
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, out
-     - From and to the west pins: up to 2,000 um of buffered wire 3.0,
-       the top's port buffer 0.6, skew 0.4
-     - 4.0
-     - 8.1
+     - From and to the west pins and the next copy's chain
+     - 7.0
+     - 0.87
 
-``module_id`` is tied at the top and timed like the other south-band
-inputs. The test ports are used only in shift, at 40 ns. ``obj_data``
-leaves the partition's output register, which must therefore sit by its
-north edge. Every partition output is held to 20 fF of load (one top
-buffer and about 100 um of wire) and to at most 0.75 ns of slew, the top's
-limit. On the minimum side the budgets are 0 ns, and hold across the
-boundary is repaired inside the partition, once for all four copies.
+``module_id`` is tied at the top, and ``scan_en`` and ``test_mode`` are
+held by case analysis in both modes, so they carry no timed path. The test
+ports are used only in shift, at 40 ns. ``obj_data`` leaves the
+partition's output register, which must therefore sit by its north edge.
+On the minimum side the budgets are 0 ns, and hold across the boundary is
+repaired inside the partition, once for all four copies.
+
+The partition is closed with a load on each output, and its timing views
+offer that load as the output's maximum capacitance, so the top's repair
+buffers any net that would load it more. Without that limit the loads grew
+with every round: a stronger output driver let the top leave longer nets
+unbuffered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Load (fF)
+     - Largest in the routed top (fF)
+   * - ``tap_cells``
+     - 155
+     - 117
+   * - ``cfg_rdata``
+     - 140
+     - 102
+   * - ``obj_data``
+     - 145
+     - 96
+   * - ``scan_out``
+     - 65
+     - 14
+
+Every output is also held to the top's slew limit of 0.75 ns.
+``make partition-budgets`` measures all of this in the flat sessions of
+the routed core.
 
 Clocks
 ------

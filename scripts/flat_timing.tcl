@@ -145,6 +145,9 @@ if {[catch {
   set file [open $reports/summary.txt w]
   puts $file $summary
   close $file
+
+  # Partition port budgets in the same session, with a verdict of their own
+  source scripts/partition_budgets.tcl
 } message]} {
   puts "FAIL flat timing $mode $corner: $message"
   exit 1

@@ -73,3 +73,16 @@ build = "sed -i \"0,/[.]SCE([^)]*)/s//.SCE(1'b0)/\" build/stc_part/6_final.v"
 command = "bash tools/scan_shift.sh"
 says = "FAIL scan shift stc_part"
 needs = ["build/stc_part/6_final.v", "build/stc_top/6_final.v", "build/stc_part/scan_chains.txt", "build/stc_top/scan_chains.txt"]
+
+# Partition port budgets: the reset's budget cut below its arrival in the placed top
+[[fault]]
+name = "reset_budget_too_tight"
+build = "sed -i 's/-max 5.0 \\[get_ports core_rst_n\\]/-max 1.0 [get_ports core_rst_n]/' constraints/stc_part/ports.sdc"
+command = "bash tools/partition_budgets.sh"
+says = "core_rst_n: late at core_rst_n"
+needs = [
+  "build/stc_part/6_final.def",
+  "build/stc_top/6_final.def",
+  "build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
+  "build/stc_top/views/stc_part.lef",
+]

@@ -17,3 +17,39 @@ if {[info exists ::env(VIEW_RULES)]} {
 }
 
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_FILE)
+
+# Output loads as the view's limit
+# The block was closed with the SDC's load on each output, so the view offers that load as
+# max_capacitance in place of the output driver's own limit. The top's repair then buffers
+# any net that would load an output beyond it.
+set output_loads [dict create]
+foreach port [all_outputs] {
+  set load [sta::port_ext_pin_cap $port max]
+  if {$load > 0.0} {
+    dict set output_loads [get_full_name $port] [expr {$load * 1e12}]
+  }
+}
+
+set view [open $::env(VIEW_FILE)]
+set lines [split [read $view] "\n"]
+close $view
+
+set pin ""
+set limited 0
+set edited {}
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[dict exists $output_loads $pin] && [regexp {^(\s*)max_capacitance : } $line -> indent]} {
+    set line [format "%smax_capacitance : %.5f;" $indent [dict get $output_loads $pin]]
+    incr limited
+  }
+  lappend edited $line
+}
+if {$limited != [dict size $output_loads]} {
+  error "view limits $limited of [dict size $output_loads] loaded outputs"
+}
+
+set view [open $::env(VIEW_FILE) w]
+puts -nonewline $view [join $edited "\n"]
+close $view
+puts "View: max_capacitance of $limited outputs set to their SDC loads"

@@ -1,4 +1,4 @@
-# Outline from the synthesised cell area: a core twice as tall as wide at 50% utilisation
+# Partition outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,14 +16,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core in whole sites and rows
-set utilization 0.50
-set aspect 2.0
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($aspect * $sites * $site_width / $row_height))}]
+# Core in whole sites and rows, fixed at RTL freeze
+# The outline was sized from the synthesis at freeze, a core twice as tall as wide at 50%.
+# It no longer follows the synthesis, so that the top's die stays put, and we stop if the
+# cells outgrow it.
+set sites 819
+set rows 278
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$utilization > 0.51} {
+  error [format "synthesised cells fill %.1f%% of the fixed core, over 51%%: size the outline again" \
+    [expr {100.0 * $utilization}]]
+}
 
 # The margins are whole sites and rows too, so that the top can place the partition on its own rows.
 set margin_x [expr {10 * $site_width}]

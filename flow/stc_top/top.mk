@@ -13,6 +13,10 @@ override PART_GDS := $(abspath $(PART_GDS))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 TOP_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
+
+# Every layout stage times and repairs against the partition's views of all corners, so each
+# runs again when one of them changes.
+PART_VIEWS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PART_ABSTRACT)/stc_part_$(corner).lib)
 export PART_ABSTRACT PART_GDS
 
 include tools/top.mk
@@ -47,7 +51,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize_top,$(TOP_LIBS) $(TOP_RTL))
 	grep -E 'FLOW-04[0-6]' $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/floorplan.tcl \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/floorplan.tcl \
 		flow/stc_top/pins.tcl flow/stc_top/pdn.tcl flow/stc_top/post_floorplan.tcl \
 		flow/common/scan_swap.tcl FORCE
 	$(stamp)
@@ -55,7 +59,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(TOP_FLOW) flo
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call flow,stc_top,do-yosys do-1_synth do-floorplan)
 
-$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/common/scan_stitch.tcl \
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PART_VIEWS) $(TOP_FLOW) flow/common/scan_stitch.tcl \
 		flow/stc_top/input_buffers.tcl flow/stc_top/place_repair.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
@@ -63,13 +67,13 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call flow,stc_top,do-place)
 
 # Clock tree, routing and finishing
-$(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP_FLOW) flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/3_place.odb $(PART_VIEWS) $(TOP_FLOW) flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call flow,stc_top,$(TOP_CTS_VARS) do-cts)
 
-$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(TOP_FLOW) flow/stc_top/pre_global_route.tcl flow/common/antennas.tcl FORCE
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_global_route.tcl flow/common/antennas.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
