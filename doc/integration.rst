@@ -34,8 +34,8 @@ Both clocks shift at 25 MHz in the ``scan`` mode. The port budgets count
 from the mean clock arrival at the registers inside the block, and the
 receivers and serializers around the core must be balanced to the same
 insertion delay. Measured on the routed block, ``core_clk`` reaches its
-flops and SRAM clock pins 3.03 to 3.59 ns after the pin at ss and 1.10 to
-1.28 ns at ff, with 0.56 ns of skew at ss and 0.18 ns at ff. The
+flops and SRAM clock pins 3.31 to 3.61 ns after the pin at ss and 1.18 to
+1.33 ns at ff, with 0.30 ns of skew at ss and 0.14 ns at ff. The
 specification's limits are 6.0 ns and 0.7 ns. The block's timing views
 give the mean arrival.
 
@@ -100,7 +100,7 @@ core boundary on all four edges, where the chip ring must connect to them.
 The static IR drop of the block is held to 3% of the supply, shared as 2%
 for the top level and 1% for the partitions, with 6 mW assumed for each
 SRAM. The routed block shows 0.12% on the top's grid, an estimate because
-of the assumed SRAM power, and 0.007% inside a partition. The drop of the
+of the assumed SRAM power, and 0.006% inside a partition. The drop of the
 chip ring up to the strap ends comes on top of this.
 
 Scan

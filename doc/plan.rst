@@ -245,8 +245,8 @@ Partition outline
 
 The flow sizes the partition from its synthesised netlist at the
 specification's 50% starting utilisation, with a core twice as tall as it
-is wide. At 16 lanes the synthesis gives 16,316 cells, 2,323 of them
-registers, with 141,846 um2 of cell area.
+is wide. At RTL freeze the synthesis at 16 lanes gave 16,316 cells, 2,323
+of them registers, with 141,846 um2 of cell area.
 
 ::
 
@@ -262,15 +262,15 @@ its own rows. Scan is left out of the sizing. After the floorplan the
 layout swaps each of the 2,323 registers for its scan twin, which is
 6.26 um2 larger at every drive strength and adds 14,542 um2 in all. That
 swap, the tap cells and the repairs in placement bring the core to about
-63% when placed. The routed partition holds 20,106 cells and fills 64.6%
-of its core with 179,236 um2 of cells and about 4,730 um2 of tap cells.
+63% when placed. The routed partition holds 19,884 cells and fills 63.7%
+of its core with 176,777 um2 of cells and about 4,730 um2 of tap cells.
 
 Until RTL freeze the outline followed each synthesis, and a few hundred
 um2 more of cells could add a site or a row to it and move the top's die
 with it. At freeze we fixed it at 819 sites and 278 rows, the figures
-above. Later syntheses fill it to just under 50% (142,299 um2 with the
-final port loads, 49.95%), and the floorplan stops the flow if the cells
-would fill more than 51% of the core.
+above. The synthesis with the final port budgets fills 49.4% of it
+(140,749 um2), and the floorplan stops the flow if the cells would fill
+more than 51% of the core.
 
 Die
 ~~~
@@ -345,11 +345,15 @@ floorplan uses 6.50 um of them. The other 26.14 um and 2.28 um of rounding
 to whole rows lie unused above the north band.
 
 The die is 1,694 x 2,192 um, which is 3,713,248 um2 (3.71 mm2). This
-routed area is the top's goal on ``die_area_um2`` in the specification's
-limits, which take it at RTL freeze. It carries no margin beyond the
-alignment reserve, which the die needs because the rows fall elsewhere
-whenever the partition outline changes. The four SRAMs take 0.76 mm2 (21%
-of the die) and the routed cells of the partitions and the top 0.98 mm2.
+routed area is the top's goal on ``die_area_um2``, which joins the
+specification's limits at RTL freeze. Until the locked limits carry it,
+the top's sign-off configuration holds it as a goal of its own. It carries
+no margin beyond the alignment reserve, which the die needed while the
+partition outline followed each synthesis and the rows fell elsewhere with
+it. With the outline now fixed, the 28.42 um left unused above the north
+band could be given back in a later floorplan. The four SRAMs take 0.76 mm2
+(21% of the die) and the routed cells of the partitions and the top 0.98
+mm2.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -798,22 +802,22 @@ arrivals of ``core_clk``, the same in both modes.
      - Insertion (ns)
      - Skew (ns)
    * - ss, 1.60 V, 100 C
-     - 3.05 to 3.22
-     - 3.18 to 3.59
-     - 3.03 to 3.54
-     - 3.592
-     - 0.558
+     - 3.31 to 3.45
+     - 3.37 to 3.61
+     - 3.38 to 3.58
+     - 3.611
+     - 0.301
    * - ff, 1.95 V, -40 C
-     - 1.12 to 1.19
-     - 1.16 to 1.28
-     - 1.10 to 1.24
-     - 1.279
-     - 0.180
+     - 1.18 to 1.30
+     - 1.21 to 1.33
+     - 1.21 to 1.32
+     - 1.326
+     - 0.144
 
-Inside the partition the clock arrives 1.67 ns after its clock pin at ss,
-with 0.10 ns of skew. The insertion figure covers every flop of both
-clocks. The skew at ss runs from the port 0 clock of SRAM 0 (3.034 ns) to
-a read-data register of SRAM 3 (3.592 ns). The arrivals at the SRAM pins
+Inside the partition the clock arrives 1.61 ns after its clock pin at ss,
+with 0.08 ns of skew. The insertion figure covers every flop of both
+clocks. The skew at ss runs from a register of partition 3 (3.310 ns) to a
+range register of the register block (3.611 ns). The arrivals at the SRAM pins
 come from the standard-cell tree and are measured, while every delay
 inside the macro is an estimate.
 
@@ -915,9 +919,9 @@ current of the whole core in from the edges.
      - 2%
      - Estimate, with 6 mW assumed per SRAM
    * - Partition
-     - 0.007% (0.12 mV)
+     - 0.006% (0.12 mV)
      - 1%
-     - Measured, 11.2 mW from the workload's activity
+     - Measured, 10.8 mW from the workload's activity
 
 Scan
 ----
@@ -952,13 +956,13 @@ budgets rest on the slow Liberty tables with a simple repeater model.
      - ``stc_top``
      - Flat core
    * - Setup, ss, both modes
-     - +0.439
-     - +0.414
-     - +0.414
+     - +0.315
+     - +1.405
+     - +0.315
    * - Hold, ff, both modes
-     - +0.088
-     - +0.124
-     - +0.102
+     - +0.085
+     - +0.114
+     - +0.069
 
 The SRAM macros have a typical Liberty view only, so every figure on a
 macro path, the SRAM power and the top's IR drop are estimates, and macro

@@ -91,3 +91,43 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 259,820 (cells), 3.71 mm2 die
      - signoff.rst
+   * - budgets-round-1
+     - both
+     - GDS, sign-off and flat timing; partition budgets FAIL, die over its goal
+     - +0.404 (flat)
+     - 0
+     - +0.114 (flat)
+     -
+     - 0
+     - 3,722,016 die
+     - partition_budgets.rst
+   * - budgets-round-2
+     - both
+     - GDS, sign-off and flat timing; partition budgets FAIL on output loads
+     - +0.315 (flat)
+     - 0
+     - +0.073 (flat)
+     -
+     - 0
+     - 3.71 mm2 die
+     - partition_budgets.rst
+   * - signoff-dbfa30c
+     - stc_part
+     - GDS, whole sign-off OPEN (control mutants)
+     - +0.315
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 176,777 (cells), 296,031 die
+     - signoff.rst
+   * - signoff-dbfa30c
+     - stc_top
+     - GDS, whole sign-off OPEN (levels); partition budgets PASS
+     - +1.405
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 261,316 (cells), 3.71 mm2 die
+     - signoff.rst

@@ -1,21 +1,23 @@
 Sign-off of both levels from a clean build
 ==========================================
 
-``make signoff NUM_CORES=8`` on commit 84df189 rebuilt both levels from an
+``make signoff NUM_CORES=8`` on commit dbfa30c rebuilt both levels from an
 empty build folder to GDS, ran the sign-off command on the partition and
 then on the top, both with ``--record`` (the figures are in
 ``signoff.csv`` beside this file), and then the project's own checks of the
-assembled core. The RTL is the frozen RTL of commit dc5818b.
+assembled core. The RTL is the frozen RTL of commit dc5818b. The make
+target ended with status 0.
 
 Verdicts, as the command printed them::
 
    SIGNOFF OPEN stc_part (not signed off): 26 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
    SIGNOFF OPEN stc_top (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, record
 
-The only open item is the partition's control mutants (11 of 20 caught, 14
+The only open item is the partition's control mutants (12 of 20 caught, 14
 needed). The top's ``levels`` check is open only because the partition's own
-run is. The partition's survivors and why no test at the pins reaches them
-are in ``signoff/pending``.
+run is. The partition's survivors and why no test reaches them are in
+``signoff/pending``. The top's goals (die area among them) and its ten
+planted faults passed.
 
 Main figures
 ------------
@@ -27,55 +29,78 @@ Main figures
      - stc_part
      - stc_top
    * - Setup slack, ss_100C_1v60, both modes (ns)
-     - +0.439
-     - +0.414
+     - +0.315
+     - +1.405
    * - Hold slack, ff_n40C_1v95, both modes (ns)
-     - +0.088
-     - +0.124
+     - +0.085
+     - +0.114
    * - Clock latency / skew at ss (ns)
-     - 1.668 / 0.100
-     - 3.179 / 0.390 (top registers)
+     - 1.615 / 0.082
+     - 3.306 / 0.229 (top registers)
    * - Synthesised cells
-     - 16,316
-     - 15,974 (81,221 over all levels)
+     - 16,337
+     - 16,134 (81,465 over all levels)
    * - Placed cells
-     - 20,106
-     - 26,685
+     - 19,884
+     - 26,382
    * - Die (um2)
      - 296,031
      - 3,713,248
    * - Utilisation (%)
-     - 64.6
-     - 61.8 (macros included)
+     - 63.7
+     - 61.9 (macros included)
    * - Router violations, DRC, LVS
      - 0, clean, clean
      - 0, clean, clean
    * - Power on the workload, tt (mW)
-     - 11.18
-     - 96.90 (81.01 in the SRAMs, estimate)
+     - 10.82
+     - 95.08 (79.59 in the SRAMs, estimate)
    * - Static IR drop (%, limit)
-     - 0.0068 (1.0)
+     - 0.0064 (1.0)
      - 0.124 (2.0)
    * - Bench: cycles per crossing, latency (cycles)
      - 2.0, 10
      - 2.0, 10
+   * - Coverage, lines / branches (%)
+     - 100 / 100
+     - 100 / 99.2
+   * - Mutants caught, all / control
+     - 29 of 30 / 12 of 20
+     - 29 of 30 / 18 of 20
 
 The project's own checks, from the same run::
 
-   PASS flat timing func ss_100C_1v60 setup_wns 0.414 setup_tns 0.000 hold_wns 0.301 hold_tns 0.000 boundary_setup 1.505 boundary_hold 0.482 sinks 13351
-   PASS flat timing func ff_n40C_1v95 setup_wns 2.495 setup_tns 0.000 hold_wns 0.102 hold_tns 0.000 boundary_setup 6.006 boundary_hold 0.104 sinks 13351
-   PASS flat timing scan ss_100C_1v60 setup_wns 0.414 setup_tns 0.000 hold_wns 0.301 hold_tns 0.000 boundary_setup 3.159 boundary_hold 0.482 sinks 13351
-   PASS flat timing scan ff_n40C_1v95 setup_wns 2.495 setup_tns 0.000 hold_wns 0.102 hold_tns 0.000 boundary_setup 7.571 boundary_hold 0.104 sinks 13351
-   PASS clock insertion func ss_100C_1v60: 3.592 ns at u_update.g_slice[3].u_slice.estimates[20]$_DFF_P_/CLK (core_clk), limit 6.0
-   PASS clock skew func ss_100C_1v60: 0.558 ns on core_clk, from g_memory[0].u_sram.u_macro/clk0 at 3.034 to u_update.g_slice[3].u_slice.estimates[20]$_DFF_P_/CLK at 3.592, limit 0.7
-   PASS clock insertion func ff_n40C_1v95: 1.279 ns at u_update.g_slice[3].u_slice.estimates[20]$_DFF_P_/CLK (core_clk), limit 6.0
-   PASS clock skew func ff_n40C_1v95: 0.180 ns on core_clk, from g_memory[0].u_sram.u_macro/clk0 at 1.099 to u_update.g_slice[3].u_slice.estimates[20]$_DFF_P_/CLK at 1.279, limit 0.7
+   PASS flat timing func ss_100C_1v60 setup_wns 0.315 setup_tns 0.000 hold_wns 0.382 hold_tns 0.000 boundary_setup 1.620 boundary_hold 0.444 sinks 13351
+   PASS flat timing func ff_n40C_1v95 setup_wns 2.784 setup_tns 0.000 hold_wns 0.069 hold_tns 0.000 boundary_setup 6.218 boundary_hold 0.069 sinks 13351
+   PASS flat timing scan ss_100C_1v60 setup_wns 1.405 setup_tns 0.000 hold_wns 0.382 hold_tns 0.000 boundary_setup 3.352 boundary_hold 0.444 sinks 13351
+   PASS flat timing scan ff_n40C_1v95 setup_wns 2.784 setup_tns 0.000 hold_wns 0.069 hold_tns 0.000 boundary_setup 7.795 boundary_hold 0.069 sinks 13351
+   PASS clock insertion func ss_100C_1v60: 3.611 ns at u_regs.range_first[21]$_DFFE_PP1P_/CLK (core_clk), limit 6.0
+   PASS clock skew func ss_100C_1v60: 0.301 ns on core_clk, from g_part[3].u_part/divider.obj_data[59]$_DFF_P_/CLK at 3.310 to u_regs.range_first[21]$_DFFE_PP1P_/CLK at 3.611, limit 0.7
+   PASS clock insertion func ff_n40C_1v95: 1.326 ns at u_update.g_slice[0].u_slice.write_data[4]$_DFF_P_/CLK (core_clk), limit 6.0
+   PASS clock skew func ff_n40C_1v95: 0.144 ns on core_clk, from g_part[3].u_part/config_registers.select_bank[1].word[7]$_SDFF_PP0_/CLK at 1.182 to u_update.g_slice[0].u_slice.write_data[4]$_DFF_P_/CLK at 1.326, limit 0.7
    PASS scan shift stc_part: 2 chains, 0 wrong
    PASS scan shift stc_top: 11 chains, 0 wrong
    PASS fourstate seed 1: 1746 core_clk and 1091 hclk samples, 241 frames, 462 cycles with objects, 0 unknown
+   PASS partition budgets func ss_100C_1v60 late_margin 0.689 early_margin 0.161 timed 1420 constant 20 untimed 0 open 0
+   PASS partition budgets func ff_n40C_1v95 late_margin 2.262 early_margin 0.038 timed 1420 constant 20 untimed 0 open 0
+   PASS partition budgets scan ss_100C_1v60 late_margin 0.689 early_margin 0.161 timed 1416 constant 20 untimed 4 open 0
+   PASS partition budgets scan ff_n40C_1v95 late_margin 2.262 early_margin 0.038 timed 1416 constant 20 untimed 4 open 0
+
+The scan mode's clock insertion and skew equal the functional mode's, and
+four-state seeds 2 and 3 pass like seed 1. The picture in the README,
+``doc/images/stc_top.png``, is this run's ``make top-routed-picture``
+scaled to 320 pixels wide with 256 colours.
 
 Changes since the first whole runs
 ----------------------------------
+
+Against the clean run of commit 84df189, the partition's port budgets now
+hold in all four placed copies (``partition_budgets.rst``). The partition
+closes with larger output loads, which cost it 0.12 ns of setup slack, and
+the top buffers the longer nets from its outputs. The top's own setup slack
+rose from +0.414 to +1.405 ns. The reports of the earlier run are not kept,
+so we have not traced which path set its figure. The bench has a ninth run, in test mode,
+which also runs on both netlists.
 
 The first whole run of the top (runs/stc_top_route.rst) failed its slew
 check at 211 pins, all on nets driven by partition outputs (0.896 ns
