@@ -195,8 +195,8 @@ proc sdc_record {command args} {
 }
 
 proc sdc_source {interpreter file} {
-  # The budget helper measures the partition on its own. Here the flat session gives the mean,
-  # so the helper is left out and at_mean_arrival only marks the delays.
+  # The sign-off's SDC procedures measure the partition on its own. Here the flat session gives
+  # the mean, so they are left out and at_mean_arrival only marks the delays.
   if {[file normalize $file] eq [file normalize /opt/signoff/sdc.tcl]} return
   set handle [open $file]
   set text [read $handle]
@@ -292,9 +292,9 @@ if {[catch {
   }
 
   # Mean clock arrival at each instance's own registers
-  # Every rising-edge register counts, and macros and clock gates are left out, as in the budget
-  # helper. Its reference register's late arrival counts for late data and its early arrival for
-  # early data, so each side here has a mean of its own.
+  # Every rising-edge register counts, and macros and clock gates are left out, as in the
+  # sign-off's at_mean_arrival. Its reference register's late arrival counts for late data and
+  # its early arrival for early data, so each side here has a mean of its own.
   set registers {}
   set mean {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
