@@ -552,8 +552,3 @@ sources.VSS = [
   ["met5", 1675.240, 971.040],
   ["met5", 1675.240, 998.240],
 ]
-
-# Die outline of the first full pass, derived in the plan from the partition's 50% and the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 3713248
