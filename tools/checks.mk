@@ -7,7 +7,7 @@ SIGNOFF_CHECKS := $(BUILD)/signoff/ci
 SIGNOFF_THREADS := 4
 
 .PHONY: lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check
-.PHONY: bench mutants part-ci part-eq early ci
+.PHONY: bench mutants part-bench part-mutants part-ci part-eq early ci
 
 # Model, vectors and RTL
 
@@ -15,12 +15,15 @@ lint-lanes:
 	python3 scripts/lint_lanes.py
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py model/test_part_model.py
 
 cases-check:
 	rm -rf $(CHECKS)/cases
 	python3 model/gen_cases.py --out $(CHECKS)/cases
 	diff -rq tests/cases $(CHECKS)/cases
+	rm -rf $(CHECKS)/part_cases
+	python3 model/gen_part_cases.py --out $(CHECKS)/part_cases
+	diff -rq tests/part_cases $(CHECKS)/part_cases
 
 fourstate:
 	FOURSTATE_DIR=$(BUILD)/fourstate bash tools/fourstate.sh
@@ -44,6 +47,14 @@ bench:
 mutants:
 	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only mutants \
 		--out $(SIGNOFF_CHECKS)/stc_top_mutants
+
+part-bench:
+	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --only design,bench,coverage \
+		--out $(SIGNOFF_CHECKS)/stc_part_bench
+
+part-mutants:
+	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --only mutants \
+		--out $(SIGNOFF_CHECKS)/stc_part_mutants
 
 # Placed partition: constraints, placement and supplies in each mode
 
@@ -93,7 +104,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
-	bench mutants part-ci part-eq early
+	bench mutants part-bench part-mutants part-ci part-eq early
 
 ci:
 	@mkdir -p $(CHECKS)/logs
