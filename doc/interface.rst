@@ -591,8 +591,10 @@ write data on every edge, and that data is the ``hwdata`` of the last
 transfer that the slave passed to the core, a read's included. After a write
 of a word to any partition register, every partition register of every
 module reads back that word cut to its width, as long as the following reads
-carry the same ``hwdata``. Test mode serves structural test, and the trigger
-outputs are not specified in it.
+carry the same ``hwdata``. Test mode serves structural test, and the top's
+trigger outputs (``slot_data``, ``slot_first`` and ``slot_trunc``) are not
+specified in it. The partition's own outputs are, with ``scan_en`` = 0 (see
+"Partition ``stc_part``").
 
 Partition ``stc_part``
 ----------------------
@@ -600,7 +602,7 @@ Partition ``stc_part``
 The partition serves one module and is free-running: every cycle's input is
 processed, and the top knows which outputs belong to a crossing. It uses
 ``core_rst_n`` from the top's synchroniser as a synchronous reset, which
-clears its configuration and control registers.
+clears its configuration registers and its beat flags.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +618,8 @@ clears its configuration and control registers.
    * - ``beat``
      - in
      - 1
-     - 0 in the cycles in which ``cell_in`` holds beat 0
+     - 0 in the cycles in which ``cell_in`` holds beat 0, any sequence
+       allowed
    * - ``tap_sel``
      - in
      - 1
@@ -624,8 +627,7 @@ clears its configuration and control registers.
    * - ``density``
      - in
      - 16
-     - sampled in cycles with ``beat`` = 1, for the crossing that starts in
-       the next cycle
+     - sampled in cycles with ``beat`` = 1, for the rows that follow
    * - ``tap_cells``
      - out
      - 7 x LANES / 2 (56)
@@ -634,9 +636,8 @@ clears its configuration and control registers.
    * - ``obj_data``
      - out
      - 24 x LANES / 4 (96)
-     - positions 0 to LANES / 4 - 1 in cycle T + 7, the rest in cycle
-       T + 8, for beat 0 in cycle T; object i of a cycle in bits
-       24i + 23 .. 24i
+     - cycle t + 6: half of the objects of the crossing formed in cycle t or
+       t - 1; object i of a cycle in bits 24i + 23 .. 24i
    * - ``module_id``
      - in
      - 2
@@ -657,3 +658,162 @@ clears its configuration and control registers.
      - in, out
      - 2, 2
      - two chains
+
+The rules below give ``obj_data``, ``tap_cells`` and ``cfg_rdata`` in every
+cycle, for any sequence on the inputs with ``scan_en`` = 0. A register "as it
+stands in cycle n" holds what the edges up to edge n have loaded.
+
+Regular crossings
+~~~~~~~~~~~~~~~~~
+
+In normal operation beat 0 of a crossing is at the inputs in cycle *T* and
+beat 1 in cycle *T* + 1, and ``density`` carries the crossing's density in
+cycle *T* - 1, together with beat 1 of the crossing before. The crossing's
+objects, as given in "Objects", come out at positions 0 to LANES / 4 - 1 in
+cycle *T* + 7 and at positions LANES / 4 to LANES / 2 - 1 in cycle *T* + 8.
+This follows from the general rules below.
+
+Rows and crossings
+~~~~~~~~~~~~~~~~~~
+
+Input cycle *t* *counts as beat 1* when ``beat`` is 1 in cycle *t* and
+``core_rst_n`` is high in cycles *t* and *t* + 1. Every other cycle counts as
+beat 0.
+
+Every input cycle *t* gives a *row* of LANES cell energies. Lane *i* of the
+row is
+
+   max(energy(code) - P[k], 0)
+
+where *code* is lane *i* of ``cell_in`` in cycle *t*, *k* is the weight index
+of cell b x LANES + i in ``WSEL`` as it stands in cycle *t* + 1, *b* is
+``beat`` in cycle *t*, and P[k] is pileup product *k* as it stands in cycle
+*t* + 1.
+
+The partition also keeps one *held row*. Three registers load only on a
+condition, and each holds its value at the other edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads at edge *e* when, in normal operation
+     - Value loaded
+   * - partition register *r*
+     - ``core_rst_n`` is low in cycle *e* - 1, or cycle *e* - 1 writes
+       register *r*
+     - 0 if ``core_rst_n`` is low in cycle *e* - 1, else ``cfg_wdata`` of
+       cycle *e* - 1 cut to the register's width
+   * - pileup products
+     - ``beat`` is 1 and ``core_rst_n`` is high in cycle *e* - 2
+     - P[k] = floor(D x W[k] / 64) for k = 0 .. 3, with D the ``density``
+       of cycle *e* - 2 and W[k] from ``WEIGHTS`` as it stands in cycle
+       *e* - 1
+   * - held row
+     - cycle *e* - 3 counts as beat 0
+     - the row of cycle *e* - 3
+
+A row therefore uses the density of the last cycle before it in which
+``beat`` was 1 and ``core_rst_n`` high, and the held row in cycle *t* + 2 is
+the row of the last cycle before *t* that counts as beat 0.
+
+The *crossing formed in cycle t* has the held row as it stands in cycle
+*t* + 2 as cells 0 to LANES - 1 and the row of cycle *t* as cells LANES to
+2 x LANES - 1. Its objects follow "Super-cells", "Cold merge", "Footprint
+codes" and "Centroid and energy" from these cell energies, with ``COLD`` as
+it stands in cycle *t* + 2 and the module number from ``module_id``.
+
+``obj_data`` in cycle *t* + 6 holds:
+
+- positions 0 to LANES / 4 - 1 of the crossing formed in cycle *t*, if cycle
+  *t* counts as beat 1;
+- positions LANES / 4 to LANES / 2 - 1 of the crossing formed in cycle
+  *t* - 1, if cycle *t* counts as beat 0.
+
+Object *i* of a cycle is the first of these positions plus *i*. Every field
+of the objects shown in a cycle, the centroids included, comes from that one
+crossing. Three beat sequences show how this works (LANES = 16):
+
+- Beats 0, 1 in cycles *T* and *T* + 1, then beat 0 in *T* + 2: the
+  crossing formed in *T* + 1 is that of cycles *T* and *T* + 1, and it fills
+  cycles *T* + 7 and *T* + 8.
+- Beat 1 repeated, beats 0, 1, 1, 0 in cycles *T* to *T* + 3: cycle
+  *T* + 7 shows positions 0 to 3 of the crossing of cycles *T* and *T* + 1,
+  and cycles *T* + 8 and *T* + 9 show all of the crossing of cycles *T* and
+  *T* + 2. Positions 4 to 7 of the crossing of cycles *T* and *T* + 1 never
+  appear. Rows *T* and *T* + 1 use the density of cycle *T* - 1, and row
+  *T* + 2 that of cycle *T* + 1.
+- Beat 0 repeated, beats 1, 0, 0, 1 in cycles *T* - 1 to *T* + 2: cycle
+  *T* + 7 shows positions 4 to 7 of the crossing formed in cycle *T*, whose
+  cells 16 to 31 are row *T*, taken with the weight indices of cells 0 to 15
+  because its ``beat`` was 0. Cycles *T* + 8 and *T* + 9 show the crossing of
+  cycles *T* + 1 and *T* + 2.
+
+``tap_cells`` in cycle *t* + 2 holds lanes (LANES / 2) h to
+(LANES / 2) h + LANES / 2 - 1 of ``cell_in`` in cycle *t*, with *h* the
+``tap_sel`` of cycle *t*, lane (LANES / 2) h + j in bits 7j + 6 .. 7j.
+
+``cfg_rdata`` in cycle *n* + 1 holds partition register ``cfg_addr`` of cycle
+*n* as it stands in cycle *n*, with unused bits 0, so a write in cycle *n* is
+not seen. Addresses 2 + LANES / 8 to 15 are outside the register map and read
+0.
+
+Reset
+~~~~~
+
+A cycle with ``core_rst_n`` low clears every partition register at the next
+edge, and a write in that cycle is lost. It also makes itself and the cycle
+before it count as beat 0, and the products are not loaded from it. Nothing
+else is reset, so the outputs follow the rules above during a reset and
+after it. There is one more effect. When cycle *t* counts as beat 0 and
+``core_rst_n`` is low in cycle *t* + 2, each nonempty object shown in cycle
+*t* + 6 carries a footprint code from the lower positions. Object *i* is then
+given the single code of position *i*, plus 1 if it is an east pair and 2 if
+it is a north pair.
+
+The data path has no reset (the input stage, the products, the rows, the
+held row and the stages after them up to ``obj_data``), and neither have the
+``tap_cells`` and ``cfg_rdata`` registers. The partition registers are
+cleared only by ``core_rst_n``. After power-up, with cycle 0 the first cycle
+in which the inputs are driven, each value is unknown until it is loaded from
+known values:
+
+- ``tap_cells`` is known from cycle 2.
+- A partition register is known from its first load, by a reset, a write or
+  test mode. ``cfg_rdata`` in cycle *n* + 1 is known when the register read
+  in cycle *n* is, and outside the register map from cycle 1.
+- The products are known after a load at an edge *e* of 2 or more with a
+  known ``WEIGHTS`` in cycle *e* - 1. A row is known when the products and
+  ``WSEL`` that it uses are. The held row is known after it has loaded a
+  known row at an edge of 3 or more. A crossing is known when its two rows
+  and its ``COLD`` are. ``obj_data`` is unknown in cycles 0 to 5 and known
+  in a later cycle when the crossing that it shows is known.
+
+For example, with ``core_rst_n`` low in cycles 0 to 3 and beat 0 in every
+even cycle, the products are first loaded at edge 7 from cycle 5, and
+``obj_data`` is known from cycle 13, the first cycle of the crossing of
+cycles 6 and 7.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 the clock gates are held open. The
+three registers of the table above then load at every edge *e* for which
+``test_mode`` is 1 in cycle *e* - 1, with the values that the table gives:
+
+- Every partition register takes ``cfg_wdata`` of cycle *e* - 1 cut to its
+  width, or 0 while ``core_rst_n`` is low, whatever ``cfg_write`` and
+  ``cfg_addr`` are. When ``test_mode`` is 1 and ``core_rst_n`` high in cycle
+  *n* - 1, ``cfg_rdata`` in cycle *n* + 1 therefore shows the ``cfg_wdata``
+  of cycle *n* - 1, cut to the width of register ``cfg_addr`` of cycle *n*
+  (0 outside the register map).
+- The products are loaded from the ``density`` of cycle *e* - 2 and the
+  ``WEIGHTS`` of cycle *e* - 1, so row *t* uses the density of cycle *t* - 1
+  and the weights of cycle *t*.
+- The held row takes the row of cycle *e* - 3 whatever that cycle counts as,
+  so the crossing formed in cycle *t* has rows *t* - 1 and *t*.
+
+``beat`` still chooses the weight indices of each row and the half shown on
+``obj_data``, and every other rule above is unchanged. With ``scan_en`` = 1
+the registers shift along the scan chains, and the partition's outputs are
+not specified.
