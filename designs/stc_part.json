@@ -30,47 +30,26 @@
     "sync": true
   },
   "bench": {
-    "top": "stc_tb",
+    "top": "stc_part_tb",
     "files": [
-      "rtl/common/stc_sync.sv",
-      "rtl/common/stc_reset_sync.sv",
-      "rtl/common/stc_sram.sv",
-      "rtl/top/stc_ahb_core.sv",
-      "rtl/top/stc_ahb_slave.sv",
-      "rtl/top/stc_bunch_counter.sv",
-      "rtl/top/stc_class_map.sv",
-      "rtl/top/stc_compaction.sv",
-      "rtl/top/stc_density.sv",
-      "rtl/top/stc_fast_cmd.sv",
-      "rtl/top/stc_median_update.sv",
-      "rtl/top/stc_output_regs.sv",
-      "rtl/top/stc_regs.sv",
-      "rtl/top/stc_running_sums.sv",
-      "rtl/top/stc_top.sv",
-      "rtl/top/stc_update_slice.sv",
-      "tb/ahb_master.sv",
-      "tb/vector_player.sv",
-      "tb/stc_tb.sv"
+      "tb/part/stc_part_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/part_cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
-      "+test=phase",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep",
+      "+test=objects",
+      "+test=registers",
+      "+test=traffic_writes",
+      "+test=beat_repeat",
+      "+test=beat_random",
+      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=test_mode"
-    ],
-    "instance": "dut.g_part[0].u_part"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/stc_model.py",

@@ -65,8 +65,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the two chains after placement"
-
-# The top's testbench, which tests the partition where it stands, holds the pileup memories.
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
