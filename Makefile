@@ -16,7 +16,7 @@ include tools/tools.mk
 
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's|$(PROJECT_DIR)/||' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
