@@ -453,6 +453,9 @@ if {[catch {
   }
 
   # Table and verdict
+  # A top that moves a buffer or a register must not break a budget, so each pin keeps at
+  # least these margins.
+  set floor {late 0.50 early 0.10}
   set lines [list "Partition port budgets, $mode at $corner" ""]
   foreach instance $partitions {
     set iname [get_full_name $instance]
@@ -474,7 +477,7 @@ if {[catch {
       foreach measure {late early} {
         set value [dict get $row $measure]
         if {$value eq ""} continue
-        if {$value < 0} { lappend faults "$measure at [dict get $row ${measure}_pin]" }
+        if {$value < [dict get $floor $measure]} { lappend faults "$measure at [dict get $row ${measure}_pin]" }
         if {[dict get $worst $measure] eq "" || $value < [dict get $worst $measure]} { dict set worst $measure $value }
       }
       if {[dict get $row slew] ne "" && [dict get $row slew] > $max_transition} {
@@ -512,7 +515,8 @@ if {[catch {
   set assumed [lsort -unique -real [lmap port $outputs { expr {[dict get $partition_sdc load $port] * 1000} }]]
   lappend lines "" \
     "Margins in ns: late against the max budgets (setup), early against the min budgets (hold), both" \
-    "from the mean clock arrival at the instance's own registers. Slew in ns against [format %.2f $max_transition]," \
+    "from the mean clock arrival at the instance's own registers, and each at least [dict get $floor late] late" \
+    "and [dict get $floor early] early. Slew in ns against [format %.2f $max_transition]," \
     "load in fF outside the partition against [join $assumed /] fF."
   set handle [open $reports/partition_budgets.rpt w]
   puts $handle [join $lines \n]

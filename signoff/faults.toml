@@ -77,7 +77,7 @@ needs = ["build/stc_part/6_final.v", "build/stc_top/6_final.v", "build/stc_part/
 # Partition port budgets: the reset's budget cut below its arrival in the placed top
 [[fault]]
 name = "reset_budget_too_tight"
-build = "sed -i 's/-max 5.0 \\[get_ports core_rst_n\\]/-max 1.0 [get_ports core_rst_n]/' constraints/stc_part/ports.sdc"
+build = "sed -i 's/-max 6.5 \\[get_ports core_rst_n\\]/-max 1.0 [get_ports core_rst_n]/' constraints/stc_part/ports.sdc"
 command = "bash tools/partition_budgets.sh"
 says = "core_rst_n: late at core_rst_n"
 needs = [

@@ -20,39 +20,48 @@ max_slew_ns = 0.75
 # Port budgets, as constraints/stc_part/ports.sdc sets them
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["cell_in*"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.2, 9.0]
+
+[[timing.port]]
+name = ["density*"]
+input_ns = [-0.05, 6.5]
 
 [[timing.port]]
 name = ["cfg_write", "cfg_addr*", "cfg_wdata*"]
-input_ns = [0.0, 6.5]
+input_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 6.5]
 
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in*"]
+name = ["scan_en", "test_mode"]
 input_ns = [0.0, 7.0]
 
 [[timing.port]]
+name = ["scan_in*"]
+input_ns = [-0.15, 7.0]
+
+[[timing.port]]
 name = ["cfg_rdata*"]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 7.0]
 load_ff = 140
 
 [[timing.port]]
 name = ["tap_cells*"]
+output_ns = [-0.05, 6.0]
 load_ff = 155
 
 [[timing.port]]
 name = ["obj_data*"]
-output_ns = [0.0, 10.0]
+output_ns = [-0.15, 10.5]
 load_ff = 145
 
 [[timing.port]]

@@ -9,62 +9,78 @@ set_load 0.065 [get_ports {scan_out[*]}]
 set_max_transition 0.75 [current_design]
 
 # Budgets count from the mean clock arrival at the partition's registers.
-# Each was measured in all four placed contexts of the top, as the latest arrival at our pin
-# (inputs) or the time the top needs after it (outputs), and is set 0.5 to 1 ns beyond the
-# worst copy.
+# They were measured in all four routed contexts of the top, at ss and ff in both modes, in
+# the flat sessions of make partition-budgets. The top's placement moves by some tenths of a
+# nanosecond each time it is rebuilt, so every pin must keep 0.5 ns of late and 0.1 ns of early
+# margin. A max budget gives the top what we can spare while we keep about 1 ns of our own
+# setup slack, and never less than the worst copy's need plus 0.5 ns. A min budget is the
+# earliest arrival (inputs), or the earliest change that the top can take (outputs), at the
+# worst copy less 0.2 ns, rounded down to 0.05 ns and never above 0, so that we keep our own
+# hold wherever the top already leaves more.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Module cells
 # The top's input budget of 5.0 ns, then its port buffer and the buffered wire up to our
-# south edge: 7.1 ns at the worst copy.
-set_input_delay {*}$outside -max 8.0 [get_ports {cell_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cell_in[*]}]
+# south edge: 7.1 to 7.8 ns at the worst copy. The top's input registers sit close to our south
+# edge, so the earliest cell reaches us only 0.04 ns after the clock at ff, and we hold
+# from 0.2 ns before it.
+set_input_delay {*}$outside -max 9.0 [get_ports {cell_in[*]}]
+set_input_delay {*}$outside -min -0.2 [get_ports {cell_in[*]}]
 
 # Beat, tap select, density and module number
-# They leave top registers in the south band and reach each copy by 3.9 ns at the worst.
-# module_id is tied at the top and timed alike.
+# They leave top registers in the south band and reach each copy by 4.3 ns at the worst, and
+# no earlier than 0.48 ns, except density at 0.18 ns. Each meets one register or the
+# products' clock gate on our side. module_id is tied at the top and timed alike.
 set south_band_inputs [get_ports {beat tap_sel density[*] module_id[*]}]
-set_input_delay {*}$outside -max 4.5 $south_band_inputs
-set_input_delay {*}$outside -min 0.0 $south_band_inputs
+set_input_delay {*}$outside -max 6.5 $south_band_inputs
+set_input_delay {*}$outside -min 0.0 [get_ports {beat tap_sel module_id[*]}]
+set_input_delay {*}$outside -min -0.05 [get_ports {density[*]}]
 
 # Configuration writes
 # The register block drives all four copies through one buffer tree, which reaches the
-# farthest by 5.7 ns. Our side is one register or clock-gate enable.
+# farthest by 6.3 ns, and the nearest no earlier than 0.32 ns. Our side is one register or
+# clock-gate enable, and the address also selects the read data.
 set configuration_inputs [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 6.5 $configuration_inputs
+set_input_delay {*}$outside -max 7.5 $configuration_inputs
 set_input_delay {*}$outside -min 0.0 $configuration_inputs
 
 # Reset
 # Released by the top's synchroniser and spread to all four partitions by one buffer tree,
-# which reaches the farthest by 4.1 ns.
-set_input_delay {*}$outside -max 5.0 [get_ports core_rst_n]
+# which reaches the farthest by 4.1 ns and the nearest by 0.49 ns at the earliest.
+set_input_delay {*}$outside -max 6.5 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # Tap cells
-# They leave our registers for the top's tap select in the south band: the top needs 3.7 ns
-# after the pin at the worst copy.
-set_output_delay {*}$outside -max 4.0 [get_ports {tap_cells[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {tap_cells[*]}]
+# They leave our registers for the top's tap select in the south band: the top needs up to
+# 4.1 ns after the pin at the worst copy, and its first register is close enough that we hold
+# our outputs 0.05 ns past the clock.
+set_output_delay {*}$outside -max 6.0 [get_ports {tap_cells[*]}]
+set_output_delay {*}$outside -min -0.05 [get_ports {tap_cells[*]}]
 
 # Configuration read data
-# The register block's read select sits at the east end of the band: 4.5 ns at the worst copy.
-set_output_delay {*}$outside -max 5.5 [get_ports {cfg_rdata[*]}]
+# The register block's read select sits at the east end of the band: 4.5 ns at the worst
+# copy, with 0.24 ns of early margin.
+set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]
 
 # Objects
 # The top compacts all 32 objects into eight slots in one cycle: about 8.0 ns of logic at ss,
-# 1.0 ns of wire into the band, 0.3 ns of setup and 0.4 ns of skew. We keep 2.1 ns for the
-# output register's clock to output and the wire to our north edge.
-set_output_delay {*}$outside -max 10.0 [get_ports {obj_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {obj_data[*]}]
+# 1.0 ns of wire into the band, 0.3 ns of setup and 0.4 ns of skew, and the top's hold
+# buffers on a pin can add 0.4 ns more. We keep 1.6 ns for the output register's clock to
+# output and the wire to our north edge. The top's first stage of the compaction takes only
+# 0.08 ns of hold margin from us at ff, so we hold each object 0.15 ns past the clock.
+set_output_delay {*}$outside -max 10.5 [get_ports {obj_data[*]}]
+set_output_delay {*}$outside -min -0.15 [get_ports {obj_data[*]}]
 
 # Test
 # Test and scan ports run to the top's west pins and between the chains of the copies across
 # the die: scan_in reaches the farthest copy by 6.0 ns, and the top needs 5.8 ns after
-# scan_out. Only shift uses the chains, at 40 ns.
+# scan_out. Only shift uses the chains, at 40 ns. The first copy's scan_in comes from the
+# west pins early, 0.09 ns after the clock at ff, so the chains hold from 0.15 ns before it.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 7.0 $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -0.15 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

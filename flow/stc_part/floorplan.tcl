@@ -19,9 +19,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # Core in whole sites and rows, fixed at RTL freeze
 # The outline was sized from the synthesis at freeze, a core twice as tall as wide at 50%.
 # It no longer follows the synthesis, so that the top's die stays put, and we stop if the
-# cells outgrow it.
+# cells outgrow it. The height is the whole row just under twice the width, since a row more
+# puts the block 0.42 um2 over the die-area goal of RTL freeze.
 set sites 819
-set rows 278
+set rows 277
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
