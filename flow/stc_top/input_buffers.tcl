@@ -13,7 +13,20 @@ foreach inst [$block getInsts] {
 }
 set row_height [expr {round(2.72 * $dbu)}]
 
-set moved 0
+# Halo blockages in the rows under the partitions
+# Macro placement runs the outer partitions' halos down to the core's edge, over the rows
+# that hold their input buffers, and legalisation then moved the buffers out of them and
+# along the rows. Global placement has kept other logic out of these rows by now.
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $strip_top} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "Input buffers: $removed blockages removed from the rows under the partitions"
+
+set moved {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^mod[0-3]_cells} [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
@@ -22,7 +35,32 @@ foreach bterm [$block getBTerms] {
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {[$pin xCenter] - [[$buffer getMaster] getWidth] / 2}]
     $buffer setLocation $x [expr {$strip_top - 3 * $row_height}]
-    incr moved
+    lappend moved $buffer
   }
 }
-puts "Input buffers: $moved put below their pins"
+puts "Input buffers: [llength $moved] put below their pins"
+
+# Repeaters between the input buffers and the partitions
+# Timing-driven placement buffers these nets while the input buffers still lie far from their
+# partition pins. Once the buffers sit under the pins the nets are a few microns long, so the
+# repeaters come out: left in, they crowd the rows under the partitions, and legalisation then
+# pushed input buffers up to 200 um along them, whose nets detoured by 2 mm.
+set repeaters {}
+foreach buffer $moved {
+  set net [[$buffer findITerm X] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} break
+    lappend repeaters [$load getName]
+    set net [[$load findITerm X] getNet]
+  }
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+puts "Input buffers: [llength $repeaters] repeaters removed towards the partitions"
