@@ -140,20 +140,27 @@ FORCE:
 # Checks of the project and continuous integration
 -include tools/checks.mk
 
-# Sign-off of every level from a clean build: each level to GDS, the sign-off command on the
-# partition and then the top, with their figures recorded, and the project's own checks of the
-# assembled core. Every step runs, and the target fails if any did.
+# Hand-off views of both levels
+-include flow/handoff.mk
+
+# Sign-off of every level from a clean build: each level to GDS and its hand-off views, the
+# sign-off command on the partition and then the top, with their figures recorded, the project's
+# own checks of the assembled core and the whole hand-off. Every step runs, and the target fails
+# if any did. Both levels are built before either sign-off, because the partition's pin plan,
+# which its sign-off compares with the committed one, is read from the routed top.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory part-place part-gds part-abstract || status=1; \
-	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
 	for step in flat-timing clock-insertion scan-shift fourstate; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-timing pin-plan-check pin-plan-fault || status=1; \
 	exit $$status

@@ -74,3 +74,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the two chains after placement"
+
+# Hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/stc_part/*.lef"
+built = "build/handoff/stc_part/*.lef"
+
+[[rebuilt]]
+committed = "views/stc_part/*.lib"
+built = "build/handoff/stc_part/*.lib"
+
+[[rebuilt]]
+committed = "views/stc_part/*.sdc"
+built = "build/handoff/stc_part/*.sdc"
+
+[[rebuilt]]
+committed = "views/stc_part/*.tsv"
+built = "build/handoff/stc_part/*.tsv"

@@ -552,3 +552,16 @@ sources.VSS = [
   ["met5", 1675.240, 971.040],
   ["met5", 1675.240, 998.240],
 ]
+
+# Hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/stc_top/*.lef"
+built = "build/handoff/stc_top/*.lef"
+
+[[rebuilt]]
+committed = "views/stc_top/*.lib"
+built = "build/handoff/stc_top/*.lib"
+
+[[rebuilt]]
+committed = "views/stc_top/*.sdc"
+built = "build/handoff/stc_top/*.sdc"

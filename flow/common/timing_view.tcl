@@ -2,7 +2,9 @@
 # A placed block is timed on estimated wires with ideal clocks. A routed one (VIEW_RULES names
 # the corner's extraction rules) is extracted first and timed through its tree, so that the
 # reference pins of the port budgets are chosen on the real clock arrivals.
-read_liberty $::env(VIEW_LIBERTY)
+foreach liberty $::env(VIEW_LIBERTY) {
+  read_liberty $liberty
+}
 read_db $::env(VIEW_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 

@@ -4,7 +4,7 @@
 
 TOP := $(BUILD)/stc_top
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-TOP_SDC := $(wildcard constraints/stc_top/*.sdc)
+TOP_SDC := $(filter-out %/abstract.sdc,$(wildcard constraints/stc_top/*.sdc))
 TOP_FLOW := tools/tools.mk tools/top.mk flow/stc_top/config.mk $(TOP_SDC)
 PART_ABSTRACT ?= $(BUILD)/stc_part/abstract
 override PART_ABSTRACT := $(abspath $(PART_ABSTRACT))
