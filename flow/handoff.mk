@@ -185,6 +185,9 @@ pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP)/6_final.def
 # Flat timing from the hand-off alone
 # The assembled core is timed as a chip team would time it: the hand-off netlists, parasitics
 # and written mode constraints, with the kit's own Liberty, in the project's flat timing session.
+# Only its flat verdict counts here. The flow's extraction reads more capacitance than
+# sign-off's, so the port budgets are judged by make partition-budgets on sign-off's
+# parasitics, and their lines are printed here only for comparison.
 
 HANDOFF_TIMING := $(BUILD)/checks/handoff_timing
 HANDOFF_TIMING_FILES := $(HANDOFF_PART)/stc_part.v $(HANDOFF_TOP)/stc_top.v \
@@ -202,7 +205,8 @@ handoff-timing: $(HANDOFF_TIMING_FILES)
 				FLAT_TOP_NETLIST=$(HANDOFF_TOP)/stc_top.v FLAT_PART_NETLIST=$(HANDOFF_PART)/stc_part.v \
 				FLAT_TOP_SPEF=$(HANDOFF_TOP)/stc_top_$$corner.spef FLAT_PART_SPEF=$(HANDOFF_PART)/stc_part_$$corner.spef \
 				FLAT_REPORTS=$$reports $(call layout,scripts/flat_timing.tcl) > $$reports/flat_timing.log 2>&1 || status=1; \
-			grep -E '^(PASS|FAIL) (flat timing|partition budgets)' $$reports/flat_timing.log || status=1; \
+			grep -E '^(PASS|FAIL) (flat timing|partition budgets)' $$reports/flat_timing.log; \
+			grep -q '^PASS flat timing' $$reports/flat_timing.log || status=1; \
 		done; \
 	done; \
 	exit $$status
