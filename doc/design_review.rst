@@ -2,8 +2,9 @@ Design review
 =============
 
 Rows R1 to R10 are the faults found when the plan was first reviewed
-against the requirements, and rows S1 to S5 those of a second review of
-the plan, each with the case that fails, its fix and what covers it. Runs
+against the requirements, rows S1 to S5 those of a second review of the
+plan, and rows C1 and C2 those found while closing the first full pass,
+each with the case that fails, its fix and what covers it. Runs
 are named by their ``+test`` value and vector cases by their name in
 ``tests/cases``.
 
@@ -133,3 +134,20 @@ are named by their ``+test`` value and vector cases by their name in
      - An object is empty when its 7-bit energy code is 0. It takes no
        slot and does not count towards truncation
      - Case ``tiny_energy``
+   * - C1
+     - No bench checked the partition's outputs in the cycles that the top
+       blanks, so five mutants of the super-cell zero flags (92, 93, 94,
+       103 and 108 of the sign-off's draw) survived
+     - Medium
+     - The partition's outputs are specified in every cycle, and the
+       partition has a bench of its own that checks them against the model
+       in every cycle, valid or not
+     - The partition bench (``tb/part``)
+   * - C2
+     - The early margin of ``cell_in`` against its minimum budget was
+       0.038 ns at ff, so one buffer that the top moved could break it
+     - Medium
+     - Each minimum budget is the earliest arrival in the four copies less
+       0.2 ns, and the partition closes its hold against it. The check
+       fails below 0.10 ns of early and 0.50 ns of late margin
+     - ``make partition-budgets``, in both modes at ss and ff
