@@ -2,12 +2,179 @@ Integration notes
 =================
 
 Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,694 x
-2,192 um (3.71 mm2) in sky130hd. It contains four hardened partitions and
-four SRAM macros, routes on met1 to met5 and is handed over as GDS, LEF,
-Liberty, a netlist, SPEF and SDC for the ``func`` and ``scan`` modes. The
-module data enter on the south edge and the output slots leave on the
-north edge. The link receivers therefore sit along the south side of the
-block and the serializers along the north side.
+2,189 um (3.71 mm2) in sky130hd. It contains four copies of the hardened
+partition ``stc_part`` and four SRAM macros, routes on met1 to met5 and has
+one supply, ``VDD``, and one ground, ``VSS``. The module data enter on the
+south edge and the output slots leave on the north edge, so the link
+receivers sit along the south side of the block and the serializers along
+the north side. AHB-Lite comes in on the east edge, and reset and test on
+the west edge.
+
+This is Release 1.0. The figures below come from the release run, a clean
+``make signoff`` of commit bc832f9 (the run record of Release 1.0),
+and from the hand-off that ``make handoff`` writes from that run's routed
+layouts. Both levels are signed off in that run, and no item is open.
+
+Hand-off views
+--------------
+
+``make handoff`` writes everything from the routed layouts into
+``build/handoff``, one folder per level and one for the flat timing of the
+assembled core. ``MANIFEST.tsv`` lists every file with its size, its
+SHA-256 and the commit it was made from, and says whether the tree had
+uncommitted changes. The chip needs the ``stc_top`` folder. The
+``stc_part`` folder serves flat timing and a top that is implemented
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``stc_top.gds``
+     - Layout with the partitions and the SRAMs merged in. Pin shapes are
+       also on the drawing datatype, so that chip wires meet drawn metal
+   * - ``stc_top.lef``
+     - Abstract with every pin shape, the strap ends of ``VDD`` and ``VSS``
+       as pins, and obstructions over the whole block on every layer, so
+       that no chip wire crosses it
+   * - ``stc_top_CORNER.lib``
+     - Timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written in a session of its own from the extracted block
+   * - ``stc_top.v``, ``stc_top_power.v``
+     - Routed netlist without and with supply pins. Filler and tap cells
+       are left out of both
+   * - ``stc_top_CORNER.spef``
+     - Parasitics of the top's own nets at each corner, extracted with the
+       kit's max, nom and min rules
+   * - ``stc_top_func.sdc``, ``stc_top_scan.sdc``
+     - Constraints of each mode, written out of a timing session on the
+       routed block
+   * - ``stc_part_pins.tsv``
+     - Pin plan of the partition, in its folder with the partition's own
+       views
+
+The project's mode SDC files source the sign-off's SDC procedures and
+other files of the project, so they cannot be read outside it. We hand
+over the written files instead. In them each port budget names its
+reference pin, the register whose clock arrival lies nearest the mean of
+its clock (``u_compaction.late_stored[2][0][19]$_DFF_P_/CLK`` for
+``core_clk``, ``u_ahb_slave.state[1]$_DFFE_PN0P_/CLK`` for ``hclk``). They
+were written at the slow corner, whose arrivals choose that register.
+
+The Liberty views are written from constraints without driving cells and
+without the on-chip variation, so that the chip applies its own to the
+block's arcs. The SRAM arcs inside them keep their 10% derate. Each output
+offers the 10 fF that it was closed with as its maximum capacitance. The
+arcs count from the block's clock pins and include the clock insertion
+described below. The views cannot hold the bounded crossings between
+``hclk`` and ``core_clk``, so they show setup and hold arcs of ``hresetn``
+against ``core_clk`` and of ``scan_en`` and ``test_mode`` against
+``hclk``. The two clocks are asynchronous, and the chip's constraints must
+say so, which leaves these arcs untimed.
+
+The small views (LEF, Liberty, SDC and the pin plan) are also kept in the
+repository under ``views/``, and ``make views`` copies them there. The
+sign-off of each level compares the committed copies with a fresh
+hand-off.
+
+Outline and pins
+----------------
+
+All signal pins are on met2 (south and north) or met3 (east and west).
+The positions are the pin centres along the edge, from the block's
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 22 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Pitch and layer
+   * - South
+     - ``mod0_cells`` to ``mod3_cells``, in module order from the west
+     - 448
+     - 21.85 to 395.37, then every 425.5
+     - 3.22 or 3.68 um, met2
+   * - South
+     - ``core_clk``
+     - 1
+     - 847.09
+     - met2
+   * - North
+     - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
+     - 100
+     - 550.85 to 1,142.87
+     - 5.98 um, met2
+   * - East
+     - ``haddr``, ``hrdata``, ``hclk``, ``hready``, ``hreadyout``,
+       ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
+       ``hwdata``, ``hwrite``
+     - 92
+     - 853.06 to 1,038.70
+     - 2.04 um, met3
+   * - West
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 25
+     - 864.62 to 1,027.82
+     - 6.80 um, met3
+
+Each module's 112 input pins lie directly below the ``cell_in`` pins of
+the partition that serves it, so each receiver should abut the south edge
+below its group. The exact order of the bits along the edges is in
+``stc_top.lef``.
+
+The partition is 385.94 x 764.32 um. Its four copies ``g_part[0].u_part``
+to ``g_part[3].u_part`` stand at x = 15.64, 441.14, 866.64 and
+1,292.14 um, all at y = 21.76 um and in orientation R0. The pin plan
+``stc_part_pins.tsv`` gives every one of its 361 signal pins with its
+side, layer and centre in the partition's own frame, and the top net that
+meets it in each copy. ``scripts/pin_plan.py`` writes it from the routed
+partition and the routed top. The ``cell_in`` pins lie on the south edge
+at y = 0.40 um, from x = 6.21 to 379.73 um. The other 249 pins lie on the
+north edge at y = 763.92 um, from west to east in these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Pins
+     - From x (um)
+     - To x (um)
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``module_id``
+     - 5.29
+     - 14.49
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 15.87
+     - 70.15
+   * - ``beat``, ``tap_sel``, ``density``
+     - 71.53
+     - 97.29
+   * - ``cfg_rdata``
+     - 98.67
+     - 145.13
+   * - ``tap_cells``, with ``core_clk`` among them at 192.97
+     - 146.97
+     - 232.99
+   * - ``obj_data``
+     - 234.83
+     - 377.43
+   * - ``scan_out``
+     - 379.27
+     - 380.65
+
+``make pin-plan-check`` holds the committed plan to the partition's LEF
+(every pin, its layer, side and centre within 0.01 um) and to the routed
+top, where each copy's pin must lie where the plan puts it after the copy's
+placement and orientation, under a wire of the named top net. ``make
+pin-plan-fault`` moves one pin of a copy of the LEF by 2 um and expects
+the check to fail.
 
 Clocks
 ------
@@ -30,14 +197,46 @@ Clocks
      - East edge
      - The AHB fabric clock, asynchronous to ``core_clk``
 
-Both clocks shift at 25 MHz in the ``scan`` mode. The port budgets count
-from the mean clock arrival at the registers inside the block, and the
-receivers and serializers around the core must be balanced to the same
-insertion delay. Measured on the routed block, ``core_clk`` reaches its
-flops and SRAM clock pins 3.31 to 3.61 ns after the pin at ss and 1.18 to
-1.33 ns at ff, with 0.30 ns of skew at ss and 0.14 ns at ff. The
-specification's limits are 6.0 ns and 0.7 ns. The block's timing views
-give the mean arrival.
+Both clocks shift at 25 MHz in the ``scan`` mode. The flat timing of the
+assembled core measures these late arrivals after the clock pins, the same
+in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 15 15
+
+   * - Corner
+     - Partition flops (ns)
+     - Top registers (ns)
+     - SRAM clock pins (ns)
+     - Skew (ns)
+     - ``hclk`` (ns)
+   * - ss_100C_1v60
+     - 3.59 to 3.84
+     - 3.67 to 4.00
+     - 3.68 to 3.94
+     - 0.409
+     - 1.06 to 1.08
+   * - ff_n40C_1v95
+     - 1.33 to 1.44
+     - 1.37 to 1.49
+     - 1.37 to 1.47
+     - 0.165
+     - 0.40 to 0.41
+
+The specification's limits are 6.0 ns of insertion and 0.7 ns of skew. The
+port budgets count from the reference registers named above, whose
+arrival midway between early and late is 3.69 ns at ss and 1.34 ns at ff
+for ``core_clk``, and 1.01 ns at ss and 0.39 ns at ff for ``hclk``. The
+receivers and serializers must be clocked with the same insertion, so that
+a launch or capture edge at the chip side lines up with these figures. For
+example, a receiver clocked 1.0 ns later than the block's reference
+register at ss leaves its data path 4.0 ns of the 5.0 ns input budget, and
+one clocked 1.0 ns earlier needs 1.0 ns of delay on its data to meet the
+0 ns hold budget.
+The Liberty views carry the insertion on each clock pin as its minimum and
+maximum clock tree path, which a chip-level tree builder can balance
+against.
 
 Resets
 ------
@@ -69,39 +268,164 @@ section "Resets" gives the cycle-level detail.
 Fast command
 ------------
 
-``fast_cmd`` is sampled on every ``core_clk`` edge with an input budget of
-6.5 ns. Code 1 is the bunch-counter reset (BCR). The chip must send each
-BCR eight cycles before beat 0 of bunch 0 reaches the module inputs, as
-the Interface section "Fast command and the beat phase" defines. The first
-BCR after a core reset sets the beat phase, and nothing is sent on the
-slots before it. A later BCR that moves the phase blanks the slots for 14
-cycles, and in normal running each BCR is expected to fall in phase.
+``fast_cmd`` is sampled on every ``core_clk`` edge. Code 1 is the
+bunch-counter reset (BCR). The chip must send each BCR eight cycles before
+beat 0 of bunch 0 reaches the module inputs, as the Interface section
+"Fast command and the beat phase" defines. The first BCR after a core
+reset sets the beat phase, and nothing is sent on the slots before it. A
+later BCR that moves the phase blanks the slots for 14 cycles, and in
+normal running each BCR is expected to fall in phase.
 
-Ports and budgets
------------------
+Port budgets
+------------
 
-The ports, their widths and their edges are listed in the Interface
-section "Top-level ports". Pin positions and pitches are in the design
-plan, section "Pins", and the port budgets in its section "Port budgets".
-Each module's 112 input pins lie directly below the partition that serves
-it, about 3.4 um apart over 377 um, in module order from the west, and
-each receiver should abut the south edge below its group of pins. The
-output slots and the fast command occupy 592 um in the middle of the north
-edge, the AHB-Lite ports 186 um of the east edge and the reset and scan
-ports 163 um of the west edge, both of these beside the band of top logic
-above the partitions.
+The budgets are the specification's and are the same in both modes. Input
+budgets are the latest arrival after the reference register's clock
+arrival, and output budgets the time that the chip needs after the pin.
+The earliest arrival and the hold requirement are 0 ns on every port. The
+block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input (a
+``clkbuf_4`` on each clock), 10 fF on every output and a limit of 0.75 ns
+on every transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 13 13 14
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Setup uncertainty (ns)
+   * - ``mod0_cells`` to ``mod3_cells``
+     - core_clk
+     - 5.0
+     -
+     - 0.4
+   * - ``fast_cmd``
+     - core_clk
+     - 6.5
+     -
+     - 0.4
+   * - ``slot_data``, ``slot_first``, ``slot_trunc``
+     - core_clk
+     -
+     - 6.0
+     - 0.4
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``
+     - hclk
+     - 9.0
+     -
+     - 0.6
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     -
+     - 10.0
+     - 0.6
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[9]``,
+       ``scan_out[0]`` to ``scan_out[9]``
+     - core_clk
+     - 4.0
+     - 4.0
+     - 0.4
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - hclk
+     - 4.0
+     - 4.0
+     - 0.6
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mode
+     - Clock periods
+     - Test inputs
+   * - ``func``
+     - 12.5 ns, 20 ns
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``scan``
+     - 40 ns on both
+     - ``scan_en`` and ``test_mode`` held at 1
+
+``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
+hold check, since it is released through synchronisers.
+
+The partition's own budgets, against which it is signed off alone, are in
+the design plan, section "Port budgets", and resolved in
+``stc_part_func.sdc`` and ``stc_part_scan.sdc``, whose reference pin is
+``divider.triple_divisor[46]$_DFF_P_/CLK``. They matter only to a top that
+is implemented again. Several of their minimum budgets are negative
+(``cell_in`` -0.2 ns, ``scan_in`` and ``obj_data`` -0.15 ns, ``density``
+and ``tap_cells`` -0.05 ns), and the partition's hold is closed against
+them. ``make partition-budgets`` requires 0.50 ns of late and 0.10 ns of
+early margin at every pin of every copy. In the release layout the
+smallest are 0.717 ns late (``obj_data`` of copy 0 at ss) and 0.205 ns
+early (``tap_cells`` of copy 1 at ff).
 
 Power
 -----
 
-The block has one supply and one ground. Its straps are met4 (vertical,
-every 54.28 um) and met5 (horizontal, every 27.2 um), and they end on the
-core boundary on all four edges, where the chip ring must connect to them.
-The static IR drop of the block is held to 3% of the supply, shared as 2%
-for the top level and 1% for the partitions, with 6 mW assumed for each
-SRAM. The routed block shows 0.12% on the top's grid, an estimate because
-of the assumed SRAM power, and 0.006% inside a partition. The drop of the
-chip ring up to the strap ends comes on top of this.
+The top's grid has met1 rails, met4 straps (vertical, 1.6 um wide, every
+54.28 um) and met5 straps (horizontal, 3.2 um wide, every 27.2 um). Every
+met4 strap ends on the south and north edges and every met5 strap on the
+west and east edges, and the chip ring must connect to these ends, which
+the LEF gives as the shapes of ``VDD`` and ``VSS``. The partitions have
+their own met4 straps (1.6 um every 27.6 um), which the top's met5 straps
+join, and the SRAMs' met4 rings are joined the same way.
+
+The specification allows 3% of static drop per rail, with 6 mW assumed for
+each SRAM. A cell in a partition sees the drops of both levels in series,
+so the 3% is shared as 2% (36 mV) for the top, analysed from the strap
+ends to the partition and SRAM pins, and 1% (18 mV) for the partition,
+analysed from its own straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Static drop
+     - Limit
+     - Basis
+   * - Top grid
+     - 0.153%
+     - 2%
+     - Estimate, with 6 mW assumed per SRAM
+   * - Partition
+     - 0.0067%
+     - 1%
+     - 17.77 mW from the workload run of the partition's own testbench
+
+The 6 mW per SRAM is the specification's assumption, not a figure of the
+macro. On the workload at tt the block draws 123.33 mW, of which the
+SRAMs and the partitions together take 107.38 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Part
+     - Power (mW)
+     - Basis
+   * - Four partitions
+     - 71.06
+     - 17.77 mW each, from the workload run of the partition's own
+       testbench
+   * - Four SRAMs
+     - 36.31
+     - 3.08 mW each from the typical view and the assumed 6 mW each
+       added to it, an estimate
+   * - Top's own cells
+     - 15.95
+     - The top testbench's workload
+   * - Block
+     - 123.33
+     -
+
+The chip's own grid analysis should take the SRAM power from its own
+figures. The drop of the chip ring up to the strap ends comes on top of
+the block's.
 
 Scan
 ----
@@ -116,12 +440,105 @@ synchronisers, letting ``core_rst_n`` act directly, and it holds the clock
 gates open. In the functional mode both pins are 0. The SRAM macros are
 not on the chains.
 
-Measured figures and estimates
-------------------------------
+Left to the chip
+----------------
+
+The block is delivered without metal fill. Its flow places filler cells
+only and runs no density rule, so the chip team must fill the block's
+area with the rest of the chip and check the density rules on the whole.
+The hand-off parasitics contain no fill, so timing after fill should be
+checked at the chip level. The block has no pads, I/O cells or power
+switches, and its one supply is fed only through the strap ends described
+under "Power".
+
+Estimates
+---------
 
 The SRAM macros have a typical Liberty view only. Every timing figure on a
-macro path is therefore an estimate that carries a 10% derate, and the
-macro power for the IR analysis is the assumed 6 mW each, not a
-characterised figure, so the top's IR drop is an estimate too. The block
-size, the clock arrivals, the partition's IR drop and the chain lengths
-above are measured on the routed layout.
+macro path is therefore an estimate that carries a 10% derate, also in the
+block's own ss and ff views, which read the typical SRAM view at every
+corner. The macro power is the assumed 6 mW each in the IR analysis, and
+the typical view's figure with the same 6 mW added in the power estimate,
+so the top's IR drop and the block's power are estimates too. The block
+size, the pin positions, the clock arrivals, the partition's IR drop and
+the chain lengths are measured on the routed layout.
+
+Flat timing with the hand-off views
+-----------------------------------
+
+The hand-off holds the flat timing of the assembled core from the release
+run in ``flat_timing``, with the worst paths (``setup.rpt``,
+``hold.rpt``), the paths across the partition boundary
+(``boundary_setup.rpt``, ``boundary_hold.rpt``) and the clock arrivals of
+each mode and corner, the insertion and skew summary in
+``clock_insertion.txt`` and the partition budget check in
+``partition_budgets.txt``. That run timed the sign-off's own parasitics.
+
+To time the core again from the hand-off alone, read the kit's standard
+cell Liberty of the corner and the SRAM's typical view, both netlists, the
+top's parasitics and the partition's parasitics once for each copy, and
+the mode's written constraints. In an OpenSTA session at ss this reads:
+
+::
+
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+   read_verilog stc_part/stc_part.v
+   read_verilog stc_top/stc_top.v
+   link_design stc_top
+   read_spef stc_top/stc_top_ss_100C_1v60.spef
+   foreach copy {0 1 2 3} {
+     read_spef -path "g_part\[$copy\].u_part" stc_part/stc_part_ss_100C_1v60.spef
+   }
+   read_sdc stc_top/stc_top_func.sdc
+   report_checks -path_delay min_max
+
+``make handoff-timing`` runs the project's flat timing session in just this
+way on the hand-off files, in both modes at ss and ff, and writes its
+reports to ``build/checks/handoff_timing``. On the hand-off of the release
+run it gave these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Mode, corner, check
+     - Sign-off parasitics (ns)
+     - Hand-off parasitics (ns)
+   * - ``func``, ss, setup
+     - +0.223
+     - +0.006
+   * - ``func``, ss, hold
+     - +0.287
+     - +0.290
+   * - ``func``, ff, setup
+     - +2.392
+     - +2.411
+   * - ``func``, ff, hold
+     - +0.110
+     - +0.117
+   * - ``scan``, ss, setup
+     - +0.400
+     - +0.423
+   * - ``scan``, ff, hold
+     - +0.110
+     - +0.117
+
+The hand-off parasitics come from the flow's extraction, which reads more
+capacitance than the sign-off's own. At ss its total is 9.7% higher on the
+partition's nets (148.1 pF against 135.0 pF) and 3.5% higher on the top's
+(502.3 pF against 485.6 pF). In both runs the worst setup path lies inside
+a partition (a divider register with the sign-off's parasitics, a
+super-cell sum register with the hand-off's), and with the hand-off's it
+keeps only 6 ps. A chip team that extracts the block with its own rules
+may therefore find setup slack near zero at ss inside the partitions. The
+clock insertion with the hand-off parasitics is 3.90 ns at ss and 1.43 ns
+at ff, with 0.379 ns and 0.144 ns of skew.
+
+The partition's port budgets hold in all four copies with the hand-off
+parasitics too, but with less margin: 0.44 ns late (``obj_data`` of copy 0
+at ss) and 0.209 ns early. The late figure lies under the 0.50 ns that
+``make partition-budgets`` requires, so the budget lines of the
+hand-off's own session end in FAIL at ss. ``make handoff-timing`` judges
+only the flat slacks, and the budgets are judged on the sign-off's
+parasitics, on which the smallest margins are 0.717 ns and 0.205 ns.

@@ -222,7 +222,7 @@ routed layout.
 ::
 
    y (um)
-   2192 +-------------------------------------------------------+
+   2189 +-------------------------------------------------------+
         | north band: output and fast-command registers         |
    2070 |       +------------+            +------------+        |
         |       | SRAM2, MX  |            | SRAM3, R180|        |
@@ -231,10 +231,10 @@ routed layout.
    1570 |       +------------+            +------------+        |
         |       | SRAM0, R0  |            | SRAM1, MY  |        |
    1172 |       +------------+            +------------+        |
-   1109 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
+   1106 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
         | south band: taps, running sums, density, compaction,  | AHB
         | register block, AHB slave at the east end             | pins
-    789 | +----------+ +----------+ +----------+ +----------+   |
+    786 | +----------+ +----------+ +----------+ +----------+   |
         | |    P0    | |    P1    | |    P2    | |    P3    |   |
      22 | +----------+ +----------+ +----------+ +----------+   |
       0 +-------------------------------------------------------+
@@ -243,7 +243,7 @@ routed layout.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The flow sizes the partition from its synthesised netlist at the
+The partition was sized from its synthesised netlist at the
 specification's 50% starting utilisation, with a core twice as tall as it
 is wide. At RTL freeze the synthesis at 16 lanes gave 16,316 cells, 2,323
 of them registers, with 141,846 um2 of cell area.
@@ -253,24 +253,31 @@ of them registers, with 141,846 um2 of cell area.
    core area    = 141,846 / 0.50                = 283,692 um2
    1:2 shape    = w x 2w                         ->  w = 376.6 um
    width        = 819 sites                      = 376.74 um
-   height       = 2 x 376.74 = 753.48, 278 rows  = 756.16 um
-   utilisation  = 141,846 / (376.74 x 756.16)    = 49.8%
-   block        = core + 10 sites, 2 rows each side = 385.94 x 767.04 um
+   height       = 2 x 376.74 = 753.48, 277 rows  = 753.44 um
+   utilisation  = 141,846 / (376.74 x 753.44)    = 50.0%
+   block        = core + 10 sites, 2 rows each side = 385.94 x 764.32 um
+
+The height is the last whole row under twice the width. At RTL freeze we
+rounded it up instead, to 278 rows (756.16 um) and a block of 385.94 x
+767.04 um, and the partition's goal on ``die_area_um2`` in the locked
+limits was taken from that block in whole square microns, 296,031 um2.
+The block itself is 296,031.42 um2, 0.42 um2 over the goal, so sign-off
+failed it and the core gave up its top row. The block is now 294,982 um2.
 
 The margin is whole sites and rows, so the top can place the partition on
 its own rows. Scan is left out of the sizing. After the floorplan the
 layout swaps each of the 2,323 registers for its scan twin, which is
 6.26 um2 larger at every drive strength and adds 14,542 um2 in all. That
 swap, the tap cells and the repairs in placement bring the core to about
-63% when placed. The routed partition holds 19,884 cells and fills 63.7%
-of its core with 176,777 um2 of cells and about 4,730 um2 of tap cells.
+64% when placed. The routed partition holds 20,094 cells and fills 64.4%
+of its core with 178,019 um2 of cells and about 4,710 um2 of tap cells.
 
 Until RTL freeze the outline followed each synthesis, and a few hundred
 um2 more of cells could add a site or a row to it and move the top's die
-with it. At freeze we fixed it at 819 sites and 278 rows, the figures
-above. The synthesis with the final port budgets fills 49.4% of it
-(140,749 um2), and the floorplan stops the flow if the cells would fill
-more than 51% of the core.
+with it. At freeze we fixed it at 819 sites and 278 rows, and it has
+since lost the one row described above. The synthesis with the final port
+budgets fills 49.8% of the 277-row core (141,304 um2), and the floorplan
+stops the flow if the cells would fill more than 51% of the core.
 
 Die
 ~~~
@@ -305,13 +312,13 @@ the height that routing needed.
      - 16.32
      - 21.76
    * - Partitions
-     - 767.04
-     - 788.80
+     - 764.32
+     - 786.08
    * - South band
      - 320.00
-     - 1,108.80
-   * - Below row A, 60 um and 3.52 um of grid alignment
-     - 63.52
+     - 1,106.08
+   * - Below row A, 60 um and 6.24 um of grid alignment
+     - 66.24
      - 1,172.32
    * - SRAM row A
      - 397.50
@@ -326,11 +333,11 @@ the height that routing needed.
      - 80.00
      - 2,150.30
    * - Unused alignment reserve and rounding to whole rows
-     - 28.42
-     - 2,178.72
-   * - North margin, 13 um and rounding to whole microns
-     - 13.28
-     - 2,192.00
+     - 25.70
+     - 2,176.00
+   * - North margin
+     - 13.00
+     - 2,189.00
 
 The south band holds the compaction, whose wiring set its height. At 240
 um about 900 nets crossed its centre cut, where the first floorplan had
@@ -341,19 +348,21 @@ north pins, and 80 um carries them. The channel between the SRAM rows
 holds the 128 read-data registers and the update logic. Each SRAM row is
 moved north by up to 6 rows to align its write edge on the router's grid,
 and the die keeps 12 rows (32.64 um) for this wherever the rows fall. This
-floorplan uses 6.50 um of them. The other 26.14 um and 2.28 um of rounding
-to whole rows lie unused above the north band.
+floorplan uses 9.22 um of them. The other 23.42 um and 2.28 um of rounding
+to whole rows lie unused above the north band. The floorplan prints the
+result as ``Die: partitions 385.94 x 764.32 um, 4 SRAMs 479.78 x 397.50 um,
+core 1662.44 x 2170.56 um, die 1694 x 2189 um``. With 13 um on top the die
+comes out at whole microns without rounding.
 
-The die is 1,694 x 2,192 um, which is 3,713,248 um2 (3.71 mm2). This
-routed area is the top's goal on ``die_area_um2``, which joins the
-specification's limits at RTL freeze. Until the locked limits carry it,
-the top's sign-off configuration holds it as a goal of its own. It carries
-no margin beyond the alignment reserve, which the die needed while the
-partition outline followed each synthesis and the rows fell elsewhere with
-it. With the outline now fixed, the 28.42 um left unused above the north
-band could be given back in a later floorplan. The four SRAMs take 0.76 mm2
-(21% of the die) and the routed cells of the partitions and the top 0.98
-mm2.
+The die is 1,694 x 2,189 um, which is 3,708,166 um2 (3.71 mm2). The top's
+goal on ``die_area_um2`` in the locked limits is the die of RTL freeze,
+1,694 x 2,192 um or 3,713,248 um2, and the row that the partition gave up
+leaves the die 5,082 um2 under it. The die carries no margin beyond the
+alignment reserve, which it needed while the partition outline followed
+each synthesis and the rows fell elsewhere with it. With the outline now
+fixed, the 25.70 um left unused above the north band could be given back
+in a later floorplan. The four SRAMs take 0.76 mm2 (21% of the die) and
+the routed cells of the partitions and the top 0.98 mm2.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +428,7 @@ route on met1 to met4, and the top on met1 to met5.
      - Tracks along it
      - Use
    * - Between partitions, three
-     - 39.56 x 767
+     - 39.56 x 764
      - 86 met2, 43 met4
      - Clock input in the P1 to P2 channel. The channels are equal so
        that the four contexts match
@@ -440,8 +449,8 @@ route on met1 to met4, and the top on met1 to met5.
      - 302 met1, 151 met3, 30 met5
      - ``dout1`` registers and update logic
    * - North band
-     - 108 x 1,662
-     - 318 met1, 159 met3, 31 met5
+     - 106 x 1,662
+     - 310 met1, 155 met3, 31 met5
      - The 100 output and command wires
 
 Soft blockages keep cells out of the gap between the SRAM columns, out of
@@ -449,9 +458,9 @@ a 50 um square at each outer corner of row A, where the write wiring turns
 into the south band, and out of 8 rows above the partitions, where their
 north pins turn east or west. The top's met4 straps repeat every 54.28 um
 (see "Power"). Detailed routing of the top leaves no violation. Global
-routing leaves no edge short of tracks, and 16 edges over their derated
-capacity by 17 tracks in all. Most of them lie in the input buffer rows
-under the east end of P0, and the rest at the south-east corner of SRAM 1.
+routing leaves no edge short of tracks, and 7 edges over their derated
+capacity by 8 tracks in all. Five of them lie at the south-east corner of
+SRAM 1, and the other two beside the south-west corners of SRAMs 0 and 2.
 
 Pins
 ~~~~
@@ -459,10 +468,15 @@ Pins
 The 112 input pins of each module sit directly below its partition, at the
 same offsets as the ``cell_in`` pins of the partition, and each input wire
 runs straight up through its input buffer in the 6 rows below the
-partition. Spread evenly over the whole edge, the 448 bits would sit
-3.78 um apart (1,694 / 448), and grouping them under the partitions at
-about 3.4 um costs little against that. The other edges are lightly
-loaded.
+partition. Macro placement runs the halos of the two outer partitions down
+over these rows, and legalisation would push the buffers out of them into
+the channels. After global placement the flow therefore removes the
+blockages under the partitions, sets each buffer below its pin and takes
+out the repeaters that timing-driven placement put between the buffers and
+the partition pins, since the nets are then a few microns long. Spread
+evenly over the whole edge, the 448 bits would sit 3.78 um apart
+(1,694 / 448), and grouping them under the partitions at about 3.4 um
+costs little against that. The other edges are lightly loaded.
 
 .. list-table::
    :header-rows: 1
@@ -654,69 +668,102 @@ the rest of 12.1 ns (the period less the uncertainty). One set must hold in
 all four placed contexts. The first cut came from distances on the
 floorplan. Flat timing of the routed core showed that the reset tree, the
 configuration bus and the compaction's reach across the south band take
-longer than that cut allowed, so each budget is now the latest arrival (or
-the latest required time) over the four copies, with about 0.5 to 1 ns
-added. The margin column is the smallest left in the routed core of the
-sign-off run, over both modes at ss and ff.
+longer than that cut allowed, and each top that was placed and routed
+again moved the arrivals by some tenths of a nanosecond.
+
+The budgets are therefore set with room on both sides. A max budget gives
+the top what the partition can spare while it keeps about 1 ns of its own
+setup slack, and never less than the worst copy's need plus 0.5 ns. A min
+budget is the earliest arrival at the worst copy (for an output, the
+earliest change that the top can take) less 0.2 ns, rounded down to
+0.05 ns and never above 0. Where it is negative, the partition closes its
+hold against it, once for all four copies. ``make partition-budgets``
+requires at least 0.50 ns of late and 0.10 ns of early margin at every pin
+of every copy. The margins below are the smallest in the routed core of the
+release run, over all four copies and both modes at ss and ff.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 7 41 11 15
+   :widths: 19 6 39 8 10 9 9
 
    * - Port
      - Dir
      - Top side of the path
-     - Budget (ns)
-     - Margin (ns)
+     - Max (ns)
+     - Min (ns)
+     - Late margin (ns)
+     - Early margin (ns)
    * - ``cell_in``
      - in
-     - The top's input budget of 5.0, its port buffer and the buffered
-       wire to the partition's south edge
-     - 8.0
-     - 1.53
+     - The top's input budget of 5.0 ns, its input buffer and the short
+       wire up to the south edge. With the top's minimum input delay of 0 the
+       earliest cell arrives about 0.05 ns after the clock at ff
+     - 9.0
+     - -0.2
+     - 3.144
+     - 0.248
    * - ``beat``, ``tap_sel``, ``density``, ``module_id``
      - in
-     - From registers in the south band
-     - 4.5
-     - 0.69
+     - From registers in the south band. ``density`` can change
+       0.28 ns after the clock at ff
+     - 6.5
+     - 0, ``density`` -0.05
+     - 2.743
+     - 0.328
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - From the register block, one buffer tree to all four copies
-     - 6.5
-     - 0.95
+     - 7.5
+     - 0
+     - 1.767
+     - 0.341
    * - ``core_rst_n``
      - in
      - From the top's synchroniser, one buffer tree to all four copies
-     - 5.0
-     - 1.83
+     - 6.5
+     - 0
+     - 3.460
+     - 0.517
    * - ``tap_cells``
      - out
-     - To the tap select in the south band
-     - 4.0
-     - 0.73
+     - To the tap select in the south band, whose first register is close
+       enough to need each output held 0.05 ns past the clock
+     - 6.0
+     - -0.05
+     - 2.543
+     - 0.205
    * - ``cfg_rdata``
      - out
      - To the read select at the east end of the band
-     - 5.5
-     - 0.88
+     - 7.0
+     - 0
+     - 2.688
+     - 0.286
    * - ``obj_data``
      - out
-     - To the compaction register: the wire into the band and the
-       compaction of the 32 objects
-     - 10.0
-     - 0.82
+     - To the compaction register: about 8.0 ns of logic, 1.0 ns of wire
+       into the band, 0.3 ns of setup, 0.4 ns of skew and up to 0.4 ns of
+       hold buffers on a pin. The first stage of the compaction needs each
+       object held 0.15 ns past the clock
+     - 10.5
+     - -0.15
+     - 0.717
+     - 0.284
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, out
-     - From and to the west pins and the next copy's chain
+     - From and to the west pins and the next copy's chain. The first
+       copy's ``scan_in`` comes early from the west pins
      - 7.0
-     - 0.87
+     - 0, ``scan_in`` -0.15
+     - 1.173
+     - 0.314
 
 ``module_id`` is tied at the top, and ``scan_en`` and ``test_mode`` are
 held by case analysis in both modes, so they carry no timed path. The test
 ports are used only in shift, at 40 ns. ``obj_data`` leaves the
 partition's output register, which must therefore sit by its north edge.
-On the minimum side the budgets are 0 ns, and hold across the boundary is
-repaired inside the partition, once for all four copies.
+It keeps the least late margin, at copy 0 at ss, and ``tap_cells`` the
+least early margin, at copy 1 at ff.
 
 The partition is closed with a load on each output, and its timing views
 offer that load as the output's maximum capacitance, so the top's repair
@@ -732,20 +779,21 @@ unbuffered.
      - Largest in the routed top (fF)
    * - ``tap_cells``
      - 155
-     - 117
+     - 115.7
    * - ``cfg_rdata``
      - 140
-     - 102
+     - 120.2
    * - ``obj_data``
      - 145
-     - 96
+     - 101.9
    * - ``scan_out``
      - 65
-     - 14
+     - 15.7
 
-Every output is also held to the top's slew limit of 0.75 ns.
-``make partition-budgets`` measures all of this in the flat sessions of
-the routed core.
+Every output is also held to the top's slew limit of 0.75 ns, and the
+largest slew at any partition pin in the release layout is 0.48 ns (on
+``cell_in``). ``make partition-budgets`` measures all of this in the flat
+sessions of the routed core.
 
 Clocks
 ------
@@ -802,24 +850,24 @@ arrivals of ``core_clk``, the same in both modes.
      - Insertion (ns)
      - Skew (ns)
    * - ss, 1.60 V, 100 C
-     - 3.31 to 3.45
-     - 3.37 to 3.61
-     - 3.38 to 3.58
-     - 3.611
-     - 0.301
+     - 3.59 to 3.84
+     - 3.67 to 4.00
+     - 3.68 to 3.94
+     - 3.998
+     - 0.409
    * - ff, 1.95 V, -40 C
-     - 1.18 to 1.30
-     - 1.21 to 1.33
-     - 1.21 to 1.32
-     - 1.326
-     - 0.144
+     - 1.33 to 1.44
+     - 1.37 to 1.49
+     - 1.37 to 1.47
+     - 1.492
+     - 0.165
 
-Inside the partition the clock arrives 1.61 ns after its clock pin at ss,
-with 0.08 ns of skew. The insertion figure covers every flop of both
-clocks. The skew at ss runs from a register of partition 3 (3.310 ns) to a
-range register of the register block (3.611 ns). The arrivals at the SRAM pins
-come from the standard-cell tree and are measured, while every delay
-inside the macro is an estimate.
+Inside the partition the clock arrives 1.88 ns after its clock pin at ss,
+with 0.13 ns of skew. The insertion figure covers every flop of both
+clocks. The skew at ss runs from a register of partition 3 (3.589 ns) to a
+write-data register of the median update (3.998 ns). The arrivals at the
+SRAM pins come from the standard-cell tree and are measured, while every
+delay inside the macro is an estimate.
 
 Modes
 ~~~~~
@@ -915,13 +963,14 @@ current of the whole core in from the edges.
      - Limit
      - Basis
    * - Top grid
-     - 0.12% (2.2 mV)
+     - 0.15% (2.8 mV)
      - 2%
      - Estimate, with 6 mW assumed per SRAM
    * - Partition
-     - 0.006% (0.12 mV)
+     - 0.007% (0.12 mV)
      - 1%
-     - Measured, 10.8 mW from the workload's activity
+     - Measured, 17.8 mW from the workload run of the partition's own
+       testbench
 
 Scan
 ----
@@ -939,13 +988,16 @@ a synchroniser, and the macros are not on any chain.
 Measured and estimated figures
 ------------------------------
 
-Every measured figure in this plan comes from the sign-off run of both
-levels from a clean build, whose figures are recorded in
-``runs/signoff.csv``. The partition outline, the die, the band heights, the
-placement, the pin positions, the clock arrivals, the chain lengths and
-the partition's IR drop are measured on its routed layout and its flat
-timing. The gate and wire delays under "Timing budgets" and the port
-budgets rest on the slow Liberty tables with a simple repeater model.
+Every measured figure in this plan comes from the release run of Release
+1.0, a clean build and sign-off of both levels on commit bc832f9,
+whose figures are recorded in ``runs/signoff.csv``. Both levels are
+signed off in that run. The partition outline, the die, the band heights,
+the placement, the pin positions, the clock arrivals, the chain lengths,
+the partition's IR drop and the margins of the partition's port budgets
+are measured on the routed layouts and their flat timing. The gate and
+wire delays under "Timing budgets" and the time that the top's port
+budgets leave inside the core rest on the slow Liberty tables with a
+simple repeater model.
 
 .. list-table::
    :header-rows: 1
@@ -956,13 +1008,13 @@ budgets rest on the slow Liberty tables with a simple repeater model.
      - ``stc_top``
      - Flat core
    * - Setup, ss, both modes
-     - +0.315
-     - +1.405
-     - +0.315
+     - +0.152
+     - +0.400
+     - +0.223
    * - Hold, ff, both modes
-     - +0.085
-     - +0.114
-     - +0.069
+     - +0.079
+     - +0.118
+     - +0.110
 
 The SRAM macros have a typical Liberty view only, so every figure on a
 macro path, the SRAM power and the top's IR drop are estimates, and macro

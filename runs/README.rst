@@ -131,3 +131,45 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 261,316 (cells), 3.71 mm2 die
      - signoff.rst
+   * - margins-round-4 to 7
+     - both
+     - GDS, flat timing and budgets; budgets FAIL at the new floors, then a
+       slew of 1.506 ns from a detour along the south edge
+     - +0.223 (flat)
+     - 0
+     - +0.110 (flat)
+     - 378 tracks left along the die's south edge (round 7)
+     -
+     - 3,708,166 die from round 7
+     - partition_budgets.rst
+   * - margins-round-8
+     - both
+     - GDS, sign-off of both levels (record aside) and budgets PASS
+     - +0.223 (flat)
+     - 0
+     - +0.110 (flat)
+     - 6 over the derated capacity
+     - 0
+     - 264,168 (cells), 3,708,166 die
+     - partition_budgets.rst
+   * - release-1.0
+     - stc_part
+     - GDS, whole sign-off PASS, and PASS with ``--release``
+     - +0.152
+     - 0
+     - +0.079
+     - 3 over the derated capacity
+     - 0
+     - 178,019 (cells), 294,982 die
+     - release-1.0.rst
+   * - release-1.0
+     - stc_top
+     - GDS, whole sign-off PASS, and PASS with ``--release``; flat timing,
+       budgets and hand-off PASS
+     - +0.400
+     - 0
+     - +0.118
+     - 6 over the derated capacity
+     - 0
+     - 264,168 (cells), 3,708,166 die
+     - release-1.0.rst
