@@ -10,6 +10,13 @@ HANDOFF_FLAT := $(HANDOFF)/flat_timing
 HANDOFF_MODES := func scan
 SRAM_LIB := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib
 
+# The parasitics are extracted from the DEF with the LEFs that sign-off reads, and the cut
+# resistances of the kit's own technology LEF.
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+TOP_MACRO_LEFS := $(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef
+
 # The mode constraints are written at the slow corner, whose clock arrivals choose the
 # reference pin of the port budgets.
 HANDOFF_SDC_CORNER := ss_100C_1v60
@@ -40,7 +47,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_PART)/,$(PART_HANDOFF_FILES)) \
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_PART)/,$(filter %.lef %.lib %.sdc %.tsv,$(PART_HANDOFF_FILES))) \
 	$(addprefix $(HANDOFF_TOP)/,$(filter %.lef %.lib %.sdc,$(TOP_HANDOFF_FILES)))
 
-.PHONY: handoff handoff-views handoff-timing views pin-plan-check pin-plan-fault
+.PHONY: handoff handoff-views handoff-timing handoff-parasitics views pin-plan-check pin-plan-fault
 handoff: $(HANDOFF)/MANIFEST.tsv
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -72,8 +79,9 @@ $(HANDOFF_PART)/stc_part.v $(HANDOFF_PART)/stc_part_power.v &: $(PART)/6_final.d
 
 $(HANDOFF_PART)/stc_part_%.spef: $(PART)/6_final.def flow/common/parasitics.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(PART)/6_final.odb VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
-		$(call layout,flow/common/parasitics.tcl) > $(PART)/logs/handoff_spef_$*.log
+	VIEW_LEFS="$(PLATFORM_LEFS)" VIEW_DEF=$(PART)/6_final.def VIEW_CUT_LEF=$(KIT_TECH_LEF) \
+		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
+		$(call extract,flow/common/parasitics.tcl) > $(PART)/logs/handoff_spef_$*.log
 
 $(HANDOFF_PART)/stc_part_%.sdc: $(PART)/6_final.def $(PART_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $(@D)
@@ -119,10 +127,11 @@ $(HANDOFF_TOP)/stc_top.v $(HANDOFF_TOP)/stc_top_power.v &: $(TOP)/6_final.def fl
 		VIEW_POWER_NETLIST=$(HANDOFF_TOP)/stc_top_power.v \
 		$(call layout,flow/common/netlist.tcl) > $(TOP)/logs/handoff_netlist.log
 
-$(HANDOFF_TOP)/stc_top_%.spef: $(TOP)/6_final.def flow/common/parasitics.tcl
+$(HANDOFF_TOP)/stc_top_%.spef: $(TOP)/6_final.def $(TOP_MACRO_LEFS) flow/common/parasitics.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
-		$(call layout,flow/common/parasitics.tcl) > $(TOP)/logs/handoff_spef_$*.log
+	VIEW_LEFS="$(PLATFORM_LEFS) $(TOP_MACRO_LEFS)" VIEW_DEF=$(TOP)/6_final.def VIEW_CUT_LEF=$(KIT_TECH_LEF) \
+		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
+		$(call extract,flow/common/parasitics.tcl) > $(TOP)/logs/handoff_spef_$*.log
 
 $(HANDOFF_TOP)/stc_top_%.sdc: $(TOP)/6_final.def $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$(HANDOFF_SDC_CORNER).lib \
 		$(TOP_SDC) flow/common/mode_sdc.tcl
@@ -182,12 +191,23 @@ pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP)/6_final.def
 	grep -F 'FAIL pin plan: cell_in[0] is at' $(PIN_FAULT)/moved_pin.log
 	@echo "PASS pin plan fault: the check refused a LEF with cell_in[0] moved by 2 um"
 
+# Hand-off parasitics against sign-off's
+# Each SPEF must hold the same nets as sign-off's of that level and corner, and a total
+# capacitance within 1% of it.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SPEF_PAIRS := $(foreach level,stc_part stc_top,$(foreach corner,$(VIEW_CORNERS), \
+	--pair $(level)_$(corner) $(HANDOFF)/$(level)/$(level)_$(corner).spef \
+	$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+
+handoff-parasitics: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef \
+		$(HANDOFF_TOP)/stc_top_$(corner).spef) scripts/compare_spef.py
+	python3 scripts/compare_spef.py $(SPEF_PAIRS)
+
 # Flat timing from the hand-off alone
 # The assembled core is timed as a chip team would time it: the hand-off netlists, parasitics
 # and written mode constraints, with the kit's own Liberty, in the project's flat timing session.
-# Only its flat verdict counts here. The flow's extraction reads more capacitance than
-# sign-off's, so the port budgets are judged by make partition-budgets on sign-off's
-# parasitics, and their lines are printed here only for comparison.
+# Its flat verdict and its port budget lines are judged alike, and any FAIL line fails it.
 
 HANDOFF_TIMING := $(BUILD)/checks/handoff_timing
 HANDOFF_TIMING_FILES := $(HANDOFF_PART)/stc_part.v $(HANDOFF_TOP)/stc_top.v \
@@ -207,6 +227,8 @@ handoff-timing: $(HANDOFF_TIMING_FILES)
 				FLAT_REPORTS=$$reports $(call layout,scripts/flat_timing.tcl) > $$reports/flat_timing.log 2>&1 || status=1; \
 			grep -E '^(PASS|FAIL) (flat timing|partition budgets)' $$reports/flat_timing.log; \
 			grep -q '^PASS flat timing' $$reports/flat_timing.log || status=1; \
+			grep -q '^PASS partition budgets' $$reports/flat_timing.log || status=1; \
+			! grep -q '^FAIL' $$reports/flat_timing.log || status=1; \
 		done; \
 	done; \
 	exit $$status
