@@ -3,7 +3,8 @@ Design review
 
 Rows R1 to R10 are the faults found when the plan was first reviewed
 against the requirements, rows S1 to S5 those of a second review of the
-plan, and rows C1 and C2 those found while closing the first full pass,
+plan, rows C1 and C2 those found while closing the first full pass, and
+rows H1 to H3 those found when release 1.0 was rebuilt from a fresh clone,
 each with the case that fails, its fix and what covers it. Runs
 are named by their ``+test`` value and vector cases by their name in
 ``tests/cases``.
@@ -151,3 +152,31 @@ are named by their ``+test`` value and vector cases by their name in
        0.2 ns, and the partition closes its hold against it. The check
        fails below 0.10 ns of early and 0.50 ns of late margin
      - ``make partition-budgets``, in both modes at ss and ff
+   * - H1
+     - The hand-off SPEF of the partition held about 9% more capacitance
+       than sign-off's (148.09 against 135.04 pF at ss). Flat timing from the
+       hand-off gave +0.006 ns of setup where sign-off's parasitics give
+       +0.223 ns, and printed a failing ``obj_data`` budget line inside a
+       run that passed
+     - High
+     - The hand-off extracts each level from its DEF with sign-off's
+       extractor, the LEFs that sign-off reads and the kit's cut
+       resistances, so its SPEF equals sign-off's. ``make handoff-timing``
+       fails on any FAIL line, budget lines included
+     - Release 1.0.1 run (``runs/release-1.0.1.rst``), ``make
+       handoff-timing``
+   * - H2
+     - Comments in the partition's port constraints gave arrivals of
+       earlier budget rounds (``cell_in`` at 7.1 to 7.8 ns, where the
+       release layout gives 5.9 ns)
+     - Low
+     - Every figure in those comments and in the budget table of the plan
+       is the release layout's, read by ``scripts/budget_arrivals.py``
+     - Release 1.0.1 run
+   * - H3
+     - The README and the release record named a tag that a fresh clone
+       does not hold
+     - Low
+     - A release is named by its commit, in the README and in ``runs/``
+     - Release 1.0.1 run, fresh clone
+

@@ -679,18 +679,23 @@ earliest change that the top can take) less 0.2 ns, rounded down to
 0.05 ns and never above 0. Where it is negative, the partition closes its
 hold against it, once for all four copies. ``make partition-budgets``
 requires at least 0.50 ns of late and 0.10 ns of early margin at every pin
-of every copy. The margins below are the smallest in the routed core of the
-release run, over all four copies and both modes at ss and ff.
+of every copy. The latest arrivals (for an output, the time that the top
+needs after the pin) and the margins below are those of the routed core of
+release 1.0, over all four copies and both modes at ss and ff, as
+``scripts/budget_arrivals.py`` reads them from the reports of
+``make partition-budgets``. The comments in the partition's port
+constraints quote the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 6 39 8 10 9 9
+   :widths: 18 6 34 7 9 8 9 9
 
    * - Port
      - Dir
      - Top side of the path
      - Max (ns)
      - Min (ns)
+     - Latest (ns)
      - Late margin (ns)
      - Early margin (ns)
    * - ``cell_in``
@@ -700,6 +705,7 @@ release run, over all four copies and both modes at ss and ff.
        earliest cell arrives about 0.05 ns after the clock at ff
      - 9.0
      - -0.2
+     - 5.856
      - 3.144
      - 0.248
    * - ``beat``, ``tap_sel``, ``density``, ``module_id``
@@ -708,6 +714,7 @@ release run, over all four copies and both modes at ss and ff.
        0.28 ns after the clock at ff
      - 6.5
      - 0, ``density`` -0.05
+     - 3.757
      - 2.743
      - 0.328
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
@@ -715,6 +722,7 @@ release run, over all four copies and both modes at ss and ff.
      - From the register block, one buffer tree to all four copies
      - 7.5
      - 0
+     - 5.733
      - 1.767
      - 0.341
    * - ``core_rst_n``
@@ -722,6 +730,7 @@ release run, over all four copies and both modes at ss and ff.
      - From the top's synchroniser, one buffer tree to all four copies
      - 6.5
      - 0
+     - 3.040
      - 3.460
      - 0.517
    * - ``tap_cells``
@@ -730,6 +739,7 @@ release run, over all four copies and both modes at ss and ff.
        enough to need each output held 0.05 ns past the clock
      - 6.0
      - -0.05
+     - 3.457
      - 2.543
      - 0.205
    * - ``cfg_rdata``
@@ -737,6 +747,7 @@ release run, over all four copies and both modes at ss and ff.
      - To the read select at the east end of the band
      - 7.0
      - 0
+     - 4.312
      - 2.688
      - 0.286
    * - ``obj_data``
@@ -747,6 +758,7 @@ release run, over all four copies and both modes at ss and ff.
        object held 0.15 ns past the clock
      - 10.5
      - -0.15
+     - 9.783
      - 0.717
      - 0.284
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
@@ -755,6 +767,7 @@ release run, over all four copies and both modes at ss and ff.
        copy's ``scan_in`` comes early from the west pins
      - 7.0
      - 0, ``scan_in`` -0.15
+     - 5.827
      - 1.173
      - 0.314
 

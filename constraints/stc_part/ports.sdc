@@ -16,21 +16,22 @@ set_max_transition 0.75 [current_design]
 # setup slack, and never less than the worst copy's need plus 0.5 ns. A min budget is the
 # earliest arrival (inputs), or the earliest change that the top can take (outputs), at the
 # worst copy less 0.2 ns, rounded down to 0.05 ns and never above 0, so that we keep our own
-# hold wherever the top already leaves more.
+# hold wherever the top already leaves more. The arrivals quoted below are those of the
+# release 1.0 layout, latest at ss and earliest at ff over all four copies and both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Module cells
 # The top's input budget of 5.0 ns, then its port buffer and the buffered wire up to our
-# south edge: 7.1 to 7.8 ns at the worst copy. The top's input registers sit close to our south
-# edge, so the earliest cell reaches us only 0.04 ns after the clock at ff, and we hold
+# south edge: 5.9 ns at the worst copy. The top's input buffers sit close to our south
+# edge, so the earliest cell reaches us only 0.05 ns after the clock at ff, and we hold
 # from 0.2 ns before it.
 set_input_delay {*}$outside -max 9.0 [get_ports {cell_in[*]}]
 set_input_delay {*}$outside -min -0.2 [get_ports {cell_in[*]}]
 
 # Beat, tap select, density and module number
-# They leave top registers in the south band and reach each copy by 4.3 ns at the worst, and
-# no earlier than 0.48 ns, except density at 0.18 ns. Each meets one register or the
+# They leave top registers in the south band and reach each copy by 3.8 ns at the worst, and
+# no earlier than 0.53 ns, except density at 0.28 ns. Each meets one register or the
 # products' clock gate on our side. module_id is tied at the top and timed alike.
 set south_band_inputs [get_ports {beat tap_sel density[*] module_id[*]}]
 set_input_delay {*}$outside -max 6.5 $south_band_inputs
@@ -39,7 +40,7 @@ set_input_delay {*}$outside -min -0.05 [get_ports {density[*]}]
 
 # Configuration writes
 # The register block drives all four copies through one buffer tree, which reaches the
-# farthest by 6.3 ns, and the nearest no earlier than 0.32 ns. Our side is one register or
+# farthest by 5.7 ns, and the nearest no earlier than 0.34 ns. Our side is one register or
 # clock-gate enable, and the address also selects the read data.
 set configuration_inputs [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 7.5 $configuration_inputs
@@ -47,37 +48,37 @@ set_input_delay {*}$outside -min 0.0 $configuration_inputs
 
 # Reset
 # Released by the top's synchroniser and spread to all four partitions by one buffer tree,
-# which reaches the farthest by 4.1 ns and the nearest by 0.49 ns at the earliest.
+# which reaches the farthest by 3.0 ns and the nearest by 0.52 ns at the earliest.
 set_input_delay {*}$outside -max 6.5 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # Tap cells
 # They leave our registers for the top's tap select in the south band: the top needs up to
-# 4.1 ns after the pin at the worst copy, and its first register is close enough that we hold
+# 3.5 ns after the pin at the worst copy, and its first register is close enough that we hold
 # our outputs 0.05 ns past the clock.
 set_output_delay {*}$outside -max 6.0 [get_ports {tap_cells[*]}]
 set_output_delay {*}$outside -min -0.05 [get_ports {tap_cells[*]}]
 
 # Configuration read data
-# The register block's read select sits at the east end of the band: 4.5 ns at the worst
-# copy, with 0.24 ns of early margin.
+# The register block's read select sits at the east end of the band: 4.3 ns at the worst
+# copy, with 0.29 ns of early margin.
 set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]
 
 # Objects
-# The top compacts all 32 objects into eight slots in one cycle: about 8.0 ns of logic at ss,
-# 1.0 ns of wire into the band, 0.3 ns of setup and 0.4 ns of skew, and the top's hold
-# buffers on a pin can add 0.4 ns more. We keep 1.6 ns for the output register's clock to
-# output and the wire to our north edge. The top's first stage of the compaction takes only
-# 0.08 ns of hold margin from us at ff, so we hold each object 0.15 ns past the clock.
+# The top compacts all 32 objects into eight slots in one cycle. With its wire into the band,
+# setup, skew and the hold buffers on the pins, it needs up to 9.8 ns after the pin at the
+# worst copy. We keep 1.6 ns for the output register's clock to output and the wire to our
+# north edge. The top's first stage of the compaction is close, so we hold each object
+# 0.15 ns past the clock, which leaves 0.28 ns of early margin.
 set_output_delay {*}$outside -max 10.5 [get_ports {obj_data[*]}]
 set_output_delay {*}$outside -min -0.15 [get_ports {obj_data[*]}]
 
 # Test
 # Test and scan ports run to the top's west pins and between the chains of the copies across
-# the die: scan_in reaches the farthest copy by 6.0 ns, and the top needs 5.8 ns after
+# the die: scan_in reaches the farthest copy by 5.8 ns, and the top needs 5.8 ns after
 # scan_out. Only shift uses the chains, at 40 ns. The first copy's scan_in comes from the
-# west pins early, 0.09 ns after the clock at ff, so the chains hold from 0.15 ns before it.
+# west pins early, 0.17 ns after the clock at ff, so the chains hold from 0.15 ns before it.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 7.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
