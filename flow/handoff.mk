@@ -17,9 +17,11 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 TOP_MACRO_LEFS := $(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef
 
-# The mode constraints are written at the slow corner, whose clock arrivals choose the
-# reference pin of the port budgets.
-HANDOFF_SDC_CORNER := ss_100C_1v60
+# The mode constraints are written for each corner, because the register nearest the mean
+# clock arrival, which the port budgets count from, differs between corners. A file is named
+# after its mode and corner, such as stc_top_func_ss_100C_1v60.sdc.
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_corner = $(patsubst $(call sdc_mode,$(1))_%,%,$(1))
 
 # The views are handed over without the writer's stamp on their first line, which carries the
 # tool's version and would make the committed views differ after every tool update.
@@ -27,10 +29,10 @@ unstamp = sed -i '1{/generated-by:/d}' $(1)
 
 PART_HANDOFF_FILES := stc_part.gds stc_part.lef stc_part.v stc_part_power.v stc_part_pins.tsv \
 	$(foreach corner,$(VIEW_CORNERS),stc_part_$(corner).lib stc_part_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),stc_part_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),stc_part_$(mode)_$(corner).sdc))
 TOP_HANDOFF_FILES := stc_top.gds stc_top.lef stc_top.v stc_top_power.v \
 	$(foreach corner,$(VIEW_CORNERS),stc_top_$(corner).lib stc_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),stc_top_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),stc_top_$(mode)_$(corner).sdc))
 
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -83,11 +85,12 @@ $(HANDOFF_PART)/stc_part_%.spef: $(PART)/6_final.def flow/common/parasitics.tcl
 		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
 		$(call extract,flow/common/parasitics.tcl) > $(PART)/logs/handoff_spef_$*.log
 
-$(HANDOFF_PART)/stc_part_%.sdc: $(PART)/6_final.def $(PART_SDC) flow/common/mode_sdc.tcl
+$(HANDOFF_PART)/stc_part_%.sdc: $(PART)/6_final.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef) \
+		$(PART_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(PART)/6_final.odb VIEW_SDC=constraints/stc_part/$*.sdc \
-		VIEW_LIBERTY=$(call kit_lib,$(HANDOFF_SDC_CORNER)) \
-		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$(HANDOFF_SDC_CORNER))) VIEW_FILE=$@ \
+	VIEW_DB=$(PART)/6_final.odb VIEW_SDC=constraints/stc_part/$(call sdc_mode,$*).sdc \
+		VIEW_LIBERTY=$(call kit_lib,$(call sdc_corner,$*)) \
+		VIEW_SPEF=$(HANDOFF_PART)/stc_part_$(call sdc_corner,$*).spef VIEW_FILE=$@ \
 		$(call layout,flow/common/mode_sdc.tcl) > $(PART)/logs/handoff_sdc_$*.log
 	$(call unstamp,$@)
 
@@ -112,12 +115,12 @@ $(HANDOFF_TOP)/stc_top.lef: $(TOP)/6_final.def flow/common/abstract_lef.tcl
 
 # Each corner reads the partition's view of that corner and the SRAM's typical view, the only
 # one the kit has.
-$(HANDOFF_TOP)/stc_top_%.lib: $(TOP)/6_final.def $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_%.lib \
-		constraints/stc_top/abstract.sdc $(TOP_SDC) flow/common/timing_view.tcl
+$(HANDOFF_TOP)/stc_top_%.lib: $(TOP)/6_final.def $(HANDOFF_TOP)/stc_top_%.spef $(SRAM_LIB) \
+		$(PART_ABSTRACT)/stc_part_%.lib constraints/stc_top/abstract.sdc $(TOP_SDC) flow/common/timing_view.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$(TOP)/6_final.odb VIEW_SDC=constraints/stc_top/abstract.sdc \
 		VIEW_LIBERTY="$(call kit_lib,$*) $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$*.lib" \
-		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) \
+		VIEW_SPEF=$(HANDOFF_TOP)/stc_top_$*.spef \
 		VIEW_NAME=stc_top_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(TOP)/logs/handoff_view_$*.log
 	$(call unstamp,$@)
 
@@ -133,12 +136,12 @@ $(HANDOFF_TOP)/stc_top_%.spef: $(TOP)/6_final.def $(TOP_MACRO_LEFS) flow/common/
 		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
 		$(call extract,flow/common/parasitics.tcl) > $(TOP)/logs/handoff_spef_$*.log
 
-$(HANDOFF_TOP)/stc_top_%.sdc: $(TOP)/6_final.def $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$(HANDOFF_SDC_CORNER).lib \
-		$(TOP_SDC) flow/common/mode_sdc.tcl
+$(HANDOFF_TOP)/stc_top_%.sdc: $(TOP)/6_final.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/stc_top_$(corner).spef \
+		$(PART_ABSTRACT)/stc_part_$(corner).lib) $(SRAM_LIB) $(TOP_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_SDC=constraints/stc_top/$*.sdc \
-		VIEW_LIBERTY="$(call kit_lib,$(HANDOFF_SDC_CORNER)) $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$(HANDOFF_SDC_CORNER).lib" \
-		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$(HANDOFF_SDC_CORNER))) VIEW_FILE=$@ \
+	VIEW_DB=$(TOP)/6_final.odb VIEW_SDC=constraints/stc_top/$(call sdc_mode,$*).sdc \
+		VIEW_LIBERTY="$(call kit_lib,$(call sdc_corner,$*)) $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$(call sdc_corner,$*).lib" \
+		VIEW_SPEF=$(HANDOFF_TOP)/stc_top_$(call sdc_corner,$*).spef VIEW_FILE=$@ \
 		$(call layout,flow/common/mode_sdc.tcl) > $(TOP)/logs/handoff_sdc_$*.log
 	$(call unstamp,$@)
 
@@ -212,7 +215,7 @@ handoff-parasitics: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(
 HANDOFF_TIMING := $(BUILD)/checks/handoff_timing
 HANDOFF_TIMING_FILES := $(HANDOFF_PART)/stc_part.v $(HANDOFF_TOP)/stc_top.v \
 	$(foreach corner,$(FLAT_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef $(HANDOFF_TOP)/stc_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/stc_top_$(mode).sdc)
+	$(foreach run,$(FLAT_RUNS),$(HANDOFF_TOP)/stc_top_$(run).sdc)
 
 handoff-timing: $(HANDOFF_TIMING_FILES)
 	@status=0; \
@@ -220,7 +223,7 @@ handoff-timing: $(HANDOFF_TIMING_FILES)
 		for corner in $(FLAT_CORNERS); do \
 			reports=$(HANDOFF_TIMING)/$${mode}_$$corner; \
 			mkdir -p $$reports; \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(HANDOFF_TOP)/stc_top_$$mode.sdc \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(HANDOFF_TOP)/stc_top_$${mode}_$$corner.sdc \
 				FLAT_LIBERTY="$(call kit_lib,$$corner) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
 				FLAT_TOP_NETLIST=$(HANDOFF_TOP)/stc_top.v FLAT_PART_NETLIST=$(HANDOFF_PART)/stc_part.v \
 				FLAT_TOP_SPEF=$(HANDOFF_TOP)/stc_top_$$corner.spef FLAT_PART_SPEF=$(HANDOFF_PART)/stc_part_$$corner.spef \

@@ -1,13 +1,12 @@
 # Constraints of one mode, written out from a routed block
 # The port budgets count from the register nearest the mean clock arrival, which the sourced
-# procedures find on the extracted tree. Writing the constraints back out names that register
+# procedures find on the tree with the hand-off parasitics, which are sign-off's. Writing the constraints back out names that register
 # as the reference pin, so the file reads without the procedures or the project's tree.
 foreach liberty $::env(VIEW_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(VIEW_DB)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(VIEW_RULES)
+read_spef $::env(VIEW_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
