@@ -10,10 +10,11 @@ receivers sit along the south side of the block and the serializers along
 the north side. AHB-Lite comes in on the east edge, and reset and test on
 the west edge.
 
-This is Release 1.0. The figures below come from the release run, a clean
-``make signoff`` of commit bc832f9 (the run record of Release 1.0),
-and from the hand-off that ``make handoff`` writes from that run's routed
-layouts. Both levels are signed off in that run, and no item is open.
+This is release 1.0.1, commit 527a599. The figures below come from its
+release run, a clean ``make signoff`` of that commit
+(``runs/release-1.0.1.rst``), and from the hand-off that ``make handoff``
+writes from that run's routed layouts, which equal those of release 1.0.
+Both levels are signed off in that run, and no item is open.
 
 Hand-off views
 --------------
@@ -46,11 +47,14 @@ again.
      - Routed netlist without and with supply pins. Filler and tap cells
        are left out of both
    * - ``stc_top_CORNER.spef``
-     - Parasitics of the top's own nets at each corner, extracted with the
-       kit's max, nom and min rules
-   * - ``stc_top_func.sdc``, ``stc_top_scan.sdc``
-     - Constraints of each mode, written out of a timing session on the
-       routed block
+     - Parasitics of the top's own nets at each corner, extracted as
+       sign-off extracts them: from the DEF with the kit's max, nom and min
+       rules and the cut resistances of the kit's technology LEF. They
+       equal sign-off's
+   * - ``stc_top_MODE_CORNER.sdc``
+     - Constraints of the ``func`` and ``scan`` modes at each corner,
+       written out of a timing session on the routed block with these
+       parasitics
    * - ``stc_part_pins.tsv``
      - Pin plan of the partition, in its folder with the partition's own
        views
@@ -59,9 +63,13 @@ The project's mode SDC files source the sign-off's SDC procedures and
 other files of the project, so they cannot be read outside it. We hand
 over the written files instead. In them each port budget names its
 reference pin, the register whose clock arrival lies nearest the mean of
-its clock (``u_compaction.late_stored[2][0][19]$_DFF_P_/CLK`` for
-``core_clk``, ``u_ahb_slave.state[1]$_DFFE_PN0P_/CLK`` for ``hclk``). They
-were written at the slow corner, whose arrivals choose that register.
+its clock. That register differs between corners, so there is one file for
+each mode and corner. At ss it is ``u_sums.g_entry[37].value[10]$_DFF_P_/CLK``
+for ``core_clk`` and ``u_ahb_slave.wdata[18]$_DFFE_PP_/CLK`` for ``hclk``,
+and at ff ``u_sums.g_entry[26].value[4]$_DFF_P_/CLK`` and
+``u_ahb_slave.u_core_reset_sync.u_sync.q$_DFF_PN0_/CLK``. The registers are
+chosen on the top with the partitions as timing views, as in the top's
+sign-off.
 
 The Liberty views are written from constraints without driving cells and
 without the on-chip variation, so that the chip applies its own to the
@@ -353,8 +361,9 @@ hold check, since it is released through synchronisers.
 
 The partition's own budgets, against which it is signed off alone, are in
 the design plan, section "Port budgets", and resolved in
-``stc_part_func.sdc`` and ``stc_part_scan.sdc``, whose reference pin is
-``divider.triple_divisor[46]$_DFF_P_/CLK``. They matter only to a top that
+``stc_part_MODE_CORNER.sdc``, whose reference pin is
+``sums.moment_y[32]$_DFF_P_/CLK`` at ss and
+``subtract.energies[232]$_DFF_P_/CLK`` at ff. They matter only to a top that
 is implemented again. Several of their minimum budgets are negative
 (``cell_in`` -0.2 ns, ``scan_in`` and ``obj_data`` -0.15 ns, ``density``
 and ``tap_cells`` -0.05 ns), and the partition's hold is closed against
@@ -490,55 +499,46 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
    foreach copy {0 1 2 3} {
      read_spef -path "g_part\[$copy\].u_part" stc_part/stc_part_ss_100C_1v60.spef
    }
-   read_sdc stc_top/stc_top_func.sdc
+   read_sdc stc_top/stc_top_func_ss_100C_1v60.sdc
    report_checks -path_delay min_max
 
 ``make handoff-timing`` runs the project's flat timing session in just this
-way on the hand-off files, in both modes at ss and ff, and writes its
-reports to ``build/checks/handoff_timing``. On the hand-off of the release
-run it gave these worst slacks.
+way on the hand-off files, in both modes at ss and ff, with the file of
+each mode and corner, and writes its reports to
+``build/checks/handoff_timing``. On the hand-off of the release 1.0.1 run
+it gave these worst slacks.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Mode, corner, check
-     - Sign-off parasitics (ns)
-     - Hand-off parasitics (ns)
+     - ``make flat-timing`` (ns)
+     - Hand-off files alone (ns)
    * - ``func``, ss, setup
      - +0.223
-     - +0.006
+     - +0.223
    * - ``func``, ss, hold
      - +0.287
-     - +0.290
+     - +0.287
    * - ``func``, ff, setup
      - +2.392
-     - +2.411
+     - +2.392
    * - ``func``, ff, hold
      - +0.110
-     - +0.117
+     - +0.118
    * - ``scan``, ss, setup
      - +0.400
-     - +0.423
+     - +0.400
    * - ``scan``, ff, hold
      - +0.110
-     - +0.117
+     - +0.118
 
-The hand-off parasitics come from the flow's extraction, which reads more
-capacitance than the sign-off's own. At ss its total is 9.7% higher on the
-partition's nets (148.1 pF against 135.0 pF) and 3.5% higher on the top's
-(502.3 pF against 485.6 pF). In both runs the worst setup path lies inside
-a partition (a divider register with the sign-off's parasitics, a
-super-cell sum register with the hand-off's), and with the hand-off's it
-keeps only 6 ps. A chip team that extracts the block with its own rules
-may therefore find setup slack near zero at ss inside the partitions. The
-clock insertion with the hand-off parasitics is 3.90 ns at ss and 1.43 ns
-at ff, with 0.379 ns and 0.144 ns of skew.
-
-The partition's port budgets hold in all four copies with the hand-off
-parasitics too, but with less margin: 0.44 ns late (``obj_data`` of copy 0
-at ss) and 0.209 ns early. The late figure lies under the 0.50 ns that
-``make partition-budgets`` requires, so the budget lines of the
-hand-off's own session end in FAIL at ss. ``make handoff-timing`` judges
-only the flat slacks, and the budgets are judged on the sign-off's
-parasitics, on which the smallest margins are 0.717 ns and 0.205 ns.
+The hand-off parasitics equal sign-off's (``make handoff-parasitics``
+compares their totals within 1%). Hold at ff differs by 8 ps because the
+written constraints refer each port budget to a register chosen on the
+top, while the flat session takes the mean clock arrival over every
+register of the assembled core, the partitions' included. Paths from and
+to the top's ports move by up to 0.12 ns with it. The partition's port
+budgets hold in all four copies in the same session, with the same
+margins as on sign-off's files, 0.717 ns late and 0.205 ns early.

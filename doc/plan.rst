@@ -1001,9 +1001,10 @@ a synchroniser, and the macros are not on any chain.
 Measured and estimated figures
 ------------------------------
 
-Every measured figure in this plan comes from the release run of Release
-1.0, a clean build and sign-off of both levels on commit bc832f9,
-whose figures are recorded in ``runs/signoff.csv``. Both levels are
+Every measured figure in this plan comes from the release runs of
+releases 1.0 and 1.0.1, clean builds and sign-offs of both levels on
+commits bc832f9 and 527a599 with the same layouts, whose figures are
+recorded in ``runs/signoff.csv``. Both levels are
 signed off in that run. The partition outline, the die, the band heights,
 the placement, the pin positions, the clock arrivals, the chain lengths,
 the partition's IR drop and the margins of the partition's port budgets

@@ -173,3 +173,15 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 264,168 (cells), 3,708,166 die
      - release-1.0.rst
+   * - release-1.0.1
+     - both
+     - GDS, whole sign-off PASS and PASS with ``--release`` on both levels;
+       hand-off parasitics equal to sign-off's, hand-off flat timing and
+       budgets PASS
+     - +0.152 / +0.400
+     - 0
+     - +0.079 / +0.118
+     - as release 1.0
+     - 0
+     - layouts of release 1.0
+     - release-1.0.1.rst

@@ -16,7 +16,8 @@ build folder, in this order:
 
 ``runs/signoff.csv`` is the file that step 1 recorded. The release commit
 that follows bc832f9 adds only this record, the recorded figures, the
-README, the documents' figures and the picture, and is tagged ``v1.0``.
+README, the documents' figures and the picture. Release 1.0 is that
+commit, c4b8b3a.
 The layouts of the clean run are byte for byte those of the working build
 that the last budget round (``partition_budgets.rst``, round 8) made, at
 4 and at 8 layout threads.
