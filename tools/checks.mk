@@ -7,7 +7,7 @@ SIGNOFF_CHECKS := $(BUILD)/signoff/ci
 SIGNOFF_THREADS := 4
 
 .PHONY: lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check
-.PHONY: bench mutants part-bench part-mutants part-ci part-eq early ci
+.PHONY: bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early ci
 
 # Model, vectors and RTL
 
@@ -90,6 +90,42 @@ part-eq: $(PART)/3_place.v tools/eqcheck_stc_part.yaml
 	cp tools/eqcheck_stc_part.yaml $(PART_EQ)/job.yaml
 	cd "$$(realpath $(PART_EQ))" && timeout 900 eqcheck --config job.yaml
 
+# Equivalence of the top's synthesised netlist with the RTL of freeze
+# The bunch-range registers of the register block have been clocked through gates since
+# freeze, so the proof takes a library clock gate for the enable of its registers and starts
+# both designs from a reset. Two clocks leave glitches on clocks and resets unchecked. The
+# fault run swaps the enables of two range gates in a copy of the netlist and must fail.
+
+TOP_EQ := $(BUILD)/eqcheck/stc_top
+FROZEN_RTL := dc5818b
+TOP_EQ_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
+
+$(TOP_EQ)/inputs/reference.v: tools/eqcheck_stc_top.yaml $(TOP_EQ_LIBS)
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/inputs $(TOP_EQ)/frozen
+	git archive $(FROZEN_RTL) rtl | tar -x -C $(TOP_EQ)/frozen
+	cd $(TOP_EQ)/frozen && $(GATESYN) ref --top stc_top --lib $(SS_LIB) \
+		$(foreach lib,$(TOP_EQ_LIBS),--lib $(abspath $(lib))) --blackbox stc_part \
+		--findings ../inputs/findings.txt -o ../inputs/reference.v \
+		$$(ls rtl/common/*.sv rtl/top/*.sv | sort)
+	cp $(SS_LIB) $(TOP_EQ)/inputs/cells.lib
+	cp $(word 1,$(TOP_EQ_LIBS)) $(TOP_EQ)/inputs/sram.lib
+	cp $(word 2,$(TOP_EQ_LIBS)) $(TOP_EQ)/inputs/part.lib
+	cp tools/eqcheck_stc_top.yaml $(TOP_EQ)/job.yaml
+
+top-eq: $(TOP)/synth.v $(TOP_EQ)/inputs/reference.v
+	cp $(TOP)/synth.v $(TOP_EQ)/inputs/netlist.v
+	cd "$$(realpath $(TOP_EQ))" && timeout 900 eqcheck --config job.yaml
+
+top-eq-fault: $(TOP)/synth.v $(TOP_EQ)/inputs/reference.v
+	python3 scripts/swap_gate_enables.py $(TOP)/synth.v $(TOP_EQ)/inputs/netlist.v \
+		'u_regs.g_range[0].u_gate.u_cell' 'u_regs.g_range[1].u_gate.u_cell'
+	cd "$$(realpath $(TOP_EQ))" && if timeout 900 eqcheck --config job.yaml > fault.log 2>&1; then \
+		echo "FAIL top-eq fault: the proof passed a netlist with two range gates swapped"; exit 1; \
+	fi
+	grep -E 'Verdict: NOT-EQUIVALENT' $(TOP_EQ)/fault.log
+	@echo "PASS top-eq fault: the proof refused a netlist with two range gates swapped"
+
 # Constraints and taps of both levels before routing
 
 early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
@@ -104,7 +140,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
-	bench mutants part-bench part-mutants part-ci part-eq early
+	bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
 
 ci:
 	@mkdir -p $(CHECKS)/logs
