@@ -100,7 +100,8 @@ SS_LIB := $(call kit_lib,ss_100C_1v60)
 .PHONY: part-place-timing part-picture part-abstract
 part-place-timing: $(PART)/reports/place_func_ss.rpt $(PART)/reports/place_scan_ss.rpt
 part-picture: $(PART)/stc_part_placed.png
-part-abstract: $(PART)/abstract/stc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/abstract/stc_part_$(corner).lib)
+part-abstract: $(PART)/abstract/stc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/abstract/stc_part_$(corner).lib \
+	$(PART)/parasitics/stc_part_$(corner).spef)
 
 $(PART)/3_place.def: $(PART)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_def.tcl)
@@ -115,17 +116,30 @@ $(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
 
 # Views of the routed partition, which the top reads from abstract/
 # Each timing view is written in a session of its own, since a session with several corners
-# would give every view the slow corner's clock to output. Each corner is extracted with the
-# kit's rules for its own corner of wire.
+# would give every view the slow corner's clock to output. Each corner is timed on the
+# parasitics of its own corner of wire, as sign-off extracts them.
 kit_rc_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 VIEW_RC_ss_100C_1v60 := max
 VIEW_RC_tt_025C_1v80 := nom
 VIEW_RC_ff_n40C_1v95 := min
 
-$(PART)/abstract/stc_part_%.lib: $(PART)/6_final.odb $(PART_SDC) flow/common/timing_view.tcl
+# Parasitics of the routed partition at each corner, extracted as sign-off extracts them: from
+# the DEF with the platform's LEFs and the cut resistances of the kit's technology LEF.
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+$(PART)/parasitics/stc_part_%.spef: $(PART)/6_final.def flow/common/parasitics.tcl
+	@mkdir -p $(@D)
+	VIEW_LEFS="$(PLATFORM_LEFS)" VIEW_DEF=$< VIEW_CUT_LEF=$(KIT_TECH_LEF) \
+		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
+		$(call extract,flow/common/parasitics.tcl) > $(PART)/logs/spef_$*.log
+
+$(PART)/abstract/stc_part_%.lib: $(PART)/6_final.odb $(PART)/parasitics/stc_part_%.spef $(PART_SDC) \
+		flow/common/timing_view.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_SDC=constraints/stc_part/abstract.sdc VIEW_LIBERTY=$(call kit_lib,$*) \
-		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) \
+		VIEW_SPEF=$(PART)/parasitics/stc_part_$*.spef \
 		VIEW_NAME=stc_part_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(PART)/logs/view_$*.log
 
 $(PART)/abstract/stc_part.lef: $(PART)/6_final.odb flow/common/abstract_lef.tcl

@@ -11,10 +11,7 @@ HANDOFF_MODES := func scan
 SRAM_LIB := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib
 
 # The parasitics are extracted from the DEF with the LEFs that sign-off reads, and the cut
-# resistances of the kit's own technology LEF.
-PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+# resistances of the kit's own technology LEF (PLATFORM_LEFS and KIT_TECH_LEF in the Makefile).
 TOP_MACRO_LEFS := $(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef
 
 # The mode constraints are written for each corner, because the register nearest the mean
@@ -79,11 +76,9 @@ $(HANDOFF_PART)/stc_part.v $(HANDOFF_PART)/stc_part_power.v &: $(PART)/6_final.d
 		VIEW_POWER_NETLIST=$(HANDOFF_PART)/stc_part_power.v \
 		$(call layout,flow/common/netlist.tcl) > $(PART)/logs/handoff_netlist.log
 
-$(HANDOFF_PART)/stc_part_%.spef: $(PART)/6_final.def flow/common/parasitics.tcl
+$(HANDOFF_PART)/stc_part_%.spef: $(PART)/parasitics/stc_part_%.spef
 	@mkdir -p $(@D)
-	VIEW_LEFS="$(PLATFORM_LEFS)" VIEW_DEF=$(PART)/6_final.def VIEW_CUT_LEF=$(KIT_TECH_LEF) \
-		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
-		$(call extract,flow/common/parasitics.tcl) > $(PART)/logs/handoff_spef_$*.log
+	cp $< $@
 
 $(HANDOFF_PART)/stc_part_%.sdc: $(PART)/6_final.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef) \
 		$(PART_SDC) flow/common/mode_sdc.tcl

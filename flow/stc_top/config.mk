@@ -22,12 +22,18 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 
 # Floorplan
 # The die follows from the partition and SRAM outlines and these bands and gaps, in um
-# (die.tcl). The floorplan script places the macros with the same figures.
+# (die.tcl). The floorplan script places the macros with the same figures. The south band
+# carries about 650 nets across its centre, and takes the height that the channel and the
+# north band can spare under the die goal.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/stc_top/die.tcl
-export TOP_SOUTH_BAND = 320
-export TOP_ROW_CHANNEL = 100
+export TOP_SOUTH_BAND = 260
+export TOP_ROW_CHANNEL = 60
 export TOP_COLUMN_GAP = 150
-export TOP_NORTH_BAND = 80
+export TOP_NORTH_BAND = 60
+# 1 fences each unit at its data for global placement (regions.tcl). The fences keep every
+# other cell out, and global routing then overflowed in all the arrangements tried, so they
+# stay off.
+export TOP_UNIT_REGIONS = 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/stc_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/stc_top/floorplan.tcl
 # A small halo keeps the dout1 registers at the SRAM edge and the input buffers in the six
@@ -39,9 +45,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # Placement
-# The compaction's wiring fills the south band, so the top logic is spread thinner than the
-# stock density, and routability-driven placement aims at 80% of the global router's capacity.
-export PLACE_DENSITY = 0.30
+# At 0.55 the compaction packs too tightly for its wiring, and at 0.30 the top logic spreads
+# over the whole free core. Routability-driven placement aims at 80% of the global router's
+# capacity.
+export PLACE_DENSITY = 0.40
 # Global placement ends at 5% overflow in place of 10%. At 10% it left cells over the SRAMs,
 # which legalisation then moved past them, 200 um and more from their nets.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -routability_target_rc_metric 0.8
@@ -63,6 +70,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
+# Setup closes with margin, and rebuilt cones of logic only added cells.
+export SKIP_PIN_SWAP = 1
 
 # Routing
 # Antenna diodes at the SRAM and partition pins raise the slew of long nets, so repair keeps

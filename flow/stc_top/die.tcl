@@ -32,20 +32,22 @@ if {$field_width + 2 * 60.0 > $core_width} {
 }
 
 # Height: six rows of input buffers, the partitions, the south band and 60 um below row A,
-# the two rows and the channel between them, and the north band, which takes 60 um above
-# row B and the output registers. 16.32 um (six rows) is kept for each SRAM row, which the
-# floorplan moves north onto the router's grid.
-set stack [expr {6 * $row_height + $partition_height + $::env(TOP_SOUTH_BAND) + 60.0
-  + 2 * $sram_height + $::env(TOP_ROW_CHANNEL) + $::env(TOP_NORTH_BAND) + 2 * 6 * $row_height}]
+# the two SRAM rows and the channel between them, and the north band. Each SRAM row is moved
+# north onto the router's grid as the floorplan moves it, so the stack holds no reserve.
+source $::env(PROJECT_DIR)/flow/stc_top/sram_rows.tcl
+set margin_y [expr {2 * $row_height}]
+set partition_top [expr {$margin_y + 6 * $row_height + $partition_height}]
+set row_a [sram_row_bottom [expr {$partition_top + $::env(TOP_SOUTH_BAND) + 60.0}] south $margin_y $row_height $sram_height]
+set row_b [sram_row_bottom [expr {$row_a + $sram_height + $::env(TOP_ROW_CHANNEL)}] north $margin_y $row_height $sram_height]
+set stack [expr {$row_b + $sram_height + $::env(TOP_NORTH_BAND) - $margin_y}]
 set core_rows [expr {int(ceil($stack / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 
-# Margins for the pins and the strap ends: 34 sites on the sides, 2 rows at the bottom and
-# about 13 um at the top, with the die in whole microns
+# Margins for the pins and the strap ends: 34 sites on the sides and 2 rows at the bottom and
+# the top, with the die in whole microns
 set margin_x [expr {34 * $site_width}]
-set margin_y [expr {2 * $row_height}]
 set die_width [expr {ceil($core_width + 2 * $margin_x)}]
-set die_height [expr {ceil($margin_y + $core_height + 13.0)}]
+set die_height [expr {ceil(2 * $margin_y + $core_height)}]
 set margin_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]

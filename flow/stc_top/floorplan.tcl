@@ -65,27 +65,7 @@ set srams [lmap entry [lsort -dictionary -index 0 $srams] { lindex $entry 1 }]
 set columns [expr {[llength $srams] / 2}]
 lassign [size_of [lindex $srams 0]] sram_width sram_height
 
-# The global router's cells are 15 met2 tracks (6.9 um) high, and the SRAM pins route best
-# where the macro covers only about 0.8 um of the router cell at its edge (2.5 and 3.6 um
-# overflow there). The write port's edge matters most, since its pins crowd the outer corner
-# of each macro: the south edge of row A and the north edge of row B. Each row is moved north
-# to the nearest placement row that puts that edge about 0.8 um into its router cell.
-proc sram_row_bottom {target edge core_bottom row_height sram_height} {
-  set best {}
-  for {set step 0} {$step <= 6} {incr step} {
-    set bottom [expr {$core_bottom + (round(($target - $core_bottom) / $row_height) + $step) * $row_height}]
-    if {$edge eq "north"} {
-      set offset [expr {fmod($bottom + $sram_height, 6.9)}]
-    } else {
-      set offset [expr {6.9 - fmod($bottom, 6.9)}]
-    }
-    set cost [expr {abs($offset - 0.8) + abs($bottom - $target) / 100.0}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $bottom]
-    }
-  }
-  lindex $best 1
-}
+source $::env(PROJECT_DIR)/flow/stc_top/sram_rows.tcl
 
 # The south band for the top logic, then at least 60 um around every macro: the channel
 # between the rows holds the dout1 registers and the update logic, and the gaps between
@@ -141,3 +121,7 @@ set strip [expr {8 * $row_height}]
 create_blockage -region [list $core_left $partition_top $core_right [expr {$partition_top + $strip}]] -soft
 
 puts "Floorplan: partitions at y $partition_bottom, SRAM rows at y $row_a and $row_b, columns at x $column_left"
+
+if {[env_var_equals TOP_UNIT_REGIONS 1]} {
+  source $::env(PROJECT_DIR)/flow/stc_top/regions.tcl
+}

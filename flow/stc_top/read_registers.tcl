@@ -46,3 +46,47 @@ foreach sram [$block getInsts] {
   }
 }
 puts "Read registers: $held held at the SRAM read ports"
+
+# Slot registers of the compaction at the middle of the object pins
+# Every object of all four partitions can reach every slot within the cycle, so the slot
+# registers belong at the mean of the partitions' object pins, across the middle of the band.
+# Left free, timing-driven placement drew them into the east strip, 1.2 mm from the objects
+# of the first partition. They are held in a block there while the placer runs, and the
+# post-placement hook frees them with the read registers.
+set dbu [$block getDbUnitsPerMicron]
+set pins {}
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stc_part"} continue
+  set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  foreach iterm [$inst getITerms] {
+    if {[string match obj_data* [[$iterm getMTerm] getName]]} {
+      lappend pins [[$iterm getBBox] xCenter]
+    }
+  }
+}
+set slots {}
+foreach inst [$block getInsts] {
+  if {[string match {u_compaction.slots_q*} [string map {\\ {}} [$inst getName]]]} {
+    lappend slots $inst
+  }
+}
+if {![llength $pins] || ![llength $slots]} {
+  error "found [llength $pins] object pins and [llength $slots] slot registers"
+}
+set middle [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set columns 12
+set pitch [expr {int(ceil(12.0 * $dbu / $site_width)) * $site_width}]
+set left [expr {$middle - $columns * $pitch / 2}]
+set left [expr {[$core xMin] + round(double($left - [$core xMin]) / $site_width) * $site_width}]
+set bottom [expr {$partition_top + int(120.0 * $dbu)}]
+set bottom [expr {[$core yMin] + ((($bottom - [$core yMin]) + $row_height - 1) / $row_height) * $row_height}]
+set index 0
+foreach flop [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $slots] {
+  $flop setLocation [expr {$left + ($index % $columns) * $pitch}] [expr {$bottom + ($index / $columns) * $row_height}]
+  $flop setPlacementStatus FIRM
+  incr index
+}
+puts [format "Slot registers: %d held at x %.1f um, y %.1f um" $index [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]

@@ -51,7 +51,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize_top,$(TOP_LIBS) $(TOP_RTL))
 	grep -E 'FLOW-04[0-6]' $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/floorplan.tcl \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/sram_rows.tcl \
+		flow/stc_top/floorplan.tcl flow/stc_top/regions.tcl \
 		flow/stc_top/pins.tcl flow/stc_top/pdn.tcl flow/stc_top/post_floorplan.tcl \
 		flow/common/scan_swap.tcl FORCE
 	$(stamp)
@@ -60,6 +61,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call flow,stc_top,do-yosys do-1_synth do-floorplan)
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PART_VIEWS) $(TOP_FLOW) flow/common/scan_stitch.tcl \
+		flow/stc_top/read_registers.tcl flow/stc_top/post_global_place.tcl \
 		flow/stc_top/input_buffers.tcl flow/stc_top/place_repair.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
