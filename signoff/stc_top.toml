@@ -6,6 +6,17 @@ synth = "build/stc_top/synth.v"
 def = "build/stc_top/6_final.def"
 gds = "build/stc_top/stc_top.gds"
 
+# Area and power recovery of the top
+# The die and the power on the workload at tt, as release 1.1 aims them; the top's own share of
+# the power is a tenth below that of release 1.0 (15.95 of 123.33 mW).
+[[goal]]
+figure = "die_area_um2"
+max = 3450000
+
+[[goal]]
+figure = "power_mw"
+max = 121.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_top/func.sdc"]
