@@ -177,3 +177,37 @@ scan-shift:
 
 partition-budgets:
 	BUILD=$(BUILD) FLAT_DONE=$(FLAT_DONE) bash tools/partition_budgets.sh
+
+# Census of the top's cells
+# Each stage is dumped and timed in a session of one thread, four stages at a time. The
+# synthesised netlist and the floorplan are dumped as well, because the repair cells are told
+# apart by the names that synthesis gave and the floorplan kept. The routed stage is timed on
+# sign-off's parasitics, else on the router's own, and only on a file newer than its database,
+# because parasitics of an earlier layout still read, with just a warning for each changed net.
+
+.PHONY: top-census
+CENSUS := $(BUILD)/census
+CENSUS_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_5_place_dp 4_cts 5_1_grt 6_final
+CENSUS_TIMED := 3_3_place_gp 3_5_place_dp 4_cts 5_1_grt 6_final
+CENSUS_SPEF := $(BUILD)/signoff/stc_top/parasitics/ss_100C_1v60.spef
+
+top-census: NUM_CORES = 1
+top-census:
+	rm -rf $(CENSUS)
+	mkdir -p $(CENSUS)/dumps $(CENSUS)/logs
+	printf '%s\n' $(CENSUS_STAGES) | xargs -P 4 -n 1 sh -c \
+		'CENSUS_DB=$(TOP)/$$0.odb CENSUS_OUT=$(CENSUS)/dumps/$$0 \
+			$(call layout,scripts/census/dump.tcl) > $(CENSUS)/logs/dump_$$0.log 2>&1 \
+		|| { tail -n 3 $(CENSUS)/logs/dump_$$0.log; echo "FAIL census dump of $$0"; exit 1; }'
+	printf '%s\n' $(CENSUS_TIMED) | xargs -P 4 -n 1 sh -c \
+		'case $$0 in [123]_*) built=0 ;; *) built=1 ;; esac; \
+		spef=; if [ $$0 = 6_final ]; then \
+			for file in $(CENSUS_SPEF) $(TOP)/6_final.spef; do \
+				if [ -z "$$spef" ] && [ $$file -nt $(TOP)/6_final.odb ]; then spef=$$file; fi; \
+			done; \
+		fi; \
+		CLOCK_TREE_BUILT=$$built CENSUS_SPEF=$$spef CENSUS_DB=$(TOP)/$$0.odb CENSUS_OUT=$(CENSUS)/dumps/$$0 \
+			CENSUS_LIBERTY="$(SS_LIB) $(TOP_LIBS)" CENSUS_SDC=constraints/stc_top/func.sdc \
+			$(call layout,scripts/census/timing.tcl) > $(CENSUS)/logs/timing_$$0.log 2>&1 \
+		|| { tail -n 3 $(CENSUS)/logs/timing_$$0.log; echo "FAIL census timing of $$0"; exit 1; }'
+	python3 scripts/census/census.py $(CENSUS)/dumps --out $(CENSUS)
