@@ -5,7 +5,9 @@ Rows R1 to R10 are the faults found when the plan was first reviewed
 against the requirements, rows S1 to S5 those of a second review of the
 plan, rows C1 and C2 those found while closing the first full pass, and
 rows H1 to H3 those found when release 1.0 was rebuilt from a fresh clone,
-each with the case that fails, its fix and what covers it. Runs
+and rows F1 to F8 those of a review of the revised floorplan of release
+1.1, made from the requirements and the revised plan alone, each with the
+case that fails, its fix and what covers it. Runs
 are named by their ``+test`` value and vector cases by their name in
 ``tests/cases``.
 
@@ -179,4 +181,72 @@ are named by their ``+test`` value and vector cases by their name in
      - Low
      - A release is named by its commit, in the README and in ``runs/``
      - Release 1.0.1 run, fresh clone
+   * - F1
+     - The revised south band of 220 um (296 um below row A) counted 500
+       nets across its centre against 741 tracks. The groups left out
+       cell energies to the far update slices, differences back to the sums,
+       scan links and row A's read addresses, and undercounted the objects
+       and ``cfg_rdata``, for about 650 to 690 nets, while vias under the
+       straps and the strip above the partitions take tracks too
+     - High
+     - The band grew to 260 um (324 um below row A) and the channel and
+       north band shrank to the 60 um that every macro needs. The plan
+       counts about 650 nets against 809 tracks
+     - Release 1.1 run: global routing 188 tracks over the derated
+       capacity, no router violation
+   * - F2
+     - The plan's unit regions cover 89% of the band's width, and a placer
+       that treats them as fences leaves about 50,600 um2 for the 12,000
+       gates that join no region and for every repair buffer
+     - High
+     - Tried first: the placer does fence them, and global routing ended
+       5,000 to 17,600 tracks over capacity in three arrangements. The
+       fences stay off, and only the compaction's slot registers are held,
+       at the middle of the object pins
+     - ``runs/release-1.1.rst``, attempts 2a to 2c
+   * - F3
+     - The plan named copy 3 safe and copy 0 at most 550 um from the
+       compaction, but every partition is placed R0 with its outputs to the
+       east, and 0.22 ns separates release 1.0's margin of 0.717 ns from the
+       required 0.50 ns
+     - Medium
+     - Slot registers held at the mean of the object pins. ``obj_data``
+       keeps 1.03 ns of late margin, copy 0 the least. One layout without
+       them had 0.428 ns and failed
+     - ``make partition-budgets`` in the release 1.1 run
+   * - F4
+     - Units gathered next to the partitions' north edges could take the
+       early margin of ``tap_cells`` (0.205 ns) under 0.10 ns
+     - Medium
+     - No unit is fenced, and the strip of 8 rows above the partitions stays
+       free of cells. ``tap_cells`` keeps 0.149 ns at ff
+     - ``make partition-budgets`` in the release 1.1 run
+   * - F5
+     - The update's control, planned at the channel's centre, sits in the
+       soft blockage of the column gap
+     - Low
+     - No region is used. The control settles beside the gap
+     - Release 1.1 layout picture
+   * - F6
+     - The plan put the reset synchroniser with the register block at the
+       east end, while ``core_rst_n`` enters on the west edge
+     - Low
+     - The synchroniser is left to the placer
+     - Release 1.1 run, recovery slack +0.146 ns on the reset tree
+   * - F7
+     - "Only the output bits and the fast command cross the macro field" is
+       false: tap energies, differences, addresses and row B's clock cross
+       it too
+     - Low
+     - The plan names them. They take about 160 of 326 met2 and 163 met4
+       tracks in the column gap
+     - Plan, "Channels and gaps"
+   * - F8
+     - The read-data half cycle takes a 10% derate on a typical-only SRAM
+       view, where 2 to 2.5 times is more likely at ss, and 0.25 ns of skew
+       under the tree's own bound of 0.3 ns
+     - Low
+     - Unchanged: about 2.5 ns remain even then, and the SRAM figures stay
+       listed as estimates
+     - Plan, "Read data"
 

@@ -215,30 +215,70 @@ Floorplan
 
 The data flow from the south edge to the north edge. The partitions take
 their inputs straight from the south pins, the top logic sits in a band
-directly north of them, and only the 98 output bits and the fast command
-cross the macro field. The figures in this section are measured on the
+directly north of them, and the output slots, the fast command, the tap
+energies, the update's differences and the SRAM addresses cross the macro
+field. This is the floorplan of release 1.1, which recovered area and
+power from that of release 1.0. The partition, its outline and its place
+in the top are unchanged. The figures in this section are measured on the
 routed layout.
 
 ::
 
    y (um)
-   2189 +-------------------------------------------------------+
-        | north band: output and fast-command registers         |
-   2070 |       +------------+            +------------+        |
-        |       | SRAM2, MX  |            | SRAM3, R180|        |
-   1673 |       +------------+            +------------+        |
-        |       channel: dout1 registers, median update         |
-   1570 |       +------------+            +------------+        |
+   2035 +-------------------------------------------------------+
+        | north band: output and fast-command registers, the    |
+        | write wiring of row B                                 |
+   1967 |       +------------+            +------------+        |
+        |       | SRAM2, MX  |   column   | SRAM3, R180|        |
+   1569 |       +------------+    gap     +------------+        |
+        |       channel: dout1 registers, update                |
+   1507 |       +------------+            +------------+        |
         |       | SRAM0, R0  |            | SRAM1, MY  |        |
-   1172 |       +------------+            +------------+        |
-   1106 | . . . . . . . . . . . . . . . . . . . . . . . . . . . |
-        | south band: taps, running sums, density, compaction,  | AHB
-        | register block, AHB slave at the east end             | pins
+   1110 |       +------------+            +------------+        |
+        | south band: compaction with its slot registers at the | AHB
+        | middle of the object pins, taps, running sums,        | pins
+        | density, register block and AHB slave                 |
     786 | +----------+ +----------+ +----------+ +----------+   |
         | |    P0    | |    P1    | |    P2    | |    P3    |   |
      22 | +----------+ +----------+ +----------+ +----------+   |
       0 +-------------------------------------------------------+
            mod0_cells   mod1_cells  core_clk mod2_cells  mod3_cells
+
+What release 1.0 showed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top of release 1.0 held 27,851 placed cells for 16,132
+synthesised ones, in a die of 1,694 x 2,189 um. Placement and its repairs
+added about 9,900 cells, and about 8,600 of them exist because of wire
+length: placed and repaired again with ideal wires, the same netlist gains
+only 1,200 to 1,400 cells and meets setup by 1.6 ns
+(``runs/top_repair_causes.rst``). The wires were long because every large
+unit covered 3 to 7.5 times the area that its cells need at 60%
+utilisation, pulled apart by anchors across the die:
+
+- The update wrapped around all four SRAMs. Its read data leave on the
+  channel edge of each macro and its write data enter on the far edge,
+  397.5 um away, and its control registers sat in the west strip, 700 um
+  from the east column.
+- The running sums and the density sat in the west strip, while their data
+  come from the partitions' north edges and from the register block at the
+  east end of the band.
+- The compaction's 96 slot registers sat in the east strip, about 1.2 mm
+  from the objects of copy 0, which therefore kept the least late margin
+  of any port.
+
+A placement density of 0.30 spread all of this over the 1.67 mm2 of free
+core, which the top's cells filled to 16%. The die carried 25.70 um of
+alignment reserve that no row used, and the south band's 320 um had been
+set by an early count of 900 nets across its centre, where the routed
+layout has 580.
+
+Of the top's own 15.95 mW on the workload, 7.1 mW go into the clock pins of
+its registers and 6.7 mW into the clock tree. The 384 bunch-range bits of
+the register block took 1.46 mW of it, although they change only when the
+register block writes them. Since release 1.1 each of the 16 ranges is
+clocked through a gate that its own write opens (Interface unchanged,
+proved equal to the RTL of freeze by ``make top-eq``).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -295,74 +335,185 @@ The side margins take the east and west pins and the strap ends. The macro
 field is 2 x 479.78 + 150 = 1,109.56 um wide and leaves about 276.5 um of
 the core free on either side of it.
 
-The height is the stack from the south edge. Each band of top logic has
-the height that routing needed.
+The height is the stack from the south edge. Each SRAM row is moved north
+by up to six placement rows to put its write edge about 0.8 um into a
+global-routing cell (see "Placement and orientation"). The die script
+computes these moves itself, so the die carries no unused reserve. Every
+macro keeps at least 60 um to the next macro or the core edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 14 14
+   :widths: 52 14 14 14
 
    * - Band, south to north
      - Height (um)
      - Top edge (um)
+     - Release 1.0 (um)
    * - South margin, 2 rows
+     - 5.44
      - 5.44
      - 5.44
    * - Module input buffers, 6 rows
      - 16.32
      - 21.76
+     - 16.32
    * - Partitions
      - 764.32
      - 786.08
-   * - South band
-     - 320.00
-     - 1,106.08
-   * - Below row A, 60 um and 6.24 um of grid alignment
-     - 66.24
-     - 1,172.32
+     - 764.32
+   * - South band, 260 um, 60 um below row A and 3.68 um of alignment
+     - 323.68
+     - 1,109.76
+     - 386.24
    * - SRAM row A
      - 397.50
-     - 1,569.82
-   * - Channel between the rows, 100 um and 2.98 um of alignment
+     - 1,507.26
+     - 397.50
+   * - Channel between the rows, 60 um and 2.18 um of alignment
+     - 62.18
+     - 1,569.44
      - 102.98
-     - 1,672.80
    * - SRAM row B
      - 397.50
-     - 2,070.30
-   * - North band, 60 um above row B and the output registers
-     - 80.00
-     - 2,150.30
-   * - Unused alignment reserve and rounding to whole rows
-     - 25.70
-     - 2,176.00
-   * - North margin
+     - 1,966.94
+     - 397.50
+   * - North band, 60 um and rounding to whole rows
+     - 62.18
+     - 2,029.12
+     - 105.70
+   * - North margin, 2 rows and rounding to whole microns
+     - 5.88
+     - 2,035.00
      - 13.00
-     - 2,189.00
 
-The south band holds the compaction, whose wiring set its height. At 240
-um about 900 nets crossed its centre cut, where the first floorplan had
-counted 450, and global routing overflowed there. At 320 um, with the
-measures under "Routing channels", it routes with no overflow. The north
-band holds the output and fast-command registers and the wires to the 100
-north pins, and 80 um carries them. The channel between the SRAM rows
-holds the 128 read-data registers and the update logic. Each SRAM row is
-moved north by up to 6 rows to align its write edge on the router's grid,
-and the die keeps 12 rows (32.64 um) for this wherever the rows fall. This
-floorplan uses 9.22 um of them. The other 23.42 um and 2.28 um of rounding
-to whole rows lie unused above the north band. The floorplan prints the
-result as ``Die: partitions 385.94 x 764.32 um, 4 SRAMs 479.78 x 397.50 um,
-core 1662.44 x 2170.56 um, die 1694 x 2189 um``. With 13 um on top the die
-comes out at whole microns without rounding.
+The die is 1,694 x 2,035 um, which is 3,447,290 um2, 260,876 um2 (7.0%)
+less than in release 1.0 and under the goal of 3,450,000 um2. The four
+SRAMs take 0.76 mm2 of it. The floorplan prints ``Die: partitions 385.94 x
+764.32 um, 4 SRAMs 479.78 x 397.50 um, core 1662.44 x 2023.68 um, die 1694
+x 2035 um``. The goal leaves no room to grow any band: one more row of
+alignment in either SRAM row would put the die over it, which is why the
+channel and the north band stand at the 60 um that every macro needs.
 
-The die is 1,694 x 2,189 um, which is 3,708,166 um2 (3.71 mm2). The top's
-goal on ``die_area_um2`` in the locked limits is the die of RTL freeze,
-1,694 x 2,192 um or 3,713,248 um2, and the row that the partition gave up
-leaves the die 5,082 um2 under it. The die carries no margin beyond the
-alignment reserve, which it needed while the partition outline followed
-each synthesis and the rows fell elsewhere with it. With the outline now
-fixed, the 25.70 um left unused above the north band could be given back
-in a later floorplan. The four SRAMs take 0.76 mm2 (21% of the die) and
-the routed cells of the partitions and the top 0.98 mm2.
+South band height
+~~~~~~~~~~~~~~~~~
+
+Horizontal wires that cross the centre line of the south band run on
+met1, met3 and met5 between the partitions' north edge and row A. Over
+323.68 um that is 952 met1, 476 met3 and 95 met5 tracks. Cell rows take
+most of met1, so we count met3 and met5 in full and a quarter of met1, 809
+tracks in all. The nets that must cross, with the compaction's slot
+registers at the middle of the object pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 16
+
+   * - Group
+     - Nets across
+   * - Objects of copies 0 and 1 on the way to the slot network, and the
+       counts of nonempty objects ahead of each copy
+     - about 220
+   * - Tap cells and density of the copies on the far side from the tap
+       select and the density
+     - about 150
+   * - Configuration writes and read-back between the register block and
+       the far copies (``cfg_rdata`` is 32 bits a copy)
+     - about 110
+   * - Cell energies to the far update slices and their differences back
+       to the running sums
+     - about 45
+   * - Reset, scan enable and chain links, beat and class fan-out, row A's
+       read addresses, the clock tree
+     - about 100
+   * - Total
+     - about 650
+
+About 650 nets against 809 tracks is tight, and release 1.0's spread
+placement had 580 across the line. Global routing of the release 1.1 top
+ends with 188 tracks over the derated capacity, the tightest cell at 116%
+in the channel between the SRAM rows beside the column gap, and detailed
+routing leaves no violation.
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 24 34
+
+   * - Channel
+     - Size (um)
+     - Tracks along it
+     - Use
+   * - Between partitions, three
+     - 39.56 x 764
+     - 86 met2, 43 met4
+     - Clock input in the P1 to P2 channel. The channels are equal so
+       that the four contexts match
+   * - South band
+     - 324 x 1,662
+     - 952 met1, 476 met3, 95 met5
+     - About 650 nets at the centre cut
+   * - Gap between the SRAM columns
+     - 150 x 857
+     - 326 met2, 163 met4
+     - Output slots, fast command, read addresses, tap energies and
+       differences, about 160 nets
+   * - Beside the SRAM field, two
+     - 276 x 857
+     - 601 met2, 300 met4 each
+     - Write data, mask and address of two macros each
+   * - Between the SRAM rows
+     - 62 x 1,110
+     - 183 met1, 91 met3, 18 met5
+     - ``dout1`` registers (128) and update logic
+   * - North band
+     - 62 x 1,662
+     - 183 met1, 91 met3, 18 met5
+     - Output registers, the 100 north wires, the write wiring of row B
+
+Soft blockages keep cells out of the gap between the SRAM columns, out of
+a 50 um square at each outer corner of row A, where the write wiring turns
+into the south band, and out of 8 rows above the partitions, where their
+north pins turn east or west. The top's met4 straps repeat every 54.28 um
+(see "Power").
+
+Placement of the top units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's units are placed by the global placer at a density of 0.40, in
+place of 0.30, and two groups of registers are held where their data are
+while it runs:
+
+- The 128 read-data registers, straight across from their ``dout1`` pins,
+  as before (see "Read data").
+- The compaction's 96 slot registers, in a block at the mean of the four
+  copies' object pins (x = 885.5 um, y = 908.5 um). Every object can reach
+  every slot within the cycle, so this is where the paths from copy 0 and
+  copy 3 are equal. Left free, timing-driven placement drew them into the
+  east strip in every layout, 1.2 mm from the objects of copy 0.
+
+The post-placement hook frees both groups for legalisation. Timing repair
+does not rebuild cones of logic, since setup closes with margin and the
+rebuilt cones of release 1.0 only added cells (3,661 for 2,526 replaced).
+
+We planned to hold every unit at its data with a fence for global
+placement, and tried it in three arrangements. The placer keeps every
+other cell, and every buffer it adds, out of a fence, so a unit's shared
+gates and the partitions' interface logic were pushed between the fences,
+and global routing ended 5,000 to 17,600 tracks over capacity
+(``runs/release-1.1.rst``). The fence script stays in the flow, switched
+off (``TOP_UNIT_REGIONS``).
+
+At the density of 0.40 the compaction is dense enough for short wires and
+sparse enough for its slot network, which overflowed the band at 0.55.
+The placed top has 26,130 cells, 1,721 fewer than in release 1.0, against
+a target of 22,000 that is not met. About 6,700 of them are still
+repeaters on wires between anchors that lie far apart: the four copies'
+object pins along 1,662 um, the two edges of every SRAM and the AHB pins
+at the east end. Shortening those wires further needs a different
+arrangement of the macro field or of the compaction, not a setting of the
+placer.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,11 +535,11 @@ these lower-left corners.
      - R0
    * - Memories 0 and 1, row A
      - 292.10, 921.84
-     - 1,172.32
+     - 1,109.76
      - R0, MY
    * - Memories 2 and 3, row B
      - 292.10, 921.84
-     - 1,672.80
+     - 1,569.44
      - MX, R180
 
 The macro has its read data ``dout1`` and the port 1 clock on its north
@@ -406,61 +557,12 @@ four sides.
 The read-data registers are placed straight across from their ``dout1``
 pins and held there during global placement, because they have half a
 cycle. The update logic then gathers around them in the channel between
-the rows.
+the rows and beside the field.
 
 All four partitions are placed R0 with the clock pin at the middle of
-their north edge, and the four placed contexts differ only in their
-distance from the centre of the south band.
-
-Routing channels
-~~~~~~~~~~~~~~~~
-
-Tracks are counted on the layers that run along each channel (met1 0.34,
-met2 0.46, met3 0.68, met4 0.92 and met5 3.40 um pitch). The partitions
-route on met1 to met4, and the top on met1 to met5.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 24 36
-
-   * - Channel
-     - Size (um)
-     - Tracks along it
-     - Use
-   * - Between partitions, three
-     - 39.56 x 764
-     - 86 met2, 43 met4
-     - Clock input in the P1 to P2 channel. The channels are equal so
-       that the four contexts match
-   * - South band
-     - 320 x 1,662
-     - 941 met1, 470 met3, 94 met5
-     - About 900 nets at the centre cut
-   * - Gap between the SRAM columns
-     - 150 x 898
-     - 326 met2, 163 met4
-     - Output slots, fast command and read addresses
-   * - Beside the SRAM field, two
-     - 276 x 898
-     - 601 met2, 300 met4 each
-     - Write data, mask and address of all four macros
-   * - Between the SRAM rows
-     - 103 x 1,110
-     - 302 met1, 151 met3, 30 met5
-     - ``dout1`` registers and update logic
-   * - North band
-     - 106 x 1,662
-     - 310 met1, 155 met3, 31 met5
-     - The 100 output and command wires
-
-Soft blockages keep cells out of the gap between the SRAM columns, out of
-a 50 um square at each outer corner of row A, where the write wiring turns
-into the south band, and out of 8 rows above the partitions, where their
-north pins turn east or west. The top's met4 straps repeat every 54.28 um
-(see "Power"). Detailed routing of the top leaves no violation. Global
-routing leaves no edge short of tracks, and 7 edges over their derated
-capacity by 8 tracks in all. Five of them lie at the south-east corner of
-SRAM 1, and the other two beside the south-west corners of SRAMs 0 and 2.
+their north edge. Their output pins are grouped towards the east end of
+that edge, so the four placed contexts differ in the distance and in the
+side from which the top's logic meets them.
 
 Pins
 ~~~~
@@ -522,6 +624,28 @@ lists them) are on the north edge with ``core_clk`` at the middle. The
 rest are grouped by bus, inputs from the west and outputs to the east,
 about 1.5 um apart (three or four met2 tracks). The pin
 plan is the same for the four copies, because they share one layout.
+
+Clock, budgets and read data in the new floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock still enters at the south pin between P1 and P2. The SRAM rows
+moved south by 62.56 um (row A) and 103.36 um (row B). The clock insertion
+is 3.52 ns at ss, against 4.00 ns in release 1.0, with 0.40 ns of skew,
+against limits of 6.0 and 0.7 ns.
+
+The partitions keep their place, outline and port budgets, and only the
+top logic around them moved. With the slot registers at the middle,
+``obj_data`` of copy 0 needs 9.47 ns after the pin, where it needed 9.78 ns
+in release 1.0. The smallest late margin of all pins is now 0.862 ns, on
+``scan_in`` of copy 3. ``cell_in`` of copy 3 keeps 0.961 ns, although one
+of its inputs arrives about 2 ns after its neighbours at 8.04 ns, which we
+have not traced. The smallest early margin is 0.149 ns (``tap_cells`` of
+copy 1 at ff), over the 0.10 ns that ``make partition-budgets`` requires.
+The budget table below keeps the figures of release 1.0, and
+``runs/release-1.1.rst`` gives those of release 1.1.
+
+The ``dout1`` registers stay at their pins, so the half cycle from the
+falling edge keeps its wire of about 10 um in the channel of 62 um.
 
 Timing budgets
 --------------

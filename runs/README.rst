@@ -185,3 +185,24 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - layouts of release 1.0
      - release-1.0.1.rst
+   * - top-recovery attempts 1 to 5
+     - stc_top
+     - global route, and detailed route for attempts 3 to 5
+     - +0.146 (release)
+     - 0
+     - +0.124 (release)
+     - 6 to 17,563
+     - 0 where routed
+     - 25,384 to 28,543 top cells
+     - release-1.1.rst
+   * - release-1.1
+     - both
+     - GDS, whole sign-off PASS and PASS with ``--release`` on both levels;
+       flat timing, budgets and hand-off PASS
+     - +0.152 / +0.146
+     - 0
+     - +0.079 / +0.124
+     - 188 over the derated capacity (top)
+     - 0
+     - 3,447,290 die, 26,130 top cells
+     - release-1.1.rst

@@ -13,16 +13,16 @@ stc_part,timed_endpoints,9670
 stc_part,wire_length_um,701260
 stc_top,bench_cycles_per_crossing,2
 stc_top,bench_latency_cycles,10
-stc_top,cell_area_um2,264168
-stc_top,core_area_um2,3.60843e+06
-stc_top,die_area_um2,3.70817e+06
-stc_top,excepted_endpoints,1834
+stc_top,cell_area_um2,264150
+stc_top,core_area_um2,3.36425e+06
+stc_top,die_area_um2,3.44729e+06
+stc_top,excepted_endpoints,1836
 stc_top,exceptions,10
-stc_top,hold_slack_ns,0.117767
+stc_top,hold_slack_ns,0.124326
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,123.326
-stc_top,setup_slack_ns,0.399623
-stc_top,synth_cells,16132
-stc_top,timed_endpoints,19682
-stc_top,wire_length_um,2.58802e+06
+stc_top,power_mw,121.245
+stc_top,setup_slack_ns,0.14561
+stc_top,synth_cells,15563
+stc_top,timed_endpoints,19731
+stc_top,wire_length_um,2.29036e+06
