@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,694 x
-2,189 um (3.71 mm2) in sky130hd. It contains four copies of the hardened
+2,035 um (3.45 mm2) in sky130hd. It contains four copies of the hardened
 partition ``stc_part`` and four SRAM macros, routes on met1 to met5 and has
 one supply, ``VDD``, and one ground, ``VSS``. The module data enter on the
 south edge and the output slots leave on the north edge, so the link
@@ -10,11 +10,13 @@ receivers sit along the south side of the block and the serializers along
 the north side. AHB-Lite comes in on the east edge, and reset and test on
 the west edge.
 
-This is release 1.0.1, commit 527a599. The figures below come from its
-release run, a clean ``make signoff`` of that commit
-(``runs/release-1.0.1.rst``), and from the hand-off that ``make handoff``
-writes from that run's routed layouts, which equal those of release 1.0.
-Both levels are signed off in that run, and no item is open.
+This is release 1.1, commit bec696f. The figures below come from its
+release run (``runs/release-1.1.rst``) and from the hand-off that ``make
+handoff`` writes from that run's routed layouts. Both levels are signed
+off in that run. The partition and its views' pins are those of release
+1.0. The top is 154 um shorter, so its east and west pins moved 30 um
+south with the south band, and its north pins and straps moved with the
+north edge.
 
 Hand-off views
 --------------
@@ -64,10 +66,11 @@ other files of the project, so they cannot be read outside it. We hand
 over the written files instead. In them each port budget names its
 reference pin, the register whose clock arrival lies nearest the mean of
 its clock. That register differs between corners, so there is one file for
-each mode and corner. At ss it is ``u_sums.g_entry[37].value[10]$_DFF_P_/CLK``
-for ``core_clk`` and ``u_ahb_slave.wdata[18]$_DFFE_PP_/CLK`` for ``hclk``,
-and at ff ``u_sums.g_entry[26].value[4]$_DFF_P_/CLK`` and
-``u_ahb_slave.u_core_reset_sync.u_sync.q$_DFF_PN0_/CLK``. The registers are
+each mode and corner. At ss it is
+``u_compaction.early_object[1][0][0]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ahb_slave.wdata[24]$_DFFE_PP_/CLK`` for ``hclk``, and at ff
+``u_regs.range_first[186]$_DFF_PP1_/CLK`` and
+``u_ahb_slave.write$_DFFE_PP_/CLK``. The registers are
 chosen on the top with the partitions as timing views, as in the top's
 sign-off.
 
@@ -123,13 +126,13 @@ lower-left corner.
        ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
        ``hwdata``, ``hwrite``
      - 92
-     - 853.06 to 1,038.70
+     - 823.14 to 1,008.78
      - 2.04 um, met3
    * - West
      - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 25
-     - 864.62 to 1,027.82
+     - 834.70 to 997.90
      - 6.80 um, met3
 
 Each module's 112 input pins lie directly below the ``cell_in`` pins of
@@ -220,22 +223,22 @@ in both modes.
      - Skew (ns)
      - ``hclk`` (ns)
    * - ss_100C_1v60
-     - 3.59 to 3.84
-     - 3.67 to 4.00
-     - 3.68 to 3.94
-     - 0.409
-     - 1.06 to 1.08
+     - 3.12 to 3.27
+     - 3.29 to 3.52
+     - 3.33 to 3.48
+     - 0.400
+     - 1.11 to 1.18
    * - ff_n40C_1v95
-     - 1.33 to 1.44
-     - 1.37 to 1.49
-     - 1.37 to 1.47
-     - 0.165
-     - 0.40 to 0.41
+     - 1.15 to 1.22
+     - 1.21 to 1.29
+     - 1.21 to 1.27
+     - 0.139
+     - 0.43 to 0.44
 
 The specification's limits are 6.0 ns of insertion and 0.7 ns of skew. The
 port budgets count from the reference registers named above, whose
-arrival midway between early and late is 3.69 ns at ss and 1.34 ns at ff
-for ``core_clk``, and 1.01 ns at ss and 0.39 ns at ff for ``hclk``. The
+arrival midway between early and late is 3.25 ns at ss and 1.19 ns at ff
+for ``core_clk``, and 1.07 ns at ss and 0.41 ns at ff for ``hclk``. The
 receivers and serializers must be clocked with the same insertion, so that
 a launch or capture edge at the chip side lines up with these figures. For
 example, a receiver clocked 1.0 ns later than the block's reference
@@ -369,7 +372,7 @@ is implemented again. Several of their minimum budgets are negative
 and ``tap_cells`` -0.05 ns), and the partition's hold is closed against
 them. ``make partition-budgets`` requires 0.50 ns of late and 0.10 ns of
 early margin at every pin of every copy. In the release layout the
-smallest are 0.717 ns late (``obj_data`` of copy 0 at ss) and 0.205 ns
+smallest are 0.862 ns late (``scan_in`` of copy 3 at ss) and 0.149 ns
 early (``tap_cells`` of copy 1 at ff).
 
 Power
@@ -398,7 +401,7 @@ analysed from its own straps.
      - Limit
      - Basis
    * - Top grid
-     - 0.153%
+     - 0.154%
      - 2%
      - Estimate, with 6 mW assumed per SRAM
    * - Partition
@@ -407,7 +410,7 @@ analysed from its own straps.
      - 17.77 mW from the workload run of the partition's own testbench
 
 The 6 mW per SRAM is the specification's assumption, not a figure of the
-macro. On the workload at tt the block draws 123.33 mW, of which the
+macro. On the workload at tt the block draws 121.25 mW, of which the
 SRAMs and the partitions together take 107.38 mW.
 
 .. list-table::
@@ -426,10 +429,10 @@ SRAMs and the partitions together take 107.38 mW.
      - 3.08 mW each from the typical view and the assumed 6 mW each
        added to it, an estimate
    * - Top's own cells
-     - 15.95
+     - 13.87
      - The top testbench's workload
    * - Block
-     - 123.33
+     - 121.25
      -
 
 The chip's own grid analysis should take the SRAM power from its own
@@ -505,40 +508,16 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
 ``make handoff-timing`` runs the project's flat timing session in just this
 way on the hand-off files, in both modes at ss and ff, with the file of
 each mode and corner, and writes its reports to
-``build/checks/handoff_timing``. On the hand-off of the release 1.0.1 run
-it gave these worst slacks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Mode, corner, check
-     - ``make flat-timing`` (ns)
-     - Hand-off files alone (ns)
-   * - ``func``, ss, setup
-     - +0.223
-     - +0.223
-   * - ``func``, ss, hold
-     - +0.287
-     - +0.287
-   * - ``func``, ff, setup
-     - +2.392
-     - +2.392
-   * - ``func``, ff, hold
-     - +0.110
-     - +0.118
-   * - ``scan``, ss, setup
-     - +0.400
-     - +0.400
-   * - ``scan``, ff, hold
-     - +0.110
-     - +0.118
+``build/checks/handoff_timing``. On the hand-off of the release 1.1 run it
+gave the worst slacks of ``make flat-timing`` in every mode and corner:
+setup +0.146 ns and hold +0.504 ns at ss, setup +2.368 ns and hold
++0.124 ns at ff.
 
 The hand-off parasitics equal sign-off's (``make handoff-parasitics``
-compares their totals within 1%). Hold at ff differs by 8 ps because the
-written constraints refer each port budget to a register chosen on the
-top, while the flat session takes the mean clock arrival over every
-register of the assembled core, the partitions' included. Paths from and
-to the top's ports move by up to 0.12 ns with it. The partition's port
-budgets hold in all four copies in the same session, with the same
-margins as on sign-off's files, 0.717 ns late and 0.205 ns early.
+compares their totals within 1%). The written constraints refer each port
+budget to a register chosen on the top, while the flat session takes the
+mean clock arrival over every register of the assembled core, the
+partitions' included, so the paths of the top's ports can move by some
+tenths of a nanosecond between the two. The partition's port budgets hold
+in all four copies in the hand-off's session too, with 0.711 ns late and
+0.149 ns early margin, against 0.862 ns and 0.149 ns on sign-off's files.

@@ -1125,10 +1125,11 @@ a synchroniser, and the macros are not on any chain.
 Measured and estimated figures
 ------------------------------
 
-Every measured figure in this plan comes from the release runs of
-releases 1.0 and 1.0.1, clean builds and sign-offs of both levels on
-commits bc832f9 and 527a599 with the same layouts, whose figures are
-recorded in ``runs/signoff.csv``. Both levels are
+Every measured figure of the top in this plan comes from the release run
+of release 1.1 on commit bec696f, and those of the partition from the
+release runs of releases 1.0 and 1.0.1 (commits bc832f9 and 527a599),
+whose partition layout release 1.1 keeps. Figures named as release 1.0's
+come from that run. The recorded figures are in ``runs/signoff.csv``. Both levels are
 signed off in that run. The partition outline, the die, the band heights,
 the placement, the pin positions, the clock arrivals, the chain lengths,
 the partition's IR drop and the margins of the partition's port budgets
