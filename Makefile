@@ -157,6 +157,9 @@ FORCE:
 # Hand-off views of both levels
 -include flow/handoff.mk
 
+# Functional ECO of the routed top
+-include flow/stc_top_eco1/eco.mk
+
 # Sign-off of every level from a clean build: each level to GDS and its hand-off views, the
 # sign-off command on the partition and then the top, with their figures recorded, the project's
 # own checks of the assembled core and the whole hand-off. Every step runs, and the target fails

@@ -11,6 +11,13 @@ partition's port budgets depend on it.
 Where a figure depends on it, the formula is given too, and both levels also
 build at the other legal value, 24. The plan says why 16 was chosen.
 
+Two versions of the design are described. Version 1 is that of releases 1.0
+to 1.1. Version 2 adds the register ``TRUNC_COUNT``, which counts truncated
+frames, and reads 2 in the version field of ``ID``. It is made by a
+functional change of the routed top of release 1.1 (see the plan), and
+nothing else differs. Where this page says nothing of a version, the text
+holds for both.
+
 Cycle numbering
 ---------------
 
@@ -336,7 +343,13 @@ slots 4 to 7 in cycle *T* + 11 with ``slot_first`` = 0. Slot 4i + j is in
 inputs in cycle *T* + 1, so the latency is 10 cycles.
 
 A frame is sent for every crossing once the phase is set, empty or not.
-``STATUS.TRUNC_SEEN`` is set by every frame sent with ``slot_trunc``.
+``STATUS.TRUNC_SEEN`` is set by every frame sent with ``slot_trunc``, and in
+version 2 ``TRUNC_COUNT`` counts each such frame once. The count and the
+flag take the frame at the rising edge that ends its first cycle, the
+cycle in which ``slot_first`` = 1 and ``slot_trunc`` = 1 are at the pins.
+For example, a crossing with eleven nonempty objects sends slots 0 to 7
+with ``slot_trunc`` = 1, sets ``TRUNC_SEEN`` and adds one to
+``TRUNC_COUNT``.
 
 Median update and density
 -------------------------
@@ -428,8 +441,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0110
-     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES`` (0x5354_0118 at 24)
+     - 0x5354_0210 (version 1: 0x5354_0110)
+     - 31:16 0x5354, 15:8 version, 7:0 ``LANES`` (0x5354_0218 at 24)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -451,6 +464,12 @@ Register map
      - RW
      - 1
      - 7:0 median step
+   * - 0x0014
+     - ``TRUNC_COUNT`` (version 2)
+     - RO, a write of any data clears it
+     - 0
+     - 15:0 frames sent with ``slot_trunc`` = 1 since the last core reset or
+       write to this register, held at 65535
    * - 0x0040 + 4k
      - ``RANGEk``, k = 0..15
      - RW
@@ -471,6 +490,17 @@ Register map
      - RW when ready
      - 0 after the clear
      - word *w* of memory *j*
+
+Version 1 answers a transfer to 0x0014 with ERROR, as it does every address
+outside its map.
+
+``TRUNC_COUNT`` counts up by one for each truncated frame and stays at 65535
+(0xFFFF) once it gets there, so firmware that reads 65535 knows only that at
+least that many frames were truncated. A write clears it at the edge at
+which the core domain takes the write. A truncated frame counted at that
+same edge wins, as it does over a clear of ``TRUNC_SEEN``, and the count
+becomes 1. Firmware that tunes the cold threshold or the weights typically
+clears the count, waits a known number of orbits and reads it back.
 
 ``TABLE_READY`` is 1 when ``CLEAR_DONE`` is 1, ``UPDATE_EN`` is 0 and no
 update is left in the pipeline. Software clears ``UPDATE_EN`` and polls
@@ -520,6 +550,12 @@ Requests that meet
    * - BCR while updates are in flight
      - In phase: no effect on them. Moving the phase: see "Fast command and
        the beat phase"
+   * - ``TRUNC_COUNT`` write and a counted frame in the same cycle
+     - The frame wins: the count becomes 1 (version 2)
+   * - ``TRUNC_COUNT`` read while truncated frames are sent
+     - The read returns the count at one ``core_clk`` edge during the
+       transfer. Whether a frame counted during the transfer is included is
+       not specified; the next read includes it (version 2)
    * - ``hresetn`` during an AHB transfer
      - The transfer is abandoned. The core domain can still take the
        request until it has seen ``hresetn`` through its synchroniser, up
@@ -546,7 +582,8 @@ Resets
      - 4 ``hclk`` periods (80 ns)
      - every core-domain register that holds state or control, the
        partitions, the bunch counter, the phase, the registers of the
-       register map and the pointers; then the hardware clear runs
+       register map (``TRUNC_COUNT`` to 0 in version 2) and the pointers;
+       then the hardware clear runs
    * - ``hresetn``
      - 4 ``hclk`` periods (80 ns)
      - the AHB slave's control and handshake registers
@@ -579,7 +616,10 @@ reset the same minimum so that one figure serves both.
 
 No port takes a transfer while the logic behind it is in reset. AHB
 transfers end with ERROR, and module data and fast commands are ignored
-until the first BCR after the core reset.
+until the first BCR after the core reset. The first transfer that the slave
+serves after the core reset therefore reads ``TRUNC_COUNT`` as 0, and a core
+reset in the middle of a count clears it, whatever was counted before. The
+AHB reset alone leaves the count as it is.
 
 In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
 the clock gates are held open. The core reset then acts and releases at once
@@ -593,8 +633,9 @@ of a word to any partition register, every partition register of every
 module reads back that word cut to its width, as long as the following reads
 carry the same ``hwdata``. Test mode serves structural test, and the top's
 trigger outputs (``slot_data``, ``slot_first`` and ``slot_trunc``) are not
-specified in it. The partition's own outputs are, with ``scan_en`` = 0 (see
-"Partition ``stc_part``").
+specified in it, nor are ``STATUS.TRUNC_SEEN`` and ``TRUNC_COUNT``. The
+partition's own outputs are, with ``scan_en`` = 0 (see "Partition
+``stc_part``").
 
 Partition ``stc_part``
 ----------------------

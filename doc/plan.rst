@@ -1122,6 +1122,69 @@ RTL of both levels with their outputs tied low, and the chains are
 stitched by location after placement. No chain ends on the first flop of
 a synchroniser, and the macros are not on any chain.
 
+Functional ECO: the truncated-frame counter
+-------------------------------------------
+
+Version 2 of the design adds ``TRUNC_COUNT`` (Interface, "Register map") to
+the routed top of release 1.1. The partition, the floorplan and every cell
+of release 1.1 stay where they are, so the change is made on the routed
+database and not by a new run of the flow. The committed RTL, model and
+testbench stay those of release 1.1, and the build makes the routed top of
+release 1.1 from them as before. The change itself lives in ``eco/eco1`` as
+patches to the RTL, the model, the vector generator and the testbench, and
+the build applies them to a copy in ``build/stc_top_eco1/src``. That copy is
+synthesised by the same synthesis script as the top, and its netlist is the
+reference that the ECO layout must equal.
+
+The patch to the routed netlist is the smallest one we could find by hand
+that is equal to the new RTL register by register, from any state. It has
+three parts.
+
+- The counter's 16 registers and their next-state logic are the fan-in cone
+  of ``u_regs.trunc_count`` in the resynthesised netlist, copied cell by
+  cell. The cone ends at registers and ports, which keep their names in
+  both netlists, so its inputs are found by name in the routed database.
+- The read data registers ``u_ahb_core.rdata`` load ``acc_rdata`` when the
+  access is answered. Their next-state nets are kept and a gate is put in
+  front of each D pin. For bits 15:0 the new next state is the old one or'd
+  with ``answer & count_hit & trunc_count[i]``. It is exact because
+  0x0014 was unmapped, so with ``count_hit`` only the table's answer can
+  drive ``acc_rdata``. Bit 9 is or'd with ``answer & id_hit``. Bit 8 takes
+  ``tbl_ack & tbl_rdata[8]`` when ``answer & id_hit``, since that is all
+  that can drive the bit once the version's 1 is gone from it.
+- ``u_regs.acc_error`` loads ``refused`` on ``acc_valid``. Its new next state
+  is the old one and'd with ``~(acc_valid & count_hit)``, because 0x0014
+  is neither a table nor a sum address.
+
+``answer`` is ``state == ACCESS & acc_done`` in ``stc_ahb_core``, rebuilt
+from the state registers, ``u_regs.answer`` and the two ``tbl_ack``
+registers. ``id_hit`` and ``count_hit`` are new decoders of ``acc_addr``.
+Altogether the patch adds about 130 cells, against the limit of 400.
+
+The ECO script works in stages, each saving its database, and starts from
+the routed database of release 1.1:
+
+1. The patch cells are created and connected. The counter's registers are
+   scan flops like every other, take ``core_clk`` from the leaf of the clock
+   tree nearest to them and the reset from the nearest buffer of the reset
+   tree.
+2. Each new cell is put at the mean of the pins it connects to. Fill and
+   decap cells are taken out only where new cells land, and the new cells
+   are legalised into free sites with every start cell locked.
+3. The 16 new registers are stitched into chain 8 as one segment, between
+   the two chain neighbours nearest to them.
+4. Setup, hold and slew are repaired with every start cell and every net
+   that the patch does not touch held as they are.
+5. The touched nets lose their wires, global and detailed routing run
+   incrementally, antennas are repaired, and fill goes back into the gaps.
+6. The GDS is written from the ECO database, as for the base layout.
+
+The ECO has its own sign-off configuration, ``signoff/stc_top_eco1.toml``,
+with the specification's limits, release 1.1's goals and a ``[frozen]``
+table against release 1.1's routed database. Its targets are: no start cell
+moved, no start cell removed but fill and decaps, at most 400 logic cells
+added, and at most 2,000 of the 27,475 nets rerouted.
+
 Measured and estimated figures
 ------------------------------
 
