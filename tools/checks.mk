@@ -7,7 +7,7 @@ SIGNOFF_CHECKS := $(BUILD)/signoff/ci
 SIGNOFF_THREADS := 4
 
 .PHONY: lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check
-.PHONY: bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early ci
+.PHONY: bench mutants eco1-bench eco1-mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early ci
 
 # Model, vectors and RTL
 
@@ -47,6 +47,15 @@ bench:
 mutants:
 	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only mutants \
 		--out $(SIGNOFF_CHECKS)/stc_top_mutants
+
+# The same on version 2, the functional ECO's patched copy of the sources
+eco1-bench: eco1-source
+	signoff run signoff/stc_top_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
+		--out $(SIGNOFF_CHECKS)/stc_top_eco1_bench
+
+eco1-mutants: eco1-source
+	signoff run signoff/stc_top_eco1.toml -j $(SIGNOFF_THREADS) --only mutants \
+		--out $(SIGNOFF_CHECKS)/stc_top_eco1_mutants
 
 part-bench:
 	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --only design,bench,coverage \
@@ -140,7 +149,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
-	bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
+	bench mutants eco1-bench eco1-mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
 
 ci:
 	@mkdir -p $(CHECKS)/logs
@@ -166,17 +175,18 @@ ci:
 # Flat timing of the assembled core, clock insertion and skew, scan shift through every chain
 
 .PHONY: flat-timing clock-insertion scan-shift partition-budgets
+# They judge the top as it is handed over, the functional ECO of release 1.1 (TOP_FINAL).
 flat-timing:
-	BUILD=$(BUILD) bash tools/flat_timing.sh
+	BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) bash tools/flat_timing.sh
 
 clock-insertion:
 	python3 scripts/clock_insertion.py $(BUILD)/flat_timing
 
 scan-shift:
-	BUILD=$(BUILD) bash tools/scan_shift.sh
+	BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) bash tools/scan_shift.sh
 
 partition-budgets:
-	BUILD=$(BUILD) FLAT_DONE=$(FLAT_DONE) bash tools/partition_budgets.sh
+	BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) FLAT_DONE=$(FLAT_DONE) bash tools/partition_budgets.sh
 
 # Census of the top's cells
 # Each stage is dumped and timed in a session of one thread, four stages at a time. The

@@ -1,11 +1,13 @@
 #!/bin/bash
 # Flat timing of the assembled core in laypnr, in each mode at the slow and fast corner
-# Usage: tools/flat_timing.sh   (BUILD is the build folder, FLAT_OUT the work folder; FLAT_STC_PART_DEF
+# Usage: tools/flat_timing.sh   (BUILD is the build folder, FLAT_OUT the work folder, TOP_BUILD the
+# folder of the top's final layout and of its sign-off run, stc_top by default; FLAT_STC_PART_DEF
 # and FLAT_STC_TOP_DEF name routed layouts in place of BUILD/LEVEL/6_final.def)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
+top=${TOP_BUILD:-stc_top}
 out=${FLAT_OUT:-$build/flat_timing}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/sky130hd/lef
@@ -16,7 +18,7 @@ declare -A rc=([ss_100C_1v60]=max [ff_n40C_1v95]=min)
 declare -A lefs=(
   [stc_part]="$platform/sky130_fd_sc_hd.tlef $platform/sky130_fd_sc_hd_merged.lef"
   [stc_top]="$platform/sky130_fd_sc_hd.tlef $platform/sky130_fd_sc_hd_merged.lef
-    $build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $build/stc_top/views/stc_part.lef"
+    $build/$top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $build/$top/views/stc_part.lef"
 )
 mkdir -p "$out"
 
@@ -26,9 +28,11 @@ mkdir -p "$out"
 # take the kit's max or min RC rules and cuts the kit's nominal resistances.
 declare -A netlist spef
 for level in stc_part stc_top; do
+  folder=$level
+  [[ $level == stc_top ]] && folder=$top
   variable=FLAT_${level^^}_DEF
-  layout=${!variable:-$build/$level/6_final.def}
-  signoff=$build/signoff/$level
+  layout=${!variable:-$build/$folder/6_final.def}
+  signoff=$build/signoff/$folder
   fresh=1
   for corner in "${corners[@]}"; do
     [[ -s $signoff/parasitics/$corner.spef && -s $signoff/layout/final.v ]] || fresh=0

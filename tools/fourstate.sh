@@ -1,6 +1,8 @@
 #!/bin/bash
 # Four-state reset check of stc_top in Poppy
-# Usage: tools/fourstate.sh [SEED ...]   (default seeds 1 2 3; FOURSTATE_DIR sets the work folder)
+# Usage: tools/fourstate.sh [SEED ...]   (default seeds 1 2 3; FOURSTATE_DIR sets the work folder,
+# FOURSTATE_RTL a folder of RTL in place of rtl/, and FOURSTATE_NETLISTS the routed netlists of
+# the partition and the top in place of any RTL, and FOURSTATE_VERSION the version that ID reads)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,12 +12,22 @@ seeds=(${seeds[*]})
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 mkdir -p "$out"
 
-# The package comes first, then every RTL file of both levels.
+# The package comes first, then every RTL file of both levels, or the two netlists.
+rtl=${FOURSTATE_RTL:-rtl}
+defines=()
 {
-  echo rtl/common/stc_pkg.sv
-  ls rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv | grep -v '/stc_pkg\.sv$'
+  echo "$rtl/common/stc_pkg.sv"
+  if [[ -n ${FOURSTATE_NETLISTS:-} ]]; then
+    for netlist in $FOURSTATE_NETLISTS; do
+      [[ -s $netlist ]] || { echo "FAIL fourstate: no netlist $netlist" >&2; exit 1; }
+      echo "$netlist"
+    done
+  else
+    ls "$rtl"/common/*.sv "$rtl"/part/*.sv "$rtl"/top/*.sv | grep -v '/stc_pkg\.sv$'
+  fi
   echo tests/fourstate/fourstate_tb.sv
 } > "$out/files.f"
+[[ -n ${FOURSTATE_NETLISTS:-} ]] && defines=(-DNETLIST)
 
 # Kit models: the clock gate from the cell library and the SRAM's own model
 models=(
@@ -28,8 +40,8 @@ failed=0
 for seed in "${seeds[@]}"; do
   log="$out/seed$seed.log"
   status=0
-  timeout 600 poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 4 \
-    "${models[@]}" -f "$out/files.f" --top tb --seed "$seed" > "$log" 2>&1 || status=$?
+  timeout 1200 poppy sim -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --timescale 1ns/1ps --threads 4 \
+    "${models[@]}" -f "$out/files.f" --top tb --seed "$seed" +version=${FOURSTATE_VERSION:-1} > "$log" 2>&1 || status=$?
   summary=$(grep -E '^fourstate: ' "$log" || true)
   if [[ $status -ne 0 || -z $summary || $summary != *", 0 unknown" ]]; then
     echo "FAIL fourstate seed $seed (exit $status): ${summary:-no summary}, see $log"

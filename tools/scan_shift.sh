@@ -1,11 +1,13 @@
 #!/bin/bash
 # Scan shift through every chain of the partition and the top, on their final netlists in Poppy
 # Usage: tools/scan_shift.sh [SEED]   (BUILD is the build folder, SCAN_OUT the work folder;
-# SCAN_STC_PART_NETLIST and SCAN_STC_TOP_NETLIST name netlists in place of the final ones)
+# SCAN_STC_PART_NETLIST and SCAN_STC_TOP_NETLIST name netlists in place of the final ones, and
+# TOP_BUILD the folder of the top's final layout and of its sign-off run, stc_top by default)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
+top=${TOP_BUILD:-stc_top}
 out=${SCAN_OUT:-$build/scan_shift}
 seed=${1:-1}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
@@ -14,8 +16,10 @@ mkdir -p "$out"
 # Final netlist of each level: the last whole sign-off run's where it is newer than the flow's
 declare -A netlist
 for level in stc_part stc_top; do
-  flow=$build/$level/6_final.v
-  signoff=$build/signoff/$level/layout/final.v
+  folder=$level
+  [[ $level == stc_top ]] && folder=$top
+  flow=$build/$folder/6_final.v
+  signoff=$build/signoff/$folder/layout/final.v
   variable=SCAN_${level^^}_NETLIST
   if [[ -n ${!variable:-} ]]; then
     netlist[$level]=${!variable}
@@ -37,7 +41,7 @@ python3 tests/scan/trace_chains.py --top stc_part --netlist "${netlist[stc_part]
   exit 1
 }
 python3 tests/scan/trace_chains.py --top stc_top --netlist "${netlist[stc_part]}" --netlist "${netlist[stc_top]}" \
-  --list "$build/stc_top/scan_chains.txt" --list "$build/stc_part/scan_chains.txt:stc_part" \
+  --list "$build/$top/scan_chains.txt" --list "$build/stc_part/scan_chains.txt:stc_part" \
   --out "$out/stc_top_chains.txt" || {
   echo "FAIL scan shift: stc_top chains"
   exit 1

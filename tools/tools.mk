@@ -23,6 +23,18 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) \
 	$(2)
 
+# The same in another folder: $(call flow_at,LEVEL,DIR,TARGETS)
+flow_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(2)/synth.v) \
+	WORK_HOME=$(abspath $(2)) \
+	RESULTS_DIR=$(abspath $(2)) \
+	LOG_DIR=$(abspath $(2)/logs) \
+	REPORTS_DIR=$(abspath $(2)/reports) \
+	OBJECTS_DIR=$(abspath $(2)/objects) \
+	$(3)
+
 # A layout script on a saved database: $(call layout,SCRIPT)
 layout = $(LAYPNR) -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
 
