@@ -5,9 +5,11 @@ Rows R1 to R10 are the faults found when the plan was first reviewed
 against the requirements, rows S1 to S5 those of a second review of the
 plan, rows C1 and C2 those found while closing the first full pass, and
 rows H1 to H3 those found when release 1.0 was rebuilt from a fresh clone,
-and rows F1 to F8 those of a review of the revised floorplan of release
-1.1, made from the requirements and the revised plan alone, each with the
-case that fails, its fix and what covers it. Runs
+rows F1 to F8 those of a review of the revised floorplan of release
+1.1, made from the requirements and the revised plan alone, and rows E1 to
+E10 those of a review of the functional ECO of release 1.2, made from the
+requirements, the plan and the change with its ECO method before any layout
+work, each with the case that fails, its fix and what covers it. Runs
 are named by their ``+test`` value and vector cases by their name in
 ``tests/cases``.
 
@@ -249,4 +251,87 @@ are named by their ``+test`` value and vector cases by their name in
      - Unchanged: about 2.5 ns remain even then, and the SRAM figures stay
        listed as estimates
      - Plan, "Read data"
-
+   * - E1
+     - "``core_clk`` from the nearest leaf of the tree" can pick a leaf
+       behind a clock gate: 230 of the top's 382 leaves are gated, and near
+       the patch the nearest ones belong to the compaction's late-beat gate,
+       on which the counter would miss clears made in beat-1 cycles. Other
+       near leaves feed a partition's clock pin or an ``hclk`` flop. Eleven
+       sinks on one plain leaf also arrive about 0.12 ns later at ss
+     - High
+     - Only leaves whose net is named after ``core_clk`` alone, which no
+       gate or partition pin lies behind, and at most eight new registers on
+       one leaf. The shift of the old sinks is left to sign-off's slack,
+       clock and skew checks
+     - ``equiv`` (clock gates proved as enables) and ``clocks`` of
+       ``stc_top_eco1``; make flat-timing and clock-insertion on the ECO top
+   * - E2
+     - "The reset from the nearest buffer of the reset tree" can load the
+       serial chain that carries the worst recovery path (+0.146 ns): 16
+       reset pins add 0.15 to 0.19 ns there
+     - Medium
+     - The reset comes from the net that resets ``u_regs.trunc_seen``, a
+       branch off that chain
+     - ``slack`` of ``stc_top_eco1`` (recovery at ss), make flat-timing
+   * - E3
+     - "Stitched into chain 8 between the two nearest chain neighbours":
+       chain 8 lies at x 39 to 539 only, and its two nearest flops are not
+       consecutive, so the link would cut the chain
+     - Medium
+     - The segment goes into chain 8 or 9 ahead of the flop whose existing
+       link costs the least wire, and the ECO writes its own chain list
+     - make scan-shift on the ECO netlist with that list
+   * - E4
+     - Fill is removed only for the first placement, so repair buffers find
+       the rows full and legalisation would move start cells
+     - Medium
+     - Fill is also taken out where repair cells land, with every start
+       cell locked
+     - ``frozen`` placement and make eco1-targets (no start cell moved)
+   * - E5
+     - The ECO's ``[frozen]`` table, its exceptions and the mapping of its
+       targets to the command's figures are not given, and the command's
+       counts are not those of the targets
+     - Medium
+     - The plan gives the table (ports, pins, pin order, outline, placement
+       and clock tree, with the new registers as the clock tree's exception)
+       and maps each target to a goal or to make eco1-targets
+     - ``frozen`` and ``goals`` of ``stc_top_eco1``; make eco1-targets, seen
+       to fail on a moved start cell
+   * - E6
+     - Saturation at 65535 takes at least 131,070 cycles, 5.8 times the
+       longest run, and as vectors about 15 MB of hex
+     - Medium
+     - One test of its own repeats a truncating crossing from the bench with
+       no vector file
+     - +test=trunc_saturate in the ECO's bench
+   * - E7
+     - "A counted frame wins over a clearing write" cannot be seen at the
+       ports: the edge at which the core takes a write is not specified, so
+       a design in which the clear wins passes any port-only test
+     - Medium
+     - The ECO's bench checks the rule with an assertion on the counter
+       inside the core, with a cover that shows the case was hit
+     - The assertion and its cover in the ECO's bench runs
+   * - E8
+     - The Interface said that the first transfer served after a core reset
+       reads ``TRUNC_COUNT`` as 0, which is false once a truncated frame has
+       been counted, as early as 262.5 ns after the reset ends
+     - Medium
+     - Reworded: the count is 0 until the first truncated frame, no earlier
+       than 18 cycles after the first BCR
+     - The ECO bench's read after ``core_rst_n`` ends, before the first BCR
+   * - E9
+     - ``TRUNC_COUNT`` was listed as RO while a write clears it, against the
+       slave's rule that writes to read-only registers are ignored
+     - Low
+     - Listed as RC, and named as the exception beside the general rule
+     - The ECO bench's clear test
+   * - E10
+     - No fault: the plan's gates in front of ``rdata`` and ``acc_error``
+       equal the new RTL's next-state functions from every register state,
+       worked by hand for ``tbl_ack`` at ID and 0x0014, ``answer`` = 0 and a
+       read of 0x0014
+     - None
+     - None needed
+     - ``equiv`` and ``rtl`` of ``stc_top_eco1``

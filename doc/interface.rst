@@ -425,7 +425,8 @@ A transfer ends with the two-cycle ERROR response when:
   is 0.
 
 An ERROR transfer has no effect. Writes to read-only registers and to
-unused bits are ignored, and unused bits read as 0.
+unused bits are ignored, and unused bits read as 0. ``TRUNC_COUNT`` (RC) is
+read-only except that a write clears it.
 
 Register map
 ------------
@@ -466,7 +467,7 @@ Register map
      - 7:0 median step
    * - 0x0014
      - ``TRUNC_COUNT`` (version 2)
-     - RO, a write of any data clears it
+     - RC: a write of any data clears it
      - 0
      - 15:0 frames sent with ``slot_trunc`` = 1 since the last core reset or
        write to this register, held at 65535
@@ -616,10 +617,11 @@ reset the same minimum so that one figure serves both.
 
 No port takes a transfer while the logic behind it is in reset. AHB
 transfers end with ERROR, and module data and fast commands are ignored
-until the first BCR after the core reset. The first transfer that the slave
-serves after the core reset therefore reads ``TRUNC_COUNT`` as 0, and a core
-reset in the middle of a count clears it, whatever was counted before. The
-AHB reset alone leaves the count as it is.
+until the first BCR after the core reset. ``TRUNC_COUNT`` is therefore 0
+from the core reset until the first truncated frame, which leaves the pins
+no earlier than 18 cycles after the first BCR, and a transfer served before
+that reads 0. A core reset in the middle of a count clears it, whatever was
+counted before. The AHB reset alone leaves the count as it is.
 
 In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
 the clock gates are held open. The core reset then acts and releases at once

@@ -1159,31 +1159,59 @@ three parts.
 ``answer`` is ``state == ACCESS & acc_done`` in ``stc_ahb_core``, rebuilt
 from the state registers, ``u_regs.answer`` and the two ``tbl_ack``
 registers. ``id_hit`` and ``count_hit`` are new decoders of ``acc_addr``.
-Altogether the patch adds about 130 cells, against the limit of 400.
+The patch adds 126 cells, of which 93 are the counter's cone and 33 the
+gates in front of the 17 registers.
 
-The ECO script works in stages, each saving its database, and starts from
-the routed database of release 1.1:
+The ECO script works in two stages, each saving its database, and starts
+from the routed database of release 1.1:
 
-1. The patch cells are created and connected. The counter's registers are
-   scan flops like every other, take ``core_clk`` from the leaf of the clock
-   tree nearest to them and the reset from the nearest buffer of the reset
-   tree.
-2. Each new cell is put at the mean of the pins it connects to. Fill and
-   decap cells are taken out only where new cells land, and the new cells
-   are legalised into free sites with every start cell locked.
-3. The 16 new registers are stitched into chain 8 as one segment, between
-   the two chain neighbours nearest to them.
-4. Setup, hold and slew are repaired with every start cell and every net
-   that the patch does not touch held as they are.
-5. The touched nets lose their wires, global and detailed routing run
-   incrementally, antennas are repaired, and fill goes back into the gaps.
-6. The GDS is written from the ECO database, as for the base layout.
+1. The patch cells are created and connected. A gate that drives a start
+   register's D pin is placed at that register, a gate that drives only such
+   gates goes with them, and every other new cell goes to the mean of the
+   pins it connects to. Fill is taken out only where new cells land, within
+   20 sites and two rows, and the new cells are legalised into free sites
+   with every start cell locked.
+2. The counter's registers are scan flops like every other. Each takes
+   ``core_clk`` from the nearest leaf of the tree whose net is named after
+   ``core_clk`` alone, so that no clock gate or partition pin lies between
+   (those leaves are named after the gate's output), with at most eight new
+   registers on one leaf. The reset comes from the net that resets
+   ``u_regs.trunc_seen``, a branch of the reset tree off the chain that
+   carries the worst recovery path.
+3. The 16 registers go into a ``core_clk`` chain (8 or 9) as one segment,
+   ahead of the chain flop whose link costs the least wire, and the ECO
+   writes its own chain list.
+4. Setup, hold, slew and capacitance are repaired with every start cell and
+   every net that the patch does not touch held as they are, on estimates
+   from an incremental global route. Fill is taken out where repair cells
+   land as well.
+5. The touched nets lose their wires and are routed again, globally and in
+   detail. Antennas are repaired on them without a ratio margin, because a
+   margin would also change the hundreds of start nets that meet the rule by
+   less than the base layout's margin. Fill goes back into the gaps.
+6. The flow's report stage and GDS stream run on the result, as for the base.
 
 The ECO has its own sign-off configuration, ``signoff/stc_top_eco1.toml``,
-with the specification's limits, release 1.1's goals and a ``[frozen]``
-table against release 1.1's routed database. Its targets are: no start cell
-moved, no start cell removed but fill and decaps, at most 400 logic cells
-added, and at most 2,000 of the 27,475 nets rerouted.
+with the specification's limits and release 1.1's goals (die and power). Its
+``[frozen]`` table starts from release 1.1's routed DEF as the build makes
+it, and keeps ports, pins, pin order, outline, placement and the clock tree,
+with the 16 new registers as the clock tree's only exception. The
+equivalence check proves the ECO's netlist equal to the patched RTL's
+synthesis. The targets map as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checked by
+   * - No start cell moved
+     - goal ``cells_moved`` at most 0, and ``make eco1-targets``
+   * - No start cell removed but fill
+     - ``make eco1-targets`` (sign-off does not count fill)
+   * - At most 400 logic cells added (fill, taps and decaps not counted)
+     - ``make eco1-targets``
+   * - At most 2,000 of the 27,475 nets rerouted
+     - goal ``nets_rerouted`` at most 2000
 
 Measured and estimated figures
 ------------------------------

@@ -3,6 +3,9 @@
 # The small views (LEF, Liberty, SDC, pin plan) are also committed under views/ by make views,
 # and sign-off compares the committed copies with these.
 
+# The top is handed over as the functional ECO of release 1.1 leaves it.
+TOP_FINAL ?= $(BUILD)/stc_top_eco1
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(HANDOFF)/stc_part
 HANDOFF_TOP := $(HANDOFF)/stc_top
@@ -90,54 +93,54 @@ $(HANDOFF_PART)/stc_part_%.sdc: $(PART)/6_final.def $(foreach corner,$(VIEW_CORN
 	$(call unstamp,$@)
 
 # Pin plan, checked against the LEF and the routed top as it is written
-$(HANDOFF_PART)/stc_part_pins.tsv: $(PART)/6_final.def $(TOP)/6_final.def $(HANDOFF_PART)/stc_part.lef \
+$(HANDOFF_PART)/stc_part_pins.tsv: $(PART)/6_final.def $(TOP_FINAL)/6_final.def $(HANDOFF_PART)/stc_part.lef \
 		scripts/pin_plan.py scripts/check_pin_plan.py scripts/layout_text.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_plan.py --part-def $(PART)/6_final.def --top-def $(TOP)/6_final.def --out $@
-	python3 scripts/check_pin_plan.py --plan $@ --lef $(HANDOFF_PART)/stc_part.lef --top-def $(TOP)/6_final.def
+	python3 scripts/pin_plan.py --part-def $(PART)/6_final.def --top-def $(TOP_FINAL)/6_final.def --out $@
+	python3 scripts/check_pin_plan.py --plan $@ --lef $(HANDOFF_PART)/stc_part.lef --top-def $(TOP_FINAL)/6_final.def
 
 # Top level
 # The top's database holds the partition's and the SRAM's LEF views as its flow read them.
 
-$(HANDOFF_TOP)/stc_top.gds: $(TOP)/stc_top.gds
+$(HANDOFF_TOP)/stc_top.gds: $(TOP_FINAL)/stc_top.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/stc_top.lef: $(TOP)/6_final.def flow/common/abstract_lef.tcl
+$(HANDOFF_TOP)/stc_top.lef: $(TOP_FINAL)/6_final.def flow/common/abstract_lef.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_FILE=$@ $(call layout,flow/common/abstract_lef.tcl) > $(TOP)/logs/handoff_lef.log
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_FILE=$@ $(call layout,flow/common/abstract_lef.tcl) > $(TOP_FINAL)/logs/handoff_lef.log
 	$(call unstamp,$@)
 
 # Each corner reads the partition's view of that corner and the SRAM's typical view, the only
 # one the kit has.
-$(HANDOFF_TOP)/stc_top_%.lib: $(TOP)/6_final.def $(HANDOFF_TOP)/stc_top_%.spef $(SRAM_LIB) \
+$(HANDOFF_TOP)/stc_top_%.lib: $(TOP_FINAL)/6_final.def $(HANDOFF_TOP)/stc_top_%.spef $(SRAM_LIB) \
 		$(PART_ABSTRACT)/stc_part_%.lib constraints/stc_top/abstract.sdc $(TOP_SDC) flow/common/timing_view.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_SDC=constraints/stc_top/abstract.sdc \
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/stc_top/abstract.sdc \
 		VIEW_LIBERTY="$(call kit_lib,$*) $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$*.lib" \
 		VIEW_SPEF=$(HANDOFF_TOP)/stc_top_$*.spef \
-		VIEW_NAME=stc_top_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(TOP)/logs/handoff_view_$*.log
+		VIEW_NAME=stc_top_$* VIEW_FILE=$@ $(call layout,flow/common/timing_view.tcl) > $(TOP_FINAL)/logs/handoff_view_$*.log
 	$(call unstamp,$@)
 
-$(HANDOFF_TOP)/stc_top.v $(HANDOFF_TOP)/stc_top_power.v &: $(TOP)/6_final.def flow/common/netlist.tcl
+$(HANDOFF_TOP)/stc_top.v $(HANDOFF_TOP)/stc_top_power.v &: $(TOP_FINAL)/6_final.def flow/common/netlist.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_NETLIST=$(HANDOFF_TOP)/stc_top.v \
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_NETLIST=$(HANDOFF_TOP)/stc_top.v \
 		VIEW_POWER_NETLIST=$(HANDOFF_TOP)/stc_top_power.v \
-		$(call layout,flow/common/netlist.tcl) > $(TOP)/logs/handoff_netlist.log
+		$(call layout,flow/common/netlist.tcl) > $(TOP_FINAL)/logs/handoff_netlist.log
 
-$(HANDOFF_TOP)/stc_top_%.spef: $(TOP)/6_final.def $(TOP_MACRO_LEFS) flow/common/parasitics.tcl
+$(HANDOFF_TOP)/stc_top_%.spef: $(TOP_FINAL)/6_final.def $(TOP_MACRO_LEFS) flow/common/parasitics.tcl
 	@mkdir -p $(@D)
-	VIEW_LEFS="$(PLATFORM_LEFS) $(TOP_MACRO_LEFS)" VIEW_DEF=$(TOP)/6_final.def VIEW_CUT_LEF=$(KIT_TECH_LEF) \
+	VIEW_LEFS="$(PLATFORM_LEFS) $(TOP_MACRO_LEFS)" VIEW_DEF=$(TOP_FINAL)/6_final.def VIEW_CUT_LEF=$(KIT_TECH_LEF) \
 		VIEW_RULES=$(call kit_rc_rules,$(VIEW_RC_$*)) VIEW_FILE=$@ \
-		$(call extract,flow/common/parasitics.tcl) > $(TOP)/logs/handoff_spef_$*.log
+		$(call extract,flow/common/parasitics.tcl) > $(TOP_FINAL)/logs/handoff_spef_$*.log
 
-$(HANDOFF_TOP)/stc_top_%.sdc: $(TOP)/6_final.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/stc_top_$(corner).spef \
+$(HANDOFF_TOP)/stc_top_%.sdc: $(TOP_FINAL)/6_final.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/stc_top_$(corner).spef \
 		$(PART_ABSTRACT)/stc_part_$(corner).lib) $(SRAM_LIB) $(TOP_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$(TOP)/6_final.odb VIEW_SDC=constraints/stc_top/$(call sdc_mode,$*).sdc \
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/stc_top/$(call sdc_mode,$*).sdc \
 		VIEW_LIBERTY="$(call kit_lib,$(call sdc_corner,$*)) $(SRAM_LIB) $(PART_ABSTRACT)/stc_part_$(call sdc_corner,$*).lib" \
 		VIEW_SPEF=$(HANDOFF_TOP)/stc_top_$(call sdc_corner,$*).spef VIEW_FILE=$@ \
-		$(call layout,flow/common/mode_sdc.tcl) > $(TOP)/logs/handoff_sdc_$*.log
+		$(call layout,flow/common/mode_sdc.tcl) > $(TOP_FINAL)/logs/handoff_sdc_$*.log
 	$(call unstamp,$@)
 
 # Flat timing of the assembled core
@@ -147,7 +150,7 @@ $(HANDOFF_TOP)/stc_top_%.sdc: $(TOP)/6_final.def $(foreach corner,$(VIEW_CORNERS
 FLAT := $(BUILD)/flat_timing
 FLAT_OUTPUTS := $(foreach run,$(FLAT_RUNS),$(foreach report,$(FLAT_REPORTS),$(FLAT)/$(run)/$(report)))
 
-$(FLAT_OUTPUTS) &: | $(PART)/6_final.def $(TOP)/6_final.def part-abstract
+$(FLAT_OUTPUTS) &: | $(PART)/6_final.def $(TOP_FINAL)/6_final.def part-abstract
 	$(MAKE) --no-print-directory flat-timing
 
 $(FLAT)/partition_budgets.txt: | $(FLAT_OUTPUTS)
@@ -171,19 +174,19 @@ views: $(HANDOFF_VIEWS)
 # The committed pin plan against the built LEF and the routed top, and once against a LEF with
 # one pin moved by 2 um, which the check must refuse.
 
-pin-plan-check: $(PART)/abstract/stc_part.lef $(TOP)/6_final.def
+pin-plan-check: $(PART)/abstract/stc_part.lef $(TOP_FINAL)/6_final.def
 	python3 scripts/check_pin_plan.py --plan views/stc_part/stc_part_pins.tsv \
-		--lef $(PART)/abstract/stc_part.lef --top-def $(TOP)/6_final.def
+		--lef $(PART)/abstract/stc_part.lef --top-def $(TOP_FINAL)/6_final.def
 
 PIN_FAULT := $(BUILD)/checks/pin_plan
 
-pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP)/6_final.def
+pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP_FINAL)/6_final.def
 	@mkdir -p $(PIN_FAULT)
 	awk '/^  PIN cell_in\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 2; $$4 += 2; pin = 0 } { print }' \
 		$(PART)/abstract/stc_part.lef > $(PIN_FAULT)/moved_pin.lef
 	! cmp -s $(PART)/abstract/stc_part.lef $(PIN_FAULT)/moved_pin.lef
 	if python3 scripts/check_pin_plan.py --plan views/stc_part/stc_part_pins.tsv \
-			--lef $(PIN_FAULT)/moved_pin.lef --top-def $(TOP)/6_final.def > $(PIN_FAULT)/moved_pin.log; then \
+			--lef $(PIN_FAULT)/moved_pin.lef --top-def $(TOP_FINAL)/6_final.def > $(PIN_FAULT)/moved_pin.log; then \
 		echo "FAIL pin plan fault: the check passed a LEF with cell_in[0] moved"; exit 1; \
 	fi
 	grep -F 'FAIL pin plan: cell_in[0] is at' $(PIN_FAULT)/moved_pin.log
@@ -194,9 +197,9 @@ pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP)/6_final.def
 # capacitance within 1% of it.
 
 SIGNOFF_OUT := $(BUILD)/signoff
-SPEF_PAIRS := $(foreach level,stc_part stc_top,$(foreach corner,$(VIEW_CORNERS), \
-	--pair $(level)_$(corner) $(HANDOFF)/$(level)/$(level)_$(corner).spef \
-	$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+SPEF_PAIRS := $(foreach corner,$(VIEW_CORNERS), \
+	--pair stc_part_$(corner) $(HANDOFF_PART)/stc_part_$(corner).spef $(SIGNOFF_OUT)/stc_part/parasitics/$(corner).spef \
+	--pair stc_top_$(corner) $(HANDOFF_TOP)/stc_top_$(corner).spef $(SIGNOFF_OUT)/$(notdir $(TOP_FINAL))/parasitics/$(corner).spef)
 
 handoff-parasitics: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef \
 		$(HANDOFF_TOP)/stc_top_$(corner).spef) scripts/compare_spef.py

@@ -76,10 +76,18 @@ module tb;
 
   // The memory model reports every access unless told otherwise. A defparam cannot sit in a
   // generate loop here, so the four memories of LANES = 16 are named one by one.
+  // In a routed netlist the hierarchy is flat and the memories keep their paths as names.
+`ifdef NETLIST
+  defparam dut.\g_memory[0].u_sram.u_macro .VERBOSE = 0;
+  defparam dut.\g_memory[1].u_sram.u_macro .VERBOSE = 0;
+  defparam dut.\g_memory[2].u_sram.u_macro .VERBOSE = 0;
+  defparam dut.\g_memory[3].u_sram.u_macro .VERBOSE = 0;
+`else
   defparam dut.g_memory[0].u_sram.u_macro.VERBOSE = 0;
   defparam dut.g_memory[1].u_sram.u_macro.VERBOSE = 0;
   defparam dut.g_memory[2].u_sram.u_macro.VERBOSE = 0;
   defparam dut.g_memory[3].u_sram.u_macro.VERBOSE = 0;
+`endif
 
   // Clocks
   initial begin
@@ -266,9 +274,11 @@ module tb;
     $finish;
   end
 
+  // The version that ID reads: 1, or 2 with +version=2 for the functional ECO
   initial begin
     logic [31:0] data;
     bit error;
+    int unsigned version;
 
     core_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -290,7 +300,9 @@ module tb;
       ahb_reset(RESET_NS + $urandom_range(0, 40));
     join
     ahb_read(ID, data);
-    if (data !== {16'h5354, 8'h01, 8'(LANES)})
+    if (!$value$plusargs("version=%d", version))
+      version = 1;
+    if (data !== {16'h5354, 8'(version), 8'(LANES)})
       $error("ID reads %h", data);
     wait_clear();
     configure();
