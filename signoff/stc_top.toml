@@ -541,16 +541,3 @@ sources.VSS = [
   ["met5", 1677.080, 971.040],
   ["met5", 1677.080, 998.240],
 ]
-
-# Hand-off views, committed under views/ and written again by make handoff
-[[rebuilt]]
-committed = "views/stc_top/*.lef"
-built = "build/handoff/stc_top/*.lef"
-
-[[rebuilt]]
-committed = "views/stc_top/*.lib"
-built = "build/handoff/stc_top/*.lib"
-
-[[rebuilt]]
-committed = "views/stc_top/*.sdc"
-built = "build/handoff/stc_top/*.sdc"

@@ -558,3 +558,24 @@ sources.VSS = [
   ["met5", 1677.080, 998.240],
 ]
 
+
+# Hand-off views of the ECO top, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/stc_top/*.lef"
+built = "build/handoff/stc_top/*.lef"
+
+[[rebuilt]]
+committed = "views/stc_top/*.lib"
+built = "build/handoff/stc_top/*.lib"
+
+[[rebuilt]]
+committed = "views/stc_top/*.sdc"
+built = "build/handoff/stc_top/*.sdc"
+
+# Planted fault for the ECO's own target check: one start cell moved by one site
+[[fault]]
+name = "eco_start_cell_moved"
+build = "sed -i -E '0,/(- rebuffer100 [^ ]+ [+] SOURCE TIMING [+] PLACED [(] )115920 /s//\\1116380 /' build/stc_top_eco1/6_final.def"
+command = "python3 scripts/eco_targets.py build/stc_top/6_final.def build/stc_top_eco1/6_final.def"
+says = "FAIL moved"
+needs = ["build/stc_top/6_final.def", "build/stc_top_eco1/6_final.def"]

@@ -37,14 +37,16 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The placement estimates read slews of the patch's long nets about a third below their routed
+# values, so repair keeps half of each limit in hand where the base layout keeps a fifth.
+repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Cells that repair added join the patch.
-set known {}
-foreach inst $new_cells { dict set known $inst 1 }
+# The patch is every cell that repair could change: its own, less any that repair took out, and
+# those that repair added.
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $known $inst] && ![$inst isDoNotTouch]} { lappend new_cells $inst }
+  if {![$inst isDoNotTouch]} { lappend new_cells $inst }
 }
 puts "ECO repair: [expr {[llength [$block getInsts]] - $before}] cells added"
 
