@@ -1116,8 +1116,9 @@ The design has 11 scan chains, with ports on the west edge. Chain
 2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
 registers, and chain 10 holds the ``hclk`` registers. The partition's
 2,323 registers give its two chains 1,162 and 1,161 flops. In the routed
-top chains 8 and 9 hold 1,983 and 1,982 flops and chain 10 holds 86, so
-one load takes about 79 us at 25 MHz. The scan ports are declared in the
+top of release 1.1 chains 8 and 9 hold 1,983 and 1,982 flops and chain 10
+holds 86, so one load takes about 79 us at 25 MHz. The functional ECO puts
+its 16 registers into chain 9, which then holds 1,998 flops (80 us a load). The scan ports are declared in the
 RTL of both levels with their outputs tied low, and the chains are
 stitched by location after placement. No chain ends on the first flop of
 a synchroniser, and the macros are not on any chain.
@@ -1178,7 +1179,8 @@ from the routed database of release 1.1:
    registers on one leaf. The reset comes from the net that resets
    ``u_regs.trunc_seen``, a branch of the reset tree off the chain that
    carries the worst recovery path.
-3. The 16 registers go into a ``core_clk`` chain (8 or 9) as one segment,
+3. The 16 registers go into a ``core_clk`` chain (8 or 9, chain 9 in the
+   release) as one segment,
    ahead of the chain flop whose link costs the least wire, and the ECO
    writes its own chain list.
 4. Setup, hold, slew and capacitance are repaired with every start cell and

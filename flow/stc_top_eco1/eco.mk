@@ -89,7 +89,7 @@ $(ECO1)/stc_top.gds: $(ECO1)/6_final.def $(PART_GDS) flow/common/pin_shapes.py
 # Picture of the ECO top with the patch's cells marked
 $(ECO1)/stc_top_routed.png: $(ECO1)/6_final.def $(TOP)/views/stc_part.lef flow/stc_top_eco1/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
-		PICTURE_CELLS=$(ECO1)/eco_cells_final.txt \
+		PICTURE_CELLS=$(ECO1)/eco_cells_final.txt PICTURE_ZOOM=$(ECO1)/stc_top_patch.png \
 		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
 		openroad -gui -no_init flow/stc_top_eco1/picture.tcl > $(ECO1)/logs/routed_picture.log 2>&1
 

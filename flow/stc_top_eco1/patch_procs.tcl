@@ -80,6 +80,9 @@ proc eco_cell {master name connections} {
   }
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} { utl::error FLW 956 "ECO: no cell $master" }
+  # Flattened names keep their brackets escaped, as the routed design's own registers do, or
+  # the written netlist and parasitics read them as bus bits.
+  if {![string match {*\\\[*} $name]} { set name [string map {[ \\[ ] \\]} $name] }
   set inst [odb::dbInst_create $::eco_block $lib_master $name]
   foreach {pin alias} $connections {
     [$inst findITerm $pin] connect [eco_net $alias]

@@ -9,8 +9,17 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set names [open $::env(PICTURE_CELLS)]
+set x_low inf
+set y_low inf
+set x_high -inf
+set y_high -inf
 while {[gets $names name] >= 0} {
   select -type Inst -name $name -highlight 0
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {min($x_low, [$box xMin])}]
+  set y_low [expr {min($y_low, [$box yMin])}]
+  set x_high [expr {max($x_high, [$box xMax])}]
+  set y_high [expr {max($y_high, [$box yMax])}]
 }
 close $names
 
@@ -21,4 +30,10 @@ gui::set_display_controls "Heat Maps/Placement Density" visible true
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+
+# Close-up: cells drawn, the density map off
+gui::set_display_controls "Heat Maps/Placement Density" visible false
+set margin [expr {20.0 * $dbu}]
+set area [lmap value [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]] { expr {$value / double($dbu)} }]
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_ZOOM)
 exit
