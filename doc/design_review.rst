@@ -302,17 +302,20 @@ are named by their ``+test`` value and vector cases by their name in
      - Saturation at 65535 takes at least 131,070 cycles, 5.8 times the
        longest run, and as vectors about 15 MB of hex
      - Medium
-     - One test of its own repeats a truncating crossing from the bench with
-       no vector file
-     - +test=trunc_saturate in the ECO's bench
+     - One run of its own sends 65,538 truncating crossings back to back
+       from the bench, with no vector file (1.3 s in the simulator)
+     - +test=trunc_count in the ECO's bench
    * - E7
      - "A counted frame wins over a clearing write" cannot be seen at the
        ports: the edge at which the core takes a write is not specified, so
        a design in which the clear wins passes any port-only test
      - Medium
-     - The ECO's bench checks the rule with an assertion on the counter
-       inside the core, with a cover that shows the case was hit
-     - The assertion and its cover in the ECO's bench runs
+     - Not fixed. The bench sweeps a clear over a train of truncated frames
+       and checks the range that the specification allows, which catches a
+       lost clear or a wrong count but not a clear that wins. No assertion
+       inside the core was added, so the rule rests on the RTL and on the
+       equivalence proof, and it is listed as open
+     - +test=trunc_count (the range only); README, "Status"
    * - E8
      - The Interface said that the first transfer served after a core reset
        reads ``TRUNC_COUNT`` as 0, which is false once a truncated frame has
@@ -320,13 +323,16 @@ are named by their ``+test`` value and vector cases by their name in
      - Medium
      - Reworded: the count is 0 until the first truncated frame, no earlier
        than 18 cycles after the first BCR
-     - The ECO bench's read after ``core_rst_n`` ends, before the first BCR
+     - +test=trunc_count and +test=reset_core: every read that the slave
+       serves from the first ``hclk`` edge after ``core_rst_n`` ends, before
+       the first BCR, reads 0
    * - E9
      - ``TRUNC_COUNT`` was listed as RO while a write clears it, against the
        slave's rule that writes to read-only registers are ignored
      - Low
      - Listed as RC, and named as the exception beside the general rule
-     - The ECO bench's clear test
+     - +test=ahb and +test=trunc_count: a write of any data clears the
+       count
    * - E10
      - No fault: the plan's gates in front of ``rdata`` and ``acc_error``
        equal the new RTL's next-state functions from every register state,

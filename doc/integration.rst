@@ -10,13 +10,36 @@ receivers sit along the south side of the block and the serializers along
 the north side. AHB-Lite comes in on the east edge, and reset and test on
 the west edge.
 
-This is release 1.1, commit bec696f. The figures below come from its
-release run (``runs/release-1.1.rst``) and from the hand-off that ``make
-handoff`` writes from that run's routed layouts. Both levels are signed
-off in that run. The partition and its views' pins are those of release
-1.0. The top is 154 um shorter, so its east and west pins moved 30 um
-south with the south band, and its north pins and straps moved with the
-north edge.
+This is release 1.2, version 2 of the design, which adds the register
+``TRUNC_COUNT`` (Interface, "Register map") to release 1.1. It is made as
+a functional ECO on the routed top of release 1.1, so the outline, the
+pins, the power grid, the partitions, the SRAMs and every placed cell of
+release 1.1 are where they were. Only about 240 cells were added, in the
+gaps of the top's rows, and the 293 nets that they touch were routed
+again (sign-off counts 814 rerouted nets, with the neighbours that the
+router moved). The figures
+below are those of release 1.1 where the ECO left them unchanged, and the
+release 1.2 run's (``runs/release-1.2.rst``) where it did. The partition
+and its views' pins are those of release 1.0.
+
+What the chip receives
+----------------------
+
+The chip takes the ``stc_top`` folder of ``make handoff``, which is
+written from the ECO top. Against release 1.1, the LEF has the same
+outline, pins and obstructions (only the antenna ratios of one pin's met4
+wire changed, since its net was routed again), the GDS differs only around
+the new cells and the rerouted nets,
+and the Liberty views, the SDC files, the netlists and the SPEF are those
+of the ECO top. Firmware reads version 2 in ``ID`` (0x5354_0210). A chip
+that keeps release 1.1 takes the views of commit bec696f.
+
+The ECO is applied by the build and needs nothing from the integrator.
+``make eco1-gds`` builds release 1.1's routed top from the committed
+sources, applies the patches of ``eco/eco1`` to a copy of the sources,
+synthesises that copy, and runs the ECO's two stages on the routed
+database (design plan, "Functional ECO"). ``make signoff`` does all of
+it and signs off the partition, release 1.1's top and the ECO top.
 
 Hand-off views
 --------------
@@ -372,7 +395,7 @@ is implemented again. Several of their minimum budgets are negative
 and ``tap_cells`` -0.05 ns), and the partition's hold is closed against
 them. ``make partition-budgets`` requires 0.50 ns of late and 0.10 ns of
 early margin at every pin of every copy. In the release layout the
-smallest are 0.862 ns late (``scan_in`` of copy 3 at ss) and 0.149 ns
+smallest are 0.838 ns late (``scan_in`` of copy 3 at ss) and 0.145 ns
 early (``tap_cells`` of copy 1 at ff).
 
 Power
@@ -410,7 +433,7 @@ analysed from its own straps.
      - 17.77 mW from the workload run of the partition's own testbench
 
 The 6 mW per SRAM is the specification's assumption, not a figure of the
-macro. On the workload at tt the block draws 121.25 mW, of which the
+macro. On the workload at tt the block draws 121.36 mW, of which the
 SRAMs and the partitions together take 107.38 mW.
 
 .. list-table::
@@ -429,10 +452,10 @@ SRAMs and the partitions together take 107.38 mW.
      - 3.08 mW each from the typical view and the assumed 6 mW each
        added to it, an estimate
    * - Top's own cells
-     - 13.87
+     - 13.99
      - The top testbench's workload
    * - Block
-     - 121.25
+     - 121.36
      -
 
 The chip's own grid analysis should take the SRAM power from its own
@@ -445,8 +468,8 @@ Scan
 The block has 11 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. Chains 0 to 7 run through the partitions, chains 8 and 9
 through the top ``core_clk`` registers and chain 10 through the ``hclk``
-registers. The longest are the two top chains, with 1,983 and 1,982
-flops. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
+registers. The longest are the two top chains, with 1,983 and 1,998
+flops: the ECO's 16 new registers are in chain 9. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
 and clocks both clock pins at 25 MHz. ``test_mode`` bypasses the reset
 synchronisers, letting ``core_rst_n`` act directly, and it holds the clock
 gates open. In the functional mode both pins are 0. The SRAM macros are
@@ -508,9 +531,9 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
 ``make handoff-timing`` runs the project's flat timing session in just this
 way on the hand-off files, in both modes at ss and ff, with the file of
 each mode and corner, and writes its reports to
-``build/checks/handoff_timing``. On the hand-off of the release 1.1 run it
+``build/checks/handoff_timing``. On the hand-off of the release 1.2 run it
 gave the worst slacks of ``make flat-timing`` in every mode and corner:
-setup +0.146 ns and hold +0.504 ns at ss, setup +2.368 ns and hold
+setup +0.145 ns and hold +0.504 ns at ss, setup +2.368 ns and hold
 +0.124 ns at ff.
 
 The hand-off parasitics equal sign-off's (``make handoff-parasitics``
@@ -519,5 +542,5 @@ budget to a register chosen on the top, while the flat session takes the
 mean clock arrival over every register of the assembled core, the
 partitions' included, so the paths of the top's ports can move by some
 tenths of a nanosecond between the two. The partition's port budgets hold
-in all four copies in the hand-off's session too, with 0.711 ns late and
-0.149 ns early margin, against 0.862 ns and 0.149 ns on sign-off's files.
+in all four copies in the hand-off's session too, with 0.686 ns late and
+0.145 ns early margin, against 0.838 ns and 0.145 ns on sign-off's files.

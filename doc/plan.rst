@@ -637,9 +637,10 @@ The partitions keep their place, outline and port budgets, and only the
 top logic around them moved. With the slot registers at the middle,
 ``obj_data`` of copy 0 needs 9.47 ns after the pin, where it needed 9.78 ns
 in release 1.0. The smallest late margin of all pins is now 0.862 ns, on
-``scan_in`` of copy 3. ``cell_in`` of copy 3 keeps 0.961 ns, although one
-of its inputs arrives about 2 ns after its neighbours at 8.04 ns, which we
-have not traced. The smallest early margin is 0.149 ns (``tap_cells`` of
+``scan_in`` of copy 3. ``cell_in`` of copy 3 keeps 0.961 ns, although
+``cell_in[73]`` arrives about 2.4 ns after its neighbours at 8.04 ns: global
+placement left an inverter pair on its net about 900 um away, and repair
+buffered the detour (``runs/release-1.2.rst``). The smallest early margin is 0.149 ns (``tap_cells`` of
 copy 1 at ff), over the 0.10 ns that ``make partition-budgets`` requires.
 The budget table below keeps the figures of release 1.0, and
 ``runs/release-1.1.rst`` gives those of release 1.1.

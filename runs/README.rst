@@ -206,3 +206,25 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 3,447,290 die, 26,130 top cells
      - release-1.1.rst
+   * - eco1 attempts 1 to 7
+     - stc_top (ECO)
+     - GDS of the ECO top, sign-off's layout and timing groups
+     - +0.144 to +0.146
+     - 0
+     - +0.122 to +0.126
+     - 34 to 58 over the derated capacity where the incremental route ran
+     - 0
+     - 178 to 240 logic cells added, 0 start cells moved
+     - release-1.2.rst
+   * - release-1.2
+     - all three
+     - GDS, whole sign-off PASS and PASS with ``--release`` on ``stc_part``,
+       ``stc_top`` and ``stc_top_eco1``; flat timing, budgets and hand-off
+       PASS on the ECO top
+     - +0.152 / +0.145
+     - 0
+     - +0.079 / +0.124
+     - 58 over the derated capacity where the ECO's route ran
+     - 0
+     - 3,447,290 die, 26,370 top cells, 240 added by the ECO
+     - release-1.2.rst

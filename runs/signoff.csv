@@ -26,3 +26,18 @@ stc_top,setup_slack_ns,0.14561
 stc_top,synth_cells,15563
 stc_top,timed_endpoints,19731
 stc_top,wire_length_um,2.29036e+06
+stc_top_eco1,bench_cycles_per_crossing,2
+stc_top_eco1,bench_latency_cycles,10
+stc_top_eco1,cell_area_um2,266040
+stc_top_eco1,core_area_um2,3.36425e+06
+stc_top_eco1,die_area_um2,3.44729e+06
+stc_top_eco1,excepted_endpoints,1868
+stc_top_eco1,exceptions,10
+stc_top_eco1,hold_slack_ns,0.123891
+stc_top_eco1,max_delays_ns,22.5
+stc_top_eco1,period_ns,12.5
+stc_top_eco1,power_mw,121.365
+stc_top_eco1,setup_slack_ns,0.145311
+stc_top_eco1,synth_cells,15686
+stc_top_eco1,timed_endpoints,19827
+stc_top_eco1,wire_length_um,2.3238e+06
