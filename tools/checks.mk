@@ -6,8 +6,8 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_CHECKS := $(BUILD)/signoff/ci
 SIGNOFF_THREADS := 4
 
-.PHONY: lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check
-.PHONY: bench mutants eco1-bench eco1-mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early ci
+.PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
+.PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq top-eq top-eq-fault early ci
 
 # Model, vectors and RTL
 
@@ -27,6 +27,11 @@ cases-check:
 
 fourstate:
 	FOURSTATE_DIR=$(BUILD)/fourstate bash tools/fourstate.sh
+
+# The same on the routed netlists of both levels
+fourstate-netlist: $(PART)/6_final.def $(TOP_FINAL)/6_final.def
+	FOURSTATE_DIR=$(BUILD)/fourstate_netlist FOURSTATE_NETLISTS="$(PART)/6_final.v $(TOP_FINAL)/6_final.v" \
+		bash tools/fourstate.sh 1
 
 # Floorplan and scan targets of the placed levels
 
@@ -48,15 +53,6 @@ mutants:
 	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only mutants \
 		--out $(SIGNOFF_CHECKS)/stc_top_mutants
 
-# The same on version 2, the functional ECO's patched copy of the sources
-eco1-bench: eco1-source
-	signoff run signoff/stc_top_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
-		--out $(SIGNOFF_CHECKS)/stc_top_eco1_bench
-
-eco1-mutants: eco1-source
-	signoff run signoff/stc_top_eco1.toml -j $(SIGNOFF_THREADS) --only mutants \
-		--out $(SIGNOFF_CHECKS)/stc_top_eco1_mutants
-
 part-bench:
 	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --only design,bench,coverage \
 		--out $(SIGNOFF_CHECKS)/stc_part_bench
@@ -64,6 +60,12 @@ part-bench:
 part-mutants:
 	signoff run signoff/stc_part.toml -j $(SIGNOFF_THREADS) --only mutants \
 		--out $(SIGNOFF_CHECKS)/stc_part_mutants
+
+# Review row E7: the trunc_count run in Poppy on rtl/, where the assertion of the register
+# block holds and its case is reached, and on a copy of rtl/ with a planted fault, where the
+# clear wins and the assertion must fail
+e7-fault:
+	E7_DIR=$(BUILD)/e7 bash tools/e7_fault.sh
 
 # Placed partition: constraints, placement and supplies in each mode
 
@@ -106,13 +108,18 @@ part-eq: $(PART)/3_place.v tools/eqcheck_stc_part.yaml
 # fault run swaps the enables of two range gates in a copy of the netlist and must fail.
 
 TOP_EQ := $(BUILD)/eqcheck/stc_top
-FROZEN_RTL := dc5818b
+# Until the RTL freeze of release 2.0 the reference is the RTL of the checkout.
+FROZEN_RTL :=
 TOP_EQ_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
 
 $(TOP_EQ)/inputs/reference.v: tools/eqcheck_stc_top.yaml $(TOP_EQ_LIBS)
 	rm -rf $(TOP_EQ)
 	mkdir -p $(TOP_EQ)/inputs $(TOP_EQ)/frozen
+ifeq ($(FROZEN_RTL),)
+	cp -r rtl $(TOP_EQ)/frozen/
+else
 	git archive $(FROZEN_RTL) rtl | tar -x -C $(TOP_EQ)/frozen
+endif
 	cd $(TOP_EQ)/frozen && $(GATESYN) ref --top stc_top --lib $(SS_LIB) \
 		$(foreach lib,$(TOP_EQ_LIBS),--lib $(abspath $(lib))) --blackbox stc_part \
 		--findings ../inputs/findings.txt -o ../inputs/reference.v \
@@ -149,7 +156,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
-	bench mutants eco1-bench eco1-mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
+	bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
 
 ci:
 	@mkdir -p $(CHECKS)/logs
@@ -175,7 +182,7 @@ ci:
 # Flat timing of the assembled core, clock insertion and skew, scan shift through every chain
 
 .PHONY: flat-timing clock-insertion scan-shift partition-budgets
-# They judge the top as it is handed over, the functional ECO of release 1.1 (TOP_FINAL).
+# They judge the top as it is handed over (TOP_FINAL).
 flat-timing:
 	BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) bash tools/flat_timing.sh
 

@@ -2,7 +2,7 @@
 # Four-state reset check of stc_top in Poppy
 # Usage: tools/fourstate.sh [SEED ...]   (default seeds 1 2 3; FOURSTATE_DIR sets the work folder,
 # FOURSTATE_RTL a folder of RTL in place of rtl/, and FOURSTATE_NETLISTS the routed netlists of
-# the partition and the top in place of any RTL, and FOURSTATE_VERSION the version that ID reads)
+# the partition and the top in place of any RTL)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,7 +41,7 @@ for seed in "${seeds[@]}"; do
   log="$out/seed$seed.log"
   status=0
   timeout 1200 poppy sim -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --timescale 1ns/1ps --threads 4 \
-    "${models[@]}" -f "$out/files.f" --top tb --seed "$seed" +version=${FOURSTATE_VERSION:-1} > "$log" 2>&1 || status=$?
+    "${models[@]}" -f "$out/files.f" --top tb --seed "$seed" > "$log" 2>&1 || status=$?
   summary=$(grep -E '^fourstate: ' "$log" || true)
   if [[ $status -ne 0 || -z $summary || $summary != *", 0 unknown" ]]; then
     echo "FAIL fourstate seed $seed (exit $status): ${summary:-no summary}, see $log"
