@@ -151,19 +151,22 @@ FORCE:
 # Top level
 -include flow/stc_top/top.mk
 
+# The top as it is handed over and judged by the checks of the assembled core. A functional ECO
+# on the routed top points this at its own folder.
+TOP_FINAL ?= $(TOP)
+
 # Checks of the project and continuous integration
 -include tools/checks.mk
 
 # Hand-off views of both levels
 -include flow/handoff.mk
 
-# Functional ECO of the routed top
--include flow/stc_top_eco1/eco.mk
+# Detours on the partitions' port nets in the routed top
+-include flow/detours.mk
 
-# Sign-off of every level from a clean build: each level to GDS, the functional ECO of the top,
-# the hand-off views, the sign-off command on the partition, release 1.1's top and the ECO top,
-# with their figures recorded, the project's own checks of the assembled core as the ECO leaves
-# it and the whole hand-off. Every step runs, and the target fails if any did. Both levels are
+# Sign-off of every level from a clean build: each level to GDS, the hand-off views, the
+# sign-off command on the partition and the top, with their figures recorded, the project's own
+# checks of the assembled core and the whole hand-off. Every step runs, and the target fails if any did. Both levels are
 # built before either sign-off, because the partition's pin plan, which its sign-off compares
 # with the committed one, is read from the routed top.
 SIGNOFF_RECORD ?= --record
@@ -173,12 +176,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory part-place part-gds part-abstract || status=1; \
 	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
-	$(MAKE) --no-print-directory eco1-source eco1-gds $(ECO1)/stc_top_routed.png || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
-	signoff run signoff/stc_top_eco1.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top_eco1 || status=1; \
-	for step in flat-timing clock-insertion scan-shift fourstate fourstate-eco1 eco1-targets; do \
+	for step in flat-timing clock-insertion scan-shift fourstate fourstate-netlist port-detours; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \

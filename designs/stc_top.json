@@ -80,7 +80,8 @@
       "+test=reset_ahb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=trunc_count"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,9 +3,6 @@
 # The small views (LEF, Liberty, SDC, pin plan) are also committed under views/ by make views,
 # and sign-off compares the committed copies with these.
 
-# The top is handed over as the functional ECO of release 1.1 leaves it.
-TOP_FINAL ?= $(BUILD)/stc_top_eco1
-
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(HANDOFF)/stc_part
 HANDOFF_TOP := $(HANDOFF)/stc_top

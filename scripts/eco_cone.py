@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copy the fan-in cones of new registers from a synthesised netlist into an ECO patch.
 
-The patch is written as Tcl for flow/stc_top_eco1/patch.tcl: one eco_cell line per cell and one
+The patch is written as Tcl for an ECO script with flow/eco/patch_procs.tcl: one eco_cell line per cell and one
 eco_source line per net that the cone takes from the routed design. A cone ends at a register,
 a macro or a port, which keep their names between the two netlists. The new registers' clock,
 reset and set pins join the net that a register of the routed design has on the same pin.

@@ -18,7 +18,8 @@ from stc_model import (  # noqa: E402
     DENSITY_MAX, MODULES, SUM_MASK, StcModel,
 )
 
-# The design builds at 16 lanes, and 24 is the other legal value.
+# The design builds at 24 lanes and also at 16, which is linted first, so that a warning
+# that only 24 gives stands out.
 LANES = (16, 24)
 THREADS = 4
 LEVELS = {
@@ -100,7 +101,7 @@ def check_model(lanes):
     layout = model.layout
     sizes = (2 * lanes, lanes // 2, lanes // 2, lanes // 4)
     report(f"model sizes at {lanes}", (layout.cells, layout.supercells, layout.group, layout.memories) == sizes
-           and model.read(ADDRESS_ID) == 0x53540100 | lanes,
+           and model.read(ADDRESS_ID) == 0x53540200 | lanes,
            f"{layout.cells} cells, {layout.supercells} super-cells, groups of {layout.group} on"
            f" {layout.memories} memories, ID {model.read(ADDRESS_ID):#010x}")
 

@@ -6,17 +6,6 @@ synth = "build/stc_top/synth.v"
 def = "build/stc_top/6_final.def"
 gds = "build/stc_top/stc_top.gds"
 
-# Area and power recovery of the top
-# The die and the power on the workload at tt, as release 1.1 aims them; the top's own share of
-# the power is a tenth below that of release 1.0 (15.95 of 123.33 mW).
-[[goal]]
-figure = "die_area_um2"
-max = 3450000
-
-[[goal]]
-figure = "power_mw"
-max = 121.7
-
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_top/func.sdc"]
@@ -118,65 +107,77 @@ reason = "the layout swaps in scan flops and stitches chains 8 to 10 after place
 # boundary, as make top-power-sources prints them from the routed layout.
 [power]
 sources.VDD = [
-  ["met4", 1033.390, 2028.120],
+  ["met4", 1033.390, 2194.040],
   ["met4", 1033.390, 6.440],
-  ["met4", 1087.670, 2028.120],
+  ["met4", 1087.670, 2194.040],
   ["met4", 1087.670, 6.440],
-  ["met4", 110.630, 2028.120],
+  ["met4", 110.630, 2194.040],
   ["met4", 110.630, 6.440],
-  ["met4", 1141.950, 2028.120],
+  ["met4", 1141.950, 2194.040],
   ["met4", 1141.950, 6.440],
-  ["met4", 1196.230, 2028.120],
+  ["met4", 1196.230, 2194.040],
   ["met4", 1196.230, 6.440],
-  ["met4", 1250.510, 2028.120],
+  ["met4", 1250.510, 2194.040],
   ["met4", 1250.510, 6.440],
-  ["met4", 1304.790, 2028.120],
+  ["met4", 1304.790, 2194.040],
   ["met4", 1304.790, 6.440],
-  ["met4", 1359.070, 2028.120],
+  ["met4", 1359.070, 2194.040],
   ["met4", 1359.070, 6.440],
-  ["met4", 1413.350, 2028.120],
+  ["met4", 1413.350, 2194.040],
   ["met4", 1413.350, 6.440],
-  ["met4", 1467.630, 2028.120],
+  ["met4", 1467.630, 2194.040],
   ["met4", 1467.630, 6.440],
-  ["met4", 1521.910, 2028.120],
+  ["met4", 1521.910, 2194.040],
   ["met4", 1521.910, 6.440],
-  ["met4", 1576.190, 2028.120],
+  ["met4", 1576.190, 2194.040],
   ["met4", 1576.190, 6.440],
-  ["met4", 1630.470, 2028.120],
+  ["met4", 1630.470, 2194.040],
   ["met4", 1630.470, 6.440],
-  ["met4", 164.910, 2028.120],
+  ["met4", 164.910, 2194.040],
   ["met4", 164.910, 6.440],
-  ["met4", 219.190, 2028.120],
+  ["met4", 1684.750, 2194.040],
+  ["met4", 1684.750, 6.440],
+  ["met4", 1739.030, 2194.040],
+  ["met4", 1739.030, 6.440],
+  ["met4", 1793.310, 2194.040],
+  ["met4", 1793.310, 6.440],
+  ["met4", 1847.590, 2194.040],
+  ["met4", 1847.590, 6.440],
+  ["met4", 1901.870, 2194.040],
+  ["met4", 1901.870, 6.440],
+  ["met4", 1956.150, 2194.040],
+  ["met4", 1956.150, 6.440],
+  ["met4", 219.190, 2194.040],
   ["met4", 219.190, 6.440],
-  ["met4", 273.470, 2028.120],
+  ["met4", 273.470, 2194.040],
   ["met4", 273.470, 6.440],
-  ["met4", 327.750, 2028.120],
+  ["met4", 327.750, 2194.040],
   ["met4", 327.750, 6.440],
-  ["met4", 382.030, 2028.120],
+  ["met4", 382.030, 2194.040],
   ["met4", 382.030, 6.440],
-  ["met4", 436.310, 2028.120],
+  ["met4", 436.310, 2194.040],
   ["met4", 436.310, 6.440],
-  ["met4", 490.590, 2028.120],
+  ["met4", 490.590, 2194.040],
   ["met4", 490.590, 6.440],
-  ["met4", 544.870, 2028.120],
+  ["met4", 544.870, 2194.040],
   ["met4", 544.870, 6.440],
-  ["met4", 56.350, 2028.120],
+  ["met4", 56.350, 2194.040],
   ["met4", 56.350, 6.440],
-  ["met4", 599.150, 2028.120],
+  ["met4", 599.150, 2194.040],
   ["met4", 599.150, 6.440],
-  ["met4", 653.430, 2028.120],
+  ["met4", 653.430, 2194.040],
   ["met4", 653.430, 6.440],
-  ["met4", 707.710, 2028.120],
+  ["met4", 707.710, 2194.040],
   ["met4", 707.710, 6.440],
-  ["met4", 761.990, 2028.120],
+  ["met4", 761.990, 2194.040],
   ["met4", 761.990, 6.440],
-  ["met4", 816.270, 2028.120],
+  ["met4", 816.270, 2194.040],
   ["met4", 816.270, 6.440],
-  ["met4", 870.550, 2028.120],
+  ["met4", 870.550, 2194.040],
   ["met4", 870.550, 6.440],
-  ["met4", 924.830, 2028.120],
+  ["met4", 924.830, 2194.040],
   ["met4", 924.830, 6.440],
-  ["met4", 979.110, 2028.120],
+  ["met4", 979.110, 2194.040],
   ["met4", 979.110, 6.440],
   ["met5", 16.640, 1011.840],
   ["met5", 16.640, 1039.040],
@@ -221,6 +222,12 @@ sources.VDD = [
   ["met5", 16.640, 1963.840],
   ["met5", 16.640, 1991.040],
   ["met5", 16.640, 2018.240],
+  ["met5", 16.640, 2045.440],
+  ["met5", 16.640, 2072.640],
+  ["met5", 16.640, 2099.840],
+  ["met5", 16.640, 2127.040],
+  ["met5", 16.640, 2154.240],
+  ["met5", 16.640, 2181.440],
   ["met5", 16.640, 223.040],
   ["met5", 16.640, 250.240],
   ["met5", 16.640, 277.440],
@@ -253,144 +260,162 @@ sources.VDD = [
   ["met5", 16.640, 930.240],
   ["met5", 16.640, 957.440],
   ["met5", 16.640, 984.640],
-  ["met5", 1677.080, 1011.840],
-  ["met5", 1677.080, 1039.040],
-  ["met5", 1677.080, 1066.240],
-  ["met5", 1677.080, 1093.440],
-  ["met5", 1677.080, 1120.640],
-  ["met5", 1677.080, 114.240],
-  ["met5", 1677.080, 1147.840],
-  ["met5", 1677.080, 1175.040],
-  ["met5", 1677.080, 11.900],
-  ["met5", 1677.080, 1202.240],
-  ["met5", 1677.080, 1229.440],
-  ["met5", 1677.080, 1256.640],
-  ["met5", 1677.080, 1283.840],
-  ["met5", 1677.080, 1311.040],
-  ["met5", 1677.080, 1338.240],
-  ["met5", 1677.080, 1365.440],
-  ["met5", 1677.080, 1392.640],
-  ["met5", 1677.080, 141.440],
-  ["met5", 1677.080, 1419.840],
-  ["met5", 1677.080, 1447.040],
-  ["met5", 1677.080, 1474.240],
-  ["met5", 1677.080, 1501.440],
-  ["met5", 1677.080, 1528.640],
-  ["met5", 1677.080, 1555.840],
-  ["met5", 1677.080, 1583.040],
-  ["met5", 1677.080, 1610.240],
-  ["met5", 1677.080, 1637.440],
-  ["met5", 1677.080, 1664.640],
-  ["met5", 1677.080, 168.640],
-  ["met5", 1677.080, 1691.840],
-  ["met5", 1677.080, 1719.040],
-  ["met5", 1677.080, 1746.240],
-  ["met5", 1677.080, 1773.440],
-  ["met5", 1677.080, 1800.640],
-  ["met5", 1677.080, 1827.840],
-  ["met5", 1677.080, 1855.040],
-  ["met5", 1677.080, 1882.240],
-  ["met5", 1677.080, 1909.440],
-  ["met5", 1677.080, 1936.640],
-  ["met5", 1677.080, 195.840],
-  ["met5", 1677.080, 1963.840],
-  ["met5", 1677.080, 1991.040],
-  ["met5", 1677.080, 2018.240],
-  ["met5", 1677.080, 223.040],
-  ["met5", 1677.080, 250.240],
-  ["met5", 1677.080, 277.440],
-  ["met5", 1677.080, 304.640],
-  ["met5", 1677.080, 32.640],
-  ["met5", 1677.080, 331.840],
-  ["met5", 1677.080, 359.040],
-  ["met5", 1677.080, 386.240],
-  ["met5", 1677.080, 413.440],
-  ["met5", 1677.080, 440.640],
-  ["met5", 1677.080, 467.840],
-  ["met5", 1677.080, 495.040],
-  ["met5", 1677.080, 522.240],
-  ["met5", 1677.080, 549.440],
-  ["met5", 1677.080, 576.640],
-  ["met5", 1677.080, 59.840],
-  ["met5", 1677.080, 603.840],
-  ["met5", 1677.080, 631.040],
-  ["met5", 1677.080, 658.240],
-  ["met5", 1677.080, 685.440],
-  ["met5", 1677.080, 712.640],
-  ["met5", 1677.080, 739.840],
-  ["met5", 1677.080, 767.040],
-  ["met5", 1677.080, 794.240],
-  ["met5", 1677.080, 821.440],
-  ["met5", 1677.080, 848.640],
-  ["met5", 1677.080, 87.040],
-  ["met5", 1677.080, 875.840],
-  ["met5", 1677.080, 903.040],
-  ["met5", 1677.080, 930.240],
-  ["met5", 1677.080, 957.440],
-  ["met5", 1677.080, 984.640],
+  ["met5", 1984.360, 1011.840],
+  ["met5", 1984.360, 1039.040],
+  ["met5", 1984.360, 1066.240],
+  ["met5", 1984.360, 1093.440],
+  ["met5", 1984.360, 1120.640],
+  ["met5", 1984.360, 114.240],
+  ["met5", 1984.360, 1147.840],
+  ["met5", 1984.360, 1175.040],
+  ["met5", 1984.360, 11.900],
+  ["met5", 1984.360, 1202.240],
+  ["met5", 1984.360, 1229.440],
+  ["met5", 1984.360, 1256.640],
+  ["met5", 1984.360, 1283.840],
+  ["met5", 1984.360, 1311.040],
+  ["met5", 1984.360, 1338.240],
+  ["met5", 1984.360, 1365.440],
+  ["met5", 1984.360, 1392.640],
+  ["met5", 1984.360, 141.440],
+  ["met5", 1984.360, 1419.840],
+  ["met5", 1984.360, 1447.040],
+  ["met5", 1984.360, 1474.240],
+  ["met5", 1984.360, 1501.440],
+  ["met5", 1984.360, 1528.640],
+  ["met5", 1984.360, 1555.840],
+  ["met5", 1984.360, 1583.040],
+  ["met5", 1984.360, 1610.240],
+  ["met5", 1984.360, 1637.440],
+  ["met5", 1984.360, 1664.640],
+  ["met5", 1984.360, 168.640],
+  ["met5", 1984.360, 1691.840],
+  ["met5", 1984.360, 1719.040],
+  ["met5", 1984.360, 1746.240],
+  ["met5", 1984.360, 1773.440],
+  ["met5", 1984.360, 1800.640],
+  ["met5", 1984.360, 1827.840],
+  ["met5", 1984.360, 1855.040],
+  ["met5", 1984.360, 1882.240],
+  ["met5", 1984.360, 1909.440],
+  ["met5", 1984.360, 1936.640],
+  ["met5", 1984.360, 195.840],
+  ["met5", 1984.360, 1963.840],
+  ["met5", 1984.360, 1991.040],
+  ["met5", 1984.360, 2018.240],
+  ["met5", 1984.360, 2045.440],
+  ["met5", 1984.360, 2072.640],
+  ["met5", 1984.360, 2099.840],
+  ["met5", 1984.360, 2127.040],
+  ["met5", 1984.360, 2154.240],
+  ["met5", 1984.360, 2181.440],
+  ["met5", 1984.360, 223.040],
+  ["met5", 1984.360, 250.240],
+  ["met5", 1984.360, 277.440],
+  ["met5", 1984.360, 304.640],
+  ["met5", 1984.360, 32.640],
+  ["met5", 1984.360, 331.840],
+  ["met5", 1984.360, 359.040],
+  ["met5", 1984.360, 386.240],
+  ["met5", 1984.360, 413.440],
+  ["met5", 1984.360, 440.640],
+  ["met5", 1984.360, 467.840],
+  ["met5", 1984.360, 495.040],
+  ["met5", 1984.360, 522.240],
+  ["met5", 1984.360, 549.440],
+  ["met5", 1984.360, 576.640],
+  ["met5", 1984.360, 59.840],
+  ["met5", 1984.360, 603.840],
+  ["met5", 1984.360, 631.040],
+  ["met5", 1984.360, 658.240],
+  ["met5", 1984.360, 685.440],
+  ["met5", 1984.360, 712.640],
+  ["met5", 1984.360, 739.840],
+  ["met5", 1984.360, 767.040],
+  ["met5", 1984.360, 794.240],
+  ["met5", 1984.360, 821.440],
+  ["met5", 1984.360, 848.640],
+  ["met5", 1984.360, 87.040],
+  ["met5", 1984.360, 875.840],
+  ["met5", 1984.360, 903.040],
+  ["met5", 1984.360, 930.240],
+  ["met5", 1984.360, 957.440],
+  ["met5", 1984.360, 984.640],
 ]
 sources.VSS = [
-  ["met4", 1006.250, 2028.120],
+  ["met4", 1006.250, 2194.040],
   ["met4", 1006.250, 6.440],
-  ["met4", 1060.530, 2028.120],
+  ["met4", 1060.530, 2194.040],
   ["met4", 1060.530, 6.440],
-  ["met4", 1114.810, 2028.120],
+  ["met4", 1114.810, 2194.040],
   ["met4", 1114.810, 6.440],
-  ["met4", 1169.090, 2028.120],
+  ["met4", 1169.090, 2194.040],
   ["met4", 1169.090, 6.440],
-  ["met4", 1223.370, 2028.120],
+  ["met4", 1223.370, 2194.040],
   ["met4", 1223.370, 6.440],
-  ["met4", 1277.650, 2028.120],
+  ["met4", 1277.650, 2194.040],
   ["met4", 1277.650, 6.440],
-  ["met4", 1331.930, 2028.120],
+  ["met4", 1331.930, 2194.040],
   ["met4", 1331.930, 6.440],
-  ["met4", 137.770, 2028.120],
+  ["met4", 137.770, 2194.040],
   ["met4", 137.770, 6.440],
-  ["met4", 1386.210, 2028.120],
+  ["met4", 1386.210, 2194.040],
   ["met4", 1386.210, 6.440],
-  ["met4", 1440.490, 2028.120],
+  ["met4", 1440.490, 2194.040],
   ["met4", 1440.490, 6.440],
-  ["met4", 1494.770, 2028.120],
+  ["met4", 1494.770, 2194.040],
   ["met4", 1494.770, 6.440],
-  ["met4", 1549.050, 2028.120],
+  ["met4", 1549.050, 2194.040],
   ["met4", 1549.050, 6.440],
-  ["met4", 1603.330, 2028.120],
+  ["met4", 1603.330, 2194.040],
   ["met4", 1603.330, 6.440],
-  ["met4", 1657.610, 2028.120],
+  ["met4", 1657.610, 2194.040],
   ["met4", 1657.610, 6.440],
-  ["met4", 192.050, 2028.120],
+  ["met4", 1711.890, 2194.040],
+  ["met4", 1711.890, 6.440],
+  ["met4", 1766.170, 2194.040],
+  ["met4", 1766.170, 6.440],
+  ["met4", 1820.450, 2194.040],
+  ["met4", 1820.450, 6.440],
+  ["met4", 1874.730, 2194.040],
+  ["met4", 1874.730, 6.440],
+  ["met4", 192.050, 2194.040],
   ["met4", 192.050, 6.440],
-  ["met4", 246.330, 2028.120],
+  ["met4", 1929.010, 2194.040],
+  ["met4", 1929.010, 6.440],
+  ["met4", 1983.290, 2194.040],
+  ["met4", 1983.290, 6.440],
+  ["met4", 246.330, 2194.040],
   ["met4", 246.330, 6.440],
-  ["met4", 29.210, 2028.120],
+  ["met4", 29.210, 2194.040],
   ["met4", 29.210, 6.440],
-  ["met4", 300.610, 2028.120],
+  ["met4", 300.610, 2194.040],
   ["met4", 300.610, 6.440],
-  ["met4", 354.890, 2028.120],
+  ["met4", 354.890, 2194.040],
   ["met4", 354.890, 6.440],
-  ["met4", 409.170, 2028.120],
+  ["met4", 409.170, 2194.040],
   ["met4", 409.170, 6.440],
-  ["met4", 463.450, 2028.120],
+  ["met4", 463.450, 2194.040],
   ["met4", 463.450, 6.440],
-  ["met4", 517.730, 2028.120],
+  ["met4", 517.730, 2194.040],
   ["met4", 517.730, 6.440],
-  ["met4", 572.010, 2028.120],
+  ["met4", 572.010, 2194.040],
   ["met4", 572.010, 6.440],
-  ["met4", 626.290, 2028.120],
+  ["met4", 626.290, 2194.040],
   ["met4", 626.290, 6.440],
-  ["met4", 680.570, 2028.120],
+  ["met4", 680.570, 2194.040],
   ["met4", 680.570, 6.440],
-  ["met4", 734.850, 2028.120],
+  ["met4", 734.850, 2194.040],
   ["met4", 734.850, 6.440],
-  ["met4", 789.130, 2028.120],
+  ["met4", 789.130, 2194.040],
   ["met4", 789.130, 6.440],
-  ["met4", 83.490, 2028.120],
+  ["met4", 83.490, 2194.040],
   ["met4", 83.490, 6.440],
-  ["met4", 843.410, 2028.120],
+  ["met4", 843.410, 2194.040],
   ["met4", 843.410, 6.440],
-  ["met4", 897.690, 2028.120],
+  ["met4", 897.690, 2194.040],
   ["met4", 897.690, 6.440],
-  ["met4", 951.970, 2028.120],
+  ["met4", 951.970, 2194.040],
   ["met4", 951.970, 6.440],
   ["met5", 16.640, 100.640],
   ["met5", 16.640, 1025.440],
@@ -434,7 +459,14 @@ sources.VSS = [
   ["met5", 16.640, 1950.240],
   ["met5", 16.640, 1977.440],
   ["met5", 16.640, 2004.640],
+  ["met5", 16.640, 2031.840],
+  ["met5", 16.640, 2059.040],
+  ["met5", 16.640, 2086.240],
   ["met5", 16.640, 209.440],
+  ["met5", 16.640, 2113.440],
+  ["met5", 16.640, 2140.640],
+  ["met5", 16.640, 2167.840],
+  ["met5", 16.640, 2195.040],
   ["met5", 16.640, 236.640],
   ["met5", 16.640, 263.840],
   ["met5", 16.640, 291.040],
@@ -466,78 +498,98 @@ sources.VSS = [
   ["met5", 16.640, 943.840],
   ["met5", 16.640, 971.040],
   ["met5", 16.640, 998.240],
-  ["met5", 1677.080, 100.640],
-  ["met5", 1677.080, 1025.440],
-  ["met5", 1677.080, 1052.640],
-  ["met5", 1677.080, 1079.840],
-  ["met5", 1677.080, 1107.040],
-  ["met5", 1677.080, 1134.240],
-  ["met5", 1677.080, 1161.440],
-  ["met5", 1677.080, 1188.640],
-  ["met5", 1677.080, 1215.840],
-  ["met5", 1677.080, 1243.040],
-  ["met5", 1677.080, 1270.240],
-  ["met5", 1677.080, 127.840],
-  ["met5", 1677.080, 1297.440],
-  ["met5", 1677.080, 1324.640],
-  ["met5", 1677.080, 1351.840],
-  ["met5", 1677.080, 1379.040],
-  ["met5", 1677.080, 1406.240],
-  ["met5", 1677.080, 1433.440],
-  ["met5", 1677.080, 1460.640],
-  ["met5", 1677.080, 1487.840],
-  ["met5", 1677.080, 1515.040],
-  ["met5", 1677.080, 1542.240],
-  ["met5", 1677.080, 155.040],
-  ["met5", 1677.080, 1569.440],
-  ["met5", 1677.080, 1596.640],
-  ["met5", 1677.080, 1623.840],
-  ["met5", 1677.080, 1651.040],
-  ["met5", 1677.080, 1678.240],
-  ["met5", 1677.080, 1705.440],
-  ["met5", 1677.080, 1732.640],
-  ["met5", 1677.080, 1759.840],
-  ["met5", 1677.080, 1787.040],
-  ["met5", 1677.080, 1814.240],
-  ["met5", 1677.080, 182.240],
-  ["met5", 1677.080, 1841.440],
-  ["met5", 1677.080, 1868.640],
-  ["met5", 1677.080, 1895.840],
-  ["met5", 1677.080, 19.040],
-  ["met5", 1677.080, 1923.040],
-  ["met5", 1677.080, 1950.240],
-  ["met5", 1677.080, 1977.440],
-  ["met5", 1677.080, 2004.640],
-  ["met5", 1677.080, 209.440],
-  ["met5", 1677.080, 236.640],
-  ["met5", 1677.080, 263.840],
-  ["met5", 1677.080, 291.040],
-  ["met5", 1677.080, 318.240],
-  ["met5", 1677.080, 345.440],
-  ["met5", 1677.080, 372.640],
-  ["met5", 1677.080, 399.840],
-  ["met5", 1677.080, 427.040],
-  ["met5", 1677.080, 454.240],
-  ["met5", 1677.080, 46.240],
-  ["met5", 1677.080, 481.440],
-  ["met5", 1677.080, 508.640],
-  ["met5", 1677.080, 535.840],
-  ["met5", 1677.080, 563.040],
-  ["met5", 1677.080, 590.240],
-  ["met5", 1677.080, 617.440],
-  ["met5", 1677.080, 644.640],
-  ["met5", 1677.080, 671.840],
-  ["met5", 1677.080, 699.040],
-  ["met5", 1677.080, 726.240],
-  ["met5", 1677.080, 73.440],
-  ["met5", 1677.080, 753.440],
-  ["met5", 1677.080, 780.640],
-  ["met5", 1677.080, 807.840],
-  ["met5", 1677.080, 835.040],
-  ["met5", 1677.080, 862.240],
-  ["met5", 1677.080, 889.440],
-  ["met5", 1677.080, 916.640],
-  ["met5", 1677.080, 943.840],
-  ["met5", 1677.080, 971.040],
-  ["met5", 1677.080, 998.240],
+  ["met5", 1984.360, 100.640],
+  ["met5", 1984.360, 1025.440],
+  ["met5", 1984.360, 1052.640],
+  ["met5", 1984.360, 1079.840],
+  ["met5", 1984.360, 1107.040],
+  ["met5", 1984.360, 1134.240],
+  ["met5", 1984.360, 1161.440],
+  ["met5", 1984.360, 1188.640],
+  ["met5", 1984.360, 1215.840],
+  ["met5", 1984.360, 1243.040],
+  ["met5", 1984.360, 1270.240],
+  ["met5", 1984.360, 127.840],
+  ["met5", 1984.360, 1297.440],
+  ["met5", 1984.360, 1324.640],
+  ["met5", 1984.360, 1351.840],
+  ["met5", 1984.360, 1379.040],
+  ["met5", 1984.360, 1406.240],
+  ["met5", 1984.360, 1433.440],
+  ["met5", 1984.360, 1460.640],
+  ["met5", 1984.360, 1487.840],
+  ["met5", 1984.360, 1515.040],
+  ["met5", 1984.360, 1542.240],
+  ["met5", 1984.360, 155.040],
+  ["met5", 1984.360, 1569.440],
+  ["met5", 1984.360, 1596.640],
+  ["met5", 1984.360, 1623.840],
+  ["met5", 1984.360, 1651.040],
+  ["met5", 1984.360, 1678.240],
+  ["met5", 1984.360, 1705.440],
+  ["met5", 1984.360, 1732.640],
+  ["met5", 1984.360, 1759.840],
+  ["met5", 1984.360, 1787.040],
+  ["met5", 1984.360, 1814.240],
+  ["met5", 1984.360, 182.240],
+  ["met5", 1984.360, 1841.440],
+  ["met5", 1984.360, 1868.640],
+  ["met5", 1984.360, 1895.840],
+  ["met5", 1984.360, 19.040],
+  ["met5", 1984.360, 1923.040],
+  ["met5", 1984.360, 1950.240],
+  ["met5", 1984.360, 1977.440],
+  ["met5", 1984.360, 2004.640],
+  ["met5", 1984.360, 2031.840],
+  ["met5", 1984.360, 2059.040],
+  ["met5", 1984.360, 2086.240],
+  ["met5", 1984.360, 209.440],
+  ["met5", 1984.360, 2113.440],
+  ["met5", 1984.360, 2140.640],
+  ["met5", 1984.360, 2167.840],
+  ["met5", 1984.360, 2195.040],
+  ["met5", 1984.360, 236.640],
+  ["met5", 1984.360, 263.840],
+  ["met5", 1984.360, 291.040],
+  ["met5", 1984.360, 318.240],
+  ["met5", 1984.360, 345.440],
+  ["met5", 1984.360, 372.640],
+  ["met5", 1984.360, 399.840],
+  ["met5", 1984.360, 427.040],
+  ["met5", 1984.360, 454.240],
+  ["met5", 1984.360, 46.240],
+  ["met5", 1984.360, 481.440],
+  ["met5", 1984.360, 508.640],
+  ["met5", 1984.360, 535.840],
+  ["met5", 1984.360, 563.040],
+  ["met5", 1984.360, 590.240],
+  ["met5", 1984.360, 617.440],
+  ["met5", 1984.360, 644.640],
+  ["met5", 1984.360, 671.840],
+  ["met5", 1984.360, 699.040],
+  ["met5", 1984.360, 726.240],
+  ["met5", 1984.360, 73.440],
+  ["met5", 1984.360, 753.440],
+  ["met5", 1984.360, 780.640],
+  ["met5", 1984.360, 807.840],
+  ["met5", 1984.360, 835.040],
+  ["met5", 1984.360, 862.240],
+  ["met5", 1984.360, 889.440],
+  ["met5", 1984.360, 916.640],
+  ["met5", 1984.360, 943.840],
+  ["met5", 1984.360, 971.040],
+  ["met5", 1984.360, 998.240],
 ]
+
+# Hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/stc_top/*.lef"
+built = "build/handoff/stc_top/*.lef"
+
+[[rebuilt]]
+committed = "views/stc_top/*.lib"
+built = "build/handoff/stc_top/*.lib"
+
+[[rebuilt]]
+committed = "views/stc_top/*.sdc"
+built = "build/handoff/stc_top/*.sdc"

@@ -1,4 +1,5 @@
-# Netlist edits of the ECO: named nets, new cells and rewired pins
+# Netlist edits of a functional ECO on the routed top: named nets, new cells and rewired pins
+# Release 1.2's ECO used them with its own patch script (see the plan, "Functional ECO").
 # ALIAS names a net within the patch. A new net takes the alias as its name.
 
 set ::eco_block [ord::get_db_block]
@@ -65,9 +66,9 @@ proc eco_tap {iterm} {
   set key "[$inst getName]/[[$iterm getMTerm] getName]"
   if {![info exists ::eco_taps($key)]} {
     set number [array size ::eco_taps]
-    set tap [eco_cell sky130_fd_sc_hd__buf_4 eco1_tap$number [list A [$net getName] X eco1_tap${number}_out]]
+    set tap [eco_cell sky130_fd_sc_hd__buf_4 eco_tap$number [list A [$net getName] X eco_tap${number}_out]]
     set ::eco_anchor($tap) $inst
-    set ::eco_taps($key) [eco_net eco1_tap${number}_out]
+    set ::eco_taps($key) [eco_net eco_tap${number}_out]
   }
   return $::eco_taps($key)
 }

@@ -1,4 +1,4 @@
-# ECO 1, stage 2: repair, routing and fill of the nets that the patch touched
+# ECO, second stage: repair, routing and fill of the nets that the patch touched
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_patch.odb 0_start.sdc
 set_propagated_clock [all_clocks]
@@ -85,7 +85,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill back into the gaps that the patch left
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -274,11 +274,9 @@ module tb;
     $finish;
   end
 
-  // The version that ID reads: 1, or 2 with +version=2 for the functional ECO
   initial begin
     logic [31:0] data;
     bit error;
-    int unsigned version;
 
     core_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -300,9 +298,7 @@ module tb;
       ahb_reset(RESET_NS + $urandom_range(0, 40));
     join
     ahb_read(ID, data);
-    if (!$value$plusargs("version=%d", version))
-      version = 1;
-    if (data !== {16'h5354, 8'(version), 8'(LANES)})
+    if (data !== {16'h5354, 8'h02, 8'(LANES)})
       $error("ID reads %h", data);
     wait_clear();
     configure();
