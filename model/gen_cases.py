@@ -10,11 +10,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from stc_model import (  # noqa: E402
     ADDRESS_CTRL, ADDRESS_ID, ADDRESS_ORBIT, ADDRESS_PARTITION, ADDRESS_RANGE,
-    ADDRESS_STATUS, ADDRESS_STEP, ADDRESS_SUM, ADDRESS_TABLE, CLASSES, CODE_ENERGIES,
-    Layout, MODULES, StcModel, module_objects,
+    ADDRESS_STATUS, ADDRESS_STEP, ADDRESS_SUM, ADDRESS_TABLE, ADDRESS_TRUNC_COUNT,
+    CLASSES, CODE_ENERGIES, Layout, MODULES, StcModel, module_objects,
 )
 
-LANES = 16
+LANES = 24
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 END_OF_LIST = "FFFF00000000"
 
@@ -223,12 +223,14 @@ def build(case):
         if offset != offsets[module, bunch_class]:
             raise RuntimeError(f"{case.name}: sum {module}/{bunch_class} drifted")
 
-    # TRUNC_SEEN is read back only where it cannot depend on frames that were
-    # formed and then blanked, because the flag is defined by frames sent.
+    # TRUNC_SEEN and TRUNC_COUNT are read back only where they cannot depend
+    # on frames that were formed and then blanked, because both are defined by
+    # frames sent.
     reads = []
     model.update_enable = 0
     if case.post_status and (model.trunc_seen or quiet_windows(case, model, length)):
         reads.append((ADDRESS_STATUS, model.read(ADDRESS_STATUS)))
+        reads.append((ADDRESS_TRUNC_COUNT, model.read(ADDRESS_TRUNC_COUNT)))
     for address in case.post_extra:
         reads.append((address, model.read(address)))
     for address in model.sum_addresses():
@@ -846,6 +848,163 @@ def case_empty_edges(lanes):
     return case
 
 
+
+# Layouts of the 4 x 3 grid, {super-cell: energy}, with a cold threshold of 100.
+# Empty super-cells are cold too. Each layout gives at most eight objects, so
+# that all of them reach the slots when one module carries it.
+MIDDLE_LAYOUTS = (
+    # north pairs from the south row into the middle row
+    {0: 30, 4: 40, 1: 400, 3: 20, 7: 50, 2: 300},
+    # north pairs from the middle row into the top row
+    {5: 30, 9: 40, 6: 300, 4: 300, 7: 10, 11: 20, 10: 300},
+    # a cold column of three: the south pair takes the middle, the top stays single
+    {1: 20, 5: 30, 9: 40, 0: 300, 2: 300, 4: 300, 6: 300, 8: 300, 10: 300},
+    # a middle super-cell taken from below, its west neighbour goes north, an east pair
+    {1: 30, 2: 300, 5: 40, 4: 20, 8: 50, 9: 300, 6: 10, 7: 10, 0: 300, 3: 300},
+    # every super-cell cold and nonzero
+    {supercell: 10 + 6 * supercell for supercell in range(12)},
+    # the row of 40, 50, 30, 20 in the middle row above hot cells
+    {0: 300, 1: 320, 2: 340, 3: 360, 4: 40, 5: 50, 6: 30, 7: 20},
+    # pairs that start in the south and the middle row beside hot cells
+    {0: 30, 1: 300, 4: 40, 5: 300, 8: 50, 9: 300, 6: 20, 7: 300, 10: 60},
+    # column 3 up the middle row, and a middle pair into the top row
+    {3: 20, 7: 30, 11: 40, 2: 300, 6: 300, 10: 300, 5: 30, 9: 40, 4: 300, 1: 300},
+    # a cold middle super-cell with cold east and north neighbours goes east
+    {4: 60, 5: 70, 8: 80, 9: 300, 0: 300, 1: 300, 2: 300, 3: 300},
+)
+
+
+def case_middle_row(lanes):
+    case = Case("middle_row", lanes, 1701, 180)
+    rng = case.rng
+    for module in range(MODULES):
+        case.write(partition_address(module, 0), 0x40404040)
+        case.write(partition_address(module, 1), 100)
+    case.bcr(2)
+
+    # every layout in each module alone
+    start = 10
+    for module in range(MODULES):
+        for energies in MIDDLE_LAYOUTS:
+            frame = case.empty_frame()
+            for supercell, energy in energies.items():
+                case.put_supercell(frame, module, supercell, split_energy(rng, energy))
+            case.frame(start, frame)
+            start += 2
+
+    # random cold-heavy frames on the middle row and one of its neighbours, one module at a time
+    for index in range(16):
+        frame = case.empty_frame()
+        rows = (0, 1) if index % 2 == 0 else (1, 2)
+        for supercell in range(4 * rows[0], 4 * rows[1] + 4):
+            energy = rng.choice((0, rng.randrange(2, 100, 2), rng.randrange(2, 100, 2), rng.randrange(100, 600, 2)))
+            if energy:
+                case.put_supercell(frame, index % MODULES, supercell, split_energy(rng, energy))
+        case.frame(start, frame)
+        start += 2
+    return case
+
+
+# Estimates of the saturation case: three starts for cells that climb, two
+# that saturate and one at 65535 already, taken by cell modulo 3, and one for
+# cells that fall to 0
+SATURATION_START = (0xFFFF - 3 * 255 + 17, 0xFFFF - 100, 0xFFFF, 3 * 255 - 40)
+
+
+def case_table_saturation(lanes):
+    case = Case("table_saturation", lanes, 1801, 170)
+    rng = case.rng
+    layout = case.layout
+    cells = layout.cells
+
+    # Class 1 holds bunches 0 to 63, and the bunches after the stream are class 0,
+    # whose estimates stay 0 under zero input, so the table settles.
+    case.write(ADDRESS_STEP, 255)
+    case.write(ADDRESS_RANGE + 4 * 1, range_word(0, 63))
+    for module in range(MODULES):
+        case.write(partition_address(module, 0), 0x10204080)
+        case.write(partition_address(module, 1), 0)
+        for register in range(layout.wsel_registers):
+            case.write(partition_address(module, 2 + register), rng.getrandbits(32))
+
+    # Module 1 climbs to 65535 in every cell, so its density reaches the clamp
+    # exactly, module 2 falls to 0 everywhere, and the sum of module 3 carries an
+    # offset that makes it wrap past 2^24.
+    high = {0: lambda cell: cell % 4 != 3, 1: lambda cell: True,
+            2: lambda cell: False, 3: lambda cell: cell % 4 != 3}
+    values = {}
+    for module in range(MODULES):
+        for cell in range(cells):
+            if high[module](cell):
+                values[1, module, cell] = SATURATION_START[cell % 3]
+            else:
+                values[1, module, cell] = SATURATION_START[3]
+    preload(case, values, [(1, module) for module in range(3)])
+    estimates = sum(values[1, 3, cell] for cell in range(cells))
+    case.write(sum_address(3, 1), (estimates + 0xFFFFFF - 4000) & 0xFFFFFF)
+    case.write(ADDRESS_CTRL, 1)
+
+    # codes above 65535 where the estimate climbs, and zero where it falls
+    case.bcr(1)
+    for start in range(9, 9 + 2 * 64, 2):
+        frame = case.empty_frame()
+        for module in range(MODULES):
+            for cell in range(cells):
+                if high[module](cell):
+                    frame[module][cell] = rng.randint(0x68, 0x7F)
+        case.frame(start, frame)
+
+    # the words of class 1 in every memory, since no other class moves
+    case.post_extra = [table_address(memory, word) for memory in range(layout.memories) for word in range(16, 32)]
+    return case
+
+
+def case_class_table(lanes):
+    case = Case("class_table", lanes, 1901, 540)
+    rng = case.rng
+    cells = case.layout.cells
+
+    # Class k of 1 to 15 holds bunches 16k to 16k + 15, so each class visits every
+    # (module, lane half) twice. Class 0 gets zero input and stays empty, and
+    # holds every bunch after the stream.
+    case.write(ADDRESS_STEP, 5)
+    for bunch_class in range(1, CLASSES):
+        case.write(ADDRESS_RANGE + 4 * bunch_class, range_word(16 * bunch_class, 16 * bunch_class + 15))
+
+    # distinct estimates for every cell of classes 1 to 15
+    values = {}
+    for bunch_class in range(1, CLASSES):
+        for module in range(MODULES):
+            for cell in range(cells):
+                values[bunch_class, module, cell] = 300 + 7 * (cells * module + cell) + 97 * bunch_class
+    preload(case, values, [(bunch_class, module) for bunch_class in range(1, CLASSES)
+                           for module in range(MODULES)])
+    mean = sum(values.values()) / len(values)
+    for module in range(MODULES):
+        case.write(partition_address(module, 0), round((mean - 200) * 64 / mean) * 0x01010101)
+    case.write(ADDRESS_CTRL, 1)
+
+    # The code next above or below each cell's estimate, so that each estimate
+    # moves twice in a direction of its own.
+    directions = {key: rng.choice((-1, 1)) for key in values}
+    case.bcr(1)
+    for index, start in enumerate(range(9, 9 + 2 * 256, 2)):
+        bunch_class = index // 16
+        frame = case.empty_frame()
+        if bunch_class:
+            for module in range(MODULES):
+                for cell in range(cells):
+                    key = (bunch_class, module, cell)
+                    frame[module][cell] = CODE_OF_NEAREST[values[key]] + directions[key]
+        case.frame(start, frame)
+    case.post_table = True
+    return case
+
+
+# The code whose energy lies nearest each estimate up to 4095
+CODE_OF_NEAREST = [min(range(1, 127), key=lambda code: abs(CODE_ENERGIES[code] - value)) for value in range(4096)]
+
+
 # per-case checks of what each case is about
 
 def check_r2(case, model, outputs):
@@ -945,6 +1104,8 @@ def check_trunc(case, model, outputs):
     assert frames_of(model, outputs, 10)[1] == 1
     words, trunc = frames_of(model, outputs, 12)
     assert trunc == 0 and all(words)
+    # nine or more objects in the crossings of cycles 10, 14, 22 and 26
+    assert model.trunc_count == 4
 
 
 def check_no_bcr(case, model, outputs):
@@ -1047,6 +1208,66 @@ def check_empty_edges(case, model, outputs):
     assert all(not crossing.trunc for crossing in model.crossings if not crossing.transition)
 
 
+def check_middle_row(case, model, outputs):
+    names = {code: name for (_, name), code in model.layout.footprint.items()}
+    count = model.layout.supercells
+
+    def shapes(objects, module):
+        return {position: names[footprint(word)]
+                for position, word in enumerate(objects[count * module:count * (module + 1)]) if word}
+
+    expected = (
+        {0: "north", 1: "single", 2: "single", 3: "north"},
+        {4: "single", 5: "north", 6: "single", 7: "north", 10: "single"},
+        {0: "single", 1: "north", 2: "single", 4: "single", 6: "single", 8: "single",
+         9: "single", 10: "single"},
+        {0: "single", 1: "north", 2: "single", 3: "single", 4: "north", 6: "east", 9: "single"},
+        {position: "east" for position in range(0, 12, 2)},
+        {0: "single", 1: "single", 2: "single", 3: "single", 4: "east", 6: "east"},
+        {0: "north", 1: "single", 5: "single", 6: "north", 7: "single", 8: "single", 9: "single"},
+        {1: "single", 2: "single", 3: "north", 4: "single", 5: "north", 6: "single",
+         10: "single", 11: "single"},
+        {0: "single", 1: "single", 2: "single", 3: "single", 4: "east", 8: "single", 9: "single"},
+    )
+    start = 10
+    for module in range(MODULES):
+        for shown in expected:
+            crossing = crossing_at(model, start)
+            assert shapes(crossing.objects, module) == shown, (start, module)
+            assert not crossing.trunc
+            start += 2
+
+
+def check_table_saturation(case, model, outputs):
+    table = model.table[1]
+    assert all(estimate in (0, 0xFFFF) for module in range(MODULES) for estimate in table[module])
+    assert all(estimate == 0xFFFF for estimate in table[1])
+    assert all(estimate == 0 for estimate in table[2])
+    assert model.sums[1][1] == 0xFFFF * case.layout.cells
+    assert model.densities(1)[1] == 0xFFFF
+    wrapped = sum(table[3]) + 0xFFFFFF - 4000
+    assert model.sums[3][1] == wrapped & 0xFFFFFF and wrapped > 0xFFFFFF
+
+    # every memory holds words at 65535 in both halves and at 0 in both
+    for memory in range(model.layout.memories):
+        words = {model.read(ADDRESS_TABLE + 0x400 * memory + 4 * word) for word in range(16, 32)}
+        assert {0xFFFFFFFF, 0} <= words
+
+
+def check_class_table(case, model, outputs):
+    # every estimate of classes 1 to 15 moved and class 0 stayed empty
+    cells = model.layout.cells
+    for bunch_class in range(1, CLASSES):
+        pointers = [crossing.pointer for crossing in model.crossings
+                    if crossing.bunch_class == bunch_class and not crossing.transition]
+        assert sorted(pointers) == sorted(list(range(8)) * 2)
+        for module in range(MODULES):
+            for cell in range(cells):
+                start = 300 + 7 * (cells * module + cell) + 97 * bunch_class
+                assert abs(model.table[bunch_class][module][cell] - start) == 10
+    assert all(value == 0 for module in range(MODULES) for value in model.table[0][module])
+
+
 CHECKS = {
     "r2_merge_row": check_r2,
     "r3_north_pairs": check_r3,
@@ -1062,19 +1283,26 @@ CHECKS = {
     "workload": check_workload,
     "density_clamp": check_density_clamp,
     "empty_edges": check_empty_edges,
+    "middle_row": check_middle_row,
+    "table_saturation": check_table_saturation,
+    "class_table": check_class_table,
 }
 
 BUILDERS = (
     case_workload, case_r1_short_class, case_r2_merge_row, case_r3_north_pairs,
     case_r4_orbit_wrap, case_r8_phase_move, case_r9_saturation, case_trunc,
     case_order_by_position, case_tiny_energy, case_table_map, case_density_clamp, case_no_bcr,
-    case_empty_edges,
+    case_empty_edges, case_table_saturation, case_class_table,
 )
+
+# Cases of the middle row of super-cells, which only LANES = 24 has
+MIDDLE_ROW_BUILDERS = (case_middle_row,)
 
 
 def generate(lanes, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for builder in BUILDERS:
+    builders = BUILDERS + (MIDDLE_ROW_BUILDERS if Layout(lanes).super_rows == 3 else ())
+    for builder in builders:
         case = builder(lanes)
         model, length, outputs, reads = build(case)
         CHECKS[case.name](case, model, outputs)

@@ -11,14 +11,25 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from stc_model import CODE_ENERGIES, energy_code  # noqa: E402
 from stc_part_model import COLD_MASK, Cycle, PartModel  # noqa: E402
 
-LANES = 16
+LANES = 24
 CELLS = 2 * LANES
+WSEL_REGISTERS = LANES // 8
+
+# Hex digits of cell_in, obj_data and tap_cells in a vector line
+CELL_DIGITS = 7 * LANES // 4
+OBJECT_DIGITS = 6 * LANES // 4
+TAP_DIGITS = 7 * LANES // 8
 CASES = Path(__file__).resolve().parent.parent / "tests" / "part_cases"
 COMMAND = "python3 model/gen_part_cases.py"
 
 REGISTER_WEIGHTS = 0
 REGISTER_COLD = 1
 REGISTER_WSEL = 2
+
+
+def wsel_words(*words):
+    """WSEL0 to WSEL(LANES / 8 - 1), the given words repeated in turn."""
+    return [words[index % len(words)] for index in range(WSEL_REGISTERS)]
 
 
 def header():
@@ -104,13 +115,14 @@ def line_text(cycle, outputs, mask_number):
     for lane, code in enumerate(cycle.cells):
         cells |= code << (7 * lane)
     return (f"1{control:02x}{cycle.cfg_addr:01x}{cycle.cfg_wdata:08x}{cycle.density:04x}"
-            f"{cells:028x}{outputs.obj_data & ~outputs.obj_unknown:024x}"
-            f"{outputs.tap_cells & ~outputs.tap_unknown:014x}"
+            f"{cells:0{CELL_DIGITS}x}{outputs.obj_data & ~outputs.obj_unknown:0{OBJECT_DIGITS}x}"
+            f"{outputs.tap_cells & ~outputs.tap_unknown:0{TAP_DIGITS}x}"
             f"{outputs.cfg_rdata & ~outputs.cfg_unknown:08x}{mask_number:04x}")
 
 
 def mask_text(outputs):
-    return f"1{outputs.obj_unknown:024x}{outputs.tap_unknown:014x}{outputs.cfg_unknown:08x}"
+    return (f"1{outputs.obj_unknown:0{OBJECT_DIGITS}x}{outputs.tap_unknown:0{TAP_DIGITS}x}"
+            f"{outputs.cfg_unknown:08x}")
 
 
 def write_run(run, out):
@@ -193,6 +205,31 @@ def merge_cases():
         [0] * CELLS,
         # all cold and nonzero
         grid({index: (0x01, 0x02, 0x03, 0x04) for index in range(SUPERCELLS)}),
+    ] + (middle_merge_cases() if SUPER_ROWS == 3 else [])
+
+
+def middle_merge_cases():
+    """Cold merges in and across the middle row of the 4 x 3 grid, COLD at 100."""
+    hot = {index: HOT_QUAD for index in range(SUPERCELLS)}
+    return [
+        # north pairs from the south row, and from the middle row into the top row
+        quads({0, 4}),
+        quads({4, 8}),
+        quads({3, 7, 10}),
+        # a cold column of three: 1 pairs north with 5, and 9 stays single
+        quads({1, 5, 9}),
+        # 1 takes 5 from below, so 4 goes north to 8
+        quads({1, 4, 5, 8}),
+        # column 3 up the grid, and a pair east before north in the middle row
+        quads({3, 7, 11}),
+        quads({5, 6, 9}),
+        # east pairs in the middle and the top row, and the middle row alone
+        quads({6, 7, 10, 11}),
+        quads({4, 5, 6, 7}),
+        # a row of 40, 50, 30, 20 in the middle row
+        grid({**hot, 4: (0x0F, 0, 0, 0x05), 5: (0x0F, 0x0A, 0, 0), 6: (0, 0, 0x0F, 0), 7: (0, 0x0A, 0, 0)}),
+        # 0 goes north to 4 before 4 can go east, and 5 pairs north with 9
+        quads({0, 4, 5, 9}),
     ]
 
 
@@ -217,6 +254,12 @@ def centroid_pairs():
     cases.append(grid({**hot, 2: (0x01, 0, 0, 0), 6: (0, 0, 0x20, 0x20)}))
     cases.append(grid({**hot, 4: (0x01, 0, 0, 0), 5: (0, 0x20, 0, 0x20)}))
     cases.append(grid({**hot, 5: (0x20, 0, 0, 0), 6: (0, 0, 0x20, 0)}))
+    if SUPER_ROWS == 3:
+        # pairs that end in the top row, and a middle-row east pair
+        cases.append(grid({**hot, 7: (0, 0, 0, 0), 11: (0, 0, 0x20, 0x20)}))
+        cases.append(grid({**hot, 4: (0x01, 0, 0, 0), 8: (0, 0, 0x20, 0x20)}))
+        cases.append(grid({**hot, 6: (0, 0, 0, 0), 7: (0, 0x20, 0, 0x20)}))
+        cases.append(grid({**hot, 9: (0x20, 0, 0, 0), 10: (0, 0, 0x20, 0)}))
     return cases
 
 
@@ -236,23 +279,23 @@ def exact_quad(target):
 
 
 def energy_cases():
-    """Super-cell energies at and beyond the saturation edge, COLD at 0."""
-    return [
-        grid({0: exact_quad(507902), 1: (0x7F, 0, 0, 0), 2: (0x78, 0x78, 0, 0),
-              3: (0x7F, 0x7F, 0x7F, 0x7F), 4: exact_quad(524288), 5: exact_quad(524286),
-              6: (0x7F, 0x7F, 0x7F, 0x7E), 7: (0x7F, 0, 0, 0x7F)}),
-        list(range(CELLS)),
-        [code + CELLS for code in range(CELLS)],
-        [code + 2 * CELLS for code in range(CELLS)],
-        [code + 3 * CELLS for code in range(CELLS)],
-    ]
+    """Super-cell energies at and beyond the saturation edge, COLD at 0, then
+    every code in every lane."""
+    edges = {0: exact_quad(507902), 1: (0x7F, 0, 0, 0), 2: (0x78, 0x78, 0, 0),
+             3: (0x7F, 0x7F, 0x7F, 0x7F), 4: exact_quad(524288), 5: exact_quad(524286),
+             6: (0x7F, 0x7F, 0x7F, 0x7E), 7: (0x7F, 0, 0, 0x7F)}
+    if SUPER_ROWS == 3:
+        edges.update({8: exact_quad(507904), 9: exact_quad(507900), 10: (0x7F, 0x7F, 0, 0),
+                      11: (0x7E, 0x7E, 0x7E, 0x7E)})
+    return [grid(edges)] + [[(first + cell) % 128 for cell in range(CELLS)] for first in range(0, 128, CELLS)]
 
 
 def single_codes():
-    """Every code once in the south-west cell of a super-cell, 16 crossings."""
+    """Every code in the south-west cell of a super-cell, in 128 / (LANES / 2)
+    crossings, the last one wrapping to the lowest codes."""
     crossings = []
     for first in range(0, 128, SUPERCELLS):
-        crossings.append(grid({index: (first + index, 0, 0, 0) for index in range(SUPERCELLS)}))
+        crossings.append(grid({index: ((first + index) % 128, 0, 0, 0) for index in range(SUPERCELLS)}))
     return crossings
 
 
@@ -261,7 +304,7 @@ def run_objects():
     rng = run.rng
 
     def block(weights, cold, crossings, density=None):
-        run.configure(weights, cold, [0, 0])
+        run.configure(weights, cold, wsel_words(0))
         run.idle(7)
         for codes in crossings:
             run.crossing(codes, rng.randint(0, 0xFFFF) if density is None else density)
@@ -278,7 +321,7 @@ def run_objects():
     block(0x40, 0, single_codes(), density=1)
 
     # saturated pairs under the largest threshold
-    block(0, COLD_MASK, [[0x7F] * CELLS, grid({index: (0x7F, 0x7F, 0x7F, 0x7F) for index in (0, 2, 4, 6)})])
+    block(0, COLD_MASK, [[0x7F] * CELLS, grid({index: (0x7F, 0x7F, 0x7F, 0x7F) for index in range(0, SUPERCELLS, 2)})])
 
     # clamping at zero and each weight index in use
     crossings = []
@@ -287,7 +330,7 @@ def run_objects():
         crossings += [list(range(CELLS)), [0x7F - cell for cell in range(CELLS)],
                       [rng.randint(0, 127) for _ in range(CELLS)]]
         densities += [density] * 3
-    run.configure(0xFF804001, 0, [0x1B1B1B1B, 0xE4E4E4E4])
+    run.configure(0xFF804001, 0, wsel_words(0x1B1B1B1B, 0xE4E4E4E4, 0x4E4E4E4E))
     run.idle(7)
     for codes, density in zip(crossings, densities):
         run.crossing(codes, density)
@@ -302,7 +345,8 @@ def run_workload():
     rng = run.rng
     occupancy = [0.08 if cell < CELLS // 2 else 0.75 for cell in range(CELLS)]
     # weight 1.0 on the south rows and 2.0 on the north rows, a few others
-    wsel = [0, 0x55555555]
+    wsel = [sum(1 << (2 * (cell % 16)) for cell in range(16 * index, 16 * index + 16) if cell >= CELLS // 2)
+            for index in range(WSEL_REGISTERS)]
     for _ in range(4):
         cell = rng.randrange(CELLS)
         wsel[cell // 16] ^= rng.choice((2, 3)) << (2 * (cell % 16))
@@ -384,8 +428,8 @@ def run_registers():
         settle()
 
     # weights at zero and at all ones, and every field at each end
-    for weights, wsel in ((0, [0xFFFFFFFF, 0xFFFFFFFF]), (0xFFFFFFFF, [0, 0]),
-                          (0xFFFFFFFF, [0xFFFFFFFF, 0xFFFFFFFF]), (0x01020304, [0x1B1B1B1B, 0xB1B1B1B1])):
+    for weights, wsel in ((0, wsel_words(0xFFFFFFFF)), (0xFFFFFFFF, wsel_words(0)),
+                          (0xFFFFFFFF, wsel_words(0xFFFFFFFF)), (0x01020304, wsel_words(0x1B1B1B1B, 0xB1B1B1B1))):
         run.configure(weights, 0, wsel)
         settle()
         for density in (0, 1, 0x3F, 0x40, 0xFFFF):
@@ -396,7 +440,7 @@ def run_registers():
     exact = grid({index: (0x0F, 0x0F, 0x0F, 0x0F) if index % 2 else (0x0A, 0x0A, 0x0A, 0x0A)
                   for index in range(SUPERCELLS)})
     for cold in (0, 80, 81, 120, 121, COLD_MASK, 0xFFFFFFFF):
-        run.configure(0, cold, [0, 0])
+        run.configure(0, cold, wsel_words(0))
         settle()
         run.crossing(exact, 0)
         run.crossing([0] * CELLS, 0)
@@ -413,7 +457,7 @@ def run_traffic_writes():
     rng = run.rng
     run.power_up()
     for _ in range(40):
-        register = rng.randrange(REGISTER_WSEL + LANES // 8)
+        register = rng.randrange(REGISTER_WSEL + WSEL_REGISTERS)
         choice = rng.random()
         if choice < 0.2:
             data = 0
@@ -444,7 +488,7 @@ def run_beat_one_repeated():
     run = Run("beat_repeat", 13, module_id=1)
     rng = run.rng
     run.power_up()
-    run.configure(0x30405060, 400, [rng.getrandbits(32), rng.getrandbits(32)])
+    run.configure(0x30405060, 400, [rng.getrandbits(32) for _ in range(WSEL_REGISTERS)])
     for repeat in range(24):
         for _ in range(rng.randint(2, 8)):
             run.crossing(sparse_codes(rng), rng.randint(0, 40))
@@ -465,26 +509,32 @@ def run_beat_one_repeated():
     return run
 
 
-def edge_row(rng):
-    """A row in which each super-cell quarter is empty, hot, or has its
-    energy only at its north or east edge, so that cold pairs reach the
-    ends of the centroid range."""
-    codes = [0] * LANES
-    for column in range(4):
-        south_west, south_east = 2 * column, 2 * column + 1
-        north_west, north_east = south_west + 8, south_east + 8
-        kind = rng.choice(("empty", "empty", "corner", "north", "east", "mixed", "hot", "hot"))
-        if kind == "corner":
-            codes[north_east] = rng.randint(0x08, 0x40)
-        elif kind == "north":
-            codes[north_west], codes[north_east] = rng.randint(0x08, 0x40), rng.randint(0x08, 0x40)
-        elif kind == "east":
-            codes[south_east], codes[north_east] = rng.randint(0x08, 0x40), rng.randint(0x08, 0x40)
-        elif kind == "hot":
-            codes[south_west] = rng.randint(0x50, 0x70)
-        elif kind == "mixed":
-            for cell in (south_west, south_east, north_west, north_east):
-                codes[cell] = rng.choice((0, rng.randint(0x08, 0x40)))
+def edge_cells(rng, count):
+    """The first count cells of a grid in which each super-cell is empty, hot,
+    or has its energy only at its north or east edge, so that cold pairs reach
+    the ends of the centroid range."""
+    codes = [0] * count
+    for super_row in range((count // 8 + 1) // 2):
+        for column in range(4):
+            south_west = 16 * super_row + 2 * column
+            south_east = south_west + 1
+            north_west, north_east = south_west + 8, south_east + 8
+            chosen = {}
+            kind = rng.choice(("empty", "empty", "corner", "north", "east", "mixed", "hot", "hot"))
+            if kind == "corner":
+                chosen[north_east] = rng.randint(0x08, 0x40)
+            elif kind == "north":
+                chosen[north_west], chosen[north_east] = rng.randint(0x08, 0x40), rng.randint(0x08, 0x40)
+            elif kind == "east":
+                chosen[south_east], chosen[north_east] = rng.randint(0x08, 0x40), rng.randint(0x08, 0x40)
+            elif kind == "hot":
+                chosen[south_west] = rng.randint(0x50, 0x70)
+            elif kind == "mixed":
+                for cell in (south_west, south_east, north_west, north_east):
+                    chosen[cell] = rng.choice((0, rng.randint(0x08, 0x40)))
+            for cell, code in chosen.items():
+                if cell < count:
+                    codes[cell] = code
     return codes
 
 
@@ -494,7 +544,7 @@ def run_beat_random():
     run = Run("beat_random", 17, module_id=3)
     rng = run.rng
     run.power_up()
-    run.configure(0x20406080, 300, [rng.getrandbits(32), rng.getrandbits(32)])
+    run.configure(0x20406080, 300, [rng.getrandbits(32) for _ in range(WSEL_REGISTERS)])
     for index in range(500):
         if index % 100 == 50:
             beats = [0] * rng.randint(3, 9) + [1] * rng.randint(3, 9)
@@ -504,7 +554,7 @@ def run_beat_random():
             half = rng.randint(0, 1)
             codes = sparse_codes(rng, hot=rng.choice((0.1, 0.3, 0.6)))
             write = rng.random() < 0.04
-            register = rng.randrange(REGISTER_WSEL + LANES // 8)
+            register = rng.randrange(REGISTER_WSEL + WSEL_REGISTERS)
             data = rng.getrandbits(32)
             if register == REGISTER_COLD:
                 data = rng.choice((0, rng.randint(1, 2000), rng.randint(1, 200000), COLD_MASK))
@@ -512,11 +562,11 @@ def run_beat_random():
                       cfg_write=int(write), cfg_addr=register if write else rng.randint(0, 15),
                       cfg_wdata=data)
 
-    run.configure(0, 5000, [0, 0])
+    run.configure(0, 5000, wsel_words(0))
     beat = 1
     for _ in range(400):
         beat = 1 if beat == 1 and rng.random() < 0.4 else 1 - beat
-        run.cycle(edge_row(rng), beat=beat, density=rng.choice((0, 0, 1, 40)))
+        run.cycle(edge_cells(rng, LANES), beat=beat, density=rng.choice((0, 0, 1, 40)))
     run.drain()
     return run
 
@@ -530,24 +580,24 @@ def run_reset():
     # the power-up example: reset in cycles 0 to 3, beat 0 in even cycles
     for cycle in range(4):
         run.cycle(core_rst_n=0, cfg_write=rng.randint(0, 1))
-    run.configure(0x40404040, 200, [0, 0])
+    run.configure(0x40404040, 200, wsel_words(0))
     run.idle(6)
 
     for length in (1, 2, 3, 4, 5, 1, 2, 3, 6, 9, 1, 2, 13):
         run.configure(rng.getrandbits(32) & 0x3F3F3F3F, rng.choice((100, 300, 1000, 5000)),
-                      [rng.getrandbits(32), rng.getrandbits(32)])
+                      [rng.getrandbits(32) for _ in range(WSEL_REGISTERS)])
         for _ in range(rng.randint(4, 7)):
             run.crossing(sparse_codes(rng, hot=0.5), rng.randint(0, 50))
-        run.crossing(edge_row(rng) + edge_row(rng), rng.randint(0, 10))
+        run.crossing(edge_cells(rng, CELLS), rng.randint(0, 10))
         if rng.random() < 0.5:
             run.cycle(sparse_codes(rng)[:LANES])
         if rng.random() < 0.5:
-            run.write(rng.randrange(4), rng.getrandbits(32))
+            run.write(rng.randrange(REGISTER_WSEL + WSEL_REGISTERS), rng.getrandbits(32))
         for _ in range(length):
             run.cycle(sparse_codes(rng, hot=0.5)[:LANES], core_rst_n=0, cfg_write=rng.randint(0, 1),
-                      cfg_addr=rng.randrange(4))
+                      cfg_addr=rng.randrange(REGISTER_WSEL + WSEL_REGISTERS))
         # a write in the first cycle after the reset
-        run.write(rng.randrange(4), rng.getrandbits(32))
+        run.write(rng.randrange(REGISTER_WSEL + WSEL_REGISTERS), rng.getrandbits(32))
         for _ in range(rng.randint(8, 12)):
             run.crossing(sparse_codes(rng, hot=0.5), rng.randint(0, 50))
     run.drain()
@@ -559,7 +609,7 @@ def run_test_mode():
     run = Run("test_mode", 23, module_id=0)
     rng = run.rng
     run.power_up()
-    run.configure(0x40404040, 100, [0, 0])
+    run.configure(0x40404040, 100, wsel_words(0))
     run.idle(8)
 
     def data_word():

@@ -10,12 +10,15 @@ SLOTS_PER_CYCLE = 4
 ESTIMATE_MAX = 0xFFFF
 DENSITY_MAX = 0xFFFF
 SUM_MASK = 0xFFFFFF
+TRUNC_COUNT_MAX = 0xFFFF
+VERSION = 2
 
 ADDRESS_ID = 0x0000
 ADDRESS_CTRL = 0x0004
 ADDRESS_STATUS = 0x0008
 ADDRESS_ORBIT = 0x000C
 ADDRESS_STEP = 0x0010
+ADDRESS_TRUNC_COUNT = 0x0014
 ADDRESS_RANGE = 0x0040
 ADDRESS_PARTITION = 0x0080
 ADDRESS_SUM = 0x0100
@@ -182,6 +185,16 @@ def compact(objects):
     return slots, len(nonempty) > SLOTS
 
 
+def next_trunc_count(count, frame, clear):
+    """TRUNC_COUNT after one core_clk edge. A frame counted at the edge of a
+    clearing write wins, so the count restarts at 1."""
+    if clear:
+        return 1 if frame else 0
+    if frame:
+        return min(count + 1, TRUNC_COUNT_MAX)
+    return count
+
+
 def pack_slots(slots):
     value = 0
     for index, item in enumerate(slots):
@@ -192,7 +205,10 @@ def pack_slots(slots):
 class StcModel:
     """State after the hardware clear, configured over AHB, then run on one stream."""
 
-    def __init__(self, lanes=16):
+    def __init__(self, lanes=16, version=VERSION):
+        if version not in (1, 2):
+            raise ValueError("the interface has versions 1 and 2")
+        self.version = version
         self.layout = Layout(lanes)
         self.update_enable = 0
         self.orbit = 3564
@@ -206,6 +222,7 @@ class StcModel:
         self.pointers = [0] * CLASSES
         self.phase_valid = False
         self.trunc_seen = False
+        self.trunc_count = 0
         self.crossings = []
         self.moves = []
         self.last_change = None
@@ -241,6 +258,8 @@ class StcModel:
             self.orbit = data & 0xFFF
         elif address == ADDRESS_STEP:
             self.step = data & 0xFF
+        elif address == ADDRESS_TRUNC_COUNT and self.version >= 2:
+            self.trunc_count = 0
         elif ADDRESS_RANGE <= address < ADDRESS_PARTITION:
             self.ranges[(address - ADDRESS_RANGE) // 4] = data & 0x0FFF0FFF
         elif ADDRESS_PARTITION <= address < ADDRESS_SUM:
@@ -264,7 +283,7 @@ class StcModel:
 
     def read(self, address):
         if address == ADDRESS_ID:
-            return 0x53540100 | self.layout.lanes
+            return 0x53540000 | (self.version << 8) | self.layout.lanes
         if address == ADDRESS_CTRL:
             return self.update_enable
         if address == ADDRESS_STATUS:
@@ -274,6 +293,8 @@ class StcModel:
             return self.orbit
         if address == ADDRESS_STEP:
             return self.step
+        if address == ADDRESS_TRUNC_COUNT and self.version >= 2:
+            return self.trunc_count
         if ADDRESS_RANGE <= address < ADDRESS_PARTITION:
             return self.ranges[(address - ADDRESS_RANGE) // 4]
         if ADDRESS_PARTITION <= address < ADDRESS_SUM:
@@ -291,6 +312,10 @@ class StcModel:
             estimates = self.table[bunch_class][module]
             return estimates[cell] | (estimates[cell + 1] << 16)
         raise ValueError(f"address {address:#06x} is not in the register map")
+
+    def core_reset(self):
+        """A core reset followed by its hardware clear."""
+        self.__init__(self.layout.lanes, self.version)
 
     def table_addresses(self):
         return [ADDRESS_TABLE + 0x400 * memory + 4 * word
@@ -370,9 +395,11 @@ class StcModel:
             crossing.bunch_class = self.bunch_class(bunch)
         return moves, crossings
 
-    def run(self, stream):
+    def run(self, stream, clears=()):
         """Run a stream of (fast_cmd, [mod0 .. mod3 lane codes]) and return the
-        per-cycle outputs (slot_data, slot_first, slot_trunc)."""
+        per-cycle outputs (slot_data, slot_first, slot_trunc). clears holds the
+        core_clk edges at which writes to TRUNC_COUNT are taken, edge n being
+        the one that starts cycle n."""
         if self.phase_valid:
             raise RuntimeError("the model runs one stream after the clear")
         length = len(stream)
@@ -435,4 +462,14 @@ class StcModel:
 
         if any(trunc for _, _, trunc in outputs):
             self.trunc_seen = True
+
+        # a frame is counted at the edge that ends its first cycle
+        if self.version >= 2:
+            clears = set(clears)
+            last = max([length] + [edge for edge in clears])
+            count = self.trunc_count
+            for edge in range(1, last + 1):
+                frame = edge <= length and outputs[edge - 1][1] == 1 and outputs[edge - 1][2] == 1
+                count = next_trunc_count(count, frame, edge in clears)
+            self.trunc_count = count
         return outputs

@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_cases import input_line  # noqa: E402
 from stc_model import (  # noqa: E402
-    CODE_ENERGIES, Layout, Partition, StcModel, energy_code, module_objects,
+    CODE_ENERGIES, Layout, Partition, StcModel, energy_code, module_objects, next_trunc_count,
 )
 
 BOTH = pytest.mark.parametrize("lanes", (16, 24))
@@ -115,6 +115,21 @@ def test_north_pair_beside_hot_neighbours(lanes):
     assert objects[6] == object_word(2, single_six, 0, 0, 0x2C)
     assert objects[3] == object_word(2, 10, 3, 14, 0x14)
     assert objects[7] == 0
+
+
+def test_north_pairs_across_the_middle_row():
+    # 0 goes north into the middle row beside a hot 1, and 6 goes north into
+    # the top row beside a hot 7, each with 20 below and 30 in the NE cell above
+    cells = [0] * 48
+    cells[0], cells[25] = 0x0A, 0x0F
+    cells[2] = 0x2C
+    cells[20], cells[45] = 0x0A, 0x0F
+    cells[18] = 0x2C
+    cells[22] = 0x2C
+    objects = module_objects(Layout(24), partition(100, 24), 0, cells, 0)
+    assert objects == [object_word(0, 2, 4, 14, 0x14), object_word(0, 3, 0, 0, 0x2C), 0, 0,
+                       0, object_word(0, 14, 0, 0, 0x2C), object_word(0, 19, 4, 14, 0x14),
+                       object_word(0, 20, 0, 0, 0x2C), 0, 0, 0, 0]
 
 
 def test_whole_cells_of_empty_edges():
@@ -261,7 +276,7 @@ def test_last_cell_and_id(lanes):
     # the last lane of beat 1 is the north-east cell of the last super-cell
     last_code = {16: 17, 24: 28}[lanes]
     assert outputs[19][0] == object_word(3, last_code, 8, 8, 0x40)
-    assert model.read(0x0000) == {16: 0x53540110, 24: 0x53540118}[lanes]
+    assert model.read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
 
 
 @BOTH
@@ -277,3 +292,117 @@ def test_input_line_follows_lanes(lanes):
     assert value & 0x7F == 0x01
     assert (value >> (7 * lanes)) & 0x7F == 0x02
     assert (value >> (28 * lanes - 7)) & 0x7F == 0x7F
+
+
+# TRUNC_COUNT (version 2)
+
+def truncating_stream(crossings, lanes=16, length=None):
+    """A BCR in cycle 0, then crossings of nine hot super-cells each from cycle 8."""
+    length = length or 8 + 2 * crossings + 12
+    stream = []
+    for cycle in range(length):
+        cells = idle(lanes)
+        if 8 <= cycle < 8 + 2 * crossings:
+            cells[0] = [0x10] * lanes
+            cells[1][0] = 0x10
+        stream.append((1 if cycle == 0 else 0, cells))
+    return stream
+
+
+def test_trunc_count_counts_each_frame_once():
+    # three truncated frames, with slot_first in cycles 18, 20 and 22
+    model = StcModel(16)
+    outputs = model.run(truncating_stream(3))
+    assert [cycle for cycle, output in enumerate(outputs) if output[1] and output[2]] == [18, 20, 22]
+    assert model.read(0x0014) == 3
+    assert model.read(0x0008) & 8
+
+
+def test_trunc_count_ignores_frames_without_trunc():
+    # eight objects fill the slots without truncation
+    model = StcModel(16)
+    stream = []
+    for cycle in range(30):
+        cells = idle()
+        if cycle in (8, 9):
+            cells[0] = [0x10] * 16
+        stream.append((1 if cycle == 0 else 0, cells))
+    outputs = model.run(stream)
+    assert outputs[18][1] == 1 and outputs[18][2] == 0
+    assert model.read(0x0014) == 0
+
+
+def test_trunc_count_holds_at_65535():
+    assert [next_trunc_count(count, True, False) for count in (0, 65533, 65534, 65535)] == \
+        [1, 65534, 65535, 65535]
+    assert next_trunc_count(65535, False, False) == 65535
+
+    # a count two frames short of the limit takes four more frames
+    model = StcModel(16)
+    model.trunc_count = 65533
+    model.run(truncating_stream(4))
+    assert model.read(0x0014) == 0xFFFF
+
+
+def test_trunc_count_write_clears_with_any_data():
+    for data in (0, 1, 0xFFFF, 0xFFFFFFFF, 0x5A5A0000):
+        model = StcModel(16)
+        model.trunc_count = 1234
+        model.write(0x0014, data)
+        assert model.read(0x0014) == 0
+
+
+def test_trunc_count_frame_wins_over_clear():
+    assert next_trunc_count(40, True, True) == 1
+    assert next_trunc_count(40, False, True) == 0
+    assert next_trunc_count(65535, True, True) == 1
+
+    # frames are counted at edges 19, 21 and 23
+    counts = {}
+    for edge in range(17, 26):
+        model = StcModel(16)
+        model.run(truncating_stream(3), clears=[edge])
+        counts[edge] = model.read(0x0014)
+    assert counts == {17: 3, 18: 3, 19: 3, 20: 2, 21: 2, 22: 1, 23: 1, 24: 0, 25: 0}
+
+
+def test_trunc_count_clear_after_the_stream():
+    model = StcModel(16)
+    model.run(truncating_stream(3), clears=[60])
+    assert model.read(0x0014) == 0
+
+
+def test_trunc_count_of_a_frame_cut_by_a_phase_move():
+    # a BCR that moves the phase in cycle 15 blanks cycles 19 to 32, so the
+    # frame of cycle 18 shows only its first cycle and still counts
+    model = StcModel(16)
+    stream = truncating_stream(2, length=60)
+    stream[15] = (1, stream[15][1])
+    outputs = model.run(stream)
+    assert outputs[18][1:] == (1, 1) and outputs[19] == (0, 0, 0)
+    assert [cycle for cycle, output in enumerate(outputs) if output[1]][:2] == [18, 33]
+    assert model.read(0x0014) == 1
+
+
+def test_core_reset_clears_trunc_count():
+    model = StcModel(16)
+    model.run(truncating_stream(5))
+    assert model.read(0x0014) == 5
+    model.core_reset()
+    assert model.read(0x0014) == 0
+    assert model.read(0x0008) == 0x5
+    model.run(truncating_stream(2))
+    assert model.read(0x0014) == 2
+
+
+@BOTH
+def test_versions(lanes):
+    assert StcModel(lanes).read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
+    old = StcModel(lanes, version=1)
+    assert old.read(0x0000) == {16: 0x53540110, 24: 0x53540118}[lanes]
+    with pytest.raises(ValueError):
+        old.read(0x0014)
+    with pytest.raises(ValueError):
+        old.write(0x0014, 0)
+    old.run(truncating_stream(2, lanes))
+    assert old.trunc_count == 0 and old.trunc_seen
