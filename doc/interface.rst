@@ -7,16 +7,17 @@ cycle, so that the design can be verified from it. The partition
 ``stc_part`` is described at the end, because the top's floorplan and the
 partition's port budgets depend on it.
 
-``LANES``, the number of trigger cells a module sends per cycle, is 16.
+``LANES``, the number of trigger cells a module sends per cycle, is 24.
 Where a figure depends on it, the formula is given too, and both levels also
-build at the other legal value, 24. The plan says why 16 was chosen.
+build at the other legal value, 16, which releases 1.0 to 1.2 used.
 
-Two versions of the design are described. Version 1 is that of releases 1.0
-to 1.1. Version 2 adds the register ``TRUNC_COUNT``, which counts truncated
-frames, and reads 2 in the version field of ``ID``. It is made by a
-functional change of the routed top of release 1.1 (see the plan), and
-nothing else differs. Where this page says nothing of a version, the text
-holds for both.
+Two versions of the design are described. Version 1 was the design of
+releases 1.0 to 1.1, built at 16 lanes. Version 2 adds the register
+``TRUNC_COUNT``, which counts truncated frames, and reads 2 in the version
+field of ``ID``. It was made in release 1.2 as a functional change of the
+routed top, and from release 2.0 on it is the design, built at 24 lanes.
+Nothing else differs between the two. Where this page says nothing of a
+version, the text holds for both.
 
 Cycle numbering
 ---------------
@@ -51,7 +52,7 @@ Top-level ports
      - core reset, active low
    * - ``mod0_cells`` .. ``mod3_cells``
      - in
-     - 7 x LANES (112)
+     - 7 x LANES (168)
      - core_clk
      - south, in module order
      - one beat of trigger-cell codes per cycle for each module
@@ -143,11 +144,12 @@ stitched in the layout. Chains 0 to 7 belong to the partitions (chain
 Trigger-cell data
 -----------------
 
-A module has 2 x LANES = 32 trigger cells, laid out as a grid 8 cells wide
-and LANES / 4 = 4 rows high. Cell *c* is in row *c* / 8 and column *c* mod 8, row 0 being
+A module has 2 x LANES = 48 trigger cells, laid out as a grid 8 cells wide
+and LANES / 4 = 6 rows high. Cell *c* is in row *c* / 8 and column *c* mod 8, row 0 being
 the south row and column 0 the west column. A crossing is two consecutive
 cycles, beat 0 and beat 1. In beat *b*, bits 7i+6 .. 7i of ``modM_cells``
-hold lane *i*, which is cell b x LANES + i of module M.
+hold lane *i*, which is cell b x LANES + i of module M. Beat 0 therefore
+carries rows 0 to 2 and beat 1 rows 3 to 5.
 
 Each cell is a 7-bit code {e[3:0], m[2:0]}. It stands for an energy in
 half-LSB units:
@@ -193,8 +195,8 @@ phase has these effects, and they are all that happens to the crossings in
 flight:
 
 - The output pins show empty slots (all zero), ``slot_first`` low and
-  ``slot_trunc`` low in cycles *c* + 4 to *c* + 17. The first frame after it
-  is that of bunch 0, starting in cycle *c* + 18.
+  ``slot_trunc`` low in cycles *c* + 5 to *c* + 18. The first frame after it
+  is that of bunch 0, starting in cycle *c* + 19.
 - Beats at the module inputs in cycles *c* - 1 to *c* + 7 update neither the
   pileup table nor the running sums.
 - The crossings with beat 0 in cycles *c* + 4 and *c* + 6 are transition
@@ -202,7 +204,7 @@ flight:
   blanked cycles.
 
 After a core reset the output pins stay blank (empty slots, ``slot_first``
-and ``slot_trunc`` low) up to cycle *c* + 17 of the first BCR, no update is
+and ``slot_trunc`` low) up to cycle *c* + 18 of the first BCR, no update is
 made and no pointer moves. Two BCRs less than 8 cycles apart are not
 supported, and the effect of the second one is not specified.
 ``STATUS.PHASE_VALID`` shows that the phase has been set.
@@ -218,7 +220,7 @@ number is above its last number matches nothing, which is the reset state.
 Objects
 -------
 
-Each module gives LANES / 2 = 8 objects per crossing, one for each
+Each module gives LANES / 2 = 12 objects per crossing, one for each
 super-cell position. An object is 24 bits:
 
 .. list-table::
@@ -256,8 +258,10 @@ Super-cells
 
 Super-cell *s* covers cells (2r, 2q), (2r, 2q + 1), (2r + 1, 2q) and
 (2r + 1, 2q + 1), given as (row, column), where r = s / 4 and q = s mod 4.
-The super-cells form a grid of 4 columns by LANES / 8 = 2 rows (3 rows at
-``LANES`` = 24). With the cell energies SW, SE, NW and NE:
+The super-cells form a grid of 4 columns by LANES / 8 = 3 rows (2 rows at
+``LANES`` = 16). Super-cells 4 to 7 form the middle row. It covers cell rows
+2 and 3, so each of its super-cells takes its south cells from beat 0 and its
+north cells from beat 1. With the cell energies SW, SE, NW and NE:
 
 - energy E = SW + SE + NW + NE,
 - x moment X = SE + NE,
@@ -306,17 +310,26 @@ pairs that do not exist. Code order is therefore the position order.
      -
      - 10
    * - 4, 5, 6
-     - 11 + 2(s - 4)
-     - 12 + 2(s - 4)
-     -
+     - 11 + 3(s - 4)
+     - 12 + 3(s - 4)
+     - 13 + 3(s - 4)
    * - 7
-     - 17
+     - 20
+     -
+     - 21
+   * - 8, 9, 10
+     - 22 + 2(s - 8)
+     - 23 + 2(s - 8)
+     -
+   * - 11
+     - 28
      -
      -
 
-That gives 18 codes. At ``LANES`` = 24 a middle row of super-cells 4 to 7
-takes codes 11 to 21 like the first row, and the top row 8 to 11 takes
-codes 22 to 28, so there are 29.
+Each row below the top has 11 codes and the top row has 7, so there are
+11 x (LANES / 8 - 1) + 7 = 29 codes. At ``LANES`` = 16 there is no middle
+row. Super-cells 4 to 7 are then the top row, with codes 11 + 2(s - 4) and
+12 + 2(s - 4) for s = 4 to 6 and 17 for super-cell 7, which makes 18.
 
 Centroid and energy
 ~~~~~~~~~~~~~~~~~~~
@@ -330,17 +343,18 @@ up to 24 along its length.
 Output frames
 -------------
 
-The 4 x LANES / 2 = 32 objects of a crossing are taken in order of module and then
+The 4 x LANES / 2 = 48 objects of a crossing are taken in order of module and then
 position (which is also footprint code order). The first eight nonempty
 objects fill slots 0 to 7 in that order. Unused slots are zero.
 ``slot_trunc`` is 1 in both cycles of the frame when more than eight
 objects were nonempty.
 
 For the crossing whose beat 0 is at the module inputs in cycle *T*, slots 0
-to 3 are at the output pins in cycle *T* + 10 with ``slot_first`` = 1, and
-slots 4 to 7 in cycle *T* + 11 with ``slot_first`` = 0. Slot 4i + j is in
+to 3 are at the output pins in cycle *T* + 11 with ``slot_first`` = 1, and
+slots 4 to 7 in cycle *T* + 12 with ``slot_first`` = 0. Slot 4i + j is in
 ``slot_data[24j+23:24j]`` in the frame's cycle i. The last beat is at the
-inputs in cycle *T* + 1, so the latency is 10 cycles.
+inputs in cycle *T* + 1, so the latency is 11 cycles. Up to release 1.2
+the frame came a cycle earlier, in cycles *T* + 10 and *T* + 11.
 
 A frame is sent for every crossing once the phase is set, empty or not.
 ``STATUS.TRUNC_SEEN`` is set by every frame sent with ``slot_trunc``, and in
@@ -356,7 +370,7 @@ Median update and density
 
 The pileup table holds a 16-bit estimate for each class, module and cell,
 in half-LSB units. The running sum of module *m* and class *k* is the sum
-of the module's 2 x LANES = 32 estimates of that class, kept in 24 bits (modulo 2^24).
+of the module's 2 x LANES = 48 estimates of that class, kept in 24 bits (modulo 2^24).
 
 Each class *k* has a 3-bit pointer P[k]. Its bits 2:1 are a module *m* and
 bit 0 a lane half *h*. For a crossing of class *k*, both beats use the
@@ -377,7 +391,7 @@ A beat is *issued* when ``CTRL.UPDATE_EN`` is 1, the hardware clear is done,
 the phase is set, the beat belongs to a crossing that is not a transition
 crossing, and it lies outside cycles *c* - 1 to *c* + 7 of every BCR that
 moved the phase. After a crossing whose beat 1 was issued, P[k] advances by
-one, modulo 8. Every class therefore visits all 4 x 2 x LANES = 128 cells in 8 of its
+one, modulo 8. Every class therefore visits all 4 x 2 x LANES = 192 cells in 8 of its
 own crossings, whatever the length of its range. When ``UPDATE_EN`` changes
 while traffic runs, the first beat that sees the new value is not
 specified.
@@ -386,18 +400,20 @@ The density of module *m* for the crossing with beat 0 in cycle *T* is
 
    min(floor(S / (2 x LANES)), 65535)
 
-where *S* is the running sum of module *m* and of the crossing's class,
-including the updates of every beat at the module inputs up to cycle
-*T* - 9 and none later.
+where the divisor 2 x LANES is 48 and *S* is the running sum of module *m*
+and of the crossing's class, including the updates of every beat at the
+module inputs up to cycle *T* - 9 and none later.
 
 Pileup table layout
 ~~~~~~~~~~~~~~~~~~~
 
-The table is held in LANES / 4 = 4 memories of 256 words of 32 bits. Word
+The table is held in LANES / 4 = 6 memories of 256 words of 32 bits. Word
 {class[3:0], pointer[2:0], beat} of memory *j* holds two estimates of module
 m = pointer[2:1], lane half h = pointer[0] and beat *b*: bits 15:0 hold
 lane (LANES / 2) h + 2j and bits 31:16 lane (LANES / 2) h + 2j + 1. The
-row-major cell number of lane *i* in beat *b* is b x LANES + i.
+row-major cell number of lane *i* in beat *b* is b x LANES + i. For
+example, bits 31:16 of word 11 of memory 5 hold the estimate of class 0 for
+module 2, lane 23 of beat 1, which is cell 47.
 
 Hardware clear
 ~~~~~~~~~~~~~~
@@ -442,8 +458,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0210 (version 1: 0x5354_0110)
-     - 31:16 0x5354, 15:8 version, 7:0 ``LANES`` (0x5354_0218 at 24)
+     - 0x5354_0218 (0x5354_0210 at ``LANES`` = 16)
+     - 31:16 0x5354, 15:8 version (1 in releases 1.0 to 1.1), 7:0 ``LANES``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -477,7 +493,7 @@ Register map
      - 0x0000_0FFF
      - 11:0 first bunch, 27:16 last bunch
    * - 0x0080 + 0x20 m + 4r
-     - partition *m* register *r*
+     - partition *m* register *r*, r = 0..4 (0..LANES/8 + 1)
      - RW
      - 0
      - see the partition registers
@@ -487,10 +503,10 @@ Register map
      - 0 after the clear
      - 23:0 running sum of module *m*, class *k*
    * - 0x8000 + 0x400 j + 4w
-     - ``TABLEj_w``, j = 0..LANES/4 - 1
+     - ``TABLEj_w``, j = 0..5 (0..LANES/4 - 1)
      - RW when ready
      - 0 after the clear
-     - word *w* of memory *j*
+     - word *w* of memory *j*, 0x8000 to 0x97FC in all
 
 Version 1 answers a transfer to 0x0014 with ERROR, as it does every address
 outside its map.
@@ -522,12 +538,13 @@ Partition registers
    * - 1
      - ``COLD``
      - 20:0 cold threshold, in half-LSB units
-   * - 2 + i, i = 0 .. LANES/8 - 1
+   * - 2 + i, i = 0 .. 2 (0 .. LANES/8 - 1)
      - ``WSELi``
      - bits 2n + 1 .. 2n: weight index of cell 16i + n
 
-The other offsets of a partition's 0x20 window, and memories *j* of
-LANES / 4 and above, are outside the register map.
+The other offsets of a partition's 0x20 window (r = 5 to 7), and memories
+*j* of LANES / 4 and above (6 and 7, at 0x9800 to 0x9FFC), are outside the
+register map.
 
 Requests that meet
 ------------------
@@ -619,7 +636,7 @@ No port takes a transfer while the logic behind it is in reset. AHB
 transfers end with ERROR, and module data and fast commands are ignored
 until the first BCR after the core reset. ``TRUNC_COUNT`` is therefore 0
 from the core reset until the first truncated frame, which leaves the pins
-no earlier than 18 cycles after the first BCR, and a transfer served before
+no earlier than 19 cycles after the first BCR, and a transfer served before
 that reads 0. A core reset in the middle of a count clears it, whatever was
 counted before. The AHB reset alone leaves the count as it is.
 
@@ -656,7 +673,7 @@ clears its configuration registers and its beat flags.
      - Timing
    * - ``cell_in``
      - in
-     - 7 x LANES (112)
+     - 7 x LANES (168)
      - the module's beat, as at the top's pins in the same cycle
    * - ``beat``
      - in
@@ -673,12 +690,12 @@ clears its configuration registers and its beat flags.
      - sampled in cycles with ``beat`` = 1, for the rows that follow
    * - ``tap_cells``
      - out
-     - 7 x LANES / 2 (56)
+     - 7 x LANES / 2 (84)
      - cycle t + 2: the lanes of half ``tap_sel`` of ``cell_in``, both of
        cycle t
    * - ``obj_data``
      - out
-     - 24 x LANES / 4 (96)
+     - 24 x LANES / 4 (144)
      - cycle t + 6: half of the objects of the crossing formed in cycle t or
        t - 1; object i of a cycle in bits 24i + 23 .. 24i
    * - ``module_id``
@@ -712,8 +729,9 @@ Regular crossings
 In normal operation beat 0 of a crossing is at the inputs in cycle *T* and
 beat 1 in cycle *T* + 1, and ``density`` carries the crossing's density in
 cycle *T* - 1, together with beat 1 of the crossing before. The crossing's
-objects, as given in "Objects", come out at positions 0 to LANES / 4 - 1 in
-cycle *T* + 7 and at positions LANES / 4 to LANES / 2 - 1 in cycle *T* + 8.
+objects, as given in "Objects", come out at positions 0 to LANES / 4 - 1
+(0 to 5) in cycle *T* + 7 and at positions LANES / 4 to LANES / 2 - 1 (6 to
+11) in cycle *T* + 8.
 This follows from the general rules below.
 
 Rows and crossings
@@ -775,20 +793,20 @@ it stands in cycle *t* + 2 and the module number from ``module_id``.
 
 Object *i* of a cycle is the first of these positions plus *i*. Every field
 of the objects shown in a cycle, the centroids included, comes from that one
-crossing. Three beat sequences show how this works (LANES = 16):
+crossing. Three beat sequences show how this works:
 
 - Beats 0, 1 in cycles *T* and *T* + 1, then beat 0 in *T* + 2: the
   crossing formed in *T* + 1 is that of cycles *T* and *T* + 1, and it fills
   cycles *T* + 7 and *T* + 8.
 - Beat 1 repeated, beats 0, 1, 1, 0 in cycles *T* to *T* + 3: cycle
-  *T* + 7 shows positions 0 to 3 of the crossing of cycles *T* and *T* + 1,
+  *T* + 7 shows positions 0 to 5 of the crossing of cycles *T* and *T* + 1,
   and cycles *T* + 8 and *T* + 9 show all of the crossing of cycles *T* and
-  *T* + 2. Positions 4 to 7 of the crossing of cycles *T* and *T* + 1 never
+  *T* + 2. Positions 6 to 11 of the crossing of cycles *T* and *T* + 1 never
   appear. Rows *T* and *T* + 1 use the density of cycle *T* - 1, and row
   *T* + 2 that of cycle *T* + 1.
 - Beat 0 repeated, beats 1, 0, 0, 1 in cycles *T* - 1 to *T* + 2: cycle
-  *T* + 7 shows positions 4 to 7 of the crossing formed in cycle *T*, whose
-  cells 16 to 31 are row *T*, taken with the weight indices of cells 0 to 15
+  *T* + 7 shows positions 6 to 11 of the crossing formed in cycle *T*, whose
+  cells 24 to 47 are row *T*, taken with the weight indices of cells 0 to 23
   because its ``beat`` was 0. Cycles *T* + 8 and *T* + 9 show the crossing of
   cycles *T* + 1 and *T* + 2.
 
@@ -798,8 +816,8 @@ crossing. Three beat sequences show how this works (LANES = 16):
 
 ``cfg_rdata`` in cycle *n* + 1 holds partition register ``cfg_addr`` of cycle
 *n* as it stands in cycle *n*, with unused bits 0, so a write in cycle *n* is
-not seen. Addresses 2 + LANES / 8 to 15 are outside the register map and read
-0.
+not seen. Addresses 2 + LANES / 8 to 15 (5 to 15) are outside the register
+map and read 0.
 
 Reset
 ~~~~~

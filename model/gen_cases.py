@@ -11,7 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from stc_model import (  # noqa: E402
     ADDRESS_CTRL, ADDRESS_ID, ADDRESS_ORBIT, ADDRESS_PARTITION, ADDRESS_RANGE,
     ADDRESS_STATUS, ADDRESS_STEP, ADDRESS_SUM, ADDRESS_TABLE, ADDRESS_TRUNC_COUNT,
-    CLASSES, CODE_ENERGIES, Layout, MODULES, StcModel, module_objects,
+    BLANK_FIRST, BLANK_LAST, CLASSES, CODE_ENERGIES, FRAME_DELAY, Layout, MODULES, StcModel,
+    module_objects,
 )
 
 LANES = 24
@@ -106,7 +107,7 @@ class Case:
 
     def bcr(self, cycle):
         self.commands[cycle] = 1
-        self.traffic_end = max(self.traffic_end, cycle + 19)
+        self.traffic_end = max(self.traffic_end, cycle + BLANK_LAST + 2)
 
     def frame(self, start, frame):
         lanes = self.lanes
@@ -114,7 +115,7 @@ class Case:
             for module in range(MODULES):
                 self.cells[start + beat][module] = list(
                     frame[module][beat * lanes:(beat + 1) * lanes])
-        self.traffic_end = max(self.traffic_end, start + 12)
+        self.traffic_end = max(self.traffic_end, start + FRAME_DELAY + 2)
 
     def noise_command(self, cycle):
         self.commands[cycle] = self.rng.choice((2, 3))
@@ -297,8 +298,8 @@ def write_case(folder, case, length, outputs, reads):
 
 def frames_of(model, outputs, start):
     """Objects sent for the crossing with beat 0 in cycle start."""
-    first = outputs[start + 10]
-    second = outputs[start + 11]
+    first = outputs[start + FRAME_DELAY]
+    second = outputs[start + FRAME_DELAY + 1]
     words = [(first[0] >> (24 * slot)) & 0xFFFFFF for slot in range(4)]
     words += [(second[0] >> (24 * slot)) & 0xFFFFFF for slot in range(4)]
     return words, first[2]
@@ -1129,9 +1130,9 @@ def check_r8(case, model, outputs):
     for move in (130, 301):
         cut = crossing_at(model, move - 7)
         assert sum(1 for item in cut.objects if item) > 4
-        assert outputs[move + 3][1] == 1 and outputs[move + 3][0] != 0
-        assert outputs[move + 4] == (0, 0, 0) and outputs[move + 17] == (0, 0, 0)
-        assert outputs[move + 18][1] == 1
+        assert outputs[move + BLANK_FIRST - 1][1] == 1 and outputs[move + BLANK_FIRST - 1][0] != 0
+        assert outputs[move + BLANK_FIRST] == (0, 0, 0) and outputs[move + BLANK_LAST] == (0, 0, 0)
+        assert outputs[move + BLANK_LAST + 1][1] == 1
         assert crossing_at(model, move + 8).bunch == 0
 
 

@@ -30,6 +30,13 @@ REGISTER_WSEL = 2
 
 RANGE_RESET = 0x00000FFF
 
+# A frame starts FRAME_DELAY cycles after its crossing's beat 0. A BCR that
+# moves the phase in cycle c blanks the pins in cycles c + BLANK_FIRST to
+# c + BLANK_LAST, and the first frame after it starts in the next cycle.
+FRAME_DELAY = 11
+BLANK_FIRST = 5
+BLANK_LAST = 18
+
 
 def code_energy(code):
     exponent = code >> 3
@@ -450,14 +457,14 @@ class StcModel:
             crossing.objects = objects
             crossing.trunc = trunc
             for half in range(2):
-                cycle = crossing.start + 10 + half
+                cycle = crossing.start + FRAME_DELAY + half
                 if cycle < length:
                     data = pack_slots(slots[SLOTS_PER_CYCLE * half:SLOTS_PER_CYCLE * (half + 1)])
                     outputs[cycle] = (data, int(half == 0), int(trunc))
 
         # blanking after a phase move
         for move in moves:
-            for cycle in range(move + 4, min(move + 18, length)):
+            for cycle in range(move + BLANK_FIRST, min(move + BLANK_LAST + 1, length)):
                 outputs[cycle] = (0, 0, 0)
 
         if any(trunc for _, _, trunc in outputs):

@@ -238,17 +238,17 @@ def test_phase_move_blanks_and_restarts(lanes):
         stream.append((1 if cycle in (0, 41) else 0, cells))
     outputs = model.run(stream)
     firsts = [cycle for cycle, output in enumerate(outputs) if output[1]]
-    assert firsts[0] == 18 and 44 in firsts and 46 not in firsts
-    assert all(outputs[cycle] == (0, 0, 0) for cycle in range(45, 59))
-    assert firsts[firsts.index(44) + 1] == 59
-    assert outputs[59][0] & 0xFFFFFF == object_word(1, 0, 0, 0, 0x30)
+    assert firsts[0] == 19 and 45 in firsts and 47 not in firsts
+    assert all(outputs[cycle] == (0, 0, 0) for cycle in range(46, 60))
+    assert firsts[firsts.index(45) + 1] == 60
+    assert outputs[60][0] & 0xFFFFFF == object_word(1, 0, 0, 0, 0x30)
 
 
 def test_ninth_object_sets_trunc():
     # eight hot super-cells in module 0 and one more in module 1
     model = StcModel(16)
     stream = []
-    for cycle in range(20):
+    for cycle in range(21):
         cells = idle()
         if cycle in (8, 9):
             cells[0] = [0x10] * 16
@@ -258,8 +258,8 @@ def test_ninth_object_sets_trunc():
     slots = [object_word(0, code, 4, 4, 0x20) for code in (0, 3, 6, 9, 11, 13, 15, 17)]
     first = sum(item << (24 * index) for index, item in enumerate(slots[:4]))
     second = sum(item << (24 * index) for index, item in enumerate(slots[4:]))
-    assert outputs[18] == (first, 1, 1)
-    assert outputs[19] == (second, 0, 1)
+    assert outputs[19] == (first, 1, 1)
+    assert outputs[20] == (second, 0, 1)
 
 
 @BOTH
@@ -272,10 +272,10 @@ def test_last_cell_and_id(lanes):
             cells[3][lanes - 1] = 0x40
         stream.append((1 if cycle == 1 else 0, cells))
     outputs = model.run(stream)
-    assert outputs[19][1] == 1
+    assert outputs[20][1] == 1
     # the last lane of beat 1 is the north-east cell of the last super-cell
     last_code = {16: 17, 24: 28}[lanes]
-    assert outputs[19][0] == object_word(3, last_code, 8, 8, 0x40)
+    assert outputs[20][0] == object_word(3, last_code, 8, 8, 0x40)
     assert model.read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
 
 
@@ -310,10 +310,10 @@ def truncating_stream(crossings, lanes=16, length=None):
 
 
 def test_trunc_count_counts_each_frame_once():
-    # three truncated frames, with slot_first in cycles 18, 20 and 22
+    # three truncated frames, with slot_first in cycles 19, 21 and 23
     model = StcModel(16)
     outputs = model.run(truncating_stream(3))
-    assert [cycle for cycle, output in enumerate(outputs) if output[1] and output[2]] == [18, 20, 22]
+    assert [cycle for cycle, output in enumerate(outputs) if output[1] and output[2]] == [19, 21, 23]
     assert model.read(0x0014) == 3
     assert model.read(0x0008) & 8
 
@@ -328,7 +328,7 @@ def test_trunc_count_ignores_frames_without_trunc():
             cells[0] = [0x10] * 16
         stream.append((1 if cycle == 0 else 0, cells))
     outputs = model.run(stream)
-    assert outputs[18][1] == 1 and outputs[18][2] == 0
+    assert outputs[19][1] == 1 and outputs[19][2] == 0
     assert model.read(0x0014) == 0
 
 
@@ -357,13 +357,13 @@ def test_trunc_count_frame_wins_over_clear():
     assert next_trunc_count(40, False, True) == 0
     assert next_trunc_count(65535, True, True) == 1
 
-    # frames are counted at edges 19, 21 and 23
+    # frames are counted at edges 20, 22 and 24
     counts = {}
-    for edge in range(17, 26):
+    for edge in range(18, 27):
         model = StcModel(16)
         model.run(truncating_stream(3), clears=[edge])
         counts[edge] = model.read(0x0014)
-    assert counts == {17: 3, 18: 3, 19: 3, 20: 2, 21: 2, 22: 1, 23: 1, 24: 0, 25: 0}
+    assert counts == {18: 3, 19: 3, 20: 3, 21: 2, 22: 2, 23: 1, 24: 1, 25: 0, 26: 0}
 
 
 def test_trunc_count_clear_after_the_stream():
@@ -373,14 +373,14 @@ def test_trunc_count_clear_after_the_stream():
 
 
 def test_trunc_count_of_a_frame_cut_by_a_phase_move():
-    # a BCR that moves the phase in cycle 15 blanks cycles 19 to 32, so the
-    # frame of cycle 18 shows only its first cycle and still counts
+    # a BCR that moves the phase in cycle 15 blanks cycles 20 to 33, so the
+    # frame of cycle 19 shows only its first cycle and still counts
     model = StcModel(16)
     stream = truncating_stream(2, length=60)
     stream[15] = (1, stream[15][1])
     outputs = model.run(stream)
-    assert outputs[18][1:] == (1, 1) and outputs[19] == (0, 0, 0)
-    assert [cycle for cycle, output in enumerate(outputs) if output[1]][:2] == [18, 33]
+    assert outputs[19][1:] == (1, 1) and outputs[20] == (0, 0, 0)
+    assert [cycle for cycle, output in enumerate(outputs) if output[1]][:2] == [19, 34]
     assert model.read(0x0014) == 1
 
 
