@@ -3,7 +3,7 @@
 # for the pictures, which openroad draws.
 GATESYN := gatesyn
 LAYPNR := $(shell command -v laypnr)
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # Synthesis of a level: $(call synthesize,LEVEL,FILES)
 synthesize = NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth_$(1).tcl $(BUILD)/$(1) $(2) \
