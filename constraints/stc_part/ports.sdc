@@ -39,11 +39,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports {beat tap_sel module_id[*]}]
 set_input_delay {*}$outside -min -0.05 [get_ports {density[*]}]
 
 # Configuration writes
-# The register block drives all four copies through one buffer tree, which reaches the
-# farthest by 5.7 ns, and the nearest no earlier than 0.34 ns. Our side is one register or
-# clock-gate enable, and the address also selects the read data.
+# The register block at the east end of the band drives all four copies through one buffer
+# tree. In the first 24-lane layout the write data reached the two west copies by 7.4 ns, and
+# the nearest no earlier than 0.34 ns. The write data only reach registers on our side. The
+# write strobe and the address also open the configuration registers' clock gates, whose clock
+# arrives about 0.9 ns ahead of the mean, and the address selects the read data, so these two
+# keep 7.5 ns.
 set configuration_inputs [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 7.5 $configuration_inputs
+set_input_delay {*}$outside -max 7.5 [get_ports {cfg_write cfg_addr[*]}]
+set_input_delay {*}$outside -max 8.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 $configuration_inputs
 
 # Reset
@@ -54,9 +58,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # Tap cells
 # They leave our registers for the top's tap select in the south band: the top needs up to
-# 3.5 ns after the pin at the worst copy, and its first register is close enough that we hold
-# our outputs 0.05 ns past the clock.
-set_output_delay {*}$outside -max 6.0 [get_ports {tap_cells[*]}]
+# 5.6 ns after the pin at the worst copy of the 24-lane layouts, whose partitions are clocked
+# behind two buffers, and its first register is close enough that we hold our outputs 0.05 ns
+# past the clock.
+set_output_delay {*}$outside -max 6.5 [get_ports {tap_cells[*]}]
 set_output_delay {*}$outside -min -0.05 [get_ports {tap_cells[*]}]
 
 # Configuration read data
@@ -66,22 +71,23 @@ set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]
 
 # Objects
-# The top compacts all 32 objects into eight slots in one cycle. With its wire into the band,
-# setup, skew and the hold buffers on the pins, it needs up to 9.8 ns after the pin at the
-# worst copy. We keep 1.6 ns for the output register's clock to output and the wire to our
-# north edge. The top's first stage of the compaction is close, so we hold each object
-# 0.15 ns past the clock, which leaves 0.28 ns of early margin.
-set_output_delay {*}$outside -max 10.5 [get_ports {obj_data[*]}]
+# The top registers every object as it arrives and compacts them a cycle later, so its side
+# is the wire to that register: 1.9 ns at the worst copy in the second 24-lane layout. 9.5 ns
+# leaves it more than 7 ns and gives us 2.6 ns for the output register's clock to output, the
+# hold buffer and the wire to our north edge. The top's arrival register is close, so we hold
+# each object 0.15 ns past the clock.
+set_output_delay {*}$outside -max 9.5 [get_ports {obj_data[*]}]
 set_output_delay {*}$outside -min -0.15 [get_ports {obj_data[*]}]
 
 # Test
 # Test and scan ports run to the top's west pins and between the chains of the copies across
-# the die: scan_in reaches the farthest copy by 5.8 ns, and the top needs 5.8 ns after
-# scan_out. Only shift uses the chains, at 40 ns. The first copy's scan_in comes from the
+# the die: in the 24-lane layouts the link into the second chain of copy 2 ran about 3 mm and
+# reached it by 8.2 ns, and the top needed up to 6.9 ns after scan_out. Our side is the first
+# flop of a chain. Only shift uses the chains, at 40 ns. The first copy's scan_in comes from the
 # west pins early, 0.17 ns after the clock at ff, so the chains hold from 0.15 ns before it.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 7.0 $test_inputs
+set_input_delay {*}$outside -max 9.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min -0.15 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 7.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -65,9 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/place_repair.tcl
 # The partitions' timing views give the insertion delay inside them, which the tree
 # balances, and the SRAM clock pins are sinks like the registers. Timing is repaired after the
 # tree in our own hook, once the port budgets follow the tree.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/stc_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/stc_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 # Setup closes with margin, and rebuilt cones of logic only added cells.
@@ -82,7 +82,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/pre_global_route.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/global_route.tcl
 
 # Finishing
 # The GDS takes the SRAM from the kit and the partition from its own signed-off run.

@@ -53,8 +53,9 @@ set partition_top [expr {$partition_bottom + $partition_height}]
 # Row A stands in R0 with its dout1 edge to the north, row B is mirrored so that its dout1
 # edge faces south. Both read ports then face the channel between the rows. The east column
 # is also mirrored about the vertical axis. The write port (din0, wmask0 and most of addr0)
-# lies in the western part of the macro, so in each column it then faces the free area
-# beside the field, while the read address pins of all four face the gap between columns.
+# lies in the western part of the macro, so in the outer columns it faces the free area
+# beside the field. With three columns the middle column's write port faces the west gap,
+# and the read address pins of the west and middle columns face the gaps east of them.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {

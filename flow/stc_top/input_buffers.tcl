@@ -44,23 +44,54 @@ puts "Input buffers: [llength $moved] put below their pins"
 # Timing-driven placement buffers these nets while the input buffers still lie far from their
 # partition pins. Once the buffers sit under the pins the nets are a few microns long, so the
 # repeaters come out: left in, they crowd the rows under the partitions, and legalisation then
-# pushed input buffers up to 200 um along them, whose nets detoured by 2 mm.
+# pushed input buffers up to 200 um along them, whose nets detoured by 2 mm. Inverter pairs come
+# out too: one left 900 um away made a cell_in net 831 um long for 22 um of pin distance.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return "" }
+  [lindex $loads 0] getInst
+}
+
 set repeaters {}
+set pairs 0
 foreach buffer $moved {
   set net [[$buffer findITerm X] getNet]
   while {$net ne "NULL"} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    set load [single_load $net]
+    if {$load eq ""} break
+    set cell [[$load getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} $cell]} {
+      lappend repeaters [$load getName]
+      set net [[$load findITerm X] getNet]
+      continue
     }
-    if {[llength $loads] != 1} break
-    set load [[lindex $loads 0] getInst]
-    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} break
-    lappend repeaters [$load getName]
-    set net [[$load findITerm X] getNet]
+    if {![regexp {^sky130_fd_sc_hd__(inv|clkinv)_[0-9]+$} $cell]} break
+    set middle [[$load findITerm Y] getNet]
+    set second [single_load $middle]
+    if {$second eq "" || ![regexp {^sky130_fd_sc_hd__(inv|clkinv)_[0-9]+$} [[$second getMaster] getName]]} break
+    set out [[$second findITerm Y] getNet]
+    if {[llength [$out getBTerms]]} break
+
+    # the pair's loads move to the net ahead of it
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $load
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $out
+    incr pairs
   }
 }
 if {[llength $repeaters]} {
   remove_buffers {*}$repeaters
 }
-puts "Input buffers: [llength $repeaters] repeaters removed towards the partitions"
+puts "Input buffers: [llength $repeaters] repeaters and $pairs inverter pairs removed towards the partitions"

@@ -69,13 +69,15 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call flow,stc_top,do-place)
 
 # Clock tree, routing and finishing
-$(TOP)/cts.stamp: $(TOP)/3_place.odb $(PART_VIEWS) $(TOP_FLOW) flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/3_place.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_cts.tcl flow/stc_top/post_cts.tcl flow/common/post_cts.tcl \
+		flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call flow,stc_top,$(TOP_CTS_VARS) do-cts)
 
-$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_global_route.tcl flow/common/antennas.tcl FORCE
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_global_route.tcl flow/stc_top/global_route.tcl \
+		flow/common/antennas.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp

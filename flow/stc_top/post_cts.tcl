@@ -1,0 +1,69 @@
+# Partition clock pins behind two buffers
+# The tree builder balanced the partitions' registers against the top's own, but at ss, where
+# the long wires of the top's tree count for most, the partitions' registers came 0.3 to 0.45 ns
+# ahead of the top's registers and the SRAM clock pins, and flat skew reached 0.70 to 0.76 ns in
+# three layouts. Two buffers of the tree's own family ahead of each partition's clock pin add
+# about 0.37 ns at ss and a third of that at ff, where the skew was 0.23 ns. The hold repair
+# that follows sees the later partition clock through the timing views.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "stc_part"} continue
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == core_clk"]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_1 -load_pins $pin \
+      -buffer_name partition_clock -net_name partition_clock
+  }
+}
+
+# SRAM clock pins on the nearest register leaves
+# Each pin joins the nearest leaf buffer of the ungated core_clk tree that drives registers, a
+# different one for each pin, so that it arrives with the registers around it.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_[0-9]+_core_clk$} [$inst getName]]} continue
+  set registers 0
+  set others 0
+  foreach leaf_pin [$inst getITerms] {
+    if {![$leaf_pin isOutputSignal]} continue
+    foreach load [[$leaf_pin getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+  }
+  if {$registers > 0 && $others == 0} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 912 "no register leaves of core_clk"
+}
+set used {}
+foreach iterm $::sram_clock_pins {
+  set x [[$iterm getBBox] xCenter]
+  set y [[$iterm getBBox] yCenter]
+  set best ""
+  foreach leaf $leaves {
+    if {[lsearch -exact $used $leaf] >= 0} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lappend used $best
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} { set net [$leaf_pin getNet] }
+  }
+  $iterm connect $net
+  puts [format "SRAM clock pins: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+estimate_parasitics -placement
+
+source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
