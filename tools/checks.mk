@@ -156,7 +156,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
-	bench mutants part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
+	bench mutants e7-fault part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
 
 ci:
 	@mkdir -p $(CHECKS)/logs
