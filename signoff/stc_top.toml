@@ -6,6 +6,12 @@ synth = "build/stc_top/synth.v"
 def = "build/stc_top/6_final.def"
 gds = "build/stc_top/stc_top.gds"
 
+# Die of the RTL freeze of release 2.0: four partition outlines in a row with 39.56 um
+# channels, the field of six SRAMs and the bands around them (2,003 x 2,187 um).
+[[goal]]
+figure = "die_area_um2"
+max = 4380561
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_top/func.sdc"]
@@ -107,77 +113,77 @@ reason = "the layout swaps in scan flops and stitches chains 8 to 10 after place
 # boundary, as make top-power-sources prints them from the routed layout.
 [power]
 sources.VDD = [
-  ["met4", 1033.390, 2194.040],
+  ["met4", 1033.390, 2180.440],
   ["met4", 1033.390, 6.440],
-  ["met4", 1087.670, 2194.040],
+  ["met4", 1087.670, 2180.440],
   ["met4", 1087.670, 6.440],
-  ["met4", 110.630, 2194.040],
+  ["met4", 110.630, 2180.440],
   ["met4", 110.630, 6.440],
-  ["met4", 1141.950, 2194.040],
+  ["met4", 1141.950, 2180.440],
   ["met4", 1141.950, 6.440],
-  ["met4", 1196.230, 2194.040],
+  ["met4", 1196.230, 2180.440],
   ["met4", 1196.230, 6.440],
-  ["met4", 1250.510, 2194.040],
+  ["met4", 1250.510, 2180.440],
   ["met4", 1250.510, 6.440],
-  ["met4", 1304.790, 2194.040],
+  ["met4", 1304.790, 2180.440],
   ["met4", 1304.790, 6.440],
-  ["met4", 1359.070, 2194.040],
+  ["met4", 1359.070, 2180.440],
   ["met4", 1359.070, 6.440],
-  ["met4", 1413.350, 2194.040],
+  ["met4", 1413.350, 2180.440],
   ["met4", 1413.350, 6.440],
-  ["met4", 1467.630, 2194.040],
+  ["met4", 1467.630, 2180.440],
   ["met4", 1467.630, 6.440],
-  ["met4", 1521.910, 2194.040],
+  ["met4", 1521.910, 2180.440],
   ["met4", 1521.910, 6.440],
-  ["met4", 1576.190, 2194.040],
+  ["met4", 1576.190, 2180.440],
   ["met4", 1576.190, 6.440],
-  ["met4", 1630.470, 2194.040],
+  ["met4", 1630.470, 2180.440],
   ["met4", 1630.470, 6.440],
-  ["met4", 164.910, 2194.040],
+  ["met4", 164.910, 2180.440],
   ["met4", 164.910, 6.440],
-  ["met4", 1684.750, 2194.040],
+  ["met4", 1684.750, 2180.440],
   ["met4", 1684.750, 6.440],
-  ["met4", 1739.030, 2194.040],
+  ["met4", 1739.030, 2180.440],
   ["met4", 1739.030, 6.440],
-  ["met4", 1793.310, 2194.040],
+  ["met4", 1793.310, 2180.440],
   ["met4", 1793.310, 6.440],
-  ["met4", 1847.590, 2194.040],
+  ["met4", 1847.590, 2180.440],
   ["met4", 1847.590, 6.440],
-  ["met4", 1901.870, 2194.040],
+  ["met4", 1901.870, 2180.440],
   ["met4", 1901.870, 6.440],
-  ["met4", 1956.150, 2194.040],
+  ["met4", 1956.150, 2180.440],
   ["met4", 1956.150, 6.440],
-  ["met4", 219.190, 2194.040],
+  ["met4", 219.190, 2180.440],
   ["met4", 219.190, 6.440],
-  ["met4", 273.470, 2194.040],
+  ["met4", 273.470, 2180.440],
   ["met4", 273.470, 6.440],
-  ["met4", 327.750, 2194.040],
+  ["met4", 327.750, 2180.440],
   ["met4", 327.750, 6.440],
-  ["met4", 382.030, 2194.040],
+  ["met4", 382.030, 2180.440],
   ["met4", 382.030, 6.440],
-  ["met4", 436.310, 2194.040],
+  ["met4", 436.310, 2180.440],
   ["met4", 436.310, 6.440],
-  ["met4", 490.590, 2194.040],
+  ["met4", 490.590, 2180.440],
   ["met4", 490.590, 6.440],
-  ["met4", 544.870, 2194.040],
+  ["met4", 544.870, 2180.440],
   ["met4", 544.870, 6.440],
-  ["met4", 56.350, 2194.040],
+  ["met4", 56.350, 2180.440],
   ["met4", 56.350, 6.440],
-  ["met4", 599.150, 2194.040],
+  ["met4", 599.150, 2180.440],
   ["met4", 599.150, 6.440],
-  ["met4", 653.430, 2194.040],
+  ["met4", 653.430, 2180.440],
   ["met4", 653.430, 6.440],
-  ["met4", 707.710, 2194.040],
+  ["met4", 707.710, 2180.440],
   ["met4", 707.710, 6.440],
-  ["met4", 761.990, 2194.040],
+  ["met4", 761.990, 2180.440],
   ["met4", 761.990, 6.440],
-  ["met4", 816.270, 2194.040],
+  ["met4", 816.270, 2180.440],
   ["met4", 816.270, 6.440],
-  ["met4", 870.550, 2194.040],
+  ["met4", 870.550, 2180.440],
   ["met4", 870.550, 6.440],
-  ["met4", 924.830, 2194.040],
+  ["met4", 924.830, 2180.440],
   ["met4", 924.830, 6.440],
-  ["met4", 979.110, 2194.040],
+  ["met4", 979.110, 2180.440],
   ["met4", 979.110, 6.440],
   ["met5", 16.640, 1011.840],
   ["met5", 16.640, 1039.040],
@@ -260,162 +266,162 @@ sources.VDD = [
   ["met5", 16.640, 930.240],
   ["met5", 16.640, 957.440],
   ["met5", 16.640, 984.640],
-  ["met5", 1984.360, 1011.840],
-  ["met5", 1984.360, 1039.040],
-  ["met5", 1984.360, 1066.240],
-  ["met5", 1984.360, 1093.440],
-  ["met5", 1984.360, 1120.640],
-  ["met5", 1984.360, 114.240],
-  ["met5", 1984.360, 1147.840],
-  ["met5", 1984.360, 1175.040],
-  ["met5", 1984.360, 11.900],
-  ["met5", 1984.360, 1202.240],
-  ["met5", 1984.360, 1229.440],
-  ["met5", 1984.360, 1256.640],
-  ["met5", 1984.360, 1283.840],
-  ["met5", 1984.360, 1311.040],
-  ["met5", 1984.360, 1338.240],
-  ["met5", 1984.360, 1365.440],
-  ["met5", 1984.360, 1392.640],
-  ["met5", 1984.360, 141.440],
-  ["met5", 1984.360, 1419.840],
-  ["met5", 1984.360, 1447.040],
-  ["met5", 1984.360, 1474.240],
-  ["met5", 1984.360, 1501.440],
-  ["met5", 1984.360, 1528.640],
-  ["met5", 1984.360, 1555.840],
-  ["met5", 1984.360, 1583.040],
-  ["met5", 1984.360, 1610.240],
-  ["met5", 1984.360, 1637.440],
-  ["met5", 1984.360, 1664.640],
-  ["met5", 1984.360, 168.640],
-  ["met5", 1984.360, 1691.840],
-  ["met5", 1984.360, 1719.040],
-  ["met5", 1984.360, 1746.240],
-  ["met5", 1984.360, 1773.440],
-  ["met5", 1984.360, 1800.640],
-  ["met5", 1984.360, 1827.840],
-  ["met5", 1984.360, 1855.040],
-  ["met5", 1984.360, 1882.240],
-  ["met5", 1984.360, 1909.440],
-  ["met5", 1984.360, 1936.640],
-  ["met5", 1984.360, 195.840],
-  ["met5", 1984.360, 1963.840],
-  ["met5", 1984.360, 1991.040],
-  ["met5", 1984.360, 2018.240],
-  ["met5", 1984.360, 2045.440],
-  ["met5", 1984.360, 2072.640],
-  ["met5", 1984.360, 2099.840],
-  ["met5", 1984.360, 2127.040],
-  ["met5", 1984.360, 2154.240],
-  ["met5", 1984.360, 2181.440],
-  ["met5", 1984.360, 223.040],
-  ["met5", 1984.360, 250.240],
-  ["met5", 1984.360, 277.440],
-  ["met5", 1984.360, 304.640],
-  ["met5", 1984.360, 32.640],
-  ["met5", 1984.360, 331.840],
-  ["met5", 1984.360, 359.040],
-  ["met5", 1984.360, 386.240],
-  ["met5", 1984.360, 413.440],
-  ["met5", 1984.360, 440.640],
-  ["met5", 1984.360, 467.840],
-  ["met5", 1984.360, 495.040],
-  ["met5", 1984.360, 522.240],
-  ["met5", 1984.360, 549.440],
-  ["met5", 1984.360, 576.640],
-  ["met5", 1984.360, 59.840],
-  ["met5", 1984.360, 603.840],
-  ["met5", 1984.360, 631.040],
-  ["met5", 1984.360, 658.240],
-  ["met5", 1984.360, 685.440],
-  ["met5", 1984.360, 712.640],
-  ["met5", 1984.360, 739.840],
-  ["met5", 1984.360, 767.040],
-  ["met5", 1984.360, 794.240],
-  ["met5", 1984.360, 821.440],
-  ["met5", 1984.360, 848.640],
-  ["met5", 1984.360, 87.040],
-  ["met5", 1984.360, 875.840],
-  ["met5", 1984.360, 903.040],
-  ["met5", 1984.360, 930.240],
-  ["met5", 1984.360, 957.440],
-  ["met5", 1984.360, 984.640],
+  ["met5", 1986.200, 1011.840],
+  ["met5", 1986.200, 1039.040],
+  ["met5", 1986.200, 1066.240],
+  ["met5", 1986.200, 1093.440],
+  ["met5", 1986.200, 1120.640],
+  ["met5", 1986.200, 114.240],
+  ["met5", 1986.200, 1147.840],
+  ["met5", 1986.200, 1175.040],
+  ["met5", 1986.200, 11.900],
+  ["met5", 1986.200, 1202.240],
+  ["met5", 1986.200, 1229.440],
+  ["met5", 1986.200, 1256.640],
+  ["met5", 1986.200, 1283.840],
+  ["met5", 1986.200, 1311.040],
+  ["met5", 1986.200, 1338.240],
+  ["met5", 1986.200, 1365.440],
+  ["met5", 1986.200, 1392.640],
+  ["met5", 1986.200, 141.440],
+  ["met5", 1986.200, 1419.840],
+  ["met5", 1986.200, 1447.040],
+  ["met5", 1986.200, 1474.240],
+  ["met5", 1986.200, 1501.440],
+  ["met5", 1986.200, 1528.640],
+  ["met5", 1986.200, 1555.840],
+  ["met5", 1986.200, 1583.040],
+  ["met5", 1986.200, 1610.240],
+  ["met5", 1986.200, 1637.440],
+  ["met5", 1986.200, 1664.640],
+  ["met5", 1986.200, 168.640],
+  ["met5", 1986.200, 1691.840],
+  ["met5", 1986.200, 1719.040],
+  ["met5", 1986.200, 1746.240],
+  ["met5", 1986.200, 1773.440],
+  ["met5", 1986.200, 1800.640],
+  ["met5", 1986.200, 1827.840],
+  ["met5", 1986.200, 1855.040],
+  ["met5", 1986.200, 1882.240],
+  ["met5", 1986.200, 1909.440],
+  ["met5", 1986.200, 1936.640],
+  ["met5", 1986.200, 195.840],
+  ["met5", 1986.200, 1963.840],
+  ["met5", 1986.200, 1991.040],
+  ["met5", 1986.200, 2018.240],
+  ["met5", 1986.200, 2045.440],
+  ["met5", 1986.200, 2072.640],
+  ["met5", 1986.200, 2099.840],
+  ["met5", 1986.200, 2127.040],
+  ["met5", 1986.200, 2154.240],
+  ["met5", 1986.200, 2181.440],
+  ["met5", 1986.200, 223.040],
+  ["met5", 1986.200, 250.240],
+  ["met5", 1986.200, 277.440],
+  ["met5", 1986.200, 304.640],
+  ["met5", 1986.200, 32.640],
+  ["met5", 1986.200, 331.840],
+  ["met5", 1986.200, 359.040],
+  ["met5", 1986.200, 386.240],
+  ["met5", 1986.200, 413.440],
+  ["met5", 1986.200, 440.640],
+  ["met5", 1986.200, 467.840],
+  ["met5", 1986.200, 495.040],
+  ["met5", 1986.200, 522.240],
+  ["met5", 1986.200, 549.440],
+  ["met5", 1986.200, 576.640],
+  ["met5", 1986.200, 59.840],
+  ["met5", 1986.200, 603.840],
+  ["met5", 1986.200, 631.040],
+  ["met5", 1986.200, 658.240],
+  ["met5", 1986.200, 685.440],
+  ["met5", 1986.200, 712.640],
+  ["met5", 1986.200, 739.840],
+  ["met5", 1986.200, 767.040],
+  ["met5", 1986.200, 794.240],
+  ["met5", 1986.200, 821.440],
+  ["met5", 1986.200, 848.640],
+  ["met5", 1986.200, 87.040],
+  ["met5", 1986.200, 875.840],
+  ["met5", 1986.200, 903.040],
+  ["met5", 1986.200, 930.240],
+  ["met5", 1986.200, 957.440],
+  ["met5", 1986.200, 984.640],
 ]
 sources.VSS = [
-  ["met4", 1006.250, 2194.040],
+  ["met4", 1006.250, 2180.440],
   ["met4", 1006.250, 6.440],
-  ["met4", 1060.530, 2194.040],
+  ["met4", 1060.530, 2180.440],
   ["met4", 1060.530, 6.440],
-  ["met4", 1114.810, 2194.040],
+  ["met4", 1114.810, 2180.440],
   ["met4", 1114.810, 6.440],
-  ["met4", 1169.090, 2194.040],
+  ["met4", 1169.090, 2180.440],
   ["met4", 1169.090, 6.440],
-  ["met4", 1223.370, 2194.040],
+  ["met4", 1223.370, 2180.440],
   ["met4", 1223.370, 6.440],
-  ["met4", 1277.650, 2194.040],
+  ["met4", 1277.650, 2180.440],
   ["met4", 1277.650, 6.440],
-  ["met4", 1331.930, 2194.040],
+  ["met4", 1331.930, 2180.440],
   ["met4", 1331.930, 6.440],
-  ["met4", 137.770, 2194.040],
+  ["met4", 137.770, 2180.440],
   ["met4", 137.770, 6.440],
-  ["met4", 1386.210, 2194.040],
+  ["met4", 1386.210, 2180.440],
   ["met4", 1386.210, 6.440],
-  ["met4", 1440.490, 2194.040],
+  ["met4", 1440.490, 2180.440],
   ["met4", 1440.490, 6.440],
-  ["met4", 1494.770, 2194.040],
+  ["met4", 1494.770, 2180.440],
   ["met4", 1494.770, 6.440],
-  ["met4", 1549.050, 2194.040],
+  ["met4", 1549.050, 2180.440],
   ["met4", 1549.050, 6.440],
-  ["met4", 1603.330, 2194.040],
+  ["met4", 1603.330, 2180.440],
   ["met4", 1603.330, 6.440],
-  ["met4", 1657.610, 2194.040],
+  ["met4", 1657.610, 2180.440],
   ["met4", 1657.610, 6.440],
-  ["met4", 1711.890, 2194.040],
+  ["met4", 1711.890, 2180.440],
   ["met4", 1711.890, 6.440],
-  ["met4", 1766.170, 2194.040],
+  ["met4", 1766.170, 2180.440],
   ["met4", 1766.170, 6.440],
-  ["met4", 1820.450, 2194.040],
+  ["met4", 1820.450, 2180.440],
   ["met4", 1820.450, 6.440],
-  ["met4", 1874.730, 2194.040],
+  ["met4", 1874.730, 2180.440],
   ["met4", 1874.730, 6.440],
-  ["met4", 192.050, 2194.040],
+  ["met4", 192.050, 2180.440],
   ["met4", 192.050, 6.440],
-  ["met4", 1929.010, 2194.040],
+  ["met4", 1929.010, 2180.440],
   ["met4", 1929.010, 6.440],
-  ["met4", 1983.290, 2194.040],
+  ["met4", 1983.290, 2180.440],
   ["met4", 1983.290, 6.440],
-  ["met4", 246.330, 2194.040],
+  ["met4", 246.330, 2180.440],
   ["met4", 246.330, 6.440],
-  ["met4", 29.210, 2194.040],
+  ["met4", 29.210, 2180.440],
   ["met4", 29.210, 6.440],
-  ["met4", 300.610, 2194.040],
+  ["met4", 300.610, 2180.440],
   ["met4", 300.610, 6.440],
-  ["met4", 354.890, 2194.040],
+  ["met4", 354.890, 2180.440],
   ["met4", 354.890, 6.440],
-  ["met4", 409.170, 2194.040],
+  ["met4", 409.170, 2180.440],
   ["met4", 409.170, 6.440],
-  ["met4", 463.450, 2194.040],
+  ["met4", 463.450, 2180.440],
   ["met4", 463.450, 6.440],
-  ["met4", 517.730, 2194.040],
+  ["met4", 517.730, 2180.440],
   ["met4", 517.730, 6.440],
-  ["met4", 572.010, 2194.040],
+  ["met4", 572.010, 2180.440],
   ["met4", 572.010, 6.440],
-  ["met4", 626.290, 2194.040],
+  ["met4", 626.290, 2180.440],
   ["met4", 626.290, 6.440],
-  ["met4", 680.570, 2194.040],
+  ["met4", 680.570, 2180.440],
   ["met4", 680.570, 6.440],
-  ["met4", 734.850, 2194.040],
+  ["met4", 734.850, 2180.440],
   ["met4", 734.850, 6.440],
-  ["met4", 789.130, 2194.040],
+  ["met4", 789.130, 2180.440],
   ["met4", 789.130, 6.440],
-  ["met4", 83.490, 2194.040],
+  ["met4", 83.490, 2180.440],
   ["met4", 83.490, 6.440],
-  ["met4", 843.410, 2194.040],
+  ["met4", 843.410, 2180.440],
   ["met4", 843.410, 6.440],
-  ["met4", 897.690, 2194.040],
+  ["met4", 897.690, 2180.440],
   ["met4", 897.690, 6.440],
-  ["met4", 951.970, 2194.040],
+  ["met4", 951.970, 2180.440],
   ["met4", 951.970, 6.440],
   ["met5", 16.640, 100.640],
   ["met5", 16.640, 1025.440],
@@ -466,7 +472,6 @@ sources.VSS = [
   ["met5", 16.640, 2113.440],
   ["met5", 16.640, 2140.640],
   ["met5", 16.640, 2167.840],
-  ["met5", 16.640, 2195.040],
   ["met5", 16.640, 236.640],
   ["met5", 16.640, 263.840],
   ["met5", 16.640, 291.040],
@@ -498,87 +503,86 @@ sources.VSS = [
   ["met5", 16.640, 943.840],
   ["met5", 16.640, 971.040],
   ["met5", 16.640, 998.240],
-  ["met5", 1984.360, 100.640],
-  ["met5", 1984.360, 1025.440],
-  ["met5", 1984.360, 1052.640],
-  ["met5", 1984.360, 1079.840],
-  ["met5", 1984.360, 1107.040],
-  ["met5", 1984.360, 1134.240],
-  ["met5", 1984.360, 1161.440],
-  ["met5", 1984.360, 1188.640],
-  ["met5", 1984.360, 1215.840],
-  ["met5", 1984.360, 1243.040],
-  ["met5", 1984.360, 1270.240],
-  ["met5", 1984.360, 127.840],
-  ["met5", 1984.360, 1297.440],
-  ["met5", 1984.360, 1324.640],
-  ["met5", 1984.360, 1351.840],
-  ["met5", 1984.360, 1379.040],
-  ["met5", 1984.360, 1406.240],
-  ["met5", 1984.360, 1433.440],
-  ["met5", 1984.360, 1460.640],
-  ["met5", 1984.360, 1487.840],
-  ["met5", 1984.360, 1515.040],
-  ["met5", 1984.360, 1542.240],
-  ["met5", 1984.360, 155.040],
-  ["met5", 1984.360, 1569.440],
-  ["met5", 1984.360, 1596.640],
-  ["met5", 1984.360, 1623.840],
-  ["met5", 1984.360, 1651.040],
-  ["met5", 1984.360, 1678.240],
-  ["met5", 1984.360, 1705.440],
-  ["met5", 1984.360, 1732.640],
-  ["met5", 1984.360, 1759.840],
-  ["met5", 1984.360, 1787.040],
-  ["met5", 1984.360, 1814.240],
-  ["met5", 1984.360, 182.240],
-  ["met5", 1984.360, 1841.440],
-  ["met5", 1984.360, 1868.640],
-  ["met5", 1984.360, 1895.840],
-  ["met5", 1984.360, 19.040],
-  ["met5", 1984.360, 1923.040],
-  ["met5", 1984.360, 1950.240],
-  ["met5", 1984.360, 1977.440],
-  ["met5", 1984.360, 2004.640],
-  ["met5", 1984.360, 2031.840],
-  ["met5", 1984.360, 2059.040],
-  ["met5", 1984.360, 2086.240],
-  ["met5", 1984.360, 209.440],
-  ["met5", 1984.360, 2113.440],
-  ["met5", 1984.360, 2140.640],
-  ["met5", 1984.360, 2167.840],
-  ["met5", 1984.360, 2195.040],
-  ["met5", 1984.360, 236.640],
-  ["met5", 1984.360, 263.840],
-  ["met5", 1984.360, 291.040],
-  ["met5", 1984.360, 318.240],
-  ["met5", 1984.360, 345.440],
-  ["met5", 1984.360, 372.640],
-  ["met5", 1984.360, 399.840],
-  ["met5", 1984.360, 427.040],
-  ["met5", 1984.360, 454.240],
-  ["met5", 1984.360, 46.240],
-  ["met5", 1984.360, 481.440],
-  ["met5", 1984.360, 508.640],
-  ["met5", 1984.360, 535.840],
-  ["met5", 1984.360, 563.040],
-  ["met5", 1984.360, 590.240],
-  ["met5", 1984.360, 617.440],
-  ["met5", 1984.360, 644.640],
-  ["met5", 1984.360, 671.840],
-  ["met5", 1984.360, 699.040],
-  ["met5", 1984.360, 726.240],
-  ["met5", 1984.360, 73.440],
-  ["met5", 1984.360, 753.440],
-  ["met5", 1984.360, 780.640],
-  ["met5", 1984.360, 807.840],
-  ["met5", 1984.360, 835.040],
-  ["met5", 1984.360, 862.240],
-  ["met5", 1984.360, 889.440],
-  ["met5", 1984.360, 916.640],
-  ["met5", 1984.360, 943.840],
-  ["met5", 1984.360, 971.040],
-  ["met5", 1984.360, 998.240],
+  ["met5", 1986.200, 100.640],
+  ["met5", 1986.200, 1025.440],
+  ["met5", 1986.200, 1052.640],
+  ["met5", 1986.200, 1079.840],
+  ["met5", 1986.200, 1107.040],
+  ["met5", 1986.200, 1134.240],
+  ["met5", 1986.200, 1161.440],
+  ["met5", 1986.200, 1188.640],
+  ["met5", 1986.200, 1215.840],
+  ["met5", 1986.200, 1243.040],
+  ["met5", 1986.200, 1270.240],
+  ["met5", 1986.200, 127.840],
+  ["met5", 1986.200, 1297.440],
+  ["met5", 1986.200, 1324.640],
+  ["met5", 1986.200, 1351.840],
+  ["met5", 1986.200, 1379.040],
+  ["met5", 1986.200, 1406.240],
+  ["met5", 1986.200, 1433.440],
+  ["met5", 1986.200, 1460.640],
+  ["met5", 1986.200, 1487.840],
+  ["met5", 1986.200, 1515.040],
+  ["met5", 1986.200, 1542.240],
+  ["met5", 1986.200, 155.040],
+  ["met5", 1986.200, 1569.440],
+  ["met5", 1986.200, 1596.640],
+  ["met5", 1986.200, 1623.840],
+  ["met5", 1986.200, 1651.040],
+  ["met5", 1986.200, 1678.240],
+  ["met5", 1986.200, 1705.440],
+  ["met5", 1986.200, 1732.640],
+  ["met5", 1986.200, 1759.840],
+  ["met5", 1986.200, 1787.040],
+  ["met5", 1986.200, 1814.240],
+  ["met5", 1986.200, 182.240],
+  ["met5", 1986.200, 1841.440],
+  ["met5", 1986.200, 1868.640],
+  ["met5", 1986.200, 1895.840],
+  ["met5", 1986.200, 19.040],
+  ["met5", 1986.200, 1923.040],
+  ["met5", 1986.200, 1950.240],
+  ["met5", 1986.200, 1977.440],
+  ["met5", 1986.200, 2004.640],
+  ["met5", 1986.200, 2031.840],
+  ["met5", 1986.200, 2059.040],
+  ["met5", 1986.200, 2086.240],
+  ["met5", 1986.200, 209.440],
+  ["met5", 1986.200, 2113.440],
+  ["met5", 1986.200, 2140.640],
+  ["met5", 1986.200, 2167.840],
+  ["met5", 1986.200, 236.640],
+  ["met5", 1986.200, 263.840],
+  ["met5", 1986.200, 291.040],
+  ["met5", 1986.200, 318.240],
+  ["met5", 1986.200, 345.440],
+  ["met5", 1986.200, 372.640],
+  ["met5", 1986.200, 399.840],
+  ["met5", 1986.200, 427.040],
+  ["met5", 1986.200, 454.240],
+  ["met5", 1986.200, 46.240],
+  ["met5", 1986.200, 481.440],
+  ["met5", 1986.200, 508.640],
+  ["met5", 1986.200, 535.840],
+  ["met5", 1986.200, 563.040],
+  ["met5", 1986.200, 590.240],
+  ["met5", 1986.200, 617.440],
+  ["met5", 1986.200, 644.640],
+  ["met5", 1986.200, 671.840],
+  ["met5", 1986.200, 699.040],
+  ["met5", 1986.200, 726.240],
+  ["met5", 1986.200, 73.440],
+  ["met5", 1986.200, 753.440],
+  ["met5", 1986.200, 780.640],
+  ["met5", 1986.200, 807.840],
+  ["met5", 1986.200, 835.040],
+  ["met5", 1986.200, 862.240],
+  ["met5", 1986.200, 889.440],
+  ["met5", 1986.200, 916.640],
+  ["met5", 1986.200, 943.840],
+  ["met5", 1986.200, 971.040],
+  ["met5", 1986.200, 998.240],
 ]
 
 # Hand-off views, committed under views/ and written again by make handoff
