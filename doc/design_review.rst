@@ -303,26 +303,27 @@ are named by their ``+test`` value and vector cases by their name in
        longest run, and as vectors about 15 MB of hex
      - Medium
      - One run of its own sends 65,538 truncating crossings back to back
-       from the bench, with no vector file (1.3 s in the simulator)
-     - +test=trunc_count in the ECO's bench
+       from the bench, with no vector file (1.3 s in the simulator, about
+       1.5 s at 24 lanes)
+     - +test=trunc_count, in the top's bench since release 2.0
    * - E7
      - "A counted frame wins over a clearing write" cannot be seen at the
        ports: the edge at which the core takes a write is not specified, so
        a design in which the clear wins passes any port-only test
      - Medium
-     - Not fixed. The bench sweeps a clear over a train of truncated frames
-       and checks the range that the specification allows, which catches a
-       lost clear or a wrong count but not a clear that wins. No assertion
-       inside the core was added, so the rule rests on the RTL and on the
-       equivalence proof, and it is listed as open
-     - +test=trunc_count (the range only); README, "Status"
+     - Release 1.2 left it open. Since release 2.0 an assertion in the
+       register block checks that a frame counted at the edge that takes a
+       clearing write leaves a count of one, and the bench lands clears on
+       that edge (trains of back-to-back clears over truncated frames)
+     - +test=trunc_count, which reaches the case 13 times; ``make
+       e7-fault`` fails the assertion on a copy in which the clear wins
    * - E8
      - The Interface said that the first transfer served after a core reset
        reads ``TRUNC_COUNT`` as 0, which is false once a truncated frame has
        been counted, as early as 262.5 ns after the reset ends
      - Medium
      - Reworded: the count is 0 until the first truncated frame, no earlier
-       than 18 cycles after the first BCR
+       than 18 cycles after the first BCR (19 since release 2.0)
      - +test=trunc_count and +test=reset_core: every read that the slave
        serves from the first ``hclk`` edge after ``core_rst_n`` ends, before
        the first BCR, reads 0
@@ -341,3 +342,177 @@ are named by their ``+test`` value and vector cases by their name in
      - None
      - None needed
      - ``equiv`` and ``rtl`` of ``stc_top_eco1``
+
+Release 2.0 review
+------------------
+
+Rows D1 to D8 are those of a review of the release 2.0 plan, for 24 lanes
+and six memories, made from the requirements, the architecture and the plan
+with its change that registers every object as it arrives. The cases were
+worked against the first 2.0 layout and against the second, which is built
+with that change. Slacks are those of flat timing of the routed core with
+both levels extracted, at ss unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The budget rule keeps about 1 ns of the partition's own setup slack,
+       but the plan raises ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+       together to 8.5 ns and keeps ``obj_data`` at 10.5 ns. ``cfg_addr``
+       and ``cfg_write`` end at clock-gate enables, whose clock arrives
+       0.94 ns before the mean register arrival (1.18 against 2.12 ns), so
+       the partition of the second layout keeps 0.464 ns on ``cfg_addr``
+       and 0.846 ns on ``cfg_write``, not the "more than 4 ns" of the plan
+       (12.1 - 8.5 leaves 3.6 ns at most). The first 2.0 partition timed
+       against the new budgets ends at -0.208 ns from ``cfg_addr`` to
+       ``cfg_rdata``. With the arrival register the top needs only 1.94 ns
+       after ``obj_data`` (copy 0), yet the partition of the second layout
+       ends at -0.040 ns on ``obj_data[41]`` (-0.03 ns in its own finish
+       report), where the plan quotes +0.128 ns. ``cell_in`` keeps 0.755 ns
+     - High
+     - Fixed as proposed: ``cfg_wdata`` 8.5 ns, ``cfg_addr`` and
+       ``cfg_write`` 7.5 ns, ``obj_data`` 9.5 ns. The layout of the freeze
+       also raised ``tap_cells`` from 6.0 to 6.5 ns, once the partition
+       clock moved later (D3) and copy 3 kept only 0.454 ns of late margin
+     - Sign-off ``slack`` of ``stc_part`` and ``make partition-budgets``
+       on the layout of the RTL freeze (``runs/release-2.0-freeze.rst``)
+   * - D2
+     - The plan budgets only the late path of the compaction. The ranks of
+       the early halves also take a full cycle from the arrival register
+       (six nonempty flags per module, a running sum over the four modules
+       and a subtract), and in the second layout that path fails by
+       0.126 ns, from ``u_compaction.arrived[168]`` (x 898, y 985 um, by
+       copy 1) to ``early_through[3][4]`` (x 1,878, y 1,594 um, in the
+       strip east of row A). Two more endpoints fail (-0.087 and
+       -0.002 ns). The path holds 1.42 ns of slew buffers over about
+       1.6 mm, three ripple carries of 0.77 to 0.92 ns, and 0.37 ns of clock
+       skew (launch 4.179 ns, capture 3.747 ns). The late path, planned at
+       8.2 ns with 2.2 ns to spare, keeps 0.326 ns
+     - High
+     - Fixed in the RTL: each object's nonempty count within its module
+       and each module's count are formed ahead of the arrival register
+       and registered with it (and stored with the late halves), so both
+       the early ranks and the late path start from counts. Holding the
+       arrival registers in a block beside the slot registers was tried
+       and overflowed global routing (19,000 tracks), so no register is
+       held. The same layout then met setup by 0.254 ns
+     - ``make flat-timing`` on the layout of the freeze; the top's bench on
+       the new RTL, and a random comparison of 200,000 cycles between the
+       old compaction and the new one a cycle later (no difference, and
+       92,225 cycles differ with a planted error in the module counts)
+   * - D3
+     - The plan holds the skew only by the tree's bound of 0.3 ns, with the
+       partition pins balanced by their timing view. The tree builder
+       reports 105 and 108 ps, but flat timing gives 0.736 ns in the first
+       2.0 layout and 0.703 ns in the second, both over the specification's
+       0.7 ns. In both the partitions' registers arrive early (mean 3.74 ns)
+       against the top's (mean 4.06 and 4.11 ns), whose own registers spread
+       over 0.53 and 0.39 ns. The plan records the miss of the first layout
+       and names no fix
+     - Medium
+     - Fixed with the buffer pair: two buffers of the tree's family ahead
+       of each partition clock pin, inserted after the tree and before
+       timing repair, add about 0.37 ns at ss. A tighter bound on the tree
+       (0.15 ns) and a tree built at the slow corner alone were tried
+       first and made the skew worse (0.76 and 1.02 ns), and the router's
+       own tree repair on the routed top could not lower it (0.686 ns
+       before and after)
+     - ``make clock-insertion`` on the layout of the freeze: 0.504 ns at
+       ss in a layout with this fix
+   * - D4
+     - The plan moves the frame to *T* + 11 and *T* + 12 and names only the
+       Interface. The reference model and the case generator still place
+       the frame at *T* + 10, so do the vector cases, the testbench fails
+       any latency other than 10 in two checks, its runs of full and
+       patterned crossings expect the frame 18 cycles after the BCR, and
+       the Interface section "Resets" still lets the first truncated frame
+       leave 18 cycles after the first BCR, where it is now 19. With the
+       new compaction and the testbench of that time, ``+test=directed`` fails every case with
+       170,665 errors (``slot_first`` one cycle late in every frame), where
+       the old compaction passes
+     - Medium
+     - Fixed as proposed, after the review: the model, vectors and
+       testbench follow the new frame, and "Resets" gives 19 cycles
+     - ``+test=directed``, ``+test=phase``, ``+test=trunc_count``, and
+       ``bench_latency_cycles`` at 11
+   * - D5
+     - The plan sizes the south band at its centre line (about 770 nets
+       against 836 tracks), but the compaction's 1,152 early and late
+       registers and its ranks lie at x 1,033 to 1,977 um and up to y
+       1,656 um beside row A, so the busiest cut is near x = 1,500 um.
+       There 995 routed nets cross the band in the first 2.0 layout (836
+       tracks by the plan's count) and 1,010 in the second (802 tracks in
+       its 321 um band), with 532 of them on met1 over the cell rows, where
+       the plan counts a quarter. Global routing ends about 5,400 tracks
+       over capacity in the second layout. Sign-off of the first layout
+       finds 14 mcon length violations (``ct.1_b``) in the band at x 671 to
+       720 um and 110 pins over the 0.75 ns slew limit (up to 1.88 ns),
+       where the plan states that routing ends without a violation. The
+       second layout has 19 pins over the slew limit, up to 1.28 ns on the
+       scan link of ``early_rank[2][4][5]`` in the strip east of row A
+     - Medium
+     - Partly fixed. Slew and load are repaired again after the antenna and
+       hold repairs of global routing, which took the slew misses from 110
+       to 3 pins in the next layout. Holding the compaction's registers
+       overflowed global routing (see D2), and the band was not grown, so
+       the overflow stays open for closure. Detailed routing ends without
+       a violation
+     - Global routing overflow, sign-off ``drc`` and ``electrical`` of
+       ``stc_top`` on the layout of the freeze; open in ``signoff/pending``
+       where it fails
+   * - D6
+     - With the arrival register the top has 5,263 registers, 5,177 of
+       them on ``core_clk``, so chains 8 and 9 hold 2,589 and 2,588 flops in
+       the second layout, against the plan's 2,300. One load takes 2,589 x
+       40 ns = 103.6 us, not 92 us, and the top's chains are 52% longer
+       than the partitions' (1,698), so they alone set the shift time. The
+       synthesis table, the tree's sink count and the scan section still
+       give 4,685 and 4,599 registers
+     - Low
+     - Not fixed. The specification sets no test time, and a third chain
+       changes the top's ports, so the chains stay at two of 2,673 flops
+       and the plan gives the figures of the arrival register. A third
+       chain is left for a later release
+     - ``make scan-shift`` on the routed netlists, with the chain lengths
+       in its log
+   * - D7
+     - No fault in the memories, the update or the latency. The six macros
+       stand as planned in both layouts (gaps of 150 um, 115 um beside the
+       field, 62.18 um channel and north band, every ``dout1`` facing the
+       channel), and ``dout1`` meets its capture flop with 4.72 ns (first)
+       and 4.90 ns (second) of setup slack, with the 10% derate on the
+       macro's clock to output. Each group is read at edge *t* + 2 and
+       written at *t* + 5, when the read is of the other beat. The pointer
+       advances at the edge that ends beat 1 and is added to the next
+       crossing's pointer when the class repeats, so a word returns after
+       eight crossings of its class, at least 16 cycles. After a phase move
+       the last write (beat *c* - 2, edge *c* + 3) comes seven edges before
+       the first new read (beat *c* + 8, edge *c* + 10). The last object
+       reaches the pins in cycle *T* + 12, 11 cycles after the last beat,
+       which is the limit, with no cycle to spare
+     - None
+     - None needed
+     - ``r1_short_class``, ``r8_phase_move``, ``make flat-timing`` and
+       ``bench_latency_cycles``
+   * - D8
+     - No fault in the static drop or the cell limits. The top's worst drop
+       is 2.95 mV (0.164%) at the middle macro of row A, 985 um from the
+       nearest met5 feed, with the partitions at 0 mW. At the plan's 25 mW
+       a partition, a met5 strap over the partitions carries about 1.6 mA
+       along 1,970 um at 8.9 mOhm per um, fed at both ends, which adds
+       about 3.6 mV, so the top stays near 0.4% against its 2%. Synthesis
+       gives 23,588 cells for the partition and 20,475 for the top (20,907
+       with the arrival register), against the limits of 48,000 and
+       42,000. The core places about 154,000 cells, twice the
+       specification's estimate, as the plan states
+     - None
+     - None needed
+     - Sign-off ``ir`` of ``stc_top`` once the partition's workload gives
+       its power, and ``size`` at both levels

@@ -1,6 +1,14 @@
 Integration notes
 =================
 
+These notes describe the hand-off of release 1.2, the last release at
+16 lanes. Release 2.0 builds 24 lanes with six SRAM macros on a larger die
+(2,003 x 2,187 um at its RTL freeze) and moves the output frame one cycle
+later (Interface, "Output frames"). Its hand-off follows its closure, and
+these notes are brought to it then. Until that, every figure below is
+release 1.2's, and the committed views in ``views/`` are rewritten from the
+2.0 layouts by ``make views``.
+
 Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,694 x
 2,035 um (3.45 mm2) in sky130hd. It contains four copies of the hardened
 partition ``stc_part`` and four SRAM macros, routes on met1 to met5 and has

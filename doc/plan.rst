@@ -8,52 +8,78 @@ builds super-trigger-cell objects with centroids and sends the first eight
 nonempty ones to six output links. The core runs on ``core_clk`` at 80 MHz,
 two cycles per crossing, and is configured over AHB-Lite on ``hclk`` at
 50 MHz. The top level ``stc_top`` holds four copies of the hardened
-partition ``stc_part``, one per module, four SRAM macros for the pileup
-table and about 16,000 cells of its own.
+partition ``stc_part``, one per module, six SRAM macros for the pileup
+table and the top's own logic.
 
-Ports, cycle timing, the object format and the registers are specified in
-the Interface document, which this plan cites by section.
+This is the plan of release 2.0, which builds 24 lanes with version 2 of
+the design (the one with ``TRUNC_COUNT``). Ports, cycle timing, the object
+format and the registers are specified in the Interface document, which
+this plan cites by section. A figure measured on a layout is that of the
+first 2.0 layout unless the text names another run, and a figure that no
+layout measures is a planning estimate (see "Measured and estimated
+figures").
 
 Lanes
 -----
 
 ``LANES`` is the number of trigger cells that a module sends per cycle,
 and it sets the size of almost everything else. Cells lie 8 to a row and
-super-cells are 2 x 2, so ``LANES`` must be a multiple of 8. The table was
-planned for at most six macros, which hold the 192 cells of 24 lanes, so
-the legal values are 16 and 24. The specification plans a partition
-of 16,000 cells, and we take the legal value whose partition comes nearest
-that figure. The first synthesis of the partition (12.5 ns at the slow
-corner, registers kept, no scan) measured the following.
+super-cells are 2 x 2, so ``LANES`` must be a multiple of 8. Six 256 x 32
+macros hold 192 cells x 16 classes x 16 bits, the table of 24 lanes, so 24
+is the largest legal value and 16 the only other one.
+
+Release 2.0 builds 24, the planned value. Releases 1.0 to 1.2 built 16,
+because their plan took the legal value whose partition came nearest the
+specification's estimate of 16,000 cells. Their first synthesis gave
+23,376 cells at 24 lanes and 16,373 at 16, and timing did not decide the
+choice (run record "Lane count from the first synthesis"). Most of the
+excess at 24 is adder speed-up for the 12.5 ns clock. 16 stays legal.
+Both levels still elaborate at 16, with four macros, and the reference
+model runs at it (``make lint-lanes``).
+
+The first 2.0 synthesis (12.5 ns at the slow corner, registers kept, no
+scan) measured the following, against the specification's estimates and
+the locked limits. The limits plan 32,000 cells for the partition and
+28,000 for the top, and a synthesis may come to at most 1.5 times that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20
+   :widths: 22 16 14 16 16 16
 
-   * - ``LANES``
+   * - Level
      - Cells
      - Registers
-     - Area (um2)
-   * - 24
-     - 23,376
+     - Estimate
+     - Planned in the limits
+     - Synthesis limit
+   * - ``stc_part``
+     - 23,588
      - 3,395
-     - 205,354
-   * - 16
-     - 16,373
-     - 2,323
-     - 141,359
+     - 16,000
+     - 32,000
+     - 48,000
+   * - ``stc_top``, own cells
+     - 20,475
+     - 4,685
+     - 14,000
+     - 28,000
+     - 42,000
 
-``LANES`` is therefore 16. A module has 32 cells in 4 rows of 8, and 8
-super-cells in 2 rows of 4. The pileup table holds 128 cells x 16 classes
-x 16 bits and fills four 256 x 32 macros exactly. Both levels still build
-at 24, with six macros, and the figures below are all for 16.
+Both levels lie 46 to 47% over the estimates and well inside the limits.
+The top's netlist holds 20,485 instances with the four partitions and the
+six macros. The partition's cells take 205,581 um2. Placement and repair
+add more. The routed partition holds 29,152 cells and the placed top
+33,312 of its own (37,434 when routed), so the core holds about 154,000
+placed cells against the specification's estimate of about 78,000.
 
 Data path
 ---------
 
-A partition serves one module and processes the input of each cycle. Beat
-0 of a crossing carries cell rows 0 and 1 and beat 1 rows 2 and 3. The
-partition pipeline is as follows.
+A partition serves one module and processes the input of each cycle. A
+module's 48 cells form a grid 8 cells wide and 6 rows high. Beat 0 of a
+crossing carries cell rows 0 to 2 and beat 1 rows 3 to 5, 168 bits a beat.
+The 12 super-cells form a grid of 4 columns by 3 rows, and super-cells 4 to
+7 take their south cells from beat 0 and their north cells from beat 1.
 
 .. list-table::
    :header-rows: 1
@@ -66,23 +92,30 @@ partition pipeline is as follows.
      - Registers the beat as it arrives, and nothing else
      - 1, by the south edge
    * - Decompress and subtract
-     - Expands each 7-bit code to 19 bits and subtracts the weighted
+     - Expands each of the 24 codes to 19 bits and subtracts its weighted
        density, clamped at zero. The four products of density and weight
        are formed once per crossing, before beat 0 arrives
      - 1
    * - Super-cell sums
-     - Energy and x and y moments of the 8 super-cells, once both beats
-       are in
+     - Holds beat 0 for a cycle. With beat 1 it forms the energy and the x
+       and y moments of the 12 super-cells, their cold flags and the
+       merge shapes of positions 0 to 5
      - 1
    * - Cold merge
-     - Pairs cold super-cells east first, then north, and assigns the
-       footprint code
+     - Adds each pair's neighbour in, six positions per cycle, and finds
+       the whole-cell part of each centroid. Positions 6 to 11 follow a
+       cycle later, with shapes from the registered cold flags
      - 1
    * - Divider
-     - Centroids floor(8X/E) and floor(8Y/E) for four objects per cycle.
-       The first four objects of a crossing lead the last four by one
-       cycle
+     - The half-cell bit in the first stage. The quarter and eighth bits,
+       the energy code and the footprint code in the second. Six objects
+       per cycle, positions 0 to 5 one cycle ahead of 6 to 11
      - 2, the second is the output register by the north edge
+
+Beside the pipeline, the tap register copies the lane half that
+``tap_sel`` names from the input register to ``tap_cells`` (84 bits), and
+the configuration registers hold the weights, the cold threshold and the
+three ``WSEL`` words.
 
 The top does the work that needs all four modules or the memories.
 
@@ -99,28 +132,31 @@ The top does the work that needs all four modules or the memories.
        next crossing to one of 16 classes
    * - Tap select
      - South band, centre
-     - Picks the 56 tap bits of the module and lane half that the class
-       pointer names
+     - Picks the 84 tap bits of the module that the class pointer names,
+       out of 4 x 84. The partitions have already picked the lane half
    * - Median update
-     - Channel between the macro rows
-     - Reads 8 estimates on port 1, steps each towards its cell energy
-       and writes them back on port 0, in four slices of two cells, one
-       per macro
+     - Channel between the macro rows, one slice beside each macro
+     - Reads the group's 12 estimates on port 1, two per macro, steps
+       each towards its cell energy and writes them back on port 0. Six
+       slices of two cells
    * - Running sums and density
      - South band, centre
-     - Keeps 64 sums of 24 bits (4 modules by 16 classes). The density of
-       each module is the sum of the next crossing's class divided by 32,
-       which is a shift by five bits and a clamp
+     - Keeps 64 sums of 24 bits (4 modules by 16 classes), which take the
+       sum of the six slices' differences. The density of each module is
+       the sum of the next crossing's class divided by 48, that is a
+       shift by four bits and a division by three over two cycles,
+       clamped at 65535
    * - Compaction
-     - South band, centre
-     - Keeps the first eight nonempty objects of 32 and sets the
-       truncation flag
+     - South band, at the middle of the object pins
+     - Keeps the first eight nonempty objects of 48, four slots per
+       cycle, and sets the truncation flag
    * - Output and fast-command registers
      - North band
      - Drive the slots four at a time and sample ``fast_cmd``
    * - Register block
-     - South band, east
-     - Configuration and status in the core domain
+     - South band
+     - Configuration and status in the core domain, ``TRUNC_COUNT``
+       included
    * - AHB-Lite slave
      - South band, east end
      - ``hclk`` domain, reaches the register block through a four-phase
@@ -129,19 +165,60 @@ The top does the work that needs all four modules or the memories.
 Memories
 ~~~~~~~~
 
-The pileup table lives in four ``sky130_sram_1kbyte_1rw1r_32x256_8``
-macros, laid out as in the Interface section "Pileup table layout". Each
-macro does one read on port 1 and one write on port 0 per cycle. The
-read and the write of one cycle always address different words, and a word
-is read again only after eight crossings of its class, at least 16 cycles
-later, so the update needs no bypass. A BCR that moves the phase could
-repeat a beat and break this argument, which is why it suppresses the
-updates in flight.
+The pileup table lives in six ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros, laid out as in the Interface section "Pileup table layout". Word
+{class, pointer, beat} of memory *j* holds lanes 12h + 2j and 12h + 2j + 1
+of beat *b* of module *m*, where the pointer is {m, h}. A group is the 12
+lanes of one lane half of one beat, so it spreads over all six macros, two
+cells in each, and for an update the six macros read and write the same
+address. Together they update 12 cells per cycle.
+
+For a beat at the module pins in cycle *t*, the update runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - *t*
+     - Beat *b* is at the module pins, and the partitions take
+       ``tap_sel``, the pointer's lane half, with it. The read address
+       {class, pointer, b} is formed
+   * - *t* + 1
+     - Read address register. Every macro takes it on port 1 at the edge
+       that ends the cycle
+   * - *t* + 2
+     - Read data leave the macros after the falling edge. The partitions'
+       ``tap_cells`` hold the beat's lane half
+   * - *t* + 3
+     - The 192 read-data registers and the tap register hold the group.
+       Each slice steps its two estimates
+   * - *t* + 4
+     - Write data, write address and the two-cell differences are
+       registered. Every macro takes the write on port 0 at the edge that
+       ends the cycle. The six differences are summed, and the running sum
+       of the group's module and class is selected
+   * - *t* + 5
+     - The running sum adds the group's difference and is written back at
+       the edge that ends the cycle
+
+A macro thus reads the group of cycle *t* at edge *t* + 2 and writes it at
+edge *t* + 5. At edge *t* + 5 it also reads the group of cycle *t* + 3,
+which belongs to the other beat, so the read and the write of one edge
+always address different words. A word is read again only after eight
+crossings of its class, at least 16 cycles later, so the update needs no
+bypass. A BCR that moves the phase could break the alternation of beats,
+which is why it suppresses the updates in flight (Interface, "Fast command
+and the beat phase"). Both beats of a crossing hit the same running sum in
+consecutive cycles, and the second takes the first's result directly (see
+"Running-sum loop").
 
 The macros give read data after the falling edge of the clock. We register
 ``dout1`` in the same cycle with flops placed along the macro's ``dout1``
-edge, 128 of them in all, and the update arithmetic gets the whole of the
-following cycle.
+edge, 6 x 32 = 192 of them, and the update arithmetic gets the whole of the
+following cycle. The hardware clear writes one word of all six macros
+per cycle, 256 cycles in all.
 
 Latency
 ~~~~~~~
@@ -172,152 +249,122 @@ module pins. With beat 0 in cycle *T* (Interface numbering) that is cycle
      - Partition
    * - 3
      - *T* + 4
-     - Super-cell sums
+     - Super-cell sums, shapes of positions 0 to 5
      - Partition
    * - 4
      - *T* + 5
-     - Cold merge
+     - Cold merge, positions 0 to 5
      - Partition
    * - 5
      - *T* + 6
-     - Divider, first stage
+     - Divider, first stage, positions 0 to 5
      - Partition
    * - 6
      - *T* + 7
-     - Divider output register, positions 0 to 3
+     - Divider output register, positions 0 to 5
      - Partition, north edge
    * - 7
      - *T* + 8
-     - Positions 4 to 7 at the partition output
-     - Partition, north edge
+     - Positions 6 to 11 at the partition output. The top's arrival
+       register takes positions 0 to 5 of every module
+     - Partition, north edge, and top, south band
    * - 8
      - *T* + 9
-     - Compaction register, eight slots
+     - Arrival register holds positions 6 to 11. The compaction registers
+       positions 0 to 5 with their ranks, and selects slots 0 to 3
      - Top, south band
    * - 9
      - *T* + 10
-     - Output register, slots 0 to 3
-     - Top, north band
+     - Compaction register, slots 0 to 3. Slots 4 to 7 are selected
+     - Top, south band
    * - 10
      - *T* + 11
+     - Output register, slots 0 to 3. Compaction register, slots 4 to 7
+     - Top, north band
+   * - 11
+     - *T* + 12
      - Output register, slots 4 to 7
      - Top, north band
 
-The last object reaches the pins in cycle 10, one cycle inside the
-specification's limit of 11. We keep the spare cycle in reserve for a
-second compaction stage or a third divider stage, not both. Either one
-moves the output frame to *T* + 11, and a divider stage also moves the
-partition outputs by a cycle. Both are changes to the Interface, in the
-sections "Output frames" and "Partition stc_part".
+The last object reaches the pins in cycle 11, the specification's limit.
+At 16 lanes it came in cycle 10, and the plan kept the spare cycle for a
+second compaction stage or a third divider stage. At 24 lanes the first
+layout showed that the late objects could not cross from the partitions'
+pins through the compaction in one cycle with the port budgets' margins
+(see "Compaction" and "Port budgets"), so release 2.0 spends the spare
+cycle there: the top registers every object as it arrives, and the
+compaction runs a cycle later on registered data. The output frame moves
+to cycles *T* + 11 and *T* + 12 (Interface, "Output frames"), and the
+partition is unchanged. No cycle is left for a third divider stage.
 
 Floorplan
 ---------
 
-The data flow from the south edge to the north edge. The partitions take
-their inputs straight from the south pins, the top logic sits in a band
-directly north of them, and the output slots, the fast command, the tap
-energies, the update's differences and the SRAM addresses cross the macro
-field. This is the floorplan of release 1.1, which recovered area and
-power from that of release 1.0. The partition, its outline and its place
-in the top are unchanged. The figures in this section are measured on the
-routed layout.
+The data flow from the south edge to the north edge. The 672 module inputs
+run straight up into the partitions, the top logic sits in a band directly
+north of them, and the output slots, the tap energies, the update's
+differences and the SRAM addresses cross the macro field. Three macros of
+479.78 um stand side by side in each of two rows, so the field is almost as
+wide as the row of partitions.
 
 ::
 
    y (um)
-   2035 +-------------------------------------------------------+
-        | north band: output and fast-command registers, the    |
-        | write wiring of row B                                 |
-   1967 |       +------------+            +------------+        |
-        |       | SRAM2, MX  |   column   | SRAM3, R180|        |
-   1569 |       +------------+    gap     +------------+        |
-        |       channel: dout1 registers, update                |
-   1507 |       +------------+            +------------+        |
-        |       | SRAM0, R0  |            | SRAM1, MY  |        |
-   1110 |       +------------+            +------------+        |
-        | south band: compaction with its slot registers at the | AHB
-        | middle of the object pins, taps, running sums,        | pins
-        | density, register block and AHB slave                 |
-    786 | +----------+ +----------+ +----------+ +----------+   |
-        | |    P0    | |    P1    | |    P2    | |    P3    |   |
-     22 | +----------+ +----------+ +----------+ +----------+   |
-      0 +-------------------------------------------------------+
-           mod0_cells   mod1_cells  core_clk mod2_cells  mod3_cells
+   2201 +-------------------------------------------------------------+
+        | north band: output and fast-command registers, the write    |
+        | wiring of row B                                             |
+   2133 |    +------------+     +------------+     +------------+     |
+        |    |  SRAM3 MX  | gap |  SRAM4 MX  | gap | SRAM5 R180 |     |
+   1735 |    +------------+     +------------+     +------------+     |
+        |    channel: dout1 registers and update slices               |
+   1673 |    +------------+     +------------+     +------------+     |
+        |    |  SRAM0 R0  | gap |  SRAM1 R0  | gap |  SRAM2 MY  |     |
+   1276 |    +------------+     +------------+     +------------+     | AHB
+        | south band: compaction at the middle of the object pins,    | pins
+        | tap select, running sums, density, register block, and the  |
+        | AHB slave at the east end                                   |
+    941 | +------------+ +------------+ +------------+ +------------+ |
+        | |     P0     | |     P1     | |     P2     | |     P3     | |
+     22 | +------------+ +------------+ +------------+ +------------+ |
+      0 +-------------------------------------------------------------+
+           mod0_cells     mod1_cells  core_clk  mod2_cells     mod3_cells
 
-What release 1.0 showed
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The routed top of release 1.0 held 27,851 placed cells for 16,132
-synthesised ones, in a die of 1,694 x 2,189 um. Placement and its repairs
-added about 9,900 cells, and about 8,600 of them exist because of wire
-length: placed and repaired again with ideal wires, the same netlist gains
-only 1,200 to 1,400 cells and meets setup by 1.6 ns
-(``runs/top_repair_causes.rst``). The wires were long because every large
-unit covered 3 to 7.5 times the area that its cells need at 60%
-utilisation, pulled apart by anchors across the die:
-
-- The update wrapped around all four SRAMs. Its read data leave on the
-  channel edge of each macro and its write data enter on the far edge,
-  397.5 um away, and its control registers sat in the west strip, 700 um
-  from the east column.
-- The running sums and the density sat in the west strip, while their data
-  come from the partitions' north edges and from the register block at the
-  east end of the band.
-- The compaction's 96 slot registers sat in the east strip, about 1.2 mm
-  from the objects of copy 0, which therefore kept the least late margin
-  of any port.
-
-A placement density of 0.30 spread all of this over the 1.67 mm2 of free
-core, which the top's cells filled to 16%. The die carried 25.70 um of
-alignment reserve that no row used, and the south band's 320 um had been
-set by an early count of 900 nets across its centre, where the routed
-layout has 580.
-
-Of the top's own 15.95 mW on the workload, 7.1 mW go into the clock pins of
-its registers and 6.7 mW into the clock tree. The 384 bunch-range bits of
-the register block took 1.46 mW of it, although they change only when the
-register block writes them. Since release 1.1 each of the 16 ranges is
-clocked through a gate that its own write opens (Interface unchanged,
-proved equal to the RTL of freeze by ``make top-eq``).
+Reset and test pins are on the west edge, facing the south band.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition was sized from its synthesised netlist at the
+The partition is sized from its synthesised netlist at the
 specification's 50% starting utilisation, with a core twice as tall as it
-is wide. At RTL freeze the synthesis at 16 lanes gave 16,316 cells, 2,323
-of them registers, with 141,846 um2 of cell area.
+is wide, in whole sites (0.46 um) and rows (2.72 um).
 
 ::
 
-   core area    = 141,846 / 0.50                = 283,692 um2
-   1:2 shape    = w x 2w                         ->  w = 376.6 um
-   width        = 819 sites                      = 376.74 um
-   height       = 2 x 376.74 = 753.48, 277 rows  = 753.44 um
-   utilisation  = 141,846 / (376.74 x 753.44)    = 50.0%
-   block        = core + 10 sites, 2 rows each side = 385.94 x 764.32 um
+   cells        = 205,581 um2 (first 2.0 synthesis)
+   core area    = 205,581 / 0.50                  = 411,162 um2
+   1:2 shape    = w x 2w                          ->  w = 453.4 um
+   width        = 986 sites, rounded up           = 453.56 um
+   height       = 2 x 453.56 = 907.12, 334 rows   = 908.48 um
+   utilisation  = 205,581 / (453.56 x 908.48)     = 49.9%
+   block        = core + 10 sites, 2 rows each side = 462.76 x 919.36 um
 
-The height is the last whole row under twice the width. At RTL freeze we
-rounded it up instead, to 278 rows (756.16 um) and a block of 385.94 x
-767.04 um, and the partition's goal on ``die_area_um2`` in the locked
-limits was taken from that block in whole square microns, 296,031 um2.
-The block itself is 296,031.42 um2, 0.42 um2 over the goal, so sign-off
-failed it and the core gave up its top row. The block is now 294,982 um2.
+The floorplan prints ``Outline: cells 205581 um2, core 453.56 x 908.48 um
+(986 sites, 334 rows), die 462.76 x 919.36 um, utilisation 49.9%``. The
+margin is whole sites and rows, so the top can place the partition on its
+own rows. Scan is left out of the sizing. After the floorplan the layout
+swaps each of the 3,395 registers for its scan twin, which is 6.26 um2
+larger at every drive strength and adds about 21,250 um2. That swap, the
+tap cells, the clock tree and the repairs bring the routed partition to
+29,152 cells with 263,936 um2 of cell area, 65.7% of its core with the tap
+cells.
 
-The margin is whole sites and rows, so the top can place the partition on
-its own rows. Scan is left out of the sizing. After the floorplan the
-layout swaps each of the 2,323 registers for its scan twin, which is
-6.26 um2 larger at every drive strength and adds 14,542 um2 in all. That
-swap, the tap cells and the repairs in placement bring the core to about
-64% when placed. The routed partition holds 20,094 cells and fills 64.4%
-of its core with 178,019 um2 of cells and about 4,710 um2 of tap cells.
-
-Until RTL freeze the outline followed each synthesis, and a few hundred
-um2 more of cells could add a site or a row to it and move the top's die
-with it. At freeze we fixed it at 819 sites and 278 rows, and it has
-since lost the one row described above. The synthesis with the final port
-budgets fills 49.8% of the 277-row core (141,304 um2), and the floorplan
-stops the flow if the cells would fill more than 51% of the core.
+Until the RTL freeze of release 2.0 the outline follows each synthesis, so
+a few hundred um2 more of cells can add a site or a row and move the top's
+die with it. At freeze we fix the sites and rows, and the partition's
+die-area goal in the locked limits is the area of the block as the flow
+builds it, rounded up. At the RTL freeze of the 16-lane design the goal was
+rounded down to whole square microns, 0.42 um2 under the block, and the
+core had to give up a row to meet it.
 
 Die
 ~~~
@@ -327,17 +374,18 @@ of at most 40 um, and the widest on the site grid is 39.56 um (86 sites).
 
 ::
 
-   row of partitions = 4 x 385.94 + 3 x 39.56  = 1,662.44 um
+   row of partitions = 4 x 462.76 + 3 x 39.56  = 1,969.72 um
    side margins      = 2 x 15.64 (34 sites)    =    31.28 um
-   die width         = 1,693.72, rounded up    =  1,694    um
+   die width         = 2,001.00, rounded up    =  2,001    um
+   macro field       = 3 x 479.78 + 2 x 150    =  1,739.34 um
+   free beside it    = (1,969.72 - 1,739.34) / 2 = 115.2 um each side
 
-The side margins take the east and west pins and the strap ends. The macro
-field is 2 x 479.78 + 150 = 1,109.56 um wide and leaves about 276.5 um of
-the core free on either side of it.
+The side margins take the east and west pins and the strap ends. On the
+site grid the field leaves exactly 115.00 um of core on either side.
 
 The height is the stack from the south edge. Each SRAM row is moved north
 by up to six placement rows to put its write edge about 0.8 um into a
-global-routing cell (see "Placement and orientation"). The die script
+global-routing cell, which is 6.9 um (15 met2 tracks) high. The die script
 computes these moves itself, so the die carries no unused reserve. Every
 macro keeps at least 60 um to the next macro or the core edge.
 
@@ -348,7 +396,7 @@ macro keeps at least 60 um to the next macro or the core edge.
    * - Band, south to north
      - Height (um)
      - Top edge (um)
-     - Release 1.0 (um)
+     - Release 1.1 (um)
    * - South margin, 2 rows
      - 5.44
      - 5.44
@@ -358,162 +406,46 @@ macro keeps at least 60 um to the next macro or the core edge.
      - 21.76
      - 16.32
    * - Partitions
+     - 919.36
+     - 941.12
      - 764.32
-     - 786.08
-     - 764.32
-   * - South band, 260 um, 60 um below row A and 3.68 um of alignment
+   * - South band, 260 um, 60 um below row A and 14.56 um of alignment
+     - 334.56
+     - 1,275.68
      - 323.68
-     - 1,109.76
-     - 386.24
    * - SRAM row A
      - 397.50
-     - 1,507.26
+     - 1,673.18
      - 397.50
    * - Channel between the rows, 60 um and 2.18 um of alignment
      - 62.18
-     - 1,569.44
-     - 102.98
+     - 1,735.36
+     - 62.18
    * - SRAM row B
      - 397.50
-     - 1,966.94
+     - 2,132.86
      - 397.50
    * - North band, 60 um and rounding to whole rows
      - 62.18
-     - 2,029.12
-     - 105.70
+     - 2,195.04
+     - 62.18
    * - North margin, 2 rows and rounding to whole microns
+     - 5.96
+     - 2,201.00
      - 5.88
-     - 2,035.00
-     - 13.00
 
-The die is 1,694 x 2,035 um, which is 3,447,290 um2, 260,876 um2 (7.0%)
-less than in release 1.0 and under the goal of 3,450,000 um2. The four
-SRAMs take 0.76 mm2 of it. The floorplan prints ``Die: partitions 385.94 x
-764.32 um, 4 SRAMs 479.78 x 397.50 um, core 1662.44 x 2023.68 um, die 1694
-x 2035 um``. The goal leaves no room to grow any band: one more row of
-alignment in either SRAM row would put the die over it, which is why the
-channel and the north band stand at the 60 um that every macro needs.
+The floorplan prints ``Die: partitions 462.76 x 919.36 um, 6 SRAMs 479.78 x
+397.50 um, core 1969.72 x 2189.60 um, die 2001 x 2201 um``. The die is
+4,404,201 um2, of which the six SRAMs take 1.14 mm2 and the four partitions
+1.70 mm2.
 
-South band height
-~~~~~~~~~~~~~~~~~
-
-Horizontal wires that cross the centre line of the south band run on
-met1, met3 and met5 between the partitions' north edge and row A. Over
-323.68 um that is 952 met1, 476 met3 and 95 met5 tracks. Cell rows take
-most of met1, so we count met3 and met5 in full and a quarter of met1, 809
-tracks in all. The nets that must cross, with the compaction's slot
-registers at the middle of the object pins:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 64 16
-
-   * - Group
-     - Nets across
-   * - Objects of copies 0 and 1 on the way to the slot network, and the
-       counts of nonempty objects ahead of each copy
-     - about 220
-   * - Tap cells and density of the copies on the far side from the tap
-       select and the density
-     - about 150
-   * - Configuration writes and read-back between the register block and
-       the far copies (``cfg_rdata`` is 32 bits a copy)
-     - about 110
-   * - Cell energies to the far update slices and their differences back
-       to the running sums
-     - about 45
-   * - Reset, scan enable and chain links, beat and class fan-out, row A's
-       read addresses, the clock tree
-     - about 100
-   * - Total
-     - about 650
-
-About 650 nets against 809 tracks is tight, and release 1.0's spread
-placement had 580 across the line. Global routing of the release 1.1 top
-ends with 188 tracks over the derated capacity, the tightest cell at 116%
-in the channel between the SRAM rows beside the column gap, and detailed
-routing leaves no violation.
-
-Channels and gaps
-~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 18 24 34
-
-   * - Channel
-     - Size (um)
-     - Tracks along it
-     - Use
-   * - Between partitions, three
-     - 39.56 x 764
-     - 86 met2, 43 met4
-     - Clock input in the P1 to P2 channel. The channels are equal so
-       that the four contexts match
-   * - South band
-     - 324 x 1,662
-     - 952 met1, 476 met3, 95 met5
-     - About 650 nets at the centre cut
-   * - Gap between the SRAM columns
-     - 150 x 857
-     - 326 met2, 163 met4
-     - Output slots, fast command, read addresses, tap energies and
-       differences, about 160 nets
-   * - Beside the SRAM field, two
-     - 276 x 857
-     - 601 met2, 300 met4 each
-     - Write data, mask and address of two macros each
-   * - Between the SRAM rows
-     - 62 x 1,110
-     - 183 met1, 91 met3, 18 met5
-     - ``dout1`` registers (128) and update logic
-   * - North band
-     - 62 x 1,662
-     - 183 met1, 91 met3, 18 met5
-     - Output registers, the 100 north wires, the write wiring of row B
-
-Soft blockages keep cells out of the gap between the SRAM columns, out of
-a 50 um square at each outer corner of row A, where the write wiring turns
-into the south band, and out of 8 rows above the partitions, where their
-north pins turn east or west. The top's met4 straps repeat every 54.28 um
-(see "Power").
-
-Placement of the top units
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's units are placed by the global placer at a density of 0.40, in
-place of 0.30, and two groups of registers are held where their data are
-while it runs:
-
-- The 128 read-data registers, straight across from their ``dout1`` pins,
-  as before (see "Read data").
-- The compaction's 96 slot registers, in a block at the mean of the four
-  copies' object pins (x = 885.5 um, y = 908.5 um). Every object can reach
-  every slot within the cycle, so this is where the paths from copy 0 and
-  copy 3 are equal. Left free, timing-driven placement drew them into the
-  east strip in every layout, 1.2 mm from the objects of copy 0.
-
-The post-placement hook frees both groups for legalisation. Timing repair
-does not rebuild cones of logic, since setup closes with margin and the
-rebuilt cones of release 1.0 only added cells (3,661 for 2,526 replaced).
-
-We planned to hold every unit at its data with a fence for global
-placement, and tried it in three arrangements. The placer keeps every
-other cell, and every buffer it adds, out of a fence, so a unit's shared
-gates and the partitions' interface logic were pushed between the fences,
-and global routing ended 5,000 to 17,600 tracks over capacity
-(``runs/release-1.1.rst``). The fence script stays in the flow, switched
-off (``TOP_UNIT_REGIONS``).
-
-At the density of 0.40 the compaction is dense enough for short wires and
-sparse enough for its slot network, which overflowed the band at 0.55.
-The placed top has 26,130 cells, 1,721 fewer than in release 1.0, against
-a target of 22,000 that is not met. About 6,700 of them are still
-repeaters on wires between anchors that lie far apart: the four copies'
-object pins along 1,662 um, the two edges of every SRAM and the AHB pins
-at the east end. Shortening those wires further needs a different
-arrangement of the macro field or of the compaction, not a setting of the
-placer.
+Row A's alignment is larger than in release 1.1. Its target is
+941.12 + 260 + 60 = 1,261.12 um. The first placement row above it,
+1,262.08 um, would put the write edge 0.62 um into its routing cell, and
+the script took 1,275.68 um (0.82 um) instead, because its cost weighs the
+distance at only 0.01 per micron. That spends about 13.6 um of die height
+on 0.2 um of pin offset, and the weight is to be reviewed before the
+outline is fixed.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,54 +462,205 @@ these lower-left corners.
      - y (um)
      - Orientation
    * - P0 to P3 (modules 0 to 3)
-     - 15.64, 441.14, 866.64, 1,292.14
+     - 15.64, 517.96, 1,020.28, 1,522.60
      - 21.76
      - R0
-   * - Memories 0 and 1, row A
-     - 292.10, 921.84
-     - 1,109.76
-     - R0, MY
-   * - Memories 2 and 3, row B
-     - 292.10, 921.84
-     - 1,569.44
-     - MX, R180
+   * - Memories 0, 1 and 2, row A
+     - 130.64, 760.84, 1,390.58
+     - 1,275.68
+     - R0, R0, MY
+   * - Memories 3, 4 and 5, row B
+     - 130.64, 760.84, 1,390.58
+     - 1,735.36
+     - MX, MX, R180
 
 The macro has its read data ``dout1`` and the port 1 clock on its north
-edge. Its write data, write mask and port 0 clock lie on the western half
+edge. Its write data, write mask and port 0 clock lie on the western part
 of its south edge, and the rest of the write port on its west edge, while
 the read address lies on its east edge and the east end of its south edge.
 Row A stands as drawn in the macro view and row B is mirrored about the
 horizontal axis, so every ``dout1`` faces the channel between the rows.
-The east column is also mirrored about the vertical axis. The write ports
-then lie at the outer corners of the field and face the free core beside
-it, and the read addresses of all four macros face the gap between the
-columns. No macro stands against the core edge, since its pins lie on all
-four sides.
+The east column is also mirrored about the vertical axis.
+
+With three columns that gives the following. The write ports of the west
+and east columns face the free core beside the field, and the write port of
+the middle column faces the west gap. The read addresses of the west column
+face the west gap, and those of the middle and east columns both face the
+east gap. Each macro's two clock pins lie on opposite edges. Port 1's
+face the channel, and port 0's face the south band for row A and the north
+band for row B. No macro stands against the core edge, since its pins lie
+on all four sides.
 
 The read-data registers are placed straight across from their ``dout1``
 pins and held there during global placement, because they have half a
-cycle. The update logic then gathers around them in the channel between
-the rows and beside the field.
+cycle. In the first 2.0 layout all 192 lie within about 13 um of their
+``dout1`` edge. Each update slice belongs beside them in the channel, with
+its write-data and difference registers (see "Update slice").
 
 All four partitions are placed R0 with the clock pin at the middle of
 their north edge. Their output pins are grouped towards the east end of
 that edge, so the four placed contexts differ in the distance and in the
 side from which the top's logic meets them.
 
+Buses and where they run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Bus
+     - Bits
+     - Route
+   * - Module inputs
+     - 4 x 168
+     - Straight up from the south pins through an input buffer in the six
+       rows below each partition to its ``cell_in`` pins. They never enter
+       the south band
+   * - Objects
+     - 4 x 144
+     - From the east half of each partition's north edge into the south
+       band, to the compaction's first registers and its slot network at
+       the middle of the object pins
+   * - Output slots and ``fast_cmd``
+     - 100
+     - From the slot registers north through both column gaps, then along
+       the north band to the output registers and pins above the middle
+       column
+   * - Tap cells
+     - 4 x 84, then 84
+     - From the partitions' north edges to the tap select in the south
+       band, then 14 bits to each update slice in the channel, by the gaps
+       and the free core beside the field
+   * - Read data
+     - 6 x 32
+     - From each ``dout1`` edge to its registers, a few microns across the
+       channel
+   * - Write data, mask and address
+     - 6 x 32 and control
+     - From each slice round its macro to the write port: by the free core
+       beside the field for the outer columns, by the west gap for the
+       middle one, into the south band for row A and the north band for
+       row B
+   * - Read address
+     - 8 and an enable
+     - From the south band through the gaps to all six macros
+   * - Differences
+     - 6 x 10
+     - From the slices to the running sums in the south band
+   * - Density, configuration, read-back
+     - 4 x 16, 36 and 4 x 1, 4 x 32
+     - Along the south band between its units and the partitions' north
+       edges
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 24 34
+
+   * - Channel
+     - Size (um)
+     - Tracks along it
+     - Use
+   * - Between partitions, three
+     - 39.56 x 919
+     - 86 met2, 43 met4
+     - Clock input in the P1 to P2 channel. The channels are equal so
+       that the four contexts match
+   * - South band
+     - 335 x 1,970
+     - 984 met1, 492 met3, 98 met5
+     - About 770 nets at the centre cut (see "South band height")
+   * - West gap between the SRAM columns
+     - 150 x 857
+     - 326 met2, 163 met4
+     - Output slots, read addresses of the west column, write port of
+       the middle column, tap energies and differences
+   * - East gap between the SRAM columns
+     - 150 x 857
+     - 326 met2, 163 met4
+     - Output slots, read addresses of the middle and east columns, tap
+       energies and differences
+   * - Beside the SRAM field, two
+     - 115 x 857
+     - 250 met2, 125 met4 each
+     - Write data, mask and address of the two outer macros on each side
+   * - Between the SRAM rows
+     - 62 x 1,739
+     - 182 met1, 91 met3, 18 met5
+     - ``dout1`` registers (192) and update slices
+   * - North band
+     - 62 x 1,970
+     - 182 met1, 91 met3, 18 met5
+     - Output registers, the 100 north wires, the write wiring of row B
+
+Soft blockages keep cells out of both gaps between the SRAM columns, out
+of a 50 um square at each outer corner of row A, where the write wiring
+turns into the south band, and out of 8 rows above the partitions, where
+their north pins turn east or west. The top's met4 straps repeat every
+54.28 um (see "Power").
+
+South band height
+~~~~~~~~~~~~~~~~~
+
+Horizontal wires that cross the centre line of the south band run on
+met1, met3 and met5 between the partitions' north edge and row A. Over
+334.56 um that is 984 met1, 492 met3 and 98 met5 tracks. Cell rows take
+most of met1, so we count met3 and met5 in full and a quarter of met1, 836
+tracks in all. The nets that must cross, with the compaction at the middle
+of the object pins (a planning count):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 16
+
+   * - Group
+     - Nets across
+   * - Objects of copies 0 and 1 on the way to the compaction, and the
+       counts of nonempty objects ahead of each copy
+     - about 300
+   * - Tap cells and density of the copies on the far side from the tap
+       select and the density
+     - about 200
+   * - Configuration writes and read-back between the register block and
+       the far copies (``cfg_rdata`` is 32 bits a copy)
+     - about 110
+   * - Tap energies to the far update slices and their differences back
+       to the running sums
+     - about 50
+   * - Reset, scan enable and chain links, beat and class fan-out, the far
+       read addresses, the clock tree
+     - about 110
+   * - Total
+     - about 770
+
+About 770 nets against 836 tracks leaves 8% spare, where release 1.1 had
+about 650 against 809 (20% spare) and global routing still ended 188
+tracks over the derated capacity. The first 2.0 layout bears this out.
+Its global routing ends 5,599 tracks over the derated capacity, 3,833 of
+them in the south band and 3,525 of those between x = 1,000 and 1,800 um,
+where the compaction's object registers lie. Most of the rest is in the
+channel between the rows (939) and in the free core east of the field
+(618). Detailed routing still ends without a violation. The south band is
+therefore the first band to grow, by about 25 usable tracks for every
+10 um, unless the crossings are cut.
+
 Pins
 ~~~~
 
-The 112 input pins of each module sit directly below its partition, at the
-same offsets as the ``cell_in`` pins of the partition, and each input wire
-runs straight up through its input buffer in the 6 rows below the
+The 168 input pins of each module sit directly below its partition, at
+the same offsets as the ``cell_in`` pins of the partition, and each input
+wire runs straight up through its input buffer in the 6 rows below the
 partition. Macro placement runs the halos of the two outer partitions down
 over these rows, and legalisation would push the buffers out of them into
 the channels. After global placement the flow therefore removes the
 blockages under the partitions, sets each buffer below its pin and takes
 out the repeaters that timing-driven placement put between the buffers and
 the partition pins, since the nets are then a few microns long. Spread
-evenly over the whole edge, the 448 bits would sit 3.78 um apart
-(1,694 / 448), and grouping them under the partitions at about 3.4 um
+evenly over the whole edge, the 672 bits would sit 2.98 um apart
+(2,001 / 672), and grouping them under the partitions at 2.30 or 2.76 um
 costs little against that. The other edges are lightly loaded.
 
 .. list-table::
@@ -591,19 +674,20 @@ costs little against that. The other edges are lightly loaded.
      - Pitch and layer
    * - South
      - ``mod0_cells`` to ``mod3_cells``, in module order from the west
-     - 448
-     - 4 x 377 um, under the core of each partition
-     - About 3.4 um (7 or 8 tracks), met2
+     - 672
+     - 4 x 451 um, under the core of each partition
+     - 2.30 or 2.76 um (5 or 6 tracks), met2
    * - South
      - ``core_clk``
      - 1
-     - x = 847.09 um, the met2 track nearest the middle of the P1 to P2
-       channel (846.86 um)
+     - x = 1,000.73 um, the met2 track nearest the middle of the P1 to P2
+       channel (1,000.50 um)
      - met2
    * - North
      - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
      - 100
-     - 592 um, centred on the gap between the SRAM columns
+     - 592 um centred on the die (704.49 to 1,296.51 um), above the middle
+       column and reaching into both gaps
      - 5.98 um (13 tracks), met2
    * - East
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
@@ -617,321 +701,79 @@ costs little against that. The other edges are lightly loaded.
      - 163 um, centred on the south band
      - 6.80 um (10 tracks), met3
 
-The partition spreads its 112 ``cell_in`` pins evenly along the south
-edge of its core (376.74 um), so they fall on met2 tracks 3.22 or 3.68 um
-apart. Its other 249 pins (the Interface section "Partition stc_part"
+The partition spreads its 168 ``cell_in`` pins evenly along the south
+edge of its core (453.56 um), so they fall on met2 tracks 2.30 or 2.76 um
+apart. Its other 325 pins (the Interface section "Partition stc_part"
 lists them) are on the north edge with ``core_clk`` at the middle. The
 rest are grouped by bus, inputs from the west and outputs to the east,
-about 1.5 um apart (three or four met2 tracks). The pin
-plan is the same for the four copies, because they share one layout.
+1.38 um apart (three met2 tracks), and ``obj_data`` takes the eastern
+199 um. The pin plan is the same for the four copies, because they share
+one layout.
 
-Clock, budgets and read data in the new floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Placement of the top units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock still enters at the south pin between P1 and P2. The SRAM rows
-moved south by 62.56 um (row A) and 103.36 um (row B). The clock insertion
-is 3.52 ns at ss, against 4.00 ns in release 1.0, with 0.40 ns of skew,
-against limits of 6.0 and 0.7 ns.
+The top's units are placed by the global placer at a density of 0.40 and
+an overflow target of 5%, and two groups of registers are held where their
+data are while it runs:
 
-The partitions keep their place, outline and port budgets, and only the
-top logic around them moved. With the slot registers at the middle,
-``obj_data`` of copy 0 needs 9.47 ns after the pin, where it needed 9.78 ns
-in release 1.0. The smallest late margin of all pins is now 0.862 ns, on
-``scan_in`` of copy 3. ``cell_in`` of copy 3 keeps 0.961 ns, although
-``cell_in[73]`` arrives about 2.4 ns after its neighbours at 8.04 ns: global
-placement left an inverter pair on its net about 900 um away, and repair
-buffered the detour (``runs/release-1.2.rst``). The smallest early margin is 0.149 ns (``tap_cells`` of
-copy 1 at ff), over the 0.10 ns that ``make partition-budgets`` requires.
-The budget table below keeps the figures of release 1.0, and
-``runs/release-1.1.rst`` gives those of release 1.1.
+- The 192 read-data registers, straight across from their ``dout1`` pins.
+- The compaction's 96 slot registers, in a block centred on the mean of
+  the four copies' object pins (x = 1,124 um) and 120 um above the
+  partitions. Every object can reach every slot within the cycle, so this
+  is where the paths from copy 0 and copy 3 are equal.
 
-The ``dout1`` registers stay at their pins, so the half cycle from the
-falling edge keeps its wire of about 10 um in the channel of 62 um.
+The post-placement hook frees both groups for legalisation. After the
+clock tree, repair keeps the logic as it is, since the rebuilt cones of
+logic of release 1.0 only added cells.
 
-Timing budgets
---------------
+The first 2.0 layout leaves the other units where timing-driven placement
+drew them, and four of them are not where this plan puts them:
 
-A register-to-register path in one level leaves about 10.4 ns for logic
-and wire at the slow corner (ss, 1.60 V, 100 C):
+- The compaction's 1,152 object registers, which hold the early objects
+  and the stored late objects, spread over the east half of the band,
+  x = 915 to 1,976 um, and partly up beside row A. The objects of copies
+  0 and 1 cross the band to reach them, which is where global routing
+  overflows.
+- The 64 running sums and the density lie in the free core west of the
+  field, x = 16 to 652 um and y = 982 to 2,029 um, over 1 mm from the
+  slices whose differences they take and from the far partitions that
+  their density feeds, as in release 1.0.
+- The slices of row A keep their write-data and difference registers at
+  their macros' write ports on the south edge, about 400 um across the
+  macro from their read-data registers. Slice 4, of the middle macro of
+  row B, spreads its registers from the south band to the north band,
+  which gives the worst setup path of the layout (see "Update slice").
+- 17 of the 98 output registers lie in the south band (13) or the channel
+  (4), and their wires to the north pins cross the macro field inside the
+  output budget.
 
-::
+Lessons of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   12.5 period - 0.4 uncertainty - 0.7 clock-to-output - 0.5 setup = 10.9 ns
-   10.9 / 1.05 (5% derate)                                         = 10.4 ns
+These held for the 16-lane floorplans and still hold. The records of
+releases 1.0 to 1.2 keep the 16-lane figures.
 
-A path that crosses between the top and a partition also loses the skew
-between the levels, which the port budgets take as 0.4 ns. For wires we
-plan on 1.0 ns per mm. A buf_8 driving 400 um of met3 takes about 0.38 ns
-at the slow corner, and the wire resistance adds little. Gate delays below
-come from the slow Liberty tables at 0.3 ns input slew, and all of these
-are planning figures.
-
-SRAM read
-~~~~~~~~~
-
-Read data leave the macro after the falling edge. The typical Liberty view
-of the macro gives a clock-to-output of 0.339 to 0.484 ns, depending on the
-load. We take the largest and add the 10% derate for a typical-only view.
-
-::
-
-   read data valid = 6.25 + 0.484 x 1.1 = 6.25 + 0.53 = 6.78 ns after the rising edge
-   left to the next rising edge = 12.5 - 6.78             = 5.72 ns
-
-From the 5.72 ns we take 0.4 ns of uncertainty, 0.5 ns of setup, 0.25 ns
-of skew between the macro clock pin and its ``dout1`` flops, and 0.1 ns
-for the short wire from the pin to the flop. That leaves about 4.5 ns of
-margin. Because the macro has no slow view, this figure is an estimate.
-The margin also absorbs a clock duty cycle anywhere from 40% to 60%, which
-moves the falling edge by up to 1.25 ns.
-
-The address and mask pins of the macro carry a 0.04 ns transition limit
-that no standard cell meets. They are held to the transition limit of the
-constraints instead, and the reason is written beside that exception.
-
-Running-sum loop
-~~~~~~~~~~~~~~~~
-
-Because both beats of a crossing update the same running sum in consecutive
-cycles, the select of the sum, the 24-bit add and the write-back must close
-in one cycle. The select is 64-to-1 over all sums of the four modules and 16
-classes, or 16-to-1 if the module is decoded a cycle ahead.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Part of the loop
-     - 64-to-1 (ns)
-     - 16-to-1 (ns)
-   * - Select, three or two levels of 4-to-1 at 1.4 ns
-     - 4.2
-     - 2.8
-   * - 24-bit add, parallel prefix
-     - 2.7
-     - 2.7
-   * - Write-back select
-     - 0.9
-     - 0.9
-   * - Wire over the bank of 1,536 sum flops (about 0.3 mm)
-     - 0.3
-     - 0.3
-   * - Total, against 10.4 ns
-     - 8.1
-     - 6.7
-
-Either form fits. None of the loop depends on ``LANES``, since the eight
-differences of a beat are summed in the cycle before. The adder must not
-be a ripple chain, whose 24 carry stages take about 10 ns on their own.
-
-Divider and compaction
-~~~~~~~~~~~~~~~~~~~~~~
-
-With two cycles for five quotient bits per axis, one cycle of the divider
-must take three steps. A restoring step (a 22-bit subtract and a select)
-takes about 3.8 ns, and three of them (11.4 ns) miss the 10.4 ns. We plan a
-carry-save remainder, whose step is about 2 ns (a row of full adders and a
-quotient choice from the top bits). This is the tightest partition path at
-the planning level, and it is the first claim on the spare latency cycle.
-
-The compaction works in cycle 7 on the last four objects of each
-partition, whose empty flags arrive with them. The ranks of the first four
-are registered a cycle earlier. The ranks of the 16 late objects and the
-select of four slots get the time that the ``obj_data`` budget leaves the
-top (see "Port budgets").
-
-Port budgets
-~~~~~~~~~~~~
-
-The top port budgets are the specification's. They count from the mean
-clock arrival at the registers, and the receivers and serializers around
-the core are balanced to the same insertion.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 12 12 24
-
-   * - Ports
-     - Clock
-     - Input (ns)
-     - Output (ns)
-     - Left inside the core (ns)
-   * - ``mod0_cells`` to ``mod3_cells``
-     - core_clk
-     - 5.0
-     -
-     - 7.1
-   * - ``fast_cmd``
-     - core_clk
-     - 6.5
-     -
-     - 5.6
-   * - ``slot_data``, ``slot_first``, ``slot_trunc``
-     - core_clk
-     -
-     - 6.0
-     - 6.1
-   * - AHB-Lite inputs and ``hresetn``
-     - hclk
-     - 9.0
-     -
-     - 10.4
-   * - ``hrdata``, ``hreadyout``, ``hresp``
-     - hclk
-     -
-     - 10.0
-     - 9.4
-
-The minimum input and output delays are 0 ns. The setup uncertainty is
-0.4 ns on ``core_clk`` and 0.6 ns on ``hclk``, and the hold uncertainty is
-50 ps on both. ``hclk`` and ``core_clk`` carry no port budget.
-
-The partition port budgets count from the mean clock arrival at the
-partition's registers, like the top's. Each gives the top's side of the
-path, from the top register or pin at its far end, and the partition keeps
-the rest of 12.1 ns (the period less the uncertainty). One set must hold in
-all four placed contexts. The first cut came from distances on the
-floorplan. Flat timing of the routed core showed that the reset tree, the
-configuration bus and the compaction's reach across the south band take
-longer than that cut allowed, and each top that was placed and routed
-again moved the arrivals by some tenths of a nanosecond.
-
-The budgets are therefore set with room on both sides. A max budget gives
-the top what the partition can spare while it keeps about 1 ns of its own
-setup slack, and never less than the worst copy's need plus 0.5 ns. A min
-budget is the earliest arrival at the worst copy (for an output, the
-earliest change that the top can take) less 0.2 ns, rounded down to
-0.05 ns and never above 0. Where it is negative, the partition closes its
-hold against it, once for all four copies. ``make partition-budgets``
-requires at least 0.50 ns of late and 0.10 ns of early margin at every pin
-of every copy. The latest arrivals (for an output, the time that the top
-needs after the pin) and the margins below are those of the routed core of
-release 1.0, over all four copies and both modes at ss and ff, as
-``scripts/budget_arrivals.py`` reads them from the reports of
-``make partition-budgets``. The comments in the partition's port
-constraints quote the same figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 6 34 7 9 8 9 9
-
-   * - Port
-     - Dir
-     - Top side of the path
-     - Max (ns)
-     - Min (ns)
-     - Latest (ns)
-     - Late margin (ns)
-     - Early margin (ns)
-   * - ``cell_in``
-     - in
-     - The top's input budget of 5.0 ns, its input buffer and the short
-       wire up to the south edge. With the top's minimum input delay of 0 the
-       earliest cell arrives about 0.05 ns after the clock at ff
-     - 9.0
-     - -0.2
-     - 5.856
-     - 3.144
-     - 0.248
-   * - ``beat``, ``tap_sel``, ``density``, ``module_id``
-     - in
-     - From registers in the south band. ``density`` can change
-       0.28 ns after the clock at ff
-     - 6.5
-     - 0, ``density`` -0.05
-     - 3.757
-     - 2.743
-     - 0.328
-   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - in
-     - From the register block, one buffer tree to all four copies
-     - 7.5
-     - 0
-     - 5.733
-     - 1.767
-     - 0.341
-   * - ``core_rst_n``
-     - in
-     - From the top's synchroniser, one buffer tree to all four copies
-     - 6.5
-     - 0
-     - 3.040
-     - 3.460
-     - 0.517
-   * - ``tap_cells``
-     - out
-     - To the tap select in the south band, whose first register is close
-       enough to need each output held 0.05 ns past the clock
-     - 6.0
-     - -0.05
-     - 3.457
-     - 2.543
-     - 0.205
-   * - ``cfg_rdata``
-     - out
-     - To the read select at the east end of the band
-     - 7.0
-     - 0
-     - 4.312
-     - 2.688
-     - 0.286
-   * - ``obj_data``
-     - out
-     - To the compaction register: about 8.0 ns of logic, 1.0 ns of wire
-       into the band, 0.3 ns of setup, 0.4 ns of skew and up to 0.4 ns of
-       hold buffers on a pin. The first stage of the compaction needs each
-       object held 0.15 ns past the clock
-     - 10.5
-     - -0.15
-     - 9.783
-     - 0.717
-     - 0.284
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - in, out
-     - From and to the west pins and the next copy's chain. The first
-       copy's ``scan_in`` comes early from the west pins
-     - 7.0
-     - 0, ``scan_in`` -0.15
-     - 5.827
-     - 1.173
-     - 0.314
-
-``module_id`` is tied at the top, and ``scan_en`` and ``test_mode`` are
-held by case analysis in both modes, so they carry no timed path. The test
-ports are used only in shift, at 40 ns. ``obj_data`` leaves the
-partition's output register, which must therefore sit by its north edge.
-It keeps the least late margin, at copy 0 at ss, and ``tap_cells`` the
-least early margin, at copy 1 at ff.
-
-The partition is closed with a load on each output, and its timing views
-offer that load as the output's maximum capacitance, so the top's repair
-buffers any net that would load it more. Without that limit the loads grew
-with every round: a stronger output driver let the top leave longer nets
-unbuffered.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - Load (fF)
-     - Largest in the routed top (fF)
-   * - ``tap_cells``
-     - 155
-     - 115.7
-   * - ``cfg_rdata``
-     - 140
-     - 120.2
-   * - ``obj_data``
-     - 145
-     - 101.9
-   * - ``scan_out``
-     - 65
-     - 15.7
-
-Every output is also held to the top's slew limit of 0.75 ns, and the
-largest slew at any partition pin in the release layout is 0.48 ns (on
-``cell_in``). ``make partition-budgets`` measures all of this in the flat
-sessions of the routed core.
+- Repair follows wire length. In release 1.0 about 8,600 of the top's
+  repair cells came from wires between units pulled apart by anchors
+  across the die (run record "Repair cells of the release 1.0 top"). The
+  first 2.0 top again gains about 9,900 repeaters in placement repair.
+- Fences hold a unit at its data but keep every other cell out. Three
+  arrangements of fenced units overflowed global routing by 5,000 to
+  17,600 tracks (run record "Release 1.1"), so the fence script stays in
+  the flow, switched off (``TOP_UNIT_REGIONS``). Holding a few registers
+  during global placement works instead.
+- Left free, timing-driven placement drew the slot registers into the east
+  strip, 1.2 mm from the objects of copy 0. They are held at the middle of
+  the object pins.
+- A placement density of 0.30 spread the top over the whole free core, and
+  0.55 overflowed the compaction's slot network. 0.40 stays.
+- Each partition output is closed with a load that the top must not
+  exceed, offered as its maximum capacitance. Without that limit the
+  loads grew with every round.
+- The 384 bunch-range bits took 1.46 mW of clock power in release 1.0,
+  although they change only when written. Each range is clocked through a
+  gate that its own write opens.
 
 Clocks
 ------
@@ -947,7 +789,7 @@ Clocks
    * - ``core_clk``
      - 80 MHz
      - South edge, middle
-     - Everything but the AHB slave, all four partitions and the four
+     - Everything but the AHB slave, all four partitions and the six
        macros
    * - ``hclk``
      - 50 MHz
@@ -963,19 +805,25 @@ no capture check.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the south edge, in the channel
-between P1 and P2. One tree feeds the four partition clock pins, the top
-registers and both clock pins of each macro. Inside each partition a
-separate tree runs from its clock pin, and the top tree builder reads that
-insertion delay from the partition's timing view and balances the four
-clock pins against it. The macro clock pins are sinks of the same tree as
-the top registers, since a macro has no internal clock tree to balance,
-and the tree is built to a skew bound of 0.3 ns.
+``core_clk`` enters at the middle of the south edge, in the channel between
+P1 and P2, and runs north in that channel to a trunk in the south band. One
+tree feeds the four partition clock pins (at the middle of each partition's
+north edge, y = 941.12 um), the top's 4,599 ``core_clk`` registers and both
+clock pins of each of the six macros, 12 in all. Port 1's clock pins lie in
+the channel between the rows, while port 0's lie on the south edge of row A
+and on the north edge of row B, so the tree reaches the channel and the
+north band as well as the south band. Inside each partition a separate tree
+runs from its clock pin, and the top tree builder reads that insertion
+delay from the partition's timing view and balances the four clock pins
+against it. The macro clock pins are sinks of the same tree as the top
+registers, since a macro has no internal clock tree to balance. The tree is
+built to a skew bound of 0.3 ns. In the first 2.0 layout it has 709 buffers
+on 15 levels for 4,615 sinks.
 
 The specification allows at most 6.0 ns of insertion to every flop and
 macro clock pin and 0.7 ns of skew across partitions and macros. Flat
 timing of the routed core, with both levels extracted, measures these
-arrivals of ``core_clk``, the same in both modes.
+arrivals of ``core_clk`` in the first 2.0 layout, the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -988,24 +836,27 @@ arrivals of ``core_clk``, the same in both modes.
      - Insertion (ns)
      - Skew (ns)
    * - ss, 1.60 V, 100 C
-     - 3.59 to 3.84
-     - 3.67 to 4.00
-     - 3.68 to 3.94
-     - 3.998
-     - 0.409
+     - 3.59 to 3.88
+     - 3.79 to 4.32
+     - 3.59 to 4.16
+     - 4.323
+     - 0.736
    * - ff, 1.95 V, -40 C
-     - 1.33 to 1.44
-     - 1.37 to 1.49
-     - 1.37 to 1.47
-     - 1.492
-     - 0.165
+     - 1.35 to 1.45
+     - 1.37 to 1.53
+     - 1.29 to 1.46
+     - 1.527
+     - 0.233
 
-Inside the partition the clock arrives 1.88 ns after its clock pin at ss,
-with 0.13 ns of skew. The insertion figure covers every flop of both
-clocks. The skew at ss runs from a register of partition 3 (3.589 ns) to a
-write-data register of the median update (3.998 ns). The arrivals at the
-SRAM pins come from the standard-cell tree and are measured, while every
-delay inside the macro is an estimate.
+Insertion keeps 1.68 ns to its limit. Skew at ss is 0.036 ns over its
+limit, from a configuration register of partition 0 (3.587 ns) to a
+write-data register of update slice 2 (4.323 ns). The miss comes from the
+balance between the trees, not from a few late leaves. 1,990 of the top's
+4,599 ``core_clk`` registers arrive after 4.1 ns, later than every
+partition register, while release 1.1 had 0.40 ns of skew in all. Inside the
+partition the clock arrives 1.92 ns after its clock pin at ss, with
+0.16 ns of skew. The arrivals at the SRAM pins come from the standard-cell
+tree and are measured, while every delay inside the macro is an estimate.
 
 Modes
 ~~~~~
@@ -1070,6 +921,402 @@ Both clocks must run during a reset, because each reset is seen through
 the clock of the other side. The hardware clear of 256 cycles after
 ``core_rst_n`` is not part of the minimum length.
 
+Timing budgets
+--------------
+
+A register-to-register path in one level leaves about 10.4 ns for logic
+and wire at the slow corner (ss, 1.60 V, 100 C):
+
+::
+
+   12.5 period - 0.4 uncertainty - 0.7 clock-to-output - 0.5 setup = 10.9 ns
+   10.9 / 1.05 (5% derate)                                         = 10.4 ns
+
+A path that crosses between the top and a partition also loses the skew
+between the levels, which the port budgets take as 0.4 ns. For wires we
+plan on 1.0 ns per mm. A buf_8 driving 400 um of met3 takes about 0.38 ns
+at the slow corner, and the wire resistance adds little. Gate delays below
+come from the slow Liberty tables at 0.3 ns input slew, and all of these
+are planning figures. The slacks that the first 2.0 layout measures are
+given beside them.
+
+Read data
+~~~~~~~~~
+
+Read data leave the macro after the falling edge. The typical Liberty view
+of the macro gives a clock-to-output of 0.339 to 0.484 ns, depending on the
+load. We take the largest and add the 10% derate for a typical-only view.
+
+::
+
+   read data valid = 6.25 + 0.484 x 1.1 = 6.25 + 0.53 = 6.78 ns after the rising edge
+   left to the next rising edge = 12.5 - 6.78             = 5.72 ns
+
+From the 5.72 ns we take 0.4 ns of uncertainty, 0.5 ns of setup, 0.25 ns
+of skew between the macro clock pin and its ``dout1`` flops, and 0.1 ns
+for the short wire from the pin to the flop. That leaves about 4.5 ns of
+margin. Because the macro has no slow view, this figure is an estimate.
+The margin also absorbs a clock duty cycle anywhere from 40% to 60%, which
+moves the falling edge by up to 1.25 ns. With three macros in a row the
+``dout1`` edges of all six still face the channel, and every read-data
+register is within about 13 um of its pin.
+
+The address and mask pins of the macro carry a 0.04 ns transition limit
+that no standard cell meets. They are held to the transition limit of the
+constraints instead, and the reason is written beside that exception.
+
+Update slice
+~~~~~~~~~~~~
+
+Each slice has one cycle from its read-data registers and the tap register
+to its write-data and difference registers. It compares each estimate,
+shifted right by the code's exponent, with the code's significand, steps
+the estimate by ``STEP`` with saturation, and picks the pair's signed
+change among sums formed from the estimates alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - Planning (ns)
+   * - Tap register in the south band to the slice, up to 1 mm
+     - 1.0
+   * - Shift select of the estimate (16 to 1) and the compares
+     - 2.5
+   * - 16-bit step up and down, saturation and the word select
+     - 2.8
+   * - Choice of the pair's change
+     - 0.9
+   * - Wire to the write-data and difference registers in the channel
+     - 0.2
+   * - Total, against 10.4 ns
+     - 7.4
+
+The write data then have the next cycle to reach the write port at the
+macro's far edge, since the macro takes them at the following edge. In
+the first 2.0 layout some of slice 4's difference registers lie in the
+north band instead, and the path from ``u_update.taps[69]`` in the south
+band to ``g_slice[4].difference[3]`` ends 0.009 ns short at ss. It is the
+only failing setup path of the flat core.
+
+Running-sum loop
+~~~~~~~~~~~~~~~~
+
+Both beats of a crossing update the same running sum in consecutive
+cycles, so the sum must close in one cycle. The sum of the group's module
+and class is selected a cycle earlier, into its own register, while the
+difference is still at the commit stage. The loop is then only a choice
+between that selected sum and the last result (when the same sum is hit
+twice in a row), the 24-bit add and the write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the loop
+     - Planning (ns)
+   * - Choice of the selected sum or the last result
+     - 0.5
+   * - 24-bit add, parallel prefix
+     - 2.7
+   * - Load select for the clear and AHB writes
+     - 0.5
+   * - Buffer tree and wire to the 1,536 sum flops, about 1 mm
+     - 1.5
+   * - Total, against 10.4 ns
+     - 5.2
+
+The select ahead of the loop is 64 to 1, three levels of 4 to 1 at about
+1.4 ns, with about 1 mm of wire over the bank. None of it depends on
+``LANES``, and the six two-cell differences of a group are summed in the
+cycle before. The adder must not be a ripple chain, whose 24 carry stages
+take about 10 ns on their own. In the first 2.0 layout the tightest path
+into the select register comes from the AHB access address and keeps
+0.132 ns at ss.
+
+Partition stages
+~~~~~~~~~~~~~~~~
+
+No stage of the partition iterates. The merge stage forms each pair's sums
+and, from the signs of M - E and M - 2E formed beside them, the whole-cell
+part of each centroid. The first divider stage forms 2M - 2wE - E for the
+half-cell bit, and the second compares the remainder with E and 3E for the
+quarter and eighth bits while it encodes the energy. Each stage is one or
+two carry-propagate adds of 22 to 24 bits.
+
+The sums stage is the one that 24 lanes lengthens. It decides the shapes
+of positions 0 to 5 in the cycle in which beat 1 arrives, and positions 4
+and 5 lie in the middle row of super-cells, whose pairing waits for the
+bottom row's north decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - Planning (ns)
+   * - Four-cell energy sum, carry-save and a 21-bit add
+     - 3.5
+   * - Compare with the cold threshold
+     - 1.5
+   * - Pairing of the bottom row, then of the middle row
+     - 2.4
+   * - Wire across the sums
+     - 1.0
+   * - Total, against 10.4 ns
+     - 8.4
+
+The first 2.0 synthesis estimated this path (into the shape of position 4)
+0.11 ns short before any layout, and the routed partition meets it. The
+tightest paths of the partitions in the flat core are the pileup products,
+a 16 x 8 multiply in one cycle that ``LANES`` does not change (+0.141 ns),
+and the merge stage (+0.197 ns). The partition alone closes at +0.128 ns,
+on ``obj_data`` against its budget.
+
+Compaction
+~~~~~~~~~~
+
+The compaction places 48 objects into the 8 slots of a frame, four slots
+per cycle, with one network that serves both cycles. Every object is first
+registered as it arrives, in an arrival register of 576 flops that the
+placer keeps near the object pins, and the compaction works on that
+register a cycle behind the module phase. Positions 0 to 5 of every module
+arrive a cycle ahead and are registered with their ranks among the early
+halves, so that in the frame's first cycle only the late objects ahead of
+each object remain to be counted. Slot *k* takes the nonempty object of
+rank *k*, in order of module and then position. The late path, from the
+arrival register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - Planning (ns)
+   * - Clock to output of the arrival register and its wire into the
+       network
+     - 1.2
+   * - Nonempty flag of each late object (7-bit OR)
+     - 0.5
+   * - Counts of nonempty late objects within and ahead of each module
+       (up to 18 flags)
+     - 2.5
+   * - Wanted rank for each slot and module, one subtract
+     - 1.0
+   * - Compare with each object's local rank
+     - 0.6
+   * - Select of each slot among 48 candidates
+     - 2.4
+   * - Total, against the 10.4 ns of a register-to-register path
+     - 8.2
+
+In the frame's second cycle the network works on the stored late halves
+and slots 4 to 7, which is shorter. In the first 2.0 layout, without the
+arrival register, the same path ran from the ``obj_data`` pins and took
+10.59 ns of the top's side of the budget, so ``obj_data`` missed its late
+margin in three copies (see "Port budgets"). The arrival register costs
+576 flops, about 15,000 um2 with scan, and a cycle of latency.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top port budgets are the specification's. They count from the mean
+clock arrival at the registers, and the receivers and serializers around
+the core are balanced to the same insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Left inside the core (ns)
+   * - ``mod0_cells`` to ``mod3_cells``
+     - core_clk
+     - 5.0
+     -
+     - 7.1
+   * - ``fast_cmd``
+     - core_clk
+     - 6.5
+     -
+     - 5.6
+   * - ``slot_data``, ``slot_first``, ``slot_trunc``
+     - core_clk
+     -
+     - 6.0
+     - 6.1
+   * - AHB-Lite inputs and ``hresetn``
+     - hclk
+     - 9.0
+     -
+     - 10.4
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     -
+     - 10.0
+     - 9.4
+
+The minimum input and output delays are 0 ns. The setup uncertainty is
+0.4 ns on ``core_clk`` and 0.6 ns on ``hclk``, and the hold uncertainty is
+50 ps on both. ``hclk`` and ``core_clk`` carry no port budget.
+
+The partition port budgets count from the mean clock arrival at the
+partition's registers, like the top's. Each gives the top's side of the
+path, from the top register or pin at its far end, and the partition keeps
+the rest of 12.1 ns (the period less the uncertainty). One set must hold in
+all four placed contexts, and every top that is placed and routed again
+moves the arrivals by some tenths of a nanosecond.
+
+The budgets are therefore set with room on both sides. A max budget gives
+the top what the partition can spare while it keeps about 1 ns of its own
+setup slack, and never less than the worst copy's need plus 0.5 ns. A min
+budget is the earliest arrival at the worst copy (for an output, the
+earliest change that the top can take) less 0.2 ns, rounded down to
+0.05 ns and never above 0. Where it is negative, the partition closes its
+hold against it, once for all four copies. ``make partition-budgets``
+requires at least 0.50 ns of late and 0.10 ns of early margin at every pin
+of every copy.
+
+The budgets below are still those of releases 1.0 to 1.2. The latest
+arrivals (for an output, the time that the top needs after the pin) and
+the margins are those of the first 2.0 layout, the worst over all four
+copies and both modes at ss and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 34 7 9 8 9 9
+
+   * - Port
+     - Dir
+     - Top side of the path
+     - Max (ns)
+     - Min (ns)
+     - Latest (ns)
+     - Late margin (ns)
+     - Early margin (ns)
+   * - ``cell_in``
+     - in
+     - The top's input budget of 5.0 ns, its input buffer and the short
+       wire up to the south edge
+     - 9.0
+     - -0.2
+     - 6.820
+     - 2.180
+     - 0.257
+   * - ``beat``, ``tap_sel``, ``density``, ``module_id``
+     - in
+     - From registers in the south band
+     - 6.5
+     - 0, ``density`` -0.05
+     - 4.809
+     - 1.691
+     - 0.365
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - From the register block, one buffer tree to all four copies
+     - 7.5
+     - 0
+     - 7.391
+     - 0.109, copy 0
+     - 0.403
+   * - ``core_rst_n``
+     - in
+     - From the top's synchroniser, one buffer tree to all four copies
+     - 6.5
+     - 0
+     - 4.166
+     - 2.334
+     - 0.815
+   * - ``tap_cells``
+     - out
+     - To the tap select in the south band
+     - 6.0
+     - -0.05
+     - 4.637
+     - 1.363
+     - 0.190
+   * - ``cfg_rdata``
+     - out
+     - To the read select of the register block
+     - 7.0
+     - 0
+     - 5.078
+     - 1.922
+     - 0.370
+   * - ``obj_data``
+     - out
+     - To the compaction: about 8.0 ns of logic, 1.0 ns of wire into the
+       band, 0.3 ns of setup, 0.4 ns of skew and up to 0.4 ns of hold
+       buffers on a pin. The first stage of the compaction needs each
+       object held 0.15 ns past the clock
+     - 10.5
+     - -0.15
+     - 10.589
+     - -0.089, copy 2
+     - 0.286
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - From and to the west pins and the next copy's chain
+     - 7.0
+     - 0, ``scan_in`` -0.15
+     - 7.145
+     - -0.145, copy 3
+     - 0.292
+
+``module_id`` is tied at the top, and ``scan_en`` and ``test_mode`` are
+held by case analysis in both modes, so they carry no timed path. Three
+groups miss the 0.50 ns of late margin: ``obj_data`` in all four copies
+(-0.058, -0.022, -0.089 and +0.354 ns), ``cfg_wdata`` in copies 0 and 1
+(0.109 and 0.226 ns), and ``scan_in`` of copy 3 (-0.145 ns), whose chain
+starts at the west pins 1.5 mm away. Every early margin holds.
+
+For ``cfg_wdata`` and ``scan_in`` the rule asks for max budgets of at least
+7.89 and 7.65 ns, which still leave the partition more than 4 ns for a
+register input, so the configuration inputs now have 8.5 ns and the test
+inputs and ``scan_out`` 8.0 ns. ``obj_data`` could not be settled by the
+rule. The partition's side of the path took about 1.47 ns at ss
+(clock-to-output 0.74 ns, a hold buffer 0.27 ns and the output buffer
+0.45 ns), and the top's side 10.59 ns, which is 12.06 of the 12.1 ns. The
+top now registers the objects as they arrive (see "Compaction"), so its
+side of the path is the wire to the arrival register. In the layout made
+with that change and these budgets (the second 2.0 layout), ``obj_data``
+keeps 8.6 ns of late margin and the smallest late margin of any pin is
+0.159 ns on ``scan_out`` of copy 3, before its budget was raised.
+
+The partition is closed with a load on each output, and its timing views
+offer that load as the output's maximum capacitance, so the top's repair
+buffers any net that would load it more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Load (fF)
+     - Largest in the first 2.0 layout (fF)
+   * - ``tap_cells``
+     - 155
+     - 88.0
+   * - ``cfg_rdata``
+     - 140
+     - 105.2
+   * - ``obj_data``
+     - 145
+     - 181.4, copy 2
+   * - ``scan_out``
+     - 65
+     - 18.2
+
+``obj_data[140]`` of copy 2 carries more than its 145 fF, so the top's
+repair did not respect that limit on one net, and the budget check lists
+it. Every output is also held to the top's slew limit of 0.75 ns, and the
+largest slew at a partition pin is 0.503 ns (on ``obj_data`` of copy 2).
+``make partition-budgets`` measures all of this in the flat sessions of
+the routed core.
+
 Power
 -----
 
@@ -1079,18 +1326,23 @@ because each met4 strap takes a stack of vias down to every rail, which
 blocks the met2 and met3 tracks beside it. The partition's grid has met1
 rails and met4 straps 1.6 um wide every 27.6 um, which end in met4 pins.
 The top's met5 straps cross them and the met4 supply rings of the macros
-and join them. The core is fed from the chip ring at its four edges, and
-the sources for the IR analysis are therefore the strap ends on the core
-boundary.
+and join them.
+
+The core is fed from the chip ring at its four edges, and the sources for
+the IR analysis are therefore the strap ends on the core boundary. On the
+2,001 x 2,201 um die these are 234 points for ``VDD`` and 236 for ``VSS``.
+The met4 ends lie on the north and south core edges (72 and 74 of them),
+and the met5 ends on the east and west edges (162 each). ``make top-power-sources``
+prints them from the routed layout for the sign-off configuration.
 
 The specification allows 3% of static drop per rail, assuming 6 mW per
-SRAM. Each level is analysed alone. The partition is fed at its met4
-straps, and the top is analysed from the core boundary to the partition
-pins and the macro pins. A cell in a partition sees the two drops in
-series, so the 3% is shared out as 2% for the top (36 mV of 1.8 V) and 1%
-for the partition (18 mV), and both are locked in the specification's
-limits. The top gets the larger share because its straps carry the
-current of the whole core in from the edges.
+SRAM, 36 mW for the six. Each level is analysed alone. The partition is
+fed at its met4 straps, and the top is analysed from the core boundary to
+the partition pins and the macro pins. A cell in a partition sees the two
+drops in series, so the 3% is shared out as 2% for the top (36 mV of
+1.8 V) and 1% for the partition (18 mV), and both are locked in the
+specification's limits. The top gets the larger share because its straps
+carry the current of the whole core in from the edges.
 
 .. list-table::
    :header-rows: 1
@@ -1101,14 +1353,27 @@ current of the whole core in from the edges.
      - Limit
      - Basis
    * - Top grid
-     - 0.15% (2.8 mV)
+     - 0.16% (2.95 mV on ``VSS``, 2.77 mV on ``VDD``)
      - 2%
-     - Estimate, with 6 mW assumed per SRAM
+     - Sign-off's analysis of the first 2.0 layout, with 6 mW assumed per
+       SRAM. An estimate, and it leaves out the partitions' current (see
+       below)
    * - Partition
-     - 0.007% (0.12 mV)
+     - about 0.015%
      - 1%
-     - Measured, 17.8 mW from the workload run of the partition's own
-       testbench
+     - Planning estimate. Release 1.0 measured 0.007% (0.12 mV) at
+       17.8 mW, and the 24-lane partition has about 1.45 times the cells
+       on straps 1.2 times as long
+
+The top's analysis takes each partition's power from the partition's own
+sign-off. In the first 2.0 layout that sign-off has no power figure yet,
+since the workload run that gives its activity stopped on the vector
+files, so the top's analysis draws 71.9 mW for its own cells and the six
+macros and nothing for the partitions, whose current its straps carry in
+from the edges. Release 1.0 measured 17.8 mW per partition, and four
+24-lane partitions may draw about 100 mW, so we expect the top's true drop
+at two to three times the figure above, still well under 2%. The
+partition's own drop is not measured yet for the same reason.
 
 Scan
 ----
@@ -1116,138 +1381,60 @@ Scan
 The design has 11 scan chains, with ports on the west edge. Chain
 2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
 registers, and chain 10 holds the ``hclk`` registers. The partition's
-2,323 registers give its two chains 1,162 and 1,161 flops. In the routed
-top of release 1.1 chains 8 and 9 hold 1,983 and 1,982 flops and chain 10
-holds 86, so one load takes about 79 us at 25 MHz. The functional ECO puts
-its 16 registers into chain 9, which then holds 1,998 flops (80 us a load). The scan ports are declared in the
-RTL of both levels with their outputs tied low, and the chains are
-stitched by location after placement. No chain ends on the first flop of
-a synchroniser, and the macros are not on any chain.
+3,395 registers give its two chains 1,698 and 1,697 flops. The top's 4,599
+``core_clk`` registers give chains 8 and 9 2,300 and 2,299 flops, and
+chain 10 holds 86, so one load takes 2,300 x 40 ns = 92 us at 25 MHz. The
+scan ports are declared in the RTL of both levels with their outputs tied
+low, and the chains are stitched by location after placement. No chain
+ends on the first flop of a synchroniser, and the macros are not on any
+chain. The scan shift simulation passes through all 11 chains of the first
+2.0 layout.
 
-Functional ECO: the truncated-frame counter
--------------------------------------------
+Functional ECO
+--------------
 
-Version 2 of the design adds ``TRUNC_COUNT`` (Interface, "Register map") to
-the routed top of release 1.1. The partition, the floorplan and every cell
-of release 1.1 stay where they are, so the change is made on the routed
-database and not by a new run of the flow. The committed RTL, model and
-testbench stay those of release 1.1, and the build makes the routed top of
-release 1.1 from them as before. The change itself lives in ``eco/eco1`` as
-patches to the RTL, the model, the vector generator and the testbench, and
-the build applies them to a copy in ``build/stc_top_eco1/src``. That copy is
-synthesised by the same synthesis script as the top, and its netlist is the
-reference that the ECO layout must equal.
-
-The patch to the routed netlist is the smallest one we could find by hand
-that is equal to the new RTL register by register, from any state. It has
-three parts.
-
-- The counter's 16 registers and their next-state logic are the fan-in cone
-  of ``u_regs.trunc_count`` in the resynthesised netlist, copied cell by
-  cell. The cone ends at registers and ports, which keep their names in
-  both netlists, so its inputs are found by name in the routed database.
-- The read data registers ``u_ahb_core.rdata`` load ``acc_rdata`` when the
-  access is answered. Their next-state nets are kept and a gate is put in
-  front of each D pin. For bits 15:0 the new next state is the old one or'd
-  with ``answer & count_hit & trunc_count[i]``. It is exact because
-  0x0014 was unmapped, so with ``count_hit`` only the table's answer can
-  drive ``acc_rdata``. Bit 9 is or'd with ``answer & id_hit``. Bit 8 takes
-  ``tbl_ack & tbl_rdata[8]`` when ``answer & id_hit``, since that is all
-  that can drive the bit once the version's 1 is gone from it.
-- ``u_regs.acc_error`` loads ``refused`` on ``acc_valid``. Its new next state
-  is the old one and'd with ``~(acc_valid & count_hit)``, because 0x0014
-  is neither a table nor a sum address.
-
-``answer`` is ``state == ACCESS & acc_done`` in ``stc_ahb_core``, rebuilt
-from the state registers, ``u_regs.answer`` and the two ``tbl_ack``
-registers. ``id_hit`` and ``count_hit`` are new decoders of ``acc_addr``.
-The patch adds 126 cells, of which 93 are the counter's cone and 33 the
-gates in front of the 17 registers.
-
-The ECO script works in two stages, each saving its database, and starts
-from the routed database of release 1.1:
-
-1. The patch cells are created and connected. A gate that drives a start
-   register's D pin is placed at that register, a gate that drives only such
-   gates goes with them, and every other new cell goes to the mean of the
-   pins it connects to. Fill is taken out only where new cells land, within
-   20 sites and two rows, and the new cells are legalised into free sites
-   with every start cell locked.
-2. The counter's registers are scan flops like every other. Each takes
-   ``core_clk`` from the nearest leaf of the tree whose net is named after
-   ``core_clk`` alone, so that no clock gate or partition pin lies between
-   (those leaves are named after the gate's output), with at most eight new
-   registers on one leaf. The reset comes from the net that resets
-   ``u_regs.trunc_seen``, a branch of the reset tree off the chain that
-   carries the worst recovery path.
-3. The 16 registers go into a ``core_clk`` chain (8 or 9, chain 9 in the
-   release) as one segment,
-   ahead of the chain flop whose link costs the least wire, and the ECO
-   writes its own chain list.
-4. Setup, hold, slew and capacitance are repaired with every start cell and
-   every net that the patch does not touch held as they are, on estimates
-   from an incremental global route. Fill is taken out where repair cells
-   land as well.
-5. The touched nets lose their wires and are routed again, globally and in
-   detail. Antennas are repaired on them without a ratio margin, because a
-   margin would also change the hundreds of start nets that meet the rule by
-   less than the base layout's margin. Fill goes back into the gaps.
-6. The flow's report stage and GDS stream run on the result, as for the base.
-
-The ECO has its own sign-off configuration, ``signoff/stc_top_eco1.toml``,
-with the specification's limits and release 1.1's goals (die and power). Its
-``[frozen]`` table starts from release 1.1's routed DEF as the build makes
-it, and keeps ports, pins, pin order, outline, placement and the clock tree,
-with the 16 new registers as the clock tree's only exception. The
-equivalence check proves the ECO's netlist equal to the patched RTL's
-synthesis. The targets map as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Checked by
-   * - No start cell moved
-     - goal ``cells_moved`` at most 0, and ``make eco1-targets``
-   * - No start cell removed but fill
-     - ``make eco1-targets`` (sign-off does not count fill)
-   * - At most 400 logic cells added (fill, taps and decaps not counted)
-     - ``make eco1-targets``
-   * - At most 2,000 of the 27,475 nets rerouted
-     - goal ``nets_rerouted`` at most 2000
+Release 1.2 made version 2 as a functional ECO on the routed top of
+release 1.1, and its record ("Release 1.2") keeps the figures. The
+patched sources were synthesised as the reference. The routed netlist got
+the counter's fan-in cone copied cell by cell from that reference and a
+gate in front of each register whose next state changed. The new cells
+went into the gaps of the rows with every start cell locked, only the
+touched nets were repaired and routed again, and a sign-off configuration
+of its own held the result to the start layout's pins, placement and clock
+tree. Release 2.0 builds version 2 from its sources, so no ECO is applied.
+The ECO stages stay in ``flow/stc_top_eco1`` with their scripts, for a
+later ECO on the routed 2.0 top.
 
 Measured and estimated figures
 ------------------------------
 
-Every measured figure of the top in this plan comes from the release run
-of release 1.1 on commit bec696f, and those of the partition from the
-release runs of releases 1.0 and 1.0.1 (commits bc832f9 and 527a599),
-whose partition layout release 1.1 keeps. Figures named as release 1.0's
-come from that run. The recorded figures are in ``runs/signoff.csv``. Both levels are
-signed off in that run. The partition outline, the die, the band heights,
-the placement, the pin positions, the clock arrivals, the chain lengths,
-the partition's IR drop and the margins of the partition's port budgets
-are measured on the routed layouts and their flat timing. The gate and
-wire delays under "Timing budgets" and the time that the top's port
-budgets leave inside the core rest on the slow Liberty tables with a
-simple repeater model.
+The first 2.0 layout is the first build of both levels at 24 lanes through
+routing, with flat timing and clock insertion of the assembled core, made
+before release 2.0 was committed. Every measured figure in this plan comes
+from it unless the text names a release, and the release run will replace
+them. The synthesis counts, the partition outline, the die, the band
+heights, the placement, the pin positions, the clock arrivals, the chain
+lengths, the global-routing overflow, the top's IR drop and the margins of
+the partition's port budgets are measured. The gate and wire delays under
+"Timing budgets", the south band's net count and the partition's IR drop
+are planning estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Slack (ns)
-     - ``stc_part``
-     - ``stc_top``
+     - ``stc_part`` alone
      - Flat core
-   * - Setup, ss, both modes
-     - +0.152
-     - +0.400
-     - +0.223
+   * - Setup, ss, ``func``
+     - +0.128
+     - -0.009
+   * - Setup, ss, ``scan`` (40 ns)
+     - +27.628
+     - +0.305
    * - Hold, ff, both modes
-     - +0.079
-     - +0.118
-     - +0.110
+     - +0.107
+     - +0.111
 
 The SRAM macros have a typical Liberty view only, so every figure on a
 macro path, the SRAM power and the top's IR drop are estimates, and macro
