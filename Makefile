@@ -97,9 +97,10 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 kit_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 SS_LIB := $(call kit_lib,ss_100C_1v60)
 
-.PHONY: part-place-timing part-picture part-abstract
+.PHONY: part-place-timing part-picture part-routed-picture part-abstract
 part-place-timing: $(PART)/reports/place_func_ss.rpt $(PART)/reports/place_scan_ss.rpt
 part-picture: $(PART)/stc_part_placed.png
+part-routed-picture: $(PART)/stc_part_routed.png
 part-abstract: $(PART)/abstract/stc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/abstract/stc_part_$(corner).lib \
 	$(PART)/parasitics/stc_part_$(corner).spef)
 
@@ -113,6 +114,10 @@ $(PART)/reports/place_%_ss.rpt: $(PART)/3_place.odb $(PART_SDC) flow/common/repo
 $(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 \
 		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/picture.log 2>&1
+
+$(PART)/stc_part_routed.png: $(PART)/6_final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/routed_picture.log 2>&1
 
 # Views of the routed partition, which the top reads from abstract/
 # Each timing view is written in a session of its own, since a session with several corners
@@ -174,7 +179,7 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory part-place part-gds part-abstract || status=1; \
+	$(MAKE) --no-print-directory part-place part-gds part-abstract part-routed-picture || status=1; \
 	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \

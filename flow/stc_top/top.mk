@@ -100,7 +100,7 @@ top-power-sources: $(TOP)/6_final.def
 	@SOURCES_DB=$(TOP)/6_final.odb $(call layout,flow/stc_top/power_sources.tcl) | grep -v '^read '
 
 $(TOP)/stc_top_routed.png: $(TOP)/6_final.def $(TOP)/views/stc_part.lef flow/stc_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1400 \
 		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
 		openroad -gui -no_init flow/stc_top/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
 
