@@ -16,15 +16,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core in whole sites and rows
-# Until the RTL freeze the outline follows the synthesis: a core twice as tall as wide, at 50%
-# of the synthesised cell area, in whole sites and rows.
-set target_area [expr {$cell_area / 0.50}]
-set sites [expr {int(ceil(sqrt($target_area / 2.0) / $site_width))}]
-set rows [expr {int(ceil(2.0 * $sites * $site_width / $row_height))}]
+# Core in whole sites and rows, fixed at the RTL freeze of release 2.0
+# The outline was sized from the synthesis at freeze (205,970 um2 of cells): a core twice as
+# tall as wide at 50%, 987 sites by 334 rows. It no longer follows the synthesis, so that the
+# top's die stays put, and we stop if the cells outgrow it.
+set sites 987
+set rows 334
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$utilization > 0.51} {
+  error [format "synthesised cells fill %.1f%% of the fixed core, over 51%%: size the outline again" \
+    [expr {100.0 * $utilization}]]
+}
 
 # The margins are whole sites and rows too, so that the top can place the partition on its own rows.
 set margin_x [expr {10 * $site_width}]
