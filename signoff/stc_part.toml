@@ -40,8 +40,12 @@ name = ["density*"]
 input_ns = [-0.05, 6.5]
 
 [[timing.port]]
-name = ["cfg_write", "cfg_addr*", "cfg_wdata*"]
+name = ["cfg_write", "cfg_addr*"]
 input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["cfg_wdata*"]
+input_ns = [0.0, 8.5]
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -49,11 +53,11 @@ input_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["scan_en", "test_mode"]
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [-0.15, 7.0]
+input_ns = [-0.15, 9.0]
 
 [[timing.port]]
 name = ["cfg_rdata*"]
@@ -62,17 +66,17 @@ load_ff = 140
 
 [[timing.port]]
 name = ["tap_cells*"]
-output_ns = [-0.05, 6.0]
+output_ns = [-0.05, 6.5]
 load_ff = 155
 
 [[timing.port]]
 name = ["obj_data*"]
-output_ns = [-0.15, 10.5]
+output_ns = [-0.15, 9.5]
 load_ff = 145
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 8.0]
 load_ff = 65
 
 [[inserted]]
