@@ -461,9 +461,11 @@ both levels extracted, at ss unless a row says otherwise.
      - Partly fixed. Slew and load are repaired again after the antenna and
        hold repairs of global routing, which took the slew misses from 110
        to 3 pins in the next layout. Holding the compaction's registers
-       overflowed global routing (see D2), and the band was not grown, so
-       the overflow stays open for closure. Detailed routing ends without
-       a violation
+       overflowed global routing (see D2), and the band was not grown. In
+       the layout of the freeze global routing ends 972 tracks over, most
+       of them in the channel between the SRAM rows at the ends of the
+       middle column and about 90 in the south band, which stays open for
+       closure. Detailed routing ends without a violation
      - Global routing overflow, sign-off ``drc`` and ``electrical`` of
        ``stc_top`` on the layout of the freeze; open in ``signoff/pending``
        where it fails

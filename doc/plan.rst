@@ -15,9 +15,10 @@ This is the plan of release 2.0, which builds 24 lanes with version 2 of
 the design (the one with ``TRUNC_COUNT``). Ports, cycle timing, the object
 format and the registers are specified in the Interface document, which
 this plan cites by section. A figure measured on a layout is that of the
-first 2.0 layout unless the text names another run, and a figure that no
-layout measures is a planning estimate (see "Measured and estimated
-figures").
+layout of the RTL freeze (commit e3cdf05) unless the text names the first
+2.0 layout, whose figures are kept where they explain a decision. A figure
+that no layout measures is a planning estimate (see "Measured and
+estimated figures").
 
 Lanes
 -----
@@ -37,10 +38,11 @@ excess at 24 is adder speed-up for the 12.5 ns clock. 16 stays legal.
 Both levels still elaborate at 16, with four macros, and the reference
 model runs at it (``make lint-lanes``).
 
-The first 2.0 synthesis (12.5 ns at the slow corner, registers kept, no
-scan) measured the following, against the specification's estimates and
-the locked limits. The limits plan 32,000 cells for the partition and
-28,000 for the top, and a synthesis may come to at most 1.5 times that.
+The synthesis of the RTL freeze (12.5 ns at the slow corner, registers
+kept, no scan) measured the following, against the specification's
+estimates and the locked limits. The limits plan 32,000 cells for the
+partition and 28,000 for the top, and a synthesis may come to at most 1.5
+times that.
 
 .. list-table::
    :header-rows: 1
@@ -53,24 +55,29 @@ the locked limits. The limits plan 32,000 cells for the partition and
      - Planned in the limits
      - Synthesis limit
    * - ``stc_part``
-     - 23,588
+     - 23,535
      - 3,395
      - 16,000
      - 32,000
      - 48,000
    * - ``stc_top``, own cells
-     - 20,475
-     - 4,685
+     - 20,930
+     - 5,431
      - 14,000
      - 28,000
      - 42,000
 
-Both levels lie 46 to 47% over the estimates and well inside the limits.
-The top's netlist holds 20,485 instances with the four partitions and the
-six macros. The partition's cells take 205,581 um2. Placement and repair
-add more. The routed partition holds 29,152 cells and the placed top
-33,312 of its own (37,434 when routed), so the core holds about 154,000
-placed cells against the specification's estimate of about 78,000.
+The partition lies 47% over its estimate and the top 50% over its own,
+both well inside the limits. The top's netlist holds 20,940 instances with
+the four partitions and the six macros, and the partition's cells take
+205,970 um2. The first 2.0 synthesis, before the arrival register of the
+compaction, gave 23,588 and 20,475 cells. The arrival register and the
+counts stored with it make up most of the top's 746 added registers
+(4,685 before). Placement and repair add more. In the layout of the freeze
+the routed partition holds 29,887 cells and the routed top 37,262 of its
+own, without tap and filler cells (``scripts/count_cells.py``), so the core
+holds 156,810 placed cells against the specification's estimate of about
+78,000.
 
 Data path
 ---------
@@ -147,9 +154,11 @@ The top does the work that needs all four modules or the memories.
        shift by four bits and a division by three over two cycles,
        clamped at 65535
    * - Compaction
-     - South band, at the middle of the object pins
-     - Keeps the first eight nonempty objects of 48, four slots per
-       cycle, and sets the truncation flag
+     - South band, the arrival register by the object pins and the slot
+       registers at their middle
+     - Registers every object as it arrives, with its nonempty counts. A
+       cycle later keeps the first eight nonempty objects of 48, four
+       slots per cycle, and sets the truncation flag
    * - Output and fast-command registers
      - North band
      - Drive the slots four at a time and sample ``fast_cmd``
@@ -266,12 +275,14 @@ module pins. With beat 0 in cycle *T* (Interface numbering) that is cycle
    * - 7
      - *T* + 8
      - Positions 6 to 11 at the partition output. The top's arrival
-       register takes positions 0 to 5 of every module
+       register holds positions 0 to 5 of every module with their nonempty
+       counts, from which their ranks are formed
      - Partition, north edge, and top, south band
    * - 8
      - *T* + 9
-     - Arrival register holds positions 6 to 11. The compaction registers
-       positions 0 to 5 with their ranks, and selects slots 0 to 3
+     - Arrival register holds positions 6 to 11 with their counts. The
+       early register holds positions 0 to 5 with their ranks, and slots
+       0 to 3 are selected
      - Top, south band
    * - 9
      - *T* + 10
@@ -289,10 +300,11 @@ module pins. With beat 0 in cycle *T* (Interface numbering) that is cycle
 The last object reaches the pins in cycle 11, the specification's limit.
 At 16 lanes it came in cycle 10, and the plan kept the spare cycle for a
 second compaction stage or a third divider stage. At 24 lanes the first
-layout showed that the late objects could not cross from the partitions'
-pins through the compaction in one cycle with the port budgets' margins
-(see "Compaction" and "Port budgets"), so release 2.0 spends the spare
-cycle there: the top registers every object as it arrives, and the
+2.0 layout showed that the late objects could not cross from the
+partitions' pins through the compaction in one cycle with the port
+budgets' margins (see "Compaction" and "Port budgets"), so release 2.0
+spends the spare cycle there: the top registers every object as it
+arrives, with the counts of nonempty objects formed on the way, and the
 compaction runs a cycle later on registered data. The output frame moves
 to cycles *T* + 11 and *T* + 12 (Interface, "Output frames"), and the
 partition is unchanged. No cycle is left for a third divider stage.
@@ -310,16 +322,16 @@ wide as the row of partitions.
 ::
 
    y (um)
-   2201 +-------------------------------------------------------------+
+   2187 +-------------------------------------------------------------+
         | north band: output and fast-command registers, the write    |
         | wiring of row B                                             |
-   2133 |    +------------+     +------------+     +------------+     |
+   2119 |    +------------+     +------------+     +------------+     |
         |    |  SRAM3 MX  | gap |  SRAM4 MX  | gap | SRAM5 R180 |     |
-   1735 |    +------------+     +------------+     +------------+     |
+   1722 |    +------------+     +------------+     +------------+     |
         |    channel: dout1 registers and update slices               |
-   1673 |    +------------+     +------------+     +------------+     |
+   1660 |    +------------+     +------------+     +------------+     |
         |    |  SRAM0 R0  | gap |  SRAM1 R0  | gap |  SRAM2 MY  |     |
-   1276 |    +------------+     +------------+     +------------+     | AHB
+   1262 |    +------------+     +------------+     +------------+     | AHB
         | south band: compaction at the middle of the object pins,    | pins
         | tap select, running sums, density, register block, and the  |
         | AHB slave at the east end                                   |
@@ -340,31 +352,33 @@ is wide, in whole sites (0.46 um) and rows (2.72 um).
 
 ::
 
-   cells        = 205,581 um2 (first 2.0 synthesis)
-   core area    = 205,581 / 0.50                  = 411,162 um2
-   1:2 shape    = w x 2w                          ->  w = 453.4 um
-   width        = 986 sites, rounded up           = 453.56 um
-   height       = 2 x 453.56 = 907.12, 334 rows   = 908.48 um
-   utilisation  = 205,581 / (453.56 x 908.48)     = 49.9%
-   block        = core + 10 sites, 2 rows each side = 462.76 x 919.36 um
+   cells        = 205,970 um2 (synthesis of the freeze)
+   core area    = 205,970 / 0.50                  = 411,940 um2
+   1:2 shape    = w x 2w                          ->  w = 453.8 um
+   width        = 987 sites, rounded up           = 454.02 um
+   height       = 2 x 454.02 = 908.04, 334 rows   = 908.48 um
+   utilisation  = 205,970 / (454.02 x 908.48)     = 49.9%
+   block        = core + 10 sites, 2 rows each side = 463.22 x 919.36 um
 
-The floorplan prints ``Outline: cells 205581 um2, core 453.56 x 908.48 um
-(986 sites, 334 rows), die 462.76 x 919.36 um, utilisation 49.9%``. The
+The floorplan prints ``Outline: cells 205970 um2, core 454.02 x 908.48 um
+(987 sites, 334 rows), die 463.22 x 919.36 um, utilisation 49.9%``. The
 margin is whole sites and rows, so the top can place the partition on its
 own rows. Scan is left out of the sizing. After the floorplan the layout
 swaps each of the 3,395 registers for its scan twin, which is 6.26 um2
 larger at every drive strength and adds about 21,250 um2. That swap, the
 tap cells, the clock tree and the repairs bring the routed partition to
-29,152 cells with 263,936 um2 of cell area, 65.7% of its core with the tap
+29,887 cells and 275,239 um2 of cell area, 66.7% of its core with the tap
 cells.
 
-Until the RTL freeze of release 2.0 the outline follows each synthesis, so
-a few hundred um2 more of cells can add a site or a row and move the top's
-die with it. At freeze we fix the sites and rows, and the partition's
-die-area goal in the locked limits is the area of the block as the flow
-builds it, rounded up. At the RTL freeze of the 16-lane design the goal was
-rounded down to whole square microns, 0.42 um2 under the block, and the
-core had to give up a row to meet it.
+Until the RTL freeze of release 2.0 the outline followed each synthesis,
+so a few hundred um2 more of cells could add a site or a row and move the
+top's die with it. At the freeze the sites and rows were fixed at 987 by
+334, and the floorplan stops if the synthesised cells would fill more than
+51% of that core. The partition's die-area goal in the locked limits is
+the area of the block as the flow builds it, rounded up (425,866 um2). At
+the RTL freeze of the 16-lane design the goal was rounded down to whole
+square microns, 0.42 um2 under the block, and the core had to give up a
+row to meet it.
 
 Die
 ~~~
@@ -374,20 +388,24 @@ of at most 40 um, and the widest on the site grid is 39.56 um (86 sites).
 
 ::
 
-   row of partitions = 4 x 462.76 + 3 x 39.56  = 1,969.72 um
+   row of partitions = 4 x 463.22 + 3 x 39.56  = 1,971.56 um
    side margins      = 2 x 15.64 (34 sites)    =    31.28 um
-   die width         = 2,001.00, rounded up    =  2,001    um
+   die width         = 2,002.84, rounded up    =  2,003    um
    macro field       = 3 x 479.78 + 2 x 150    =  1,739.34 um
-   free beside it    = (1,969.72 - 1,739.34) / 2 = 115.2 um each side
+   free beside it    = (1,971.56 - 1,739.34) / 2 = 116.11 um each side
 
 The side margins take the east and west pins and the strap ends. On the
-site grid the field leaves exactly 115.00 um of core on either side.
+site grid the columns stand at x = 131.56, 761.76 and 1,391.50 um, which
+leaves 115.92 um of core on either side of the field and gaps of 150.42
+and 149.96 um between the columns.
 
-The height is the stack from the south edge. Each SRAM row is moved north
-by up to six placement rows to put its write edge about 0.8 um into a
-global-routing cell, which is 6.9 um (15 met2 tracks) high. The die script
-computes these moves itself, so the die carries no unused reserve. Every
-macro keeps at least 60 um to the next macro or the core edge.
+The height is the stack from the south edge. Each SRAM row goes to the
+first placement row at or above its target that puts its write edge 0.5
+to 1.5 um into a global-routing cell, which is 6.9 um (15 met2 tracks)
+high. The write edge is the south edge of row A and the north edge of row
+B. The die script computes these moves itself, so the die carries no
+unused reserve. Every macro keeps at least 60 um to the next macro or the
+core edge.
 
 .. list-table::
    :header-rows: 1
@@ -409,43 +427,46 @@ macro keeps at least 60 um to the next macro or the core edge.
      - 919.36
      - 941.12
      - 764.32
-   * - South band, 260 um, 60 um below row A and 14.56 um of alignment
-     - 334.56
-     - 1,275.68
+   * - South band, 260 um, 60 um below row A and 0.96 um of alignment
+     - 320.96
+     - 1,262.08
      - 323.68
    * - SRAM row A
      - 397.50
-     - 1,673.18
+     - 1,659.58
      - 397.50
    * - Channel between the rows, 60 um and 2.18 um of alignment
      - 62.18
-     - 1,735.36
+     - 1,721.76
      - 62.18
    * - SRAM row B
      - 397.50
-     - 2,132.86
+     - 2,119.26
      - 397.50
    * - North band, 60 um and rounding to whole rows
      - 62.18
-     - 2,195.04
+     - 2,181.44
      - 62.18
    * - North margin, 2 rows and rounding to whole microns
-     - 5.96
-     - 2,201.00
+     - 5.56
+     - 2,187.00
      - 5.88
 
-The floorplan prints ``Die: partitions 462.76 x 919.36 um, 6 SRAMs 479.78 x
-397.50 um, core 1969.72 x 2189.60 um, die 2001 x 2201 um``. The die is
-4,404,201 um2, of which the six SRAMs take 1.14 mm2 and the four partitions
+The floorplan prints ``Die: partitions 463.22 x 919.36 um, 6 SRAMs 479.78 x
+397.50 um, core 1971.56 x 2176.00 um, die 2003 x 2187 um``. The die is
+4,380,561 um2, of which the six SRAMs take 1.14 mm2 and the four partitions
 1.70 mm2.
 
-Row A's alignment is larger than in release 1.1. Its target is
-941.12 + 260 + 60 = 1,261.12 um. The first placement row above it,
-1,262.08 um, would put the write edge 0.62 um into its routing cell, and
-the script took 1,275.68 um (0.82 um) instead, because its cost weighs the
-distance at only 0.01 per micron. That spends about 13.6 um of die height
-on 0.2 um of pin offset, and the weight is to be reviewed before the
-outline is fixed.
+Row A's target is 941.12 + 260 + 60 = 1,261.12 um. The first placement row
+above it, 1,262.08 um, puts the write edge 0.62 um into its routing cell,
+so row A stands there. Row B's target is 1,659.58 + 60 = 1,719.58 um, and
+the first row above it, 1,721.76 um, puts its north edge 0.96 um into its
+cell. The rule was changed after the first 2.0 layout, whose script
+weighed the distance from the target at only 0.01 per micron against the
+pin offset. It took 1,275.68 um for row A (0.82 um into the cell) in place
+of 1,262.08 um (0.62 um), and so spent 13.6 um of die height on 0.2 um of
+pin offset. The first 2.0 die was 2,001 x 2,201 um, and the die of the
+freeze is 14 um lower, with a partition 0.46 um wider.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,16 +483,16 @@ these lower-left corners.
      - y (um)
      - Orientation
    * - P0 to P3 (modules 0 to 3)
-     - 15.64, 517.96, 1,020.28, 1,522.60
+     - 15.64, 518.42, 1,021.20, 1,523.98
      - 21.76
      - R0
    * - Memories 0, 1 and 2, row A
-     - 130.64, 760.84, 1,390.58
-     - 1,275.68
+     - 131.56, 761.76, 1,391.50
+     - 1,262.08
      - R0, R0, MY
    * - Memories 3, 4 and 5, row B
-     - 130.64, 760.84, 1,390.58
-     - 1,735.36
+     - 131.56, 761.76, 1,391.50
+     - 1,721.76
      - MX, MX, R180
 
 The macro has its read data ``dout1`` and the port 1 clock on its north
@@ -493,9 +514,10 @@ on all four sides.
 
 The read-data registers are placed straight across from their ``dout1``
 pins and held there during global placement, because they have half a
-cycle. In the first 2.0 layout all 192 lie within about 13 um of their
-``dout1`` edge. Each update slice belongs beside them in the channel, with
-its write-data and difference registers (see "Update slice").
+cycle. In the layout of the freeze all 192 lie within about 14 um of
+their ``dout1`` edge. Each update slice belongs beside them in the
+channel, with its write-data and difference registers (see "Update
+slice").
 
 All four partitions are placed R0 with the clock pin at the middle of
 their north edge. Their output pins are grouped towards the east end of
@@ -520,8 +542,10 @@ Buses and where they run
    * - Objects
      - 4 x 144
      - From the east half of each partition's north edge into the south
-       band, to the compaction's first registers and its slot network at
-       the middle of the object pins
+       band, to the arrival register, whose part for each module lies
+       near or east of that module's pins, and from there to the
+       compaction's network and its slot registers at the middle of the
+       object pins
    * - Output slots and ``fast_cmd``
      - 100
      - From the slot registers north through both column gaps, then along
@@ -570,8 +594,8 @@ Channels and gaps
      - Clock input in the P1 to P2 channel. The channels are equal so
        that the four contexts match
    * - South band
-     - 335 x 1,970
-     - 984 met1, 492 met3, 98 met5
+     - 321 x 1,972
+     - 944 met1, 472 met3, 94 met5
      - About 770 nets at the centre cut (see "South band height")
    * - West gap between the SRAM columns
      - 150 x 857
@@ -584,15 +608,15 @@ Channels and gaps
      - Output slots, read addresses of the middle and east columns, tap
        energies and differences
    * - Beside the SRAM field, two
-     - 115 x 857
-     - 250 met2, 125 met4 each
+     - 116 x 857
+     - 252 met2, 126 met4 each
      - Write data, mask and address of the two outer macros on each side
    * - Between the SRAM rows
-     - 62 x 1,739
+     - 62 x 1,740
      - 182 met1, 91 met3, 18 met5
      - ``dout1`` registers (192) and update slices
    * - North band
-     - 62 x 1,970
+     - 62 x 1,972
      - 182 met1, 91 met3, 18 met5
      - Output registers, the 100 north wires, the write wiring of row B
 
@@ -607,8 +631,8 @@ South band height
 
 Horizontal wires that cross the centre line of the south band run on
 met1, met3 and met5 between the partitions' north edge and row A. Over
-334.56 um that is 984 met1, 492 met3 and 98 met5 tracks. Cell rows take
-most of met1, so we count met3 and met5 in full and a quarter of met1, 836
+320.96 um that is 944 met1, 472 met3 and 94 met5 tracks. Cell rows take
+most of met1, so we count met3 and met5 in full and a quarter of met1, 802
 tracks in all. The nets that must cross, with the compaction at the middle
 of the object pins (a planning count):
 
@@ -636,16 +660,24 @@ of the object pins (a planning count):
    * - Total
      - about 770
 
-About 770 nets against 836 tracks leaves 8% spare, where release 1.1 had
+About 770 nets against 802 tracks leaves 4% spare, where release 1.1 had
 about 650 against 809 (20% spare) and global routing still ended 188
-tracks over the derated capacity. The first 2.0 layout bears this out.
-Its global routing ends 5,599 tracks over the derated capacity, 3,833 of
-them in the south band and 3,525 of those between x = 1,000 and 1,800 um,
-where the compaction's object registers lie. Most of the rest is in the
-channel between the rows (939) and in the free core east of the field
-(618). Detailed routing still ends without a violation. The south band is
-therefore the first band to grow, by about 25 usable tracks for every
-10 um, unless the crossings are cut.
+tracks over the derated capacity. The first 2.0 layout bore this out. Its
+global routing ended 5,599 tracks over the derated capacity, 3,833 of them
+in the south band and 3,525 of those between x = 1,000 and 1,800 um, where
+the compaction's object registers lie. A later layout held the arrival
+registers in one block beside the slot registers, for the timing of the
+early ranks, and overflowed by about 19,000 tracks, so the slot registers
+are still the only ones of the compaction that are held.
+
+In the layout of the freeze global routing ends 972 tracks over the
+derated capacity, and most of the excess has left the south band. Of the
+1,265 tracks that the final congestion report counts over the adjusted
+capacity, about 1,040 lie in the channel between the SRAM rows, at the
+west and east ends of the middle column (x = 759 and 1,221 to 1,242 um),
+and about 90 in the south band. Detailed routing ends without a
+violation. Either band gains about 25 usable tracks for every 10 um of
+height, if closure needs it.
 
 Pins
 ~~~~
@@ -657,10 +689,14 @@ partition. Macro placement runs the halos of the two outer partitions down
 over these rows, and legalisation would push the buffers out of them into
 the channels. After global placement the flow therefore removes the
 blockages under the partitions, sets each buffer below its pin and takes
-out the repeaters that timing-driven placement put between the buffers and
-the partition pins, since the nets are then a few microns long. Spread
-evenly over the whole edge, the 672 bits would sit 2.98 um apart
-(2,001 / 672), and grouping them under the partitions at 2.30 or 2.76 um
+out the repeaters and inverter pairs that timing-driven placement put
+between the buffers and the partition pins, since the nets are then a few
+microns long. In the first 2.0 layout only buffers came out, and one
+inverter pair left 900 um away made a ``cell_in`` net 831 um long for
+22 um of pin distance. In the layout of the freeze the flow sets 672
+buffers below their pins and takes out 45 repeaters and 4 inverter pairs.
+Spread evenly over the whole edge, the 672 bits would sit 2.98 um apart
+(2,003 / 672), and grouping them under the partitions at 2.30 or 2.76 um
 costs little against that. The other edges are lightly loaded.
 
 .. list-table::
@@ -680,13 +716,13 @@ costs little against that. The other edges are lightly loaded.
    * - South
      - ``core_clk``
      - 1
-     - x = 1,000.73 um, the met2 track nearest the middle of the P1 to P2
-       channel (1,000.50 um)
+     - x = 1,001.65 um, the met2 track nearest the middle of the P1 to P2
+       channel (1,001.42 um)
      - met2
    * - North
      - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
      - 100
-     - 592 um centred on the die (704.49 to 1,296.51 um), above the middle
+     - 592 um centred on the die (705.41 to 1,297.43 um), above the middle
        column and reaching into both gaps
      - 5.98 um (13 tracks), met2
    * - East
@@ -702,7 +738,7 @@ costs little against that. The other edges are lightly loaded.
      - 6.80 um (10 tracks), met3
 
 The partition spreads its 168 ``cell_in`` pins evenly along the south
-edge of its core (453.56 um), so they fall on met2 tracks 2.30 or 2.76 um
+edge of its core (454.02 um), so they fall on met2 tracks 2.30 or 2.76 um
 apart. Its other 325 pins (the Interface section "Partition stc_part"
 lists them) are on the north edge with ``core_clk`` at the middle. The
 rest are grouped by bus, inputs from the west and outputs to the east,
@@ -719,7 +755,7 @@ data are while it runs:
 
 - The 192 read-data registers, straight across from their ``dout1`` pins.
 - The compaction's 96 slot registers, in a block centred on the mean of
-  the four copies' object pins (x = 1,124 um) and 120 um above the
+  the four copies' object pins (x = 1,126 um) and 120 um above the
   partitions. Every object can reach every slot within the cycle, so this
   is where the paths from copy 0 and copy 3 are equal.
 
@@ -727,26 +763,31 @@ The post-placement hook frees both groups for legalisation. After the
 clock tree, repair keeps the logic as it is, since the rebuilt cones of
 logic of release 1.0 only added cells.
 
-The first 2.0 layout leaves the other units where timing-driven placement
-drew them, and four of them are not where this plan puts them:
+The layout of the freeze leaves the other units where timing-driven
+placement drew them, and three of them are not where this plan puts them:
 
-- The compaction's 1,152 object registers, which hold the early objects
-  and the stored late objects, spread over the east half of the band,
-  x = 915 to 1,976 um, and partly up beside row A. The objects of copies
-  0 and 1 cross the band to reach them, which is where global routing
-  overflows.
+- The compaction's arrival register lies along the band above the
+  partitions (most of it at y = 968 to 1,224 um), each module's part near
+  or east of that module's object pins. Its early and stored late objects
+  spread over the east half of the band, x = 855 to 1,977 um, and partly
+  up beside row A, and their ranks and counts reach y = 1,768 um in the
+  strip east of the field. The registered objects of copies 0 and 1 cross
+  the band to reach them.
 - The 64 running sums and the density lie in the free core west of the
-  field, x = 16 to 652 um and y = 982 to 2,029 um, over 1 mm from the
+  field, x = 16 to 861 um and y = 963 to 2,016 um, over 1 mm from the
   slices whose differences they take and from the far partitions that
   their density feeds, as in release 1.0.
-- The slices of row A keep their write-data and difference registers at
-  their macros' write ports on the south edge, about 400 um across the
-  macro from their read-data registers. Slice 4, of the middle macro of
-  row B, spreads its registers from the south band to the north band,
-  which gives the worst setup path of the layout (see "Update slice").
-- 17 of the 98 output registers lie in the south band (13) or the channel
-  (4), and their wires to the north pins cross the macro field inside the
-  output budget.
+- Each slice keeps its write-data registers at its macro's write port,
+  on the outer side of the field for the outer columns, at the south edge
+  of row A for slice 1 and in the north band for slice 4, about 400 um
+  across the macro from its read-data registers. The difference
+  registers are drawn towards the running sums in the west, those of
+  slices 1 and 4 into the west gap and those of slice 2 from x = 550 to
+  1,800 um. The worst setup path of the flat core ends at a difference
+  register of slice 5 (see "Update slice").
+
+All 98 output registers lie in the north band (x = 621 to 1,393 um), where
+the first 2.0 layout left 17 of them in the south band or the channel.
 
 Lessons of releases 1.0 to 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,22 +849,41 @@ Clock tree
 ``core_clk`` enters at the middle of the south edge, in the channel between
 P1 and P2, and runs north in that channel to a trunk in the south band. One
 tree feeds the four partition clock pins (at the middle of each partition's
-north edge, y = 941.12 um), the top's 4,599 ``core_clk`` registers and both
+north edge, y = 941.12 um), the top's 5,345 ``core_clk`` registers and both
 clock pins of each of the six macros, 12 in all. Port 1's clock pins lie in
 the channel between the rows, while port 0's lie on the south edge of row A
 and on the north edge of row B, so the tree reaches the channel and the
 north band as well as the south band. Inside each partition a separate tree
 runs from its clock pin, and the top tree builder reads that insertion
 delay from the partition's timing view and balances the four clock pins
-against it. The macro clock pins are sinks of the same tree as the top
-registers, since a macro has no internal clock tree to balance. The tree is
-built to a skew bound of 0.3 ns. In the first 2.0 layout it has 709 buffers
-on 15 levels for 4,615 sinks.
+against it. The tree is built to a skew bound of 0.3 ns. In the layout of
+the freeze it has 853 buffers on 14 levels for 5,349 sinks, without the
+SRAM pins.
+
+Two fixes follow the tree builder, because its own balance missed the
+specification's skew in the 24-lane layouts before the freeze:
+
+- The 12 SRAM clock pins are taken off the clock while the tree is built.
+  Afterwards each joins the nearest leaf buffer that drives only
+  registers, a different leaf for each pin, so that it arrives with the
+  registers around it. In the layout of the freeze these leaves lie 47 to
+  158 um from their pins. Left as sinks, the macros' read clocks got
+  branches of their own, and four of them arrived about 0.6 ns after the
+  top's registers at ss (flat skew 0.87 and 0.91 ns in two layouts).
+- Two buffers of the tree's own family (``sky130_fd_sc_hd__buf_1``) are
+  inserted ahead of each partition clock pin, after the tree and before
+  timing repair, which sees the later partition clock through the timing
+  views. In the layout of the freeze they add 0.42 to 0.44 ns at ss and
+  about 0.16 ns at ff. The first 2.0 layout showed why: at ss the
+  partitions' registers arrived at a mean of 3.74 ns against the top's
+  4.06 ns, and the skew was 0.736 ns. A tighter bound (0.15 ns) and a tree
+  built at the slow corner alone made it worse (0.76 and 1.02 ns).
 
 The specification allows at most 6.0 ns of insertion to every flop and
 macro clock pin and 0.7 ns of skew across partitions and macros. Flat
 timing of the routed core, with both levels extracted, measures these
-arrivals of ``core_clk`` in the first 2.0 layout, the same in both modes.
+arrivals of ``core_clk`` in the layout of the freeze, the same in both
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -836,27 +896,28 @@ arrivals of ``core_clk`` in the first 2.0 layout, the same in both modes.
      - Insertion (ns)
      - Skew (ns)
    * - ss, 1.60 V, 100 C
-     - 3.59 to 3.88
-     - 3.79 to 4.32
-     - 3.59 to 4.16
-     - 4.323
-     - 0.736
+     - 4.70 to 4.97
+     - 4.46 to 5.01
+     - 4.65 to 5.01
+     - 5.014
+     - 0.559
    * - ff, 1.95 V, -40 C
-     - 1.35 to 1.45
-     - 1.37 to 1.53
-     - 1.29 to 1.46
-     - 1.527
-     - 0.233
+     - 1.64 to 1.77
+     - 1.55 to 1.75
+     - 1.60 to 1.75
+     - 1.773
+     - 0.223
 
-Insertion keeps 1.68 ns to its limit. Skew at ss is 0.036 ns over its
-limit, from a configuration register of partition 0 (3.587 ns) to a
-write-data register of update slice 2 (4.323 ns). The miss comes from the
-balance between the trees, not from a few late leaves. 1,990 of the top's
-4,599 ``core_clk`` registers arrive after 4.1 ns, later than every
-partition register, while release 1.1 had 0.40 ns of skew in all. Inside the
-partition the clock arrives 1.92 ns after its clock pin at ss, with
-0.16 ns of skew. The arrivals at the SRAM pins come from the standard-cell
-tree and are measured, while every delay inside the macro is an estimate.
+Insertion keeps 0.99 ns to its limit. Skew at ss keeps 0.14 ns, from a
+register of the density unit (4.455 ns) to a write-data register of update
+slice 1 (5.014 ns), so the spread of the top's own registers now sets it,
+and the partitions' registers lie inside that spread. Inside the partition
+the clock arrives about 2.0 ns after its clock pin at ss (pins at 2.78 to
+2.92 ns), with 0.14 ns of skew within a copy. The arrivals at the SRAM pins
+come from the standard-cell tree and are measured, while every delay inside
+the macro is an estimate. A layout of the top repeats exactly on a fixed
+thread count, but any change of its inputs has moved the skew by tenths of
+a nanosecond, so the 0.14 ns in hand is small.
 
 Modes
 ~~~~~
@@ -937,8 +998,8 @@ between the levels, which the port budgets take as 0.4 ns. For wires we
 plan on 1.0 ns per mm. A buf_8 driving 400 um of met3 takes about 0.38 ns
 at the slow corner, and the wire resistance adds little. Gate delays below
 come from the slow Liberty tables at 0.3 ns input slew, and all of these
-are planning figures. The slacks that the first 2.0 layout measures are
-given beside them.
+are planning figures. The slacks that the layout of the freeze measures
+are given beside them.
 
 Read data
 ~~~~~~~~~
@@ -959,7 +1020,9 @@ margin. Because the macro has no slow view, this figure is an estimate.
 The margin also absorbs a clock duty cycle anywhere from 40% to 60%, which
 moves the falling edge by up to 1.25 ns. With three macros in a row the
 ``dout1`` edges of all six still face the channel, and every read-data
-register is within about 13 um of its pin.
+register is within about 14 um of its pin. In the layout of the freeze
+the path from ``dout1`` to its register keeps 5.02 ns at ss, with the 10%
+derate on the macro's clock to output.
 
 The address and mask pins of the macro carry a 0.04 ns transition limit
 that no standard cell meets. They are held to the transition limit of the
@@ -995,10 +1058,15 @@ change among sums formed from the estimates alone.
 
 The write data then have the next cycle to reach the write port at the
 macro's far edge, since the macro takes them at the following edge. In
-the first 2.0 layout some of slice 4's difference registers lie in the
-north band instead, and the path from ``u_update.taps[69]`` in the south
-band to ``g_slice[4].difference[3]`` ends 0.009 ns short at ss. It is the
-only failing setup path of the flat core.
+the layout of the freeze the tightest path of the whole flat core ends in
+a slice. It runs from ``u_regs.step[6]`` in the register block (x = 782,
+y = 1,186 um) to ``g_slice[5].difference[8]`` in the channel by the east
+gap (x = 1,465, y = 1,689 um) and keeps 0.206 ns at ss. ``STEP`` reaches
+the twelve cells of all six slices, and about 3.5 ns of the path is the
+buffer tree that carries it there. The paths into the write-data
+registers keep 0.634 ns. The first 2.0 layout failed here by 0.009 ns,
+from ``u_update.taps[69]`` to a difference register of slice 4 that the
+placer had put in the north band.
 
 Running-sum loop
 ~~~~~~~~~~~~~~~~
@@ -1031,9 +1099,9 @@ The select ahead of the loop is 64 to 1, three levels of 4 to 1 at about
 1.4 ns, with about 1 mm of wire over the bank. None of it depends on
 ``LANES``, and the six two-cell differences of a group are summed in the
 cycle before. The adder must not be a ripple chain, whose 24 carry stages
-take about 10 ns on their own. In the first 2.0 layout the tightest path
-into the select register comes from the AHB access address and keeps
-0.132 ns at ss.
+take about 10 ns on their own. In the layout of the freeze the tightest
+path into the select register comes from the AHB access address and keeps
+0.432 ns at ss, and the loop itself keeps 1.697 ns.
 
 Partition stages
 ~~~~~~~~~~~~~~~~
@@ -1068,23 +1136,31 @@ bottom row's north decisions.
      - 8.4
 
 The first 2.0 synthesis estimated this path (into the shape of position 4)
-0.11 ns short before any layout, and the routed partition meets it. The
-tightest paths of the partitions in the flat core are the pileup products,
-a 16 x 8 multiply in one cycle that ``LANES`` does not change (+0.141 ns),
-and the merge stage (+0.197 ns). The partition alone closes at +0.128 ns,
-on ``obj_data`` against its budget.
+0.11 ns short before any layout, and the routed partition meets it. In
+the layout of the freeze the tightest paths of the partitions in the flat
+core are the pileup products, a 16 x 8 multiply in one cycle that
+``LANES`` does not change (+0.210 ns), and the sums stage, into a y moment
+(+0.213 ns). The merge and divider stages keep 0.286 and 0.322 ns. The
+partition alone closes at +0.10 ns in the flow's finish report, on the
+same path of the sums stage.
 
 Compaction
 ~~~~~~~~~~
 
 The compaction places 48 objects into the 8 slots of a frame, four slots
 per cycle, with one network that serves both cycles. Every object is first
-registered as it arrives, in an arrival register of 576 flops that the
-placer keeps near the object pins, and the compaction works on that
-register a cycle behind the module phase. Positions 0 to 5 of every module
-arrive a cycle ahead and are registered with their ranks among the early
-halves, so that in the frame's first cycle only the late objects ahead of
-each object remain to be counted. Slot *k* takes the nonempty object of
+registered as it arrives, in an arrival register of 576 flops, and the
+compaction works on that register a cycle behind the module phase. On the
+way in, ahead of that register, each object's nonempty flag (a 7-bit OR of
+its energy code) is formed, and from the flags each object's count of
+nonempty objects ahead of it within its module's half (3 bits) and each
+module's count for the half (3 bits). These 84 bits are registered with
+the objects, and stored again with the late halves. Positions 0 to 5 of
+every module arrive a cycle ahead. From the arrival register their ranks
+among all early halves, a running sum of the four module counts plus each
+object's own count, go into the early register, so that in the frame's
+first cycle only the late counts ahead of each module remain to be
+added. Slot *k* takes the nonempty object of
 rank *k*, in order of module and then position. The late path, from the
 arrival register:
 
@@ -1097,11 +1173,9 @@ arrival register:
    * - Clock to output of the arrival register and its wire into the
        network
      - 1.2
-   * - Nonempty flag of each late object (7-bit OR)
-     - 0.5
-   * - Counts of nonempty late objects within and ahead of each module
-       (up to 18 flags)
-     - 2.5
+   * - Nonempty late objects ahead of each module, two adds of the
+       registered module counts
+     - 1.2
    * - Wanted rank for each slot and module, one subtract
      - 1.0
    * - Compare with each object's local rank
@@ -1109,14 +1183,34 @@ arrival register:
    * - Select of each slot among 48 candidates
      - 2.4
    * - Total, against the 10.4 ns of a register-to-register path
-     - 8.2
+     - 6.4
 
 In the frame's second cycle the network works on the stored late halves
-and slots 4 to 7, which is shorter. In the first 2.0 layout, without the
-arrival register, the same path ran from the ``obj_data`` pins and took
-10.59 ns of the top's side of the budget, so ``obj_data`` missed its late
-margin in three copies (see "Port budgets"). The arrival register costs
-576 flops, about 15,000 um2 with scan, and a cycle of latency.
+and slots 4 to 7. A copy of the phase register (``second``) chooses between
+the live and the stored halves for every object and count, and the
+planning figures leave out that choice and the buffer trees of its
+fan-out. In the layout of the freeze the path from ``second`` to the slot
+registers takes 11.05 ns and keeps 0.268 ns at ss, with the slot register
+clocked 0.42 ns ahead of ``second``.
+
+The two other paths of the compaction measure as follows in the layout of
+the freeze. The early ranks, from the registered counts to the early
+register, keep 3.600 ns at ss. In the layout before the counts moved ahead
+of the arrival register, that path still formed the six nonempty flags of
+each module itself, ran about 1.6 mm from the arrival register by copy 1 to
+the strip east of row A, and failed by 0.126 ns (Design review, row D2).
+The path into the arrival register is now the top's side of
+``obj_data``. From the pin of copy 0 it has about 1.0 ns of wire, 3.1 ns
+for the nonempty flag in two slow 4-input ORs and 4.5 ns for the count in
+ripple adders, where this plan gave the flags and all the counts 3.0 ns.
+It keeps 1.648 ns of flat setup slack, but only 0.510 ns of late margin
+against the ``obj_data`` budget (see "Port budgets").
+
+The first 2.0 layout showed why the arrival register is there. Without it
+the late path ran from the ``obj_data`` pins and took 10.59 ns of the
+top's side of the budget, so ``obj_data`` missed its late margin in three
+copies. The arrival register and its counts cost 660 flops, about
+17,000 um2 with scan, and a cycle of latency.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1181,10 +1275,10 @@ hold against it, once for all four copies. ``make partition-budgets``
 requires at least 0.50 ns of late and 0.10 ns of early margin at every pin
 of every copy.
 
-The budgets below are still those of releases 1.0 to 1.2. The latest
+The budgets below are those of the layout of the freeze. The latest
 arrivals (for an output, the time that the top needs after the pin) and
-the margins are those of the first 2.0 layout, the worst over all four
-copies and both modes at ss and ff.
+the margins are the worst over all four copies and both modes at ss and
+ff.
 
 .. list-table::
    :header-rows: 1
@@ -1204,88 +1298,118 @@ copies and both modes at ss and ff.
        wire up to the south edge
      - 9.0
      - -0.2
-     - 6.820
-     - 2.180
-     - 0.257
+     - 5.592
+     - 3.408, copy 1
+     - 0.220, copy 0
    * - ``beat``, ``tap_sel``, ``density``, ``module_id``
      - in
      - From registers in the south band
      - 6.5
      - 0, ``density`` -0.05
-     - 4.809
-     - 1.691
-     - 0.365
-   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 3.801
+     - 2.699, copy 3
+     - 0.189, copy 0
+   * - ``cfg_write``, ``cfg_addr``
      - in
-     - From the register block, one buffer tree to all four copies
+     - From the register block, one buffer tree to all four copies. On
+       the partition's side they also open clock gates
      - 7.5
      - 0
-     - 7.391
-     - 0.109, copy 0
-     - 0.403
+     - 3.082
+     - 4.418, copy 1
+     - 0.166, copy 2
+   * - ``cfg_wdata``
+     - in
+     - From the register block, one buffer tree to all four copies
+     - 8.5
+     - 0
+     - 5.842
+     - 2.658, copy 0
+     - 0.337, copy 3
    * - ``core_rst_n``
      - in
      - From the top's synchroniser, one buffer tree to all four copies
      - 6.5
      - 0
-     - 4.166
-     - 2.334
-     - 0.815
+     - 3.402
+     - 3.098, copy 3
+     - 0.480, copy 1
    * - ``tap_cells``
      - out
      - To the tap select in the south band
-     - 6.0
+     - 6.5
      - -0.05
-     - 4.637
-     - 1.363
-     - 0.190
+     - 5.228
+     - 1.272, copy 3
+     - 0.351, copy 1
    * - ``cfg_rdata``
      - out
      - To the read select of the register block
      - 7.0
      - 0
-     - 5.078
-     - 1.922
-     - 0.370
+     - 5.335
+     - 1.665, copy 3
+     - 0.488, copy 1
    * - ``obj_data``
      - out
-     - To the compaction: about 8.0 ns of logic, 1.0 ns of wire into the
-       band, 0.3 ns of setup, 0.4 ns of skew and up to 0.4 ns of hold
-       buffers on a pin. The first stage of the compaction needs each
-       object held 0.15 ns past the clock
-     - 10.5
+     - To the arrival register, through the nonempty flags and counts
+       (see "Compaction"). The arrival register needs each object held
+       0.15 ns past the clock
+     - 9.5
      - -0.15
-     - 10.589
-     - -0.089, copy 2
-     - 0.286
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - in, out
-     - From and to the west pins and the next copy's chain
-     - 7.0
+     - 8.990
+     - 0.510, copy 0
+     - 0.244, copy 1
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - From the west pins and the previous copy's chain
+     - 9.0
      - 0, ``scan_in`` -0.15
-     - 7.145
-     - -0.145, copy 3
-     - 0.292
+     - 6.572
+     - 2.428, copy 3
+     - 0.317, copy 0
+   * - ``scan_out``
+     - out
+     - To the next copy's chain or the west pins
+     - 8.0
+     - 0
+     - 6.896
+     - 1.104, copy 3
+     - 0.322, copy 0
 
 ``module_id`` is tied at the top, and ``scan_en`` and ``test_mode`` are
-held by case analysis in both modes, so they carry no timed path. Three
-groups miss the 0.50 ns of late margin: ``obj_data`` in all four copies
-(-0.058, -0.022, -0.089 and +0.354 ns), ``cfg_wdata`` in copies 0 and 1
-(0.109 and 0.226 ns), and ``scan_in`` of copy 3 (-0.145 ns), whose chain
-starts at the west pins 1.5 mm away. Every early margin holds.
+held by case analysis in both modes, so they carry no timed path. Every
+pin of every copy keeps its 0.50 ns of late and 0.10 ns of early margin.
+The smallest late margin is 0.510 ns on ``obj_data`` of copy 0, and the
+smallest early margin 0.166 ns on ``cfg_write`` of copy 2.
 
-For ``cfg_wdata`` and ``scan_in`` the rule asks for max budgets of at least
-7.89 and 7.65 ns, which still leave the partition more than 4 ns for a
-register input, so the configuration inputs now have 8.5 ns and the test
-inputs and ``scan_out`` 8.0 ns. ``obj_data`` could not be settled by the
-rule. The partition's side of the path took about 1.47 ns at ss
-(clock-to-output 0.74 ns, a hold buffer 0.27 ns and the output buffer
-0.45 ns), and the top's side 10.59 ns, which is 12.06 of the 12.1 ns. The
-top now registers the objects as they arrive (see "Compaction"), so its
-side of the path is the wire to the arrival register. In the layout made
-with that change and these budgets (the second 2.0 layout), ``obj_data``
-keeps 8.6 ns of late margin and the smallest late margin of any pin is
-0.159 ns on ``scan_out`` of copy 3, before its budget was raised.
+The first 2.0 layout, timed against the budgets of releases 1.0 to 1.2,
+showed three groups short of the late margin: ``obj_data`` in all four
+copies (-0.058, -0.022, -0.089 and +0.354 ns against 10.5 ns),
+``cfg_wdata`` in copies 0 and 1 (0.109 and 0.226 ns against 7.5 ns), and
+``scan_in`` of copy 3 (-0.145 ns against 7.0 ns), whose chain starts at
+the west pins 1.5 mm away. The budgets were set again from the 24-lane
+layouts:
+
+- ``cfg_wdata`` went to 8.5 ns. ``cfg_write`` and ``cfg_addr`` stay at
+  7.5 ns, because they also open the configuration registers' clock gates,
+  whose clock arrives about 0.9 ns ahead of the mean register arrival, and
+  the address selects the read data as well.
+- ``obj_data`` could not be settled by the rule. The partition's side of
+  the path took about 1.47 ns at ss (clock-to-output 0.74 ns, a hold
+  buffer 0.27 ns and the output buffer 0.45 ns), and the top's side
+  10.59 ns, which is 12.06 of the 12.1 ns. The top now registers the
+  objects as they arrive (see "Compaction"), and ``obj_data`` has 9.5 ns,
+  which leaves the partition 2.6 ns. With the counts formed ahead of the
+  arrival register the top needs 8.99 ns of it at copy 0, so the rule's
+  0.5 ns over the worst copy's need holds with 0.01 ns to spare.
+- ``tap_cells`` went from 6.0 to 6.5 ns once the buffers ahead of the
+  partition clock pins moved the partitions' registers later, and copy 3
+  kept only 0.454 ns.
+- The test inputs went to 9.0 ns and ``scan_out`` to 8.0 ns. In the
+  24-lane layouts the link into the second chain of copy 2 ran about 3 mm
+  and reached it by 8.2 ns, and the top needed up to 6.9 ns after
+  ``scan_out``.
 
 The partition is closed with a load on each output, and its timing views
 offer that load as the output's maximum capacitance, so the top's repair
@@ -1296,24 +1420,24 @@ buffers any net that would load it more.
 
    * - Output
      - Load (fF)
-     - Largest in the first 2.0 layout (fF)
+     - Largest in the layout of the freeze (fF)
    * - ``tap_cells``
      - 155
-     - 88.0
+     - 94.4, copy 0
    * - ``cfg_rdata``
      - 140
-     - 105.2
+     - 79.0, copy 2
    * - ``obj_data``
      - 145
-     - 181.4, copy 2
+     - 95.4, copy 3
    * - ``scan_out``
      - 65
-     - 18.2
+     - 16.4, copy 1
 
-``obj_data[140]`` of copy 2 carries more than its 145 fF, so the top's
-repair did not respect that limit on one net, and the budget check lists
-it. Every output is also held to the top's slew limit of 0.75 ns, and the
-largest slew at a partition pin is 0.503 ns (on ``obj_data`` of copy 2).
+Every output stays under its load, where the first 2.0 layout put
+181.4 fF on ``obj_data[140]`` of copy 2. Every output is also held to the
+top's slew limit of 0.75 ns, and the largest slew at a partition pin is
+0.442 ns (on ``cfg_addr[1]`` of copy 3).
 ``make partition-budgets`` measures all of this in the flat sessions of
 the routed core.
 
@@ -1330,10 +1454,11 @@ and join them.
 
 The core is fed from the chip ring at its four edges, and the sources for
 the IR analysis are therefore the strap ends on the core boundary. On the
-2,001 x 2,201 um die these are 234 points for ``VDD`` and 236 for ``VSS``.
-The met4 ends lie on the north and south core edges (72 and 74 of them),
-and the met5 ends on the east and west edges (162 each). ``make top-power-sources``
-prints them from the routed layout for the sign-off configuration.
+2,003 x 2,187 um die of the freeze these are 234 points for each of
+``VDD`` and ``VSS``. The met4 ends lie on the north and south core edges
+(72 for ``VDD`` and 74 for ``VSS``), and the met5 ends on the east and
+west edges (162 and 160). ``make top-power-sources`` prints them from the
+routed layout for the sign-off configuration.
 
 The specification allows 3% of static drop per rail, assuming 6 mW per
 SRAM, 36 mW for the six. Each level is analysed alone. The partition is
@@ -1355,9 +1480,10 @@ carry the current of the whole core in from the edges.
    * - Top grid
      - 0.16% (2.95 mV on ``VSS``, 2.77 mV on ``VDD``)
      - 2%
-     - Sign-off's analysis of the first 2.0 layout, with 6 mW assumed per
-       SRAM. An estimate, and it leaves out the partitions' current (see
-       below)
+     - Sign-off's analysis of the first 2.0 layout (die 2,001 x 2,201 um),
+       with 6 mW assumed per SRAM. The records hold no such analysis of
+       the layout of the freeze, whose straps are the same. An estimate,
+       and it leaves out the partitions' current (see below)
    * - Partition
      - about 0.015%
      - 1%
@@ -1381,14 +1507,18 @@ Scan
 The design has 11 scan chains, with ports on the west edge. Chain
 2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
 registers, and chain 10 holds the ``hclk`` registers. The partition's
-3,395 registers give its two chains 1,698 and 1,697 flops. The top's 4,599
-``core_clk`` registers give chains 8 and 9 2,300 and 2,299 flops, and
-chain 10 holds 86, so one load takes 2,300 x 40 ns = 92 us at 25 MHz. The
-scan ports are declared in the RTL of both levels with their outputs tied
-low, and the chains are stitched by location after placement. No chain
-ends on the first flop of a synchroniser, and the macros are not on any
-chain. The scan shift simulation passes through all 11 chains of the first
-2.0 layout.
+3,395 registers give its two chains 1,698 and 1,697 flops. The top's 5,345
+``core_clk`` registers, 576 of them in the arrival register, give chains 8
+and 9 2,673 and 2,672 flops, and chain 10 holds 86, so one load takes
+2,673 x 40 ns = 107 us at 25 MHz. The top's chains are thus 57% longer
+than the partition's and alone set the shift time. The specification sets
+no test time, and a third top chain would change the top's ports, so the
+two stay for this release (Design review, row D6). The scan ports are
+declared in the RTL of both levels with their outputs tied low, and the
+chains are stitched by location after placement. No chain ends on the
+first flop of a synchroniser, and the macros are not on any chain. The
+scan shift simulation passes through all 11 chains of the layout of the
+freeze.
 
 Functional ECO
 --------------
@@ -1408,33 +1538,39 @@ later ECO on the routed 2.0 top.
 Measured and estimated figures
 ------------------------------
 
-The first 2.0 layout is the first build of both levels at 24 lanes through
-routing, with flat timing and clock insertion of the assembled core, made
-before release 2.0 was committed. Every measured figure in this plan comes
-from it unless the text names a release, and the release run will replace
-them. The synthesis counts, the partition outline, the die, the band
-heights, the placement, the pin positions, the clock arrivals, the chain
-lengths, the global-routing overflow, the top's IR drop and the margins of
-the partition's port budgets are measured. The gate and wire delays under
-"Timing budgets", the south band's net count and the partition's IR drop
-are planning estimates.
+The layout of the freeze is the build of both levels from commit 7d84a98,
+with the flow on 8 threads, and the flat timing, clock insertion, port
+budgets and scan shift of the assembled core made on it. The RTL freeze
+(commit e3cdf05) changes none of its RTL, and its one script change fixes
+the partition outline at the sites and rows that the layout already had.
+Every measured figure in this plan comes from it unless the text names the
+first 2.0 layout. That was the first build of both levels at 24 lanes through
+routing, with the flow of releases 1.0 to 1.2 and without the arrival
+register, and its figures stay where they explain a decision. The
+synthesis counts, the partition outline, the die, the band heights, the
+placement, the pin positions, the clock arrivals, the chain lengths, the
+global-routing overflow and the margins of the partition's port budgets
+are measured on the layout of the freeze. The top's IR drop is measured on
+the first 2.0 layout only. The gate and wire delays under "Timing
+budgets", the south band's net count and the partition's IR drop are
+planning estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
-   * - Slack (ns)
-     - ``stc_part`` alone
-     - Flat core
+   * - Slack of the flat core (ns)
+     - Layout of the freeze
    * - Setup, ss, ``func``
-     - +0.128
-     - -0.009
+     - +0.206
    * - Setup, ss, ``scan`` (40 ns)
-     - +27.628
-     - +0.305
+     - +0.484
    * - Hold, ff, both modes
-     - +0.107
-     - +0.111
+     - +0.110
+
+The partition alone closes at +0.10 ns of setup and +0.11 ns of hold in
+the flow's own finish report, which times the functional and the shift
+paths together at 12.5 ns.
 
 The SRAM macros have a typical Liberty view only, so every figure on a
 macro path, the SRAM power and the top's IR drop are estimates, and macro

@@ -71,11 +71,11 @@ set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]
 
 # Objects
-# The top registers every object as it arrives and compacts them a cycle later, so its side
-# is the wire to that register: 1.9 ns at the worst copy in the second 24-lane layout. 9.5 ns
-# leaves it more than 7 ns and gives us 2.6 ns for the output register's clock to output, the
-# hold buffer and the wire to our north edge. The top's arrival register is close, so we hold
-# each object 0.15 ns past the clock.
+# The top registers every object as it arrives and compacts them a cycle later. Its side is
+# the wire to that register and the nonempty counts formed ahead of it: 8.99 ns at the worst
+# copy in the layout of the freeze. 9.5 ns gives us 2.6 ns for the output register's clock to
+# output, the hold buffer and the wire to our north edge. The top's arrival register is close,
+# so we hold each object 0.15 ns past the clock.
 set_output_delay {*}$outside -max 9.5 [get_ports {obj_data[*]}]
 set_output_delay {*}$outside -min -0.15 [get_ports {obj_data[*]}]
 
