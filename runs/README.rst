@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. RTL freeze is at commit dc5818b:
-after it an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Slack is setup at ss_100C_1v60 in
+One row per run that decided something. The RTL freeze of release 2.0 is
+commit e3cdf05 (that of releases 1.0 to 1.2 was dc5818b): after it an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. Slack is setup at ss_100C_1v60 in
 the functional mode, hold at the fast corner after the clock tree, or with
 ideal clocks where the stage has none. Overflow is the global router's
 estimate in tracks. Records of the runs are beside this file.
@@ -21,6 +22,56 @@ estimate in tracks. Records of the runs are beside this file.
      - DRC
      - Area (um2)
      - Record
+   * - top-2.0-first
+     - stc_top
+     - GDS, sign-off run whole
+     - -0.009 (flat and sign-off)
+     - -0.009
+     - +0.111
+     - not recorded
+     - 14 (ct.1_b)
+     - 4,404,201 die, 33,322 top cells placed
+     - release-2.0-freeze.rst
+   * - part-2.0-first
+     - stc_part
+     - GDS, sign-off run whole
+     - +0.128 (sign-off)
+     - 0
+     - +0.107
+     -
+     - 0
+     - 425,444 die, 29,152 cells placed
+     - release-2.0-freeze.rst
+   * - top-2.0-arrival
+     - stc_top
+     - GDS
+     - +0.042 (flat)
+     - 0
+     - +0.117
+     - 3,812
+     - 0 (router)
+     - 4,404,201 die
+     - release-2.0-freeze.rst
+   * - top-2.0-sram-clocks
+     - stc_top
+     - GDS
+     - +0.212 (flat)
+     - 0
+     - +0.127
+     -
+     - 0 (router)
+     - 4,380,561 die
+     - release-2.0-freeze.rst
+   * - freeze-2.0
+     - both
+     - GDS and the checks of the assembled core
+     - +0.206 (flat)
+     - 0
+     - +0.110
+     - 972
+     - 0 (router)
+     - 4,380,561 and 425,866 die, 37,262 top and 4 x 29,887 cells placed
+     - release-2.0-freeze.rst
    * - part-l24-place
      - stc_part
      - detailed placement

@@ -1,31 +1,31 @@
 name,figure,value
-stc_part,cell_area_um2,178019
-stc_part,core_area_um2,283851
-stc_part,die_area_um2,294982
+stc_part,cell_area_um2,268513
+stc_part,core_area_um2,412468
+stc_part,die_area_um2,425866
 stc_part,excepted_endpoints,0
 stc_part,exceptions,4
-stc_part,hold_slack_ns,0.0789
+stc_part,hold_slack_ns,0.102676
 stc_part,period_ns,12.5
-stc_part,power_mw,17.7658
-stc_part,setup_slack_ns,0.151748
-stc_part,synth_cells,16470
-stc_part,timed_endpoints,9670
-stc_part,wire_length_um,701260
+stc_part,power_mw,26.6626
+stc_part,setup_slack_ns,0.214659
+stc_part,synth_cells,23535
+stc_part,timed_endpoints,14110
+stc_part,wire_length_um,1.26045e+06
 stc_top,bench_cycles_per_crossing,2
-stc_top,bench_latency_cycles,10
-stc_top,cell_area_um2,264150
-stc_top,core_area_um2,3.36425e+06
-stc_top,die_area_um2,3.44729e+06
-stc_top,excepted_endpoints,1836
+stc_top,bench_latency_cycles,11
+stc_top,cell_area_um2,361484
+stc_top,core_area_um2,4.29011e+06
+stc_top,die_area_um2,4.38056e+06
+stc_top,excepted_endpoints,1878
 stc_top,exceptions,10
-stc_top,hold_slack_ns,0.124326
+stc_top,hold_slack_ns,0.109861
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,121.245
-stc_top,setup_slack_ns,0.14561
-stc_top,synth_cells,15563
-stc_top,timed_endpoints,19731
-stc_top,wire_length_um,2.29036e+06
+stc_top,power_mw,182.107
+stc_top,setup_slack_ns,0.207066
+stc_top,synth_cells,20930
+stc_top,timed_endpoints,25896
+stc_top,wire_length_um,3.52949e+06
 stc_top_eco1,bench_cycles_per_crossing,2
 stc_top_eco1,bench_latency_cycles,10
 stc_top_eco1,cell_area_um2,266040
