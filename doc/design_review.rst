@@ -424,8 +424,9 @@ both levels extracted, at ss unless a row says otherwise.
        first and made the skew worse (0.76 and 1.02 ns), and the router's
        own tree repair on the routed top could not lower it (0.686 ns
        before and after)
-     - ``make clock-insertion`` on the layout of the freeze: 0.504 ns at
-       ss in a layout with this fix
+     - ``make clock-insertion`` on the layout of the freeze: 0.559 ns at
+       ss, with the SRAM clock pins also moved to register leaves (a tree
+       that delayed four SRAM read clocks by 0.6 ns had given 0.905 ns)
    * - D4
      - The plan moves the frame to *T* + 11 and *T* + 12 and names only the
        Interface. The reference model and the case generator still place
