@@ -6,12 +6,6 @@ synth = "build/stc_part/synth.v"
 def = "build/stc_part/6_final.def"
 gds = "build/stc_part/stc_part.gds"
 
-# Outline of the RTL freeze of release 2.0: a 1:2 core of 987 sites by 334 rows at 50% of the
-# frozen synthesis, with a margin of 10 sites and 2 rows (463.22 x 919.36 um).
-[[goal]]
-figure = "die_area_um2"
-max = 425866
-
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_part/func.sdc"]

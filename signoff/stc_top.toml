@@ -6,12 +6,6 @@ synth = "build/stc_top/synth.v"
 def = "build/stc_top/6_final.def"
 gds = "build/stc_top/stc_top.gds"
 
-# Die of the RTL freeze of release 2.0: four partition outlines in a row with 39.56 um
-# channels, the field of six SRAMs and the bands around them (2,003 x 2,187 um).
-[[goal]]
-figure = "die_area_um2"
-max = 4380561
-
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_top/func.sdc"]
