@@ -13,6 +13,9 @@ PART_GDS ?= $(PROJECT_DIR)/build/stc_part/stc_part.gds
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/stc_part.lef
+# The standard cells' LEF is a run-time copy too, with the contacts under met1 pins as
+# obstructions (flow/common/cell_contacts.py). It replaces the platform's.
+override export SC_LEF := $(TOP_VIEWS)/sky130_fd_sc_hd_merged.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_tt_025C_1v80.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \

@@ -43,6 +43,11 @@ $(TOP)/views/stc_part.lef $(TOP)/views/$(SRAM).lef $(TOP)/views/$(SRAM)_TT_1p8V_
 	python3 flow/stc_top/macro_views.py --out $(TOP)/views \
 		--lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --lef $(SRAM_DIR)/lef/$(SRAM).lef --lef $<
 
+$(TOP)/views/sky130_fd_sc_hd_merged.lef: $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds flow/common/cell_contacts.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/common/cell_contacts.py --lef $< --gds $(word 2,$^) --out $@
+
 $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_LIBS) tools/synth_top.tcl tools/top.mk $(TOP_SDC) FORCE
 	$(stamp)
 
@@ -51,7 +56,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize_top,$(TOP_LIBS) $(TOP_RTL))
 	grep -E 'FLOW-04[0-6]' $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/sram_rows.tcl \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/views/stc_part.lef $(TOP)/views/sky130_fd_sc_hd_merged.lef $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/die.tcl flow/stc_top/sram_rows.tcl \
 		flow/stc_top/floorplan.tcl flow/stc_top/regions.tcl \
 		flow/stc_top/pins.tcl flow/stc_top/pdn.tcl flow/stc_top/post_floorplan.tcl \
 		flow/common/scan_swap.tcl FORCE
