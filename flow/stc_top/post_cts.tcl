@@ -14,9 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# SRAM clock pins on the nearest register leaves
-# Each pin joins the nearest leaf buffer of the ungated core_clk tree that drives registers, a
-# different one for each pin, so that it arrives with the registers around it.
+# SRAM clock pins behind drivers of their own
+# Each pin gets a buffer of the leaf level, placed at the pin and fed from the parent of the
+# nearest register leaf of the ungated core_clk tree, a different leaf for each pin. The pin
+# then arrives with the registers around it. Hung on the leaf itself, the pin's wire of up to
+# 194 um slowed that leaf's edges to 231 ps at tt.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -42,7 +44,24 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   utl::error FLW 912 "no register leaves of core_clk"
 }
+
+# Inside the core, just off the macro's edge nearest the pin
+proc beside_macro {iterm} {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [$pin xCenter]
+  set y [$pin yCenter]
+  set gap [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set sides [list \
+    [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+    [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
+    [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+    [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
+  lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
+}
+
 set used {}
+set count 0
 foreach iterm $::sram_clock_pins {
   set x [[$iterm getBBox] xCenter]
   set y [[$iterm getBBox] yCenter]
@@ -57,13 +76,22 @@ foreach iterm $::sram_clock_pins {
     }
   }
   lappend used $best
-  foreach leaf_pin [$best getITerms] {
-    if {[$leaf_pin isOutputSignal]} { set net [$leaf_pin getNet] }
-  }
+  set parent [[$best findITerm A] getNet]
+  set name "sram_clock_$count"
+  incr count
+  set driver [odb::dbInst_create $block [$best getMaster] $name]
+  $driver setLocation {*}[beside_macro $iterm]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $parent
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
   $iterm connect $net
-  puts [format "SRAM clock pins: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "SRAM clock pins: %s/%s driven by %s from %s, beside %s %.0f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$parent getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
