@@ -28,7 +28,10 @@ write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_FILE)
 # Output loads as the view's limit
 # The block was closed with the SDC's load on each output, so the view offers that load as
 # max_capacitance in place of the output driver's own limit. The top's repair then buffers
-# any net that would load an output beyond it.
+# any net that would load an output beyond it. The model gives an output pin the capacitance
+# of its net inside the block, and the timer counts that capacitance into the pin's load, so
+# the limit is the two together. A scan_out net that crosses the block carries 76 fF inside,
+# which alone broke a limit of the SDC's 65 fF.
 set output_loads [dict create]
 foreach port [all_outputs] {
   set load [sta::port_ext_pin_cap $port max]
@@ -45,9 +48,15 @@ set pin ""
 set limited 0
 set edited {}
 foreach line $lines {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set inside ""
+  }
+  regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> inside
   if {[dict exists $output_loads $pin] && [regexp {^(\s*)max_capacitance : } $line -> indent]} {
-    set line [format "%smax_capacitance : %.5f;" $indent [dict get $output_loads $pin]]
+    if {$inside eq ""} {
+      error "view gives output $pin no capacitance ahead of its limit"
+    }
+    set line [format "%smax_capacitance : %.5f;" $indent [expr {$inside + [dict get $output_loads $pin]}]]
     incr limited
   }
   lappend edited $line
@@ -59,4 +68,4 @@ if {$limited != [dict size $output_loads]} {
 set view [open $::env(VIEW_FILE) w]
 puts -nonewline $view [join $edited "\n"]
 close $view
-puts "View: max_capacitance of $limited outputs set to their SDC loads"
+puts "View: max_capacitance of $limited outputs set to their SDC loads and their own capacitance"
