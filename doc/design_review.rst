@@ -479,12 +479,14 @@ both levels extracted, at ss unless a row says otherwise.
        synthesis table, the tree's sink count and the scan section still
        give 4,685 and 4,599 registers
      - Low
-     - Not fixed. The specification sets no test time, and a third chain
-       changes the top's ports, so the chains stay at two of 2,673 flops
-       and the plan gives the figures of the arrival register. A third
-       chain is left for a later release
+     - Fixed after the freeze with a third ``core_clk`` chain on the new
+       ports ``scan_in[11]`` and ``scan_out[11]``, so the ``hclk`` chain
+       keeps bit 10. The three chains hold 1,782, 1,782 and 1,781 flops,
+       4.9% over the partitions', and one load takes 71.3 us in place of
+       107 us. The plan gives these figures
      - ``make scan-shift`` on the routed netlists, with the chain lengths
-       in its log
+       in its log, and ``make floorplan-check``, which holds the chains to
+       ``SCAN_CHAINS``
    * - D7
      - No fault in the memories, the update or the latency. The six macros
        stand as planned in both layouts (gaps of 150 um, 115 um beside the

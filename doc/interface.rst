@@ -130,7 +130,7 @@ Top-level ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 11, 11
+     - 12, 12
      - per chain
      - west
      - scan chains
@@ -138,7 +138,7 @@ Top-level ports
 In the functional mode ``scan_en`` and ``test_mode`` are 0. The scan
 outputs are tied low in the RTL and are driven only once the chains are
 stitched in the layout. Chains 0 to 7 belong to the partitions (chain
-2p + j is chain j of partition p), chains 8 and 9 hold the top's
+2p + j is chain j of partition p), chains 8, 9 and 11 hold the top's
 ``core_clk`` registers and chain 10 its ``hclk`` registers.
 
 Trigger-cell data

@@ -733,8 +733,8 @@ costs little against that. The other edges are lightly loaded.
    * - West
      - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-     - 25
-     - 163 um, centred on the south band
+     - 27
+     - 177 um, centred on the south band
      - 6.80 um (10 tracks), met3
 
 The partition spreads its 168 ``cell_in`` pins evenly along the south
@@ -940,7 +940,7 @@ Modes
      - 1
      - 1
      - 40 ns on both
-     - Shift paths of the 11 chains
+     - Shift paths of the 12 chains
 
 Both modes are timed at the slow corner, and for hold also at the fast
 corner. In ``scan`` both clock pins shift at 25 MHz. No chain mixes
@@ -1504,21 +1504,27 @@ partition's own drop is not measured yet for the same reason.
 Scan
 ----
 
-The design has 11 scan chains, with ports on the west edge. Chain
-2p + j is chain j of partition p, chains 8 and 9 hold the top ``core_clk``
-registers, and chain 10 holds the ``hclk`` registers. The partition's
-3,395 registers give its two chains 1,698 and 1,697 flops. The top's 5,345
-``core_clk`` registers, 576 of them in the arrival register, give chains 8
-and 9 2,673 and 2,672 flops, and chain 10 holds 86, so one load takes
-2,673 x 40 ns = 107 us at 25 MHz. The top's chains are thus 57% longer
-than the partition's and alone set the shift time. The specification sets
-no test time, and a third top chain would change the top's ports, so the
-two stay for this release (Design review, row D6). The scan ports are
-declared in the RTL of both levels with their outputs tied low, and the
-chains are stitched by location after placement. No chain ends on the
-first flop of a synchroniser, and the macros are not on any chain. The
-scan shift simulation passes through all 11 chains of the layout of the
-freeze.
+The design has 12 scan chains, with ports on the west edge. Chain
+2p + j is chain j of partition p, chains 8, 9 and 11 hold the top
+``core_clk`` registers, and chain 10 holds the ``hclk`` registers. The
+third ``core_clk`` chain takes bit 11, so that bits 0 to 10 keep their
+meaning from the freeze. The partition's 3,395 registers give its two
+chains 1,698 and 1,697 flops. The top's 5,345 ``core_clk`` registers, 576
+of them in the arrival register, give chains 8, 9 and 11 1,782, 1,782 and
+1,781 flops, and chain 10 holds 86. One load takes 1,782 x 40 ns =
+71.3 us at 25 MHz, and the longest top chain is 4.9% longer than the
+partition's. With two ``core_clk`` chains of 2,673 flops a load took
+107 us and the top's chains alone set the shift time (Design review, row
+D6).
+
+The scan ports are declared in the RTL of both levels with their outputs
+tied low, and the chains are stitched by location after placement. Each
+clock's flops are cut into strips of equal count from west to east, one
+for each of its chains, so chain 8 takes the west of the core, chain 9
+the middle and chain 11 the east. No chain ends on the first flop of a
+synchroniser, and the macros are not on any chain. The chain lengths
+above come from the top laid out with the third chain on 4 threads, and
+the scan shift simulation passes through all 12 chains of that layout.
 
 Functional ECO
 --------------
@@ -1544,16 +1550,20 @@ budgets and scan shift of the assembled core made on it. The RTL freeze
 (commit e3cdf05) changes none of its RTL, and its one script change fixes
 the partition outline at the sites and rows that the layout already had.
 Every measured figure in this plan comes from it unless the text names the
-first 2.0 layout. That was the first build of both levels at 24 lanes through
-routing, with the flow of releases 1.0 to 1.2 and without the arrival
-register, and its figures stay where they explain a decision. The
+first 2.0 layout or the third scan chain. The first 2.0 layout was the
+first build of both levels at 24 lanes through routing, with the flow of
+releases 1.0 to 1.2 and without the arrival register, and its figures stay
+where they explain a decision. The
 synthesis counts, the partition outline, the die, the band heights, the
-placement, the pin positions, the clock arrivals, the chain lengths, the
-global-routing overflow and the margins of the partition's port budgets
-are measured on the layout of the freeze. The top's IR drop is measured on
-the first 2.0 layout only. The gate and wire delays under "Timing
-budgets", the south band's net count and the partition's IR drop are
-planning estimates.
+placement, the pin positions, the clock arrivals, the partition's chain
+lengths, the global-routing overflow and the margins of the partition's
+port budgets are measured on the layout of the freeze. The top's chain
+lengths and its west pins come from the top laid out again with the third
+chain, on 4 threads and on the partition of the freeze, and no other
+figure of that layout is taken into this plan. The top's IR drop is
+measured on the first 2.0 layout only. The gate and wire delays under
+"Timing budgets", the south band's net count and the partition's IR drop
+are planning estimates.
 
 .. list-table::
    :header-rows: 1

@@ -72,6 +72,16 @@ estimate in tracks. Records of the runs are beside this file.
      - 0 (router)
      - 4,380,561 and 425,866 die, 37,262 top and 4 x 29,887 cells placed
      - release-2.0-freeze.rst
+   * - top-2.0-third-chain
+     - stc_top
+     - GDS, flat timing, budgets and scan shift
+     - +0.210 (flat)
+     - 0
+     - +0.046
+     - 428
+     - 0 (router)
+     - 4,380,561 die, 36,658 top cells placed
+     - top_scan_chains.rst
    * - part-l24-place
      - stc_part
      - detailed placement

@@ -37,7 +37,7 @@ PIN_EDGE_UM = 1.0
 
 EXPECTED = {
     "stc_part": {"layers": ("met1", "met4"), "chains": {"core_clk": [0, 1]}},
-    "stc_top": {"layers": ("met1", "met5"), "chains": {"core_clk": [8, 9], "hclk": [10]}},
+    "stc_top": {"layers": ("met1", "met5"), "chains": {"core_clk": [8, 9, 11], "hclk": [10]}},
 }
 
 PASSING = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_\d+$")

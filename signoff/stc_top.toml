@@ -100,7 +100,7 @@ reason = "test_mode bypasses the reset synchronisers, so the tester drives the r
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flops and stitches chains 8 to 10 after placement"
+reason = "the layout swaps in scan flops and stitches chains 8 to 11 after placement"
 
 # Power
 # The core is fed from the chip's ring at the ends of its met4 and met5 straps on the core

@@ -31,15 +31,15 @@ set_output_delay {*}$ahb -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb -min 0.0 $ahb_outputs
 
 # Test
-# Chains 0 to 9 shift on core_clk and chain 10 on hclk, and scan_en and test_mode are timed
-# against core_clk. The tester drives these pins with plenty of margin at 40 ns, and the
-# same budgets also hold at the functional periods.
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+# Chains 0 to 9 and 11 shift on core_clk and chain 10 on hclk, and scan_en and test_mode
+# are timed against core_clk. The tester drives these pins with plenty of margin at 40 ns,
+# and the same budgets also hold at the functional periods.
+set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[11]}]
 set_input_delay {*}$core -max 4.0 $core_test_inputs
 set_input_delay {*}$core -min 0.0 $core_test_inputs
 set_input_delay {*}$ahb -max 4.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$ahb -min 0.0 [get_ports {scan_in[10]}]
-set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[11]}]
 set_output_delay {*}$core -max 4.0 $core_test_outputs
 set_output_delay {*}$core -min 0.0 $core_test_outputs
 set_output_delay {*}$ahb -max 4.0 [get_ports {scan_out[10]}]

@@ -57,10 +57,10 @@ export PLACE_DENSITY = 0.40
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -routability_target_rc_metric 0.8
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/stc_top/read_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/post_global_place.tcl
-# Chains 8 and 9 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are the
-# partitions' own and pass through their ports.
+# Chains 8, 9 and 11 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are
+# the partitions' own and pass through their ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
-export SCAN_CHAINS = core_clk {8 9} hclk {10}
+export SCAN_CHAINS = core_clk {8 9 11} hclk {10}
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/place_repair.tcl
 

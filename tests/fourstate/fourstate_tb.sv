@@ -40,7 +40,7 @@ module tb;
   logic [31:0]        hrdata;
   logic               hreadyout;
   logic               hresp;
-  logic [10:0]        scan_out;
+  logic [11:0]        scan_out;
 
   // One slave on the bus, so its own response is the bus ready
   assign hready = hreadyout;
@@ -70,7 +70,7 @@ module tb;
     .hresp      (hresp),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (11'h0),
+    .scan_in    (12'h0),
     .scan_out   (scan_out)
   );
 

@@ -5,7 +5,7 @@ module scan_shift_tb;
 `ifdef PARTITION
   localparam int Chains = 2;
 `else
-  localparam int Chains = 11;
+  localparam int Chains = 12;
 `endif
   localparam time HalfPeriod = 20ns;
 
