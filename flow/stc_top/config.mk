@@ -87,6 +87,12 @@ export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/global_route.tcl
 
+# Nets that detailed routing left over a limit are repaired on their extracted wires, with a
+# tenth of each limit in hand, and routed again (route_repair.tcl).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/route_repair.tcl
+export ROUTE_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTE_REPAIR_MARGIN = 10
+
 # Finishing
 # The GDS takes the SRAM from the kit and the partition from its own signed-off run.
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PART_GDS)

@@ -88,7 +88,10 @@ $(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_gl
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call flow,stc_top,do-grt)
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_FLOW) flow/stc_top/route_repair.tcl flow/common/tie_padding.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call flow,stc_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP)/6_final.def: $(TOP)/5_route.odb

@@ -1,0 +1,62 @@
+# Slew and load on the routed wires
+# The last repair ahead of this stage judged nets by their global routes. Detailed routing then
+# lengthened some of them by half again (a tree of 1,340 um routed in 2,248 um), and its own
+# antenna passes hung diodes on others, so 38 pins of the freeze layout ended over the slew
+# limit at ss. Here the routed wires are extracted with the slow corner's rules, the nets over a
+# limit are repaired, and the cells and nets that changed are placed and routed again. The new
+# nets were judged on estimates, so a round runs again until repair changes nothing.
+set block [ord::get_db_block]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
+source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(ROUTE_REPAIR_RULES)
+
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+
+  # Cells that repair added or resized
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "Route repair, round $round: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+  global_route -end_incremental
+  if {![llength $changed]} break
+
+  detailed_route {*}$route_args
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
