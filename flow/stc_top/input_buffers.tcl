@@ -95,3 +95,63 @@ if {[llength $repeaters]} {
   remove_buffers {*}$repeaters
 }
 puts "Input buffers: [llength $repeaters] repeaters and $pairs inverter pairs removed towards the partitions"
+
+# Test inputs of the partitions on nets of their own
+# scan_en and test_mode also reach thousands of the top's flops and gates, and the partition
+# pins took whatever branch of that tree the repair built nearby: one ran 2,100 um round for a
+# pin 79 um from the port. Each port now feeds the four partition pins through a buffer of
+# their own beside its input buffer, and repair buffers that net along the partitions' edges.
+proc pass_through {inst} {
+  regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|bufinv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc prune_dangling {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![pass_through $driver]} { return }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stc_part"} { lappend partitions $inst }
+}
+foreach port {scan_en test_mode} {
+  set port_net [[$block findBTerm $port] getNet]
+  set anchor ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set anchor [$iterm getInst] }
+  }
+  if {$anchor eq ""} {
+    utl::error FLW 931 "Input buffers: $port has no input buffer"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "${port}_partitions"]
+  $buffer setLocation {*}[$anchor getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "${port}_partitions"]
+  [$buffer findITerm X] connect $net
+  set count 0
+  foreach inst $partitions {
+    set pin [$inst findITerm $port]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    prune_dangling $old
+    incr count
+  }
+  puts "Input buffers: $port reaches $count partition pins through ${port}_partitions"
+}
+global_connect
