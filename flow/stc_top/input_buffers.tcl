@@ -137,7 +137,7 @@ foreach port {scan_en test_mode} {
   if {$anchor eq ""} {
     utl::error FLW 931 "Input buffers: $port has no input buffer"
   }
-  set buffer [odb::dbInst_create $block $buffer_master "${port}_partitions"]
+  set buffer [odb::dbInst_create $block $buffer_master "${port}_partition_buffer"]
   $buffer setLocation {*}[$anchor getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $port_net
@@ -152,6 +152,6 @@ foreach port {scan_en test_mode} {
     prune_dangling $old
     incr count
   }
-  puts "Input buffers: $port reaches $count partition pins through ${port}_partitions"
+  puts "Input buffers: $port reaches $count partition pins through ${port}_partition_buffer"
 }
 global_connect

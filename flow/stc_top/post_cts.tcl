@@ -79,7 +79,7 @@ foreach iterm $::sram_clock_pins {
   set parent [[$best findITerm A] getNet]
   set name "sram_clock_$count"
   incr count
-  set driver [odb::dbInst_create $block [$best getMaster] $name]
+  set driver [odb::dbInst_create $block [$best getMaster] "${name}_driver"]
   $driver setLocation {*}[beside_macro $iterm]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $parent
@@ -88,7 +88,7 @@ foreach iterm $::sram_clock_pins {
   [$driver findITerm X] connect $net
   $iterm connect $net
   puts [format "SRAM clock pins: %s/%s driven by %s from %s, beside %s %.0f um away" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$parent getName] [$best getName] \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$driver getName] [$parent getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
