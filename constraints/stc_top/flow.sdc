@@ -1,5 +1,5 @@
-# Layout runs at the functional clocks with scan_en left free, so that the scan enable gets a
-# buffer tree and the shift paths get hold repair. The mode files hold it and test_mode.
+# Layout runs at the functional clocks with scan_en and test_mode left free, so that the scan
+# enable gets a buffer tree and the shift paths get hold repair. The mode files hold both.
 set core_period 12.5
 set ahb_period 20.0
 source constraints/stc_top/clocks.sdc
@@ -7,21 +7,22 @@ source constraints/stc_top/drivers.sdc
 source constraints/stc_top/ports.sdc
 source constraints/stc_top/crossings.sdc
 
-# Scan enable into the AHB slave
-# Here scan_en is free, and it also reaches the hclk registers. The tester holds it steady
-# while either clock runs, so these paths are bounded by one core period and have no capture
-# check.
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
+# Test inputs into the AHB slave
+# Here scan_en and test_mode are free, and they also reach the hclk registers (scan enable,
+# reset bypass). The tester holds them steady while either clock runs, so these paths are
+# bounded by one core period and have no capture check.
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 
-# test_mode as a static input
-# Both mode files hold test_mode constant, so no path from it is timed at sign-off. Timed here
-# with an input delay, it drew timing repair, which fed copy 0's pin 1,300 um round through an
-# inverter pair beside copy 1. Its tree is built for slew and load alone.
-set_false_path -from [get_ports test_mode]
+# core_rst_n into the partitions in test mode
+# In test mode the port reaches the partitions' synchronous resets round the synchronisers,
+# within the 10 ns of crossings.sdc. The timing views credit that unclocked path with the
+# partition's own clock insertion, 1.6 ns at ss, which flat timing does not, and a layout with
+# 0.59 ns to spare here missed by 1.10 ns flat. The layout holds it to 8 ns.
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n] -to [get_pins {g_part[*].u_part/core_rst_n}]
 
 # scan_en at the tester's period
-# Both mode files also hold scan_en constant, and the tester changes it only between shift and
+# Both mode files hold scan_en constant, and the tester changes it only between shift and
 # capture, at its 40 ns period. Timed here at 12.5 ns over 4,691 loads, it drew timing repair,
 # which strung copy 0's pin 2,100 um round through inverters across the die. Its paths into
 # core_clk registers get three functional cycles here, within the tester's period.

@@ -72,7 +72,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/stc_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/stc_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.05
+# Repair keeps half a nanosecond of setup in hand, the margin that the partitions' port budgets
+# must keep in all four copies. With 0.05 the obj_data paths of one copy kept 0.04 ns of their
+# budget in one layout and 0.76 ns in another.
+export SETUP_SLACK_MARGIN = 0.5
 # Setup closes with margin, and rebuilt cones of logic only added cells.
 export SKIP_PIN_SWAP = 1
 

@@ -100,7 +100,9 @@ puts "Input buffers: [llength $repeaters] repeaters and $pairs inverter pairs re
 # scan_en and test_mode also reach thousands of the top's flops and gates, and the partition
 # pins took whatever branch of that tree the repair built nearby: one ran 2,100 um round for a
 # pin 79 um from the port. Each port now feeds the four partition pins through a buffer of
-# their own beside its input buffer, and repair buffers that net along the partitions' edges.
+# their own at the port, and repair buffers that net along the partitions' edge. The port's
+# net stays as it is, or hold repair and rebuffering hang the partitions' buffer on a branch
+# of the tree again (1,244 um for 72 um in one layout).
 proc pass_through {inst} {
   regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|bufinv)_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -130,17 +132,12 @@ foreach inst [$block getInsts] {
 }
 foreach port {scan_en test_mode} {
   set port_net [[$block findBTerm $port] getNet]
-  set anchor ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { set anchor [$iterm getInst] }
-  }
-  if {$anchor eq ""} {
-    utl::error FLW 931 "Input buffers: $port has no input buffer"
-  }
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block $buffer_master "${port}_partition_buffer"]
-  $buffer setLocation {*}[$anchor getLocation]
+  $buffer setLocation [expr {max([$port_box xMax], [[$block getCoreArea] xMin])}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $port_net
+  $port_net setDoNotTouch 1
   set net [odb::dbNet_create $block "${port}_partitions"]
   [$buffer findITerm X] connect $net
   set count 0
