@@ -4,12 +4,14 @@
 # antenna passes hung diodes on others, so 38 pins of the freeze layout ended over the slew
 # limit at ss. Here the routed wires are extracted with the slow corner's rules, the nets over a
 # limit are repaired, and the cells and nets that changed are placed and routed again. The new
-# nets were judged on estimates, so a round runs again until repair changes nothing.
+# nets were judged on estimates, and routing them again moves wires of their neighbours, so a
+# round runs again until repair finds nothing to change on the routed wires.
 set block [ord::get_db_block]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
 source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
 
-for {set round 1} {$round <= 3} {incr round} {
+set settled 0
+for {set round 1} {$round <= 6} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(ROUTE_REPAIR_RULES)
 
   set masters [dict create]
@@ -53,11 +55,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "Route repair, round $round: [llength $changed] cells added or resized, [llength $nets] nets routed again"
   global_route -end_incremental
-  if {![llength $changed]} break
+  if {![llength $changed]} {
+    set settled 1
+    break
+  }
 
   detailed_route {*}$route_args
   for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
     repair_antennas
     detailed_route {*}$route_args
   }
+}
+if {!$settled} {
+  utl::error FLW 941 "Route repair: still changing cells after [expr {$round - 1}] rounds"
 }
