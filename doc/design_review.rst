@@ -459,17 +459,20 @@ both levels extracted, at ss unless a row says otherwise.
        second layout has 19 pins over the slew limit, up to 1.28 ns on the
        scan link of ``early_rank[2][4][5]`` in the strip east of row A
      - Medium
-     - Partly fixed. Slew and load are repaired again after the antenna and
-       hold repairs of global routing, which took the slew misses from 110
-       to 3 pins in the next layout. Holding the compaction's registers
-       overflowed global routing (see D2), and the band was not grown. In
-       the layout of the freeze global routing ends 972 tracks over, most
-       of them in the channel between the SRAM rows at the ends of the
-       middle column and about 90 in the south band, which stays open for
-       closure. Detailed routing ends without a violation
-     - Global routing overflow, sign-off ``drc`` and ``electrical`` of
-       ``stc_top`` on the layout of the freeze; open in ``signoff/pending``
-       where it fails
+     - Fixed at closure for sign-off, with a named remainder of overflow.
+       The ``ct.1_b`` markers were router vias beside the contacts of
+       ``sdfstp`` pins, which the cell LEF did not show, and the slew misses
+       were nets that detailed routing lengthened or loaded with diodes
+       after the last repair; the flow now shows those contacts to the
+       router and repairs slew on the routed wires. The channel's overflow
+       is the table read-back and update traffic of the middle column.
+       Pairing the memories in columns cut it in the freeze's flow but not
+       in the closure's, and the closure layout's first global route ends
+       769 tracks over the adjusted capacity with no gcell edge short of
+       free tracks. Detailed routing ends without a violation
+       (``runs/release-2.0-closure.rst``)
+     - Sign-off ``drc`` and ``electrical`` of ``stc_top``, and the
+       congestion map of ``make top-congestion-map``
    * - D6
      - With the arrival register the top has 5,263 registers, 5,177 of
        them on ``core_clk``, so chains 8 and 9 hold 2,589 and 2,588 flops in

@@ -61,23 +61,26 @@ times that.
      - 32,000
      - 48,000
    * - ``stc_top``, own cells
-     - 20,930
+     - 20,890
      - 5,431
      - 14,000
      - 28,000
      - 42,000
 
-The partition lies 47% over its estimate and the top 50% over its own,
-both well inside the limits. The top's netlist holds 20,940 instances with
-the four partitions and the six macros, and the partition's cells take
-205,970 um2. The first 2.0 synthesis, before the arrival register of the
+The partition lies 47% over its estimate and the top 49% over its own,
+both well inside the limits. The top's netlist holds 20,900 instances with
+the four partitions and the six macros (20,930 at the freeze, before the
+third scan chain), and the partition's cells take 205,970 um2. The first 2.0 synthesis, before the arrival register of the
 compaction, gave 23,588 and 20,475 cells. The arrival register and the
 counts stored with it make up most of the top's 746 added registers
-(4,685 before). Placement and repair add more. In the layout of the freeze
-the routed partition holds 29,887 cells and the routed top 37,262 of its
-own, without tap and filler cells (``scripts/count_cells.py``), so the core
-holds 156,810 placed cells against the specification's estimate of about
-78,000.
+(4,685 before). Placement and repair add more. In the closure layout the
+routed partition holds 29,887 cells and the routed top 35,231 of its own,
+without tap and filler cells, so the core holds 154,779 placed cells
+against the specification's estimate of about 78,000. Of the top's
+35,231, ``make top-census`` counts 18,341 synthesised cells, 9,478
+repeaters and 3,693 cells of logic rebuilt by timing repair, 421 hold and
+1,042 load buffers, 866 port buffers, 879 clock tree cells, 175 antenna
+buffers and 242 antenna diodes, and 94 ties and others.
 
 Data path
 ---------

@@ -82,6 +82,37 @@ estimate in tracks. Records of the runs are beside this file.
      - 0 (router)
      - 4,380,561 die, 36,658 top cells placed
      - top_scan_chains.rst
+   * - top-2.0-closure-e
+     - stc_top
+     - GDS, flat timing, budgets
+     - -1.098 (flat, scan)
+     - -92.5
+     - +0.100
+     - 
+     - 0 (router)
+     - 4,380,561 die
+     - release-2.0-closure.rst
+   * - top-2.0-closure-h
+     - stc_top
+     - GDS, flat timing
+     - -1.882 (flat)
+     - -25.5
+     - +0.099
+     - 844
+     - 0 (router)
+     - 4,380,561 die
+     - release-2.0-closure.rst
+   * - closure-2.0
+     - both
+     - GDS, sign-off run whole and with ``--release``, the checks of the
+       assembled core
+     - +0.210 (flat), +0.808 (sign-off)
+     - 0
+     - +0.056 (flat), +0.138 (sign-off)
+     - 769
+     - 0
+     - 4,380,561 and 425,866 die, 35,231 top and 4 x 29,887 cells placed
+     - release-2.0-closure.rst
    * - part-l24-place
      - stc_part
      - detailed placement
