@@ -24,10 +24,10 @@ sdc_corner = $(patsubst $(call sdc_mode,$(1))_%,%,$(1))
 # tool's version and would make the committed views differ after every tool update.
 unstamp = sed -i '1{/generated-by:/d}' $(1)
 
-PART_HANDOFF_FILES := stc_part.gds stc_part.lef stc_part.v stc_part_power.v stc_part_pins.tsv \
+PART_HANDOFF_FILES := stc_part.gds stc_part.def stc_part.lef stc_part.v stc_part_power.v stc_part_pins.tsv \
 	$(foreach corner,$(VIEW_CORNERS),stc_part_$(corner).lib stc_part_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),stc_part_$(mode)_$(corner).sdc))
-TOP_HANDOFF_FILES := stc_top.gds stc_top.lef stc_top.v stc_top_power.v \
+TOP_HANDOFF_FILES := stc_top.gds stc_top.def stc_top.lef stc_top.v stc_top_power.v \
 	$(foreach corner,$(VIEW_CORNERS),stc_top_$(corner).lib stc_top_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),stc_top_$(mode)_$(corner).sdc))
 
@@ -57,6 +57,10 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 # Partition
 
 $(HANDOFF_PART)/stc_part.gds: $(PART)/stc_part.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PART)/stc_part.def: $(PART)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -100,6 +104,10 @@ $(HANDOFF_PART)/stc_part_pins.tsv: $(PART)/6_final.def $(TOP_FINAL)/6_final.def 
 # The top's database holds the partition's and the SRAM's LEF views as its flow read them.
 
 $(HANDOFF_TOP)/stc_top.gds: $(TOP_FINAL)/stc_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/stc_top.def: $(TOP_FINAL)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -207,15 +215,18 @@ handoff-parasitics: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(
 # and written mode constraints, with the kit's own Liberty, in the project's flat timing session.
 # Its flat verdict and its port budget lines are judged alike, and any FAIL line fails it.
 
+# It also runs at tt, which the integration notes quote for the clock insertion.
+
 HANDOFF_TIMING := $(BUILD)/checks/handoff_timing
+HANDOFF_TIMING_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 HANDOFF_TIMING_FILES := $(HANDOFF_PART)/stc_part.v $(HANDOFF_TOP)/stc_top.v \
-	$(foreach corner,$(FLAT_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef $(HANDOFF_TOP)/stc_top_$(corner).spef) \
-	$(foreach run,$(FLAT_RUNS),$(HANDOFF_TOP)/stc_top_$(run).sdc)
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART)/stc_part_$(corner).spef $(HANDOFF_TOP)/stc_top_$(corner).spef) \
+	$(foreach run,$(HANDOFF_TIMING_RUNS),$(HANDOFF_TOP)/stc_top_$(run).sdc)
 
 handoff-timing: $(HANDOFF_TIMING_FILES)
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
-		for corner in $(FLAT_CORNERS); do \
+		for corner in $(VIEW_CORNERS); do \
 			reports=$(HANDOFF_TIMING)/$${mode}_$$corner; \
 			mkdir -p $$reports; \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(HANDOFF_TOP)/stc_top_$${mode}_$$corner.sdc \
@@ -230,3 +241,8 @@ handoff-timing: $(HANDOFF_TIMING_FILES)
 		done; \
 	done; \
 	exit $$status
+
+# Clock insertion of each clock at ss, tt and ff, from the hand-off's flat timing
+.PHONY: insertion-stats
+insertion-stats: handoff-timing scripts/insertion_stats.py
+	python3 scripts/insertion_stats.py $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TIMING)/func_$(corner))
