@@ -115,9 +115,10 @@ $(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 \
 		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/picture.log 2>&1
 
-$(PART)/stc_part_routed.png: $(PART)/6_final.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
-		openroad -no_init -exit flow/common/picture.tcl > $(PART)/logs/routed_picture.log 2>&1
+# The routed partition with its cells coloured by unit and its pins
+$(PART)/stc_part_routed.png: $(PART)/6_final.def flow/stc_part/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=700 \
+		openroad -no_init -exit flow/stc_part/picture.tcl > $(PART)/logs/routed_picture.log 2>&1
 
 # Views of the routed partition, which the top reads from abstract/
 # Each timing view is written in a session of its own, since a session with several corners
