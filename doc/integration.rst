@@ -1,56 +1,26 @@
 Integration notes
 =================
 
-These notes describe the hand-off of release 1.2, the last release at
-16 lanes. Release 2.0 builds 24 lanes with six SRAM macros on a larger die
-(2,003 x 2,187 um at its RTL freeze) and moves the output frame one cycle
-later (Interface, "Output frames"). Its hand-off follows its closure, and
-these notes are brought to it then. Until that, every figure below is
-release 1.2's, and the committed views in ``views/`` are rewritten from the
-2.0 layouts by ``make views``.
+Pilotfish-STC is delivered as one hard block, ``stc_top``, of 2,003 x
+2,187 um (4.38 mm2) in sky130hd. It holds four copies of the hardened
+partition ``stc_part`` along its south edge and six SRAM macros in two rows
+of three above them, routes on met1 to met5 and has one supply, ``VDD``,
+and one ground, ``VSS``. The module data enter on the south edge and the
+output slots leave on the north edge, so the link receivers sit along the
+south side of the block and the serializers along the north side. AHB-Lite
+comes in on the east edge, and reset and test on the west edge.
 
-Pilotfish-STC is delivered as one hard block, ``stc_top``, of 1,694 x
-2,035 um (3.45 mm2) in sky130hd. It contains four copies of the hardened
-partition ``stc_part`` and four SRAM macros, routes on met1 to met5 and has
-one supply, ``VDD``, and one ground, ``VSS``. The module data enter on the
-south edge and the output slots leave on the north edge, so the link
-receivers sit along the south side of the block and the serializers along
-the north side. AHB-Lite comes in on the east edge, and reset and test on
-the west edge.
-
-This is release 1.2, version 2 of the design, which adds the register
-``TRUNC_COUNT`` (Interface, "Register map") to release 1.1. It is made as
-a functional ECO on the routed top of release 1.1, so the outline, the
-pins, the power grid, the partitions, the SRAMs and every placed cell of
-release 1.1 are where they were. Only about 240 cells were added, in the
-gaps of the top's rows, and the 293 nets that they touch were routed
-again (sign-off counts 814 rerouted nets, with the neighbours that the
-router moved). The figures
-below are those of release 1.1 where the ECO left them unchanged, and the
-release 1.2 run's (``runs/release-1.2.rst``) where it did. The partition
-and its views' pins are those of release 1.0.
+This is release 2.0, which builds 24 lanes per partition with version 2 of
+the design, so ``ID`` reads 0x5354_0218. Every figure below comes from the
+closure run of commit d5f2e2c, that is ``make signoff`` in a fresh clone
+of that commit, which rebuilt both levels to GDS, wrote the hand-off and
+ended SIGNOFF PASS at both levels. Where a figure needed a session that
+this run does not hold, the section says how we obtained it on the
+closure run's own files. The closure is recorded in the run record
+"Release 2.0 from the RTL freeze to closure".
 
 What the chip receives
 ----------------------
-
-The chip takes the ``stc_top`` folder of ``make handoff``, which is
-written from the ECO top. Against release 1.1, the LEF has the same
-outline, pins and obstructions (only the antenna ratios of one pin's met4
-wire changed, since its net was routed again), the GDS differs only around
-the new cells and the rerouted nets,
-and the Liberty views, the SDC files, the netlists and the SPEF are those
-of the ECO top. Firmware reads version 2 in ``ID`` (0x5354_0210). A chip
-that keeps release 1.1 takes the views of commit bec696f.
-
-The ECO is applied by the build and needs nothing from the integrator.
-``make eco1-gds`` builds release 1.1's routed top from the committed
-sources, applies the patches of ``eco/eco1`` to a copy of the sources,
-synthesises that copy, and runs the ECO's two stages on the routed
-database (design plan, "Functional ECO"). ``make signoff`` does all of
-it and signs off the partition, release 1.1's top and the ECO top.
-
-Hand-off views
---------------
 
 ``make handoff`` writes everything from the routed layouts into
 ``build/handoff``, one folder per level and one for the flat timing of the
@@ -69,10 +39,12 @@ again.
    * - ``stc_top.gds``
      - Layout with the partitions and the SRAMs merged in. Pin shapes are
        also on the drawing datatype, so that chip wires meet drawn metal
+   * - ``stc_top.def``
+     - Routed layout of the top with the partitions and SRAMs as placed
+       blocks
    * - ``stc_top.lef``
-     - Abstract with every pin shape, the strap ends of ``VDD`` and ``VSS``
-       as pins, and obstructions over the whole block on every layer, so
-       that no chip wire crosses it
+     - Abstract with every pin shape, the straps of ``VDD`` and ``VSS`` as
+       their pins, and obstructions over the whole block on every layer
    * - ``stc_top_CORNER.lib``
      - Timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
        written in a session of its own from the extracted block
@@ -81,9 +53,7 @@ again.
        are left out of both
    * - ``stc_top_CORNER.spef``
      - Parasitics of the top's own nets at each corner, extracted as
-       sign-off extracts them: from the DEF with the kit's max, nom and min
-       rules and the cut resistances of the kit's technology LEF. They
-       equal sign-off's
+       sign-off extracts them
    * - ``stc_top_MODE_CORNER.sdc``
      - Constraints of the ``func`` and ``scan`` modes at each corner,
        written out of a timing session on the routed block with these
@@ -95,26 +65,38 @@ again.
 The project's mode SDC files source the sign-off's SDC procedures and
 other files of the project, so they cannot be read outside it. We hand
 over the written files instead. In them each port budget names its
-reference pin, the register whose clock arrival lies nearest the mean of
-its clock. That register differs between corners, so there is one file for
-each mode and corner. At ss it is
-``u_compaction.early_object[1][0][0]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_ahb_slave.wdata[24]$_DFFE_PP_/CLK`` for ``hclk``, and at ff
-``u_regs.range_first[186]$_DFF_PP1_/CLK`` and
-``u_ahb_slave.write$_DFFE_PP_/CLK``. The registers are
-chosen on the top with the partitions as timing views, as in the top's
-sign-off.
+reference pin, the register nearest the mean clock arrival of its clock.
+That register differs between corners, so there is one file for each mode
+and corner.
 
-The Liberty views are written from constraints without driving cells and
-without the on-chip variation, so that the chip applies its own to the
-block's arcs. The SRAM arcs inside them keep their 10% derate. Each output
-offers the 10 fF that it was closed with as its maximum capacitance. The
-arcs count from the block's clock pins and include the clock insertion
-described below. The views cannot hold the bounded crossings between
-``hclk`` and ``core_clk``, so they show setup and hold arcs of ``hresetn``
-against ``core_clk`` and of ``scan_en`` and ``test_mode`` against
-``hclk``. The two clocks are asynchronous, and the chip's constraints must
-say so, which leaves these arcs untimed.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Reference pin of ``core_clk``
+     - Reference pin of ``hclk``
+   * - ss_100C_1v60
+     - ``u_sums.g_entry[63].value[10]$_DFF_P_/CLK``
+     - ``u_ahb_slave.addr[6]$_DFFE_PP_/CLK``
+   * - tt_025C_1v80
+     - ``u_compaction.early_object[0][4][22]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hrdata[21]$_DFFE_PP_/CLK``
+   * - ff_n40C_1v95
+     - ``u_compaction.late_stored[1][2][0]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hrdata[9]$_DFFE_PP_/CLK``
+
+The Liberty views are written without driving cells and without on-chip
+variation, so that the chip applies its own to the block's arcs. The SRAM
+arcs inside them keep their 10% derate. Each output offers as its maximum
+capacitance the 10 fF that it was closed with plus the pin's own
+capacitance. The arcs count from the block's clock pins and include the
+clock insertion described below, and each clock pin carries its insertion
+as minimum and maximum clock tree paths. The views cannot hold the bounded
+crossings between ``hclk`` and ``core_clk``, so they show setup and hold
+arcs of ``hresetn`` against ``core_clk`` and of ``scan_en`` and
+``test_mode`` against ``hclk``. The two clocks are asynchronous, and the
+chip's constraints must say so, which leaves these arcs untimed.
 
 The small views (LEF, Liberty, SDC and the pin plan) are also kept in the
 repository under ``views/``, and ``make views`` copies them there. The
@@ -124,62 +106,89 @@ hand-off.
 Outline and pins
 ----------------
 
-All signal pins are on met2 (south and north) or met3 (east and west).
-The positions are the pin centres along the edge, from the block's
-lower-left corner.
+The block is 2,003 x 2,187 um, and its core is 1,971.56 x 2,176 um. The
+LEF obstructs every layer from the wells to met5 over the whole outline,
+so the chip may route no wire across the block. The block uses met5 for
+its own power straps and for signal wires (93 mm of them in the closure
+layout).
+
+All signal pins lie on the die edge, on met2 (south and north, shapes of
+0.14 x 0.49 um) or met3 (east and west, 0.80 x 0.30 um). Positions are the
+pin centres along the edge from the block's lower-left corner, and every
+bus runs from bit 0 upward in the direction of rising position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 8 22 20
+   :widths: 8 42 8 22 20
 
    * - Edge
-     - Ports
+     - Ports, in order of position
      - Pins
-     - Span (um)
-     - Pitch and layer
+     - Centres (um)
+     - Pitch (um)
    * - South
-     - ``mod0_cells`` to ``mod3_cells``, in module order from the west
-     - 448
-     - 21.85 to 395.37, then every 425.5
-     - 3.22 or 3.68 um, met2
+     - ``mod0_cells[0:167]``
+     - 168
+     - x = 21.39 to 473.11
+     - 2.30 or 2.76
+   * - South
+     - ``mod1_cells[0:167]``
+     - 168
+     - x = 524.17 to 975.89
+     - 2.30 or 2.76
    * - South
      - ``core_clk``
      - 1
-     - 847.09
-     - met2
+     - x = 1,001.65
+     -
+   * - South
+     - ``mod2_cells[0:167]``
+     - 168
+     - x = 1,026.95 to 1,478.67
+     - 2.30 or 2.76
+   * - South
+     - ``mod3_cells[0:167]``
+     - 168
+     - x = 1,529.73 to 1,981.45
+     - 2.30 or 2.76
    * - North
-     - ``slot_data``, ``slot_first``, ``slot_trunc``, ``fast_cmd``
+     - ``slot_data[0:95]``, ``slot_first``, ``slot_trunc``,
+       ``fast_cmd[0:1]``
      - 100
-     - 550.85 to 1,142.87
-     - 5.98 um, met2
+     - x = 705.41 to 1,297.43
+     - 5.98
    * - East
-     - ``haddr``, ``hrdata``, ``hclk``, ``hready``, ``hreadyout``,
-       ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
-       ``hwdata``, ``hwrite``
+     - ``haddr[0:15]``, ``hrdata[0:28]``, ``hclk``, ``hrdata[29:31]``,
+       ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``,
+       ``hsize[0:2]``, ``htrans[0:1]``, ``hwdata[0:31]``, ``hwrite``
      - 92
-     - 823.14 to 1,008.78
-     - 2.04 um, met3
+     - y = 978.18 to 1,163.82
+     - 2.04
    * - West
-     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 25
-     - 834.70 to 997.90
-     - 6.80 um, met3
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:11]``,
+       ``scan_out[0:11]``
+     - 27
+     - y = 982.94 to 1,159.74
+     - 6.80
 
-Each module's 112 input pins lie directly below the ``cell_in`` pins of
-the partition that serves it, so each receiver should abut the south edge
-below its group. The exact order of the bits along the edges is in
-``stc_top.lef``.
+Note that ``hclk`` sits between ``hrdata[28]`` and ``hrdata[29]``. Each
+module's input pin of bit *i* lies at exactly the x of ``cell_in[i]`` of
+the partition that serves it, which is 22 um above the edge, so each
+receiver should abut the south edge below its group. The exact shapes are in
+``stc_top.lef`` and in the routed DEF of the top.
 
-The partition is 385.94 x 764.32 um. Its four copies ``g_part[0].u_part``
-to ``g_part[3].u_part`` stand at x = 15.64, 441.14, 866.64 and
-1,292.14 um, all at y = 21.76 um and in orientation R0. The pin plan
-``stc_part_pins.tsv`` gives every one of its 361 signal pins with its
-side, layer and centre in the partition's own frame, and the top net that
-meets it in each copy. ``scripts/pin_plan.py`` writes it from the routed
-partition and the routed top. The ``cell_in`` pins lie on the south edge
-at y = 0.40 um, from x = 6.21 to 379.73 um. The other 249 pins lie on the
-north edge at y = 763.92 um, from west to east in these groups.
+The partition is 463.22 x 919.36 um. Its four copies ``g_part[0].u_part``
+to ``g_part[3].u_part`` stand at x = 15.64, 518.42, 1,021.20 and
+1,523.98 um, all at y = 21.76 um and in orientation R0, with channels of
+39.56 um between them. The SRAMs ``g_memory[0]`` to ``g_memory[2]`` stand
+at y = 1,262.08 um and ``g_memory[3]`` to ``g_memory[5]`` at
+y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um.
+
+The pin plan ``stc_part_pins.tsv`` gives every one of the partition's 493
+signal pins with its side, layer and centre in the partition's own frame,
+and the top net that meets it in each copy. The 168 ``cell_in`` pins lie
+on the south edge from x = 5.75 to 457.47 um, and the other 325 on the
+north edge at y = 918.96 um, from west to east in these groups:
 
 .. list-table::
    :header-rows: 1
@@ -191,39 +200,36 @@ north edge at y = 763.92 um, from west to east in these groups.
    * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``module_id``
      - 5.29
-     - 14.49
+     - 13.57
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - 15.87
-     - 70.15
+     - 14.95
+     - 65.09
    * - ``beat``, ``tap_sel``, ``density``
-     - 71.53
-     - 97.29
+     - 66.47
+     - 89.93
    * - ``cfg_rdata``
-     - 98.67
-     - 145.13
-   * - ``tap_cells``, with ``core_clk`` among them at 192.97
-     - 146.97
-     - 232.99
+     - 91.31
+     - 134.55
+   * - ``tap_cells``, with ``core_clk`` among them at 231.61
+     - 135.93
+     - 255.07
    * - ``obj_data``
-     - 234.83
-     - 377.43
+     - 256.45
+     - 455.17
    * - ``scan_out``
-     - 379.27
-     - 380.65
+     - 456.55
+     - 457.93
 
-``make pin-plan-check`` holds the committed plan to the partition's LEF
-(every pin, its layer, side and centre within 0.01 um) and to the routed
-top, where each copy's pin must lie where the plan puts it after the copy's
-placement and orientation, under a wire of the named top net. ``make
-pin-plan-fault`` moves one pin of a copy of the LEF by 2 um and expects
-the check to fail.
+``make pin-plan-check`` holds the plan to the partition's LEF and to the
+routed top, and ``make pin-plan-fault`` shows that it refuses a pin moved
+by 2 um.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 54
+   :widths: 14 14 24 48
 
    * - Clock
      - Frequency
@@ -231,97 +237,193 @@ Clocks
      - What the chip provides
    * - ``core_clk``
      - 80 MHz
-     - South edge, middle
-     - Twice the crossing clock, with a duty cycle between 40% and 60%,
-       because the SRAMs deliver read data after the falling edge
+     - South edge, x = 1,001.65 um
+     - Twice the crossing clock. The SRAMs deliver read data after the
+       falling edge, and the read path was planned for a duty cycle
+       between 40% and 60% (design plan, "Read data")
    * - ``hclk``
      - 50 MHz
-     - East edge
+     - East edge, y = 1,069.98 um
      - The AHB fabric clock, asynchronous to ``core_clk``
 
-Both clocks shift at 25 MHz in the ``scan`` mode. The flat timing of the
-assembled core measures these late arrivals after the clock pins, the same
-in both modes.
+Both clocks shift at 25 MHz in the ``scan`` mode. Inside the block one
+tree carries ``core_clk`` from its pin to the four partition clock pins,
+the top's 5,345 ``core_clk`` registers and both clock pins of each SRAM,
+and each partition has its own tree behind its pin (design plan, "Clock
+tree").
+
+Insertion
+~~~~~~~~~
+
+The table gives the clock arrival at every flop and SRAM clock pin of the
+assembled core, timed flat with both levels extracted. The arrivals are
+late arrivals with the 5% on-chip variation of the constraints, as the
+specification's 6.0 ns limit is checked, so the nominal arrival is the
+figure divided by 1.05. They are the same in both modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 18 15 15
+   :widths: 14 30 14 14 14 14
 
    * - Corner
-     - Partition flops (ns)
-     - Top registers (ns)
-     - SRAM clock pins (ns)
-     - Skew (ns)
-     - ``hclk`` (ns)
+     - Clock pins
+     - Pins
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
    * - ss_100C_1v60
-     - 3.12 to 3.27
-     - 3.29 to 3.52
-     - 3.33 to 3.48
-     - 0.400
-     - 1.11 to 1.18
+     - ``core_clk``, all
+     - 18,937
+     - 3.377
+     - 3.662
+     - 3.817
+   * -
+     - Partition flops
+     - 13,580
+     - 3.578
+     - 3.731
+     - 3.817
+   * -
+     - Top registers
+     - 5,345
+     - 3.377
+     - 3.486
+     - 3.656
+   * -
+     - SRAM clock pins
+     - 12
+     - 3.408
+     - 3.509
+     - 3.584
+   * -
+     - ``hclk``
+     - 86
+     - 1.202
+     - 1.210
+     - 1.271
+   * - tt_025C_1v80
+     - ``core_clk``, all
+     - 18,937
+     - 1.848
+     - 2.030
+     - 2.151
+   * -
+     - Partition flops
+     - 13,580
+     - 1.951
+     - 2.075
+     - 2.151
+   * -
+     - Top registers
+     - 5,345
+     - 1.848
+     - 1.914
+     - 2.029
+   * -
+     - SRAM clock pins
+     - 12
+     - 1.865
+     - 1.940
+     - 1.984
+   * -
+     - ``hclk``
+     - 86
+     - 0.679
+     - 0.682
+     - 0.702
    * - ff_n40C_1v95
-     - 1.15 to 1.22
-     - 1.21 to 1.29
-     - 1.21 to 1.27
-     - 0.139
-     - 0.43 to 0.44
+     - ``core_clk``, all
+     - 18,937
+     - 1.221
+     - 1.347
+     - 1.433
+   * -
+     - Partition flops
+     - 13,580
+     - 1.303
+     - 1.379
+     - 1.433
+   * -
+     - Top registers
+     - 5,345
+     - 1.221
+     - 1.266
+     - 1.331
+   * -
+     - SRAM clock pins
+     - 12
+     - 1.226
+     - 1.276
+     - 1.300
+   * -
+     - ``hclk``
+     - 86
+     - 0.461
+     - 0.462
+     - 0.467
 
-The specification's limits are 6.0 ns of insertion and 0.7 ns of skew. The
-port budgets count from the reference registers named above, whose
-arrival midway between early and late is 3.25 ns at ss and 1.19 ns at ff
-for ``core_clk``, and 1.07 ns at ss and 0.41 ns at ff for ``hclk``. The
-receivers and serializers must be clocked with the same insertion, so that
-a launch or capture edge at the chip side lines up with these figures. For
-example, a receiver clocked 1.0 ns later than the block's reference
-register at ss leaves its data path 4.0 ns of the 5.0 ns input budget, and
-one clocked 1.0 ns earlier needs 1.0 ns of delay on its data to meet the
-0 ns hold budget.
-The Liberty views carry the insertion on each clock pin as its minimum and
-maximum clock tree path, which a chip-level tree builder can balance
-against.
+The latest arrival is 3.817 ns at ss, 2.18 ns inside the specification's
+6.0 ns, on a flop of copy 3. The skew of ``core_clk`` across partitions,
+top registers and SRAMs is 0.440 ns at ss, 0.303 ns at tt and 0.212 ns at
+ff, against 0.7 ns. At ss and ff the figures of each group and the skew
+are those of ``make clock-insertion`` in the closure run
+(``build/handoff/flat_timing/clock_insertion.txt``). ``make handoff-timing``
+times the flat core from the hand-off files at all three corners, and at
+ss and ff it gives every one of the 19,023 arrivals of ``make
+flat-timing`` exactly. The minimum, mean and maximum of each set are those
+of ``make insertion-stats``, which reads its clock arrivals. The closure
+run itself timed the hand-off at ss and ff; the tt figures come from
+``make handoff-timing insertion-stats`` run afterwards in the same clone on
+its files.
 
-Resets
-------
+Balancing the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks the receivers and serializers around the core to be
+balanced to the same insertion figure as the core. The figure to match is
+the mean arrival at the top's registers, because every top port budget
+counts from it, and the reference pins of the written constraints lie on
+it. Sign-off measures it without the on-chip variation, which the chip
+adds in its own analysis. With the 5% of the table above the same
+registers arrive at 3.486 ns at ss.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 28 24 24 24
 
-   * - Reset
-     - Minimum low time
-     - Assertion and release
-   * - ``core_rst_n``
-     - 80 ns
-     - Asynchronous. It is released through a two-flop synchroniser
-       inside the block, so its release needs no timing
-   * - ``hresetn``
-     - 80 ns
-     - Asserted by the AHB fabric and released on an ``hclk`` edge,
-       within the AHB input budget, because the slave uses it directly
+   * - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``core_clk``
+     - 3.319
+     - 1.823
+     - 1.205
+   * - ``hclk``
+     - 1.152
+     - 0.650
+     - 0.440
 
-The two may be asserted alone or together, in any order. Both clocks must
-run during either reset, because each reset is seen by the other domain
-through its clock. After ``core_rst_n`` the block clears its pileup table
-and running sums in 256 cycles and then sets ``STATUS.CLEAR_DONE``. AHB
-transfers end with ERROR while the core domain is in reset, and module
-data and fast commands are ignored until the first BCR. The Interface
-section "Resets" gives the cycle-level detail.
+The chip's tree should therefore clock the receivers and serializers
+3.32 ns after the edge at the block's ``core_clk`` pin at ss, 1.82 ns at tt
+and 1.21 ns at ff. The block's own port registers lie within 0.056 ns of
+these figures (sign-off ``clocks``, 104 port registers of ``core_clk``).
+The chip may miss a figure by what the port's slack allows. A receiver
+clocked early eats its hold slack, which is 0.259 ns at ff on the module
+inputs, and a serializer clocked late eats the slots' hold slack of
+0.234 ns at ff. In the other direction either has more than 4.5 ns of setup
+slack at ss (see "Port timing"). We therefore ask for the figure within
+0.2 ns at every corner. For example, a receiver clocked 0.3 ns ahead of
+1.21 ns at ff misses hold by about 0.04 ns. The AHB fabric is held the
+same way to the ``hclk`` figures, with 0.138 ns of hold slack on the AHB
+inputs and 0.260 ns on the outputs at ff, so it should match within
+0.1 ns.
 
-Fast command
-------------
+Port timing
+-----------
 
-``fast_cmd`` is sampled on every ``core_clk`` edge. Code 1 is the
-bunch-counter reset (BCR). The chip must send each BCR eight cycles before
-beat 0 of bunch 0 reaches the module inputs, as the Interface section
-"Fast command and the beat phase" defines. The first BCR after a core
-reset sets the beat phase, and nothing is sent on the slots before it. A
-later BCR that moves the phase blanks the slots for 14 cycles, and in
-normal running each BCR is expected to fall in phase.
-
-Port budgets
-------------
-
-The budgets are the specification's and are the same in both modes. Input
+The port budgets are the specification's, and sign-off holds the layout to
+them at ss, tt and ff with the partitions as their timing views. Input
 budgets are the latest arrival after the reference register's clock
 arrival, and output budgets the time that the chip needs after the pin.
 The earliest arrival and the hold requirement are 0 ns on every port. The
@@ -329,52 +431,97 @@ block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input (a
 ``clkbuf_4`` on each clock), 10 fF on every output and a limit of 0.75 ns
 on every transition.
 
+The slacks are the worst over the group's pins in sign-off's timing of the
+closure layout, in the ``func`` mode for the functional ports and in the
+``scan`` mode for the scan ports.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 13 13 14
+   :widths: 30 10 10 10 10 10 10 10
 
    * - Ports
      - Clock
-     - Input (ns)
-     - Output (ns)
-     - Setup uncertainty (ns)
+     - Budget (ns)
+     - Setup ss (ns)
+     - Hold ss (ns)
+     - Setup ff (ns)
+     - Hold ff (ns)
+     - Uncertainty (ns)
    * - ``mod0_cells`` to ``mod3_cells``
      - core_clk
-     - 5.0
-     -
+     - 5.0 in
+     - 4.705
+     - 0.889
+     - 6.364
+     - 0.259
      - 0.4
    * - ``fast_cmd``
      - core_clk
-     - 6.5
-     -
+     - 6.5 in
+     - 3.817
+     - 0.623
+     - 5.011
+     - 0.185
      - 0.4
    * - ``slot_data``, ``slot_first``, ``slot_trunc``
      - core_clk
-     -
-     - 6.0
+     - 6.0 out
+     - 4.507
+     - 0.789
+     - 5.564
+     - 0.234
      - 0.4
-   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``
      - hclk
-     - 9.0
-     -
+     - 9.0 in
+     - 7.984
+     - 0.619
+     - 9.691
+     - 0.138
+     - 0.6
+   * - ``hresetn``, recovery and removal at the slave
+     - hclk
+     - 9.0 in
+     - 8.712
+     - 0.500
+     - 9.775
+     - 0.183
      - 0.6
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
-     -
-     - 10.0
+     - 10.0 out
+     - 7.669
+     - 0.894
+     - 8.844
+     - 0.260
      - 0.6
-   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[9]``,
-       ``scan_out[0]`` to ``scan_out[9]``
+   * - ``scan_in`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
-     - 4.0
-     - 4.0
+     - 4.0 in
+     - 31.635
+     - 0.622
+     - 34.294
+     - 0.180
      - 0.4
-   * - ``scan_in[10]``, ``scan_out[10]``
-     - hclk
-     - 4.0
-     - 4.0
-     - 0.6
+   * - ``scan_out`` (bit 10 on ``hclk``), ``scan`` mode
+     - core_clk
+     - 4.0 out
+     - 31.214
+     - 1.486
+     - 34.104
+     - 0.514
+     - 0.4
+
+The setup uncertainty is that of the capturing clock, and the hold
+uncertainty is 50 ps on both. ``hresetn`` also enters the core domain
+through a synchroniser, on a path bounded at 12.5 ns that keeps 1.113 ns
+at ss. ``scan_en`` and ``test_mode`` are held constant in both modes, so
+they carry no timed path, and the tester sets them well before it shifts.
+``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
+hold check, since it is released through synchronisers. They keep 8.413 ns
+at ss in ``func`` and 3.661 ns in ``scan``, where ``test_mode`` carries the
+reset round the synchronisers and straight into the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -390,59 +537,173 @@ on every transition.
      - 40 ns on both
      - ``scan_en`` and ``test_mode`` held at 1
 
-``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
-hold check, since it is released through synchronisers.
+The assembled core timed flat with both levels extracted keeps +0.210 ns
+of setup at ss in ``func`` and +1.113 ns in ``scan``, and +0.056 ns of hold
+at ff in both modes (``make flat-timing``). At tt, ``make handoff-timing``
+gives +2.240 ns of setup and +0.216 ns of hold.
 
 The partition's own budgets, against which it is signed off alone, are in
 the design plan, section "Port budgets", and resolved in
-``stc_part_MODE_CORNER.sdc``, whose reference pin is
-``sums.moment_y[32]$_DFF_P_/CLK`` at ss and
-``subtract.energies[232]$_DFF_P_/CLK`` at ff. They matter only to a top that
-is implemented again. Several of their minimum budgets are negative
-(``cell_in`` -0.2 ns, ``scan_in`` and ``obj_data`` -0.15 ns, ``density``
-and ``tap_cells`` -0.05 ns), and the partition's hold is closed against
-them. ``make partition-budgets`` requires 0.50 ns of late and 0.10 ns of
-early margin at every pin of every copy. In the release layout the
-smallest are 0.838 ns late (``scan_in`` of copy 3 at ss) and 0.145 ns
-early (``tap_cells`` of copy 1 at ff).
+``stc_part_MODE_CORNER.sdc``. They matter only to a top that is
+implemented again. ``make partition-budgets`` requires 0.50 ns of late and
+0.10 ns of early margin at every pin of every copy, and the closure layout
+keeps 0.546 ns late (``obj_data`` of copy 2 at ss) and 0.116 ns early
+(``cfg_write`` of copy 1 at ff).
+
+Resets and configuration
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low time
+     - Assertion and release
+   * - ``core_rst_n``
+     - 80 ns
+     - Asynchronous. It is released through a two-flop synchroniser in
+       each domain inside the block, so its release needs no timing
+   * - ``hresetn``
+     - 80 ns
+     - Asserted by the AHB fabric and released on an ``hclk`` edge,
+       within the AHB input budget, because the slave uses it directly
+
+The two may be asserted alone or together, in any order, and both clocks
+must run during either reset, because each reset is seen by the other
+domain through its clock. The Interface section "Resets" gives the
+cycle-level detail. A chip brings the block up in this order:
+
+#. Hold both resets low for at least 80 ns with both clocks running, and
+   release them.
+#. The core domain leaves reset after the second ``core_clk`` edge that
+   samples ``core_rst_n`` high. AHB transfers end with ERROR until
+   at most three ``hclk`` edges after ``core_rst_n`` rises. A transfer in
+   the first ``hclk`` cycle after ``hresetn`` rises is taken.
+#. The block clears its pileup table and running sums in 256 cycles and
+   then sets ``STATUS.CLEAR_DONE``.
+#. Firmware reads ``ID`` (0x5354_0218), writes the bunch-class ranges, the
+   orbit length, the median step and the partition registers, and sets
+   ``CTRL.UPDATE_EN``.
+#. The chip sends the first bunch-counter reset (BCR, code 1 on
+   ``fast_cmd``) eight cycles before beat 0 of bunch 0 reaches the module
+   inputs. It sets the beat phase. The slots stay blank up to 18 cycles
+   after it, and the first frame, that of bunch 0, starts 19 cycles after
+   it (Interface, "Fast command and the beat phase").
+
+Until the first BCR the module data and fast commands are ignored. In
+normal running each later BCR is expected to fall in phase. One that moves
+the phase blanks the slots for 14 cycles. For a crossing whose beat 0 is
+at the module inputs in cycle *T*, slots 0 to 3 are at the output pins in
+cycle *T* + 11 with ``slot_first`` = 1 and slots 4 to 7 in cycle *T* + 12
+(Interface, "Output frames").
+
+The register map is given in full in the Interface section "Register map".
+All transfers are 32-bit and word-aligned. The main registers are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Address
+     - Register
+     - Use
+   * - 0x0000
+     - ``ID``
+     - Reads 0x5354_0218: 0x5354, version 2, 24 lanes
+   * - 0x0004
+     - ``CTRL``
+     - Bit 0 ``UPDATE_EN`` starts the median update
+   * - 0x0008
+     - ``STATUS``
+     - ``CLEAR_DONE``, ``PHASE_VALID``, ``TABLE_READY``, ``TRUNC_SEEN``
+   * - 0x000C, 0x0010
+     - ``ORBIT``, ``STEP``
+     - Orbit length (3564 after reset) and median step (1)
+   * - 0x0014
+     - ``TRUNC_COUNT``
+     - Truncated frames since the last core reset or write to it
+   * - 0x0040 to 0x007C
+     - ``RANGE0`` to ``RANGE15``
+     - Bunch-class ranges
+   * - 0x0080 to 0x00F0
+     - Partition registers
+     - Weights, cold threshold and weight indices of each module
+   * - 0x0100 to 0x01FC
+     - ``SUMm_k``
+     - Running sums, while ``TABLE_READY`` is 1
+   * - 0x8000 to 0x97FC
+     - ``TABLEj_w``
+     - Pileup table, while ``TABLE_READY`` is 1
 
 Power
 -----
 
-The top's grid has met1 rails, met4 straps (vertical, 1.6 um wide, every
-54.28 um) and met5 straps (horizontal, 3.2 um wide, every 27.2 um). Every
-met4 strap ends on the south and north edges and every met5 strap on the
-west and east edges, and the chip ring must connect to these ends, which
-the LEF gives as the shapes of ``VDD`` and ``VSS``. The partitions have
-their own met4 straps (1.6 um every 27.6 um), which the top's met5 straps
-join, and the SRAMs' met4 rings are joined the same way.
+The block has one supply, ``VDD``, nominally 1.8 V, and one ground,
+``VSS``. The top's grid has met1 rails, met4 straps 1.6 um wide every
+54.28 um and met5 straps 3.2 um wide every 27.2 um. The LEF gives these straps as the shapes
+of the ``VDD`` and ``VSS`` pins. The partitions have their own met4 straps,
+which the top's met5 straps join, and the SRAMs' met4 rings are joined the
+same way.
 
-The specification allows 3% of static drop per rail, with 6 mW assumed for
-each SRAM. A cell in a partition sees the drops of both levels in series,
-so the 3% is shared as 2% (36 mV) for the top, analysed from the strap
-ends to the partition and SRAM pins, and 1% (18 mV) for the partition,
-analysed from its own straps.
+The chip's ring must feed the block at the strap ends on the core
+boundary, which are the sources of sign-off's IR analysis ([power] sources
+of ``signoff/stc_top.toml``, printed from the routed layout by
+``make top-power-sources``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 16 21 21 21 21
+
+   * - Net
+     - met4, north edge (y = 2,180.44 um)
+     - met4, south edge (y = 6.44 um)
+     - met5, west edge (x = 16.64 um)
+     - met5, east edge (x = 1,986.20 um)
+   * - ``VDD``
+     - 36
+     - 36
+     - 81
+     - 81
+   * - ``VSS``
+     - 37
+     - 37
+     - 80
+     - 80
+
+That is 234 points for each net. The met4 ends lie from x = 29.21 to
+1,983.29 um and the met5 ends from y = 11.90 to 2,181.44 um.
+
+The specification allows 3% of static drop per rail, with 6 mW assumed for
+each SRAM. A cell in a partition sees the drops of both levels in series,
+so the 3% is shared as 2% for the top, analysed from the strap ends to the
+partition and SRAM pins, and 1% for the partition, analysed from its own
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
 
    * - Level
      - Static drop
      - Limit
      - Basis
    * - Top grid
-     - 0.154%
+     - 0.221% (3.97 mV) on ``VDD``, 0.210% (3.79 mV) on ``VSS``
      - 2%
-     - Estimate, with 6 mW assumed per SRAM
+     - Each partition counts with the 26.66 mW of its own sign-off run
+       and each SRAM with 9.08 mW (below). An estimate
    * - Partition
-     - 0.0067%
+     - 0.010% (0.18 mV)
      - 1%
-     - 17.77 mW from the workload run of the partition's own testbench
+     - The partition's own workload run
 
-The 6 mW per SRAM is the specification's assumption, not a figure of the
-macro. On the workload at tt the block draws 121.36 mW, of which the
-SRAMs and the partitions together take 107.38 mW.
+The worst point of the top is in copy 1, at (757.62, 481.44) um. The two
+levels together drop 0.231% at most.
+
+On the top's workload at tt the block draws 182.9 mW. This is an estimate,
+because the SRAMs' share rests on their typical view and on the 6 mW that
+the specification assumes for each.
 
 .. list-table::
    :header-rows: 1
@@ -452,70 +713,133 @@ SRAMs and the partitions together take 107.38 mW.
      - Power (mW)
      - Basis
    * - Four partitions
-     - 71.06
-     - 17.77 mW each, from the workload run of the partition's own
-       testbench
-   * - Four SRAMs
-     - 36.31
-     - 3.08 mW each from the typical view and the assumed 6 mW each
-       added to it, an estimate
+     - 106.65
+     - 26.66 mW each, from the workload run of the partition's own
+       sign-off
+   * - Six SRAMs
+     - 54.47
+     - 9.08 mW each, that is 3.08 mW from the typical view on the
+       workload's activity and the 6 mW that the specification assumes,
+       added to it. An estimate
    * - Top's own cells
-     - 13.99
-     - The top testbench's workload
+     - 21.83
+     - The top bench's workload (406 us)
    * - Block
-     - 121.36
+     - 182.95
      -
 
-The chip's own grid analysis should take the SRAM power from its own
-figures. The drop of the chip ring up to the strap ends comes on top of
-the block's.
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The chip's own grid analysis should take the SRAM power from
+its own figures. The drop of the chip's ring up to the strap ends comes on
+top of the block's.
 
 Scan
 ----
 
-The block has 11 scan chains, with ``scan_in`` and ``scan_out`` on the
-west edge. Chains 0 to 7 run through the partitions, chains 8 and 9
-through the top ``core_clk`` registers and chain 10 through the ``hclk``
-registers. The longest are the two top chains, with 1,983 and 1,998
-flops: the ECO's 16 new registers are in chain 9. For shift, the tester sets ``test_mode`` and ``scan_en`` to 1
-and clocks both clock pins at 25 MHz. ``test_mode`` bypasses the reset
-synchronisers, letting ``core_rst_n`` act directly, and it holds the clock
-gates open. In the functional mode both pins are 0. The SRAM macros are
-not on the chains.
+The block has 12 scan chains, with ``scan_in`` and ``scan_out`` on the
+west edge. The chains are stitched by location after placement, and the
+top's 5,345 ``core_clk`` registers are cut into three strips of equal count
+from west to east (design plan, "Scan"). The closure run's scan shift
+simulation flushed every chain of the routed netlist with 0 wrong bits,
+and no chain inverts its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Chain
+     - Clock
+     - Flops
+     - Path
+   * - 0, 2, 4, 6
+     - core_clk
+     - 1,698
+     - Chain 0 of partition 0, 1, 2 and 3 (chain 2p is chain 0 of
+       partition p)
+   * - 1, 3, 5, 7
+     - core_clk
+     - 1,697
+     - Chain 1 of partition 0, 1, 2 and 3
+   * - 8
+     - core_clk
+     - 1,782
+     - The west strip of the top's ``core_clk`` registers
+   * - 9
+     - core_clk
+     - 1,782
+     - The middle strip
+   * - 10
+     - hclk
+     - 86
+     - The top's ``hclk`` registers
+   * - 11
+     - core_clk
+     - 1,781
+     - The east strip
+
+For shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds
+``core_rst_n`` and ``hresetn`` high and clocks both clock pins at 25 MHz.
+``test_mode`` bypasses the reset synchronisers, letting ``core_rst_n`` act
+directly, and holds the clock gates open. The ports of the chains are
+timed with 4.0 ns in and out at 40 ns ("Port timing"). One load takes
+1,782 x 40 ns = 71.3 us, set by chains 8 and 9. No chain mixes the two
+clocks, and the SRAMs are not on any chain. In the functional mode both
+test pins are 0. The chains are checked by the shift simulation only, and
+no test patterns come with the block.
 
 Left to the chip
 ----------------
 
 The block is delivered without metal fill. Its flow places filler cells
-only and runs no density rule, so the chip team must fill the block's
-area with the rest of the chip and check the density rules on the whole.
-The hand-off parasitics contain no fill, so timing after fill should be
+only and runs no density rule, so the chip team must fill the block's area
+with the rest of the chip and check the density rules on the whole. The
+hand-off parasitics contain no fill, so timing after fill should be
 checked at the chip level. The block has no pads, I/O cells or power
-switches, and its one supply is fed only through the strap ends described
-under "Power".
+switches, and its one supply is fed only at the strap ends under "Power".
 
-Estimates
----------
+Estimates and what was not run
+------------------------------
 
 The SRAM macros have a typical Liberty view only. Every timing figure on a
 macro path is therefore an estimate that carries a 10% derate, also in the
 block's own ss and ff views, which read the typical SRAM view at every
-corner. The macro power is the assumed 6 mW each in the IR analysis, and
-the typical view's figure with the same 6 mW added in the power estimate,
-so the top's IR drop and the block's power are estimates too. The block
-size, the pin positions, the clock arrivals, the partition's IR drop and
-the chain lengths are measured on the routed layout.
+corner. The SRAM power is its typical view's figure with the assumed
+6 mW added, so the top's IR drop and the block's power are estimates too.
+The block size, the pin positions, the clock arrivals, the port slacks, the
+partition's IR drop and the chain lengths are measured on the routed
+layout.
 
-Flat timing with the hand-off views
------------------------------------
+These were not run or stay open:
 
-The hand-off holds the flat timing of the assembled core from the release
+- Metal density fill and the density rules.
+- Global routing of the top ends 769 tracks over the adjusted capacity on
+  704 gcell edges, with no edge short of free tracks, mostly in the
+  channel between the SRAM rows and in the south band. Detailed routing
+  ends without a violation, and DRC is clean.
+- The flat core is timed at ss and ff by ``make flat-timing``, and at all
+  three corners from the hand-off by ``make handoff-timing``. The closure
+  run's own hand-off timing covered ss and ff; its tt figures were run
+  afterwards on the same files (see "Clocks").
+- Test patterns. Only the shift through the chains was simulated.
+- The early margin of the partition's port budgets is 0.108 ns against
+  0.10 ns on the hand-off parasitics, the closest margin to its limit.
+- Three mutants of the top and one of the partition survive, each in
+  behaviour that the specification leaves open (run record
+  "Verification of release 2.0").
+- A layout of the top moves by tenths of a nanosecond when any input
+  changes. It repeats exactly for the same inputs, so these notes hold for
+  the views of commit d5f2e2c only.
+
+Timing the core from the hand-off views
+---------------------------------------
+
+The hand-off holds the flat timing of the assembled core from the closure
 run in ``flat_timing``, with the worst paths (``setup.rpt``,
 ``hold.rpt``), the paths across the partition boundary
 (``boundary_setup.rpt``, ``boundary_hold.rpt``) and the clock arrivals of
 each mode and corner, the insertion and skew summary in
 ``clock_insertion.txt`` and the partition budget check in
-``partition_budgets.txt``. That run timed the sign-off's own parasitics.
+``partition_budgets.txt``.
 
 To time the core again from the hand-off alone, read the kit's standard
 cell Liberty of the corner and the SRAM's typical view, both netlists, the
@@ -537,18 +861,11 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
    report_checks -path_delay min_max
 
 ``make handoff-timing`` runs the project's flat timing session in just this
-way on the hand-off files, in both modes at ss and ff, with the file of
-each mode and corner, and writes its reports to
-``build/checks/handoff_timing``. On the hand-off of the release 1.2 run it
-gave the worst slacks of ``make flat-timing`` in every mode and corner:
-setup +0.145 ns and hold +0.504 ns at ss, setup +2.368 ns and hold
-+0.124 ns at ff.
-
-The hand-off parasitics equal sign-off's (``make handoff-parasitics``
-compares their totals within 1%). The written constraints refer each port
-budget to a register chosen on the top, while the flat session takes the
-mean clock arrival over every register of the assembled core, the
-partitions' included, so the paths of the top's ports can move by some
-tenths of a nanosecond between the two. The partition's port budgets hold
-in all four copies in the hand-off's session too, with 0.686 ns late and
-0.145 ns early margin, against 0.838 ns and 0.145 ns on sign-off's files.
+way on the hand-off files, in both modes at ss and ff, and writes its
+reports to ``build/checks/handoff_timing``. In the closure run it gave the
+setup of ``make flat-timing`` in every mode and corner (+0.210 ns at ss in
+``func``, +1.113 ns in ``scan``, +2.682 ns at ff) and hold of +0.494 ns at
+ss and +0.112 ns at ff, against +0.343 ns and +0.056 ns on the flow's own
+extraction. The clock arrivals of the two sessions are equal pin for pin.
+The partition's port budgets hold in all four copies in the hand-off's
+session too, with 0.546 ns late and 0.108 ns early margin.
