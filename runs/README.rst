@@ -113,6 +113,17 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 4,380,561 and 425,866 die, 35,231 top and 4 x 29,887 cells placed
      - release-2.0-closure.rst
+   * - release-2.0
+     - both
+     - the closure layouts rebuilt from commit 55770bf, sign-off whole and
+       with ``--release``, the checks and the hand-off
+     - +0.210 (flat), +0.808 (sign-off)
+     - 0
+     - +0.056 (flat), +0.138 (sign-off)
+     - 769
+     - 0
+     - as closure-2.0, byte for byte
+     - release-2.0.rst
    * - part-l24-place
      - stc_part
      - detailed placement
