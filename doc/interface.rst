@@ -875,6 +875,42 @@ three registers of the table above then load at every edge *e* for which
   so the crossing formed in cycle *t* has rows *t* - 1 and *t*.
 
 ``beat`` still chooses the weight indices of each row and the half shown on
-``obj_data``, and every other rule above is unchanged. With ``scan_en`` = 1
-the registers shift along the scan chains, and the partition's outputs are
-not specified.
+``obj_data``, and every other rule above is unchanged.
+
+``scan_en`` = 1 holds every clock gate of the partition open too, whatever
+``test_mode`` is. Every register is then clocked at each ``core_clk`` edge
+whatever its functional enable, so the registers behind a gate shift with
+all the others and no write, beat or reset is needed to open their gates.
+The chains exist only in the layout, where a register clocked with
+``scan_en`` = 1 takes the value of the register before it on its chain, or
+``scan_in`` at the head of the chain. The RTL and the synthesised netlist
+have no chains. There a register clocked with ``scan_en`` = 1 takes its
+functional input, and the three registers of the table load at every edge
+*e* with ``scan_en`` = 1 in cycle *e* - 1, as in test mode.
+
+We specify only what both forms share. When ``scan_en`` returns to 0, the
+registers hold what the shift left in them, and the outputs follow the
+rules above with these values unknown until they are loaded again from known
+values:
+
+- ``tap_cells`` in cycle *n* is unknown when ``scan_en`` is 1 in cycle
+  *n* - 2 or *n* - 1, and ``cfg_rdata`` in cycle *n* when it is 1 in cycle
+  *n* - 1.
+- A row is unknown when ``scan_en`` is 1 in its own cycle or the next. The
+  products are unknown after an edge *e* with ``scan_en`` = 1 in cycle
+  *e* - 2 or *e* - 1, and the held row after an edge *e* with ``scan_en`` = 1
+  in any of cycles *e* - 3 to *e* - 1.
+- ``obj_data`` in cycle *n* is unknown when ``scan_en`` is 1 in any of
+  cycles *n* - 6 to *n* - 1, and otherwise known when the crossing that it
+  shows is known.
+- Every partition register is unknown after an edge *e* with ``scan_en`` = 1
+  in cycle *e* - 1. There is one exception. When ``scan_en`` has been 1 for
+  at least as many cycles in a row as the partition's longer chain has flops
+  (Design plan, "Scan"), with ``scan_in`` and ``cfg_wdata`` at 0 in each of
+  those cycles, every partition register holds 0 after the last of them.
+
+For example, after such a shift of zeros ``cfg_rdata`` reads 0 at every
+address from the second cycle with ``scan_en`` = 0 until a register is
+loaded again, even where the registers held other values before the shift.
+A test can rely on this to see every gate open without a chain in the
+design.

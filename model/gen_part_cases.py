@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from stc_model import CODE_ENERGIES, energy_code  # noqa: E402
-from stc_part_model import COLD_MASK, Cycle, PartModel  # noqa: E402
+from stc_part_model import COLD_MASK, LONGEST_CHAIN, Cycle, PartModel  # noqa: E402
 
 LANES = 24
 CELLS = 2 * LANES
@@ -25,6 +25,9 @@ COMMAND = "python3 model/gen_part_cases.py"
 REGISTER_WEIGHTS = 0
 REGISTER_COLD = 1
 REGISTER_WSEL = 2
+
+# A shift with room for a chain that grows by a few flops in a later layout
+SHIFT_CYCLES = 2048
 
 
 def wsel_words(*words):
@@ -110,7 +113,7 @@ class Run:
 
 def line_text(cycle, outputs, mask_number):
     control = ((cycle.core_rst_n << 7) | (cycle.test_mode << 6) | (cycle.beat << 5)
-               | (cycle.tap_sel << 4) | (cycle.module_id << 2) | (cycle.cfg_write << 1))
+               | (cycle.tap_sel << 4) | (cycle.module_id << 2) | (cycle.cfg_write << 1) | cycle.scan_en)
     cells = 0
     for lane, code in enumerate(cycle.cells):
         cells |= code << (7 * lane)
@@ -605,7 +608,8 @@ def run_reset():
 
 
 def run_test_mode():
-    """Test mode with scan_en at 0: every gated register loads at every edge."""
+    """Test mode with scan_en at 0, in which every gated register loads at
+    every edge, then a shift with scan_en alone."""
     run = Run("test_mode", 23, module_id=0)
     rng = run.rng
     run.power_up()
@@ -631,6 +635,24 @@ def run_test_mode():
         # back to functional mode for a few crossings
         for _ in range(rng.randint(3, 6)):
             run.crossing(sparse_codes(rng, hot=0.5), rng.randint(0, 300))
+
+    # scan_en alone opens every clock gate. A shift of zeros that fills the
+    # longer chain clears every register without a write or a reset, which
+    # the reads show once scan_en is back at 0.
+    run.configure(0x40404040 | rng.getrandbits(32), rng.randint(100, COLD_MASK),
+                  [rng.getrandbits(32) | 0x80000001 for _ in range(WSEL_REGISTERS)])
+    run.idle(8)
+    for address in range(REGISTER_WSEL + WSEL_REGISTERS):
+        run.cycle(sparse_codes(rng, hot=0.5)[:LANES], cfg_addr=address)
+    assert SHIFT_CYCLES >= LONGEST_CHAIN
+    for _ in range(SHIFT_CYCLES):
+        run.cycle(sparse_codes(rng, hot=0.5)[:LANES], beat=rng.randint(0, 1), scan_en=1, cfg_wdata=0,
+                  density=rng.randint(0, 300))
+    for address in range(16):
+        run.cycle(sparse_codes(rng, hot=0.5)[:LANES], cfg_addr=address)
+    run.idle(8)
+    run.configure(0x40404040, 100, wsel_words(0))
+    run.idle(8)
     run.drain()
     return run
 

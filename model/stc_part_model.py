@@ -12,6 +12,9 @@ REGISTER_WSEL = 2
 COLD_MASK = (1 << 21) - 1
 WEIGHT_COUNT = 4
 
+# Flops on the longer of the partition's two scan chains (Design plan, "Scan")
+LONGEST_CHAIN = 1698
+
 
 @dataclass
 class Cycle:
@@ -26,6 +29,7 @@ class Cycle:
     cfg_wdata: int = 0
     core_rst_n: int = 1
     test_mode: int = 0
+    scan_en: int = 0
 
 
 @dataclass
@@ -137,13 +141,22 @@ class PartModel:
         """Outputs in each cycle. A register value of None is unknown."""
         length = len(cycles)
 
+        def scanned(*numbers):
+            return any(0 <= number < length and cycles[number].scan_en for number in numbers)
+
         # partition registers and products as they stand in each cycle
         registers = [[None] * self.registers]
         products = [None]
+        zero_shift = 0
         for edge in range(1, length + 1):
             item = cycles[edge - 1]
             values = list(registers[-1])
-            if item.test_mode or not item.core_rst_n:
+            zero_shift = zero_shift + 1 if item.scan_en and item.cfg_wdata == 0 else 0
+            if item.scan_en:
+                # The RTL and the stitched chains agree only after a shift
+                # of zeros that fills the longer chain.
+                values = [0 if zero_shift >= LONGEST_CHAIN else None] * self.registers
+            elif item.test_mode or not item.core_rst_n:
                 for register in range(self.registers):
                     values[register] = item.cfg_wdata & self.register_mask(register) if item.core_rst_n else 0
             elif item.cfg_write and item.cfg_addr < self.registers:
@@ -153,7 +166,9 @@ class PartModel:
             # every edge, whatever the beat and reset of cycle e - 2.
             loaded = products[-1]
             source = cycles[edge - 2] if edge >= 2 else None
-            if item.test_mode or (source is not None and source.beat and source.core_rst_n):
+            if scanned(edge - 2, edge - 1):
+                loaded = None
+            elif item.test_mode or (source is not None and source.beat and source.core_rst_n):
                 weights = registers[edge - 1][REGISTER_WEIGHTS]
                 if source is None or weights is None:
                     loaded = None
@@ -163,7 +178,7 @@ class PartModel:
             registers.append(values)
             products.append(loaded)
 
-        rows = [self.row(cycles[cycle], registers[cycle + 1], products[cycle + 1])
+        rows = [None if scanned(cycle, cycle + 1) else self.row(cycles[cycle], registers[cycle + 1], products[cycle + 1])
                 for cycle in range(length)]
         beat_one = [self.counts_as_beat_one(cycles, cycle) for cycle in range(length)]
 
@@ -171,7 +186,9 @@ class PartModel:
         held = [None] * min(3, length + 1)
         for edge in range(3, length + 1):
             source = edge - 3
-            if cycles[edge - 1].test_mode or not beat_one[source]:
+            if scanned(source, edge - 2, edge - 1):
+                held.append(None)
+            elif cycles[edge - 1].test_mode or not beat_one[source]:
                 held.append(rows[source])
             else:
                 held.append(held[-1])
@@ -191,7 +208,7 @@ class PartModel:
             result = Outputs()
 
             # tap port
-            if cycle >= 2:
+            if cycle >= 2 and not scanned(cycle - 2, cycle - 1):
                 source = cycles[cycle - 2]
                 base = source.tap_sel * self.lanes // 2
                 for lane in range(self.lanes // 2):
@@ -200,7 +217,7 @@ class PartModel:
                 result.tap_unknown = (1 << self.tap_bits) - 1
 
             # configuration read
-            if cycle >= 1:
+            if cycle >= 1 and not scanned(cycle - 1):
                 address = cycles[cycle - 1].cfg_addr
                 value = registers[cycle - 1][address] if address < self.registers else 0
             else:
@@ -212,7 +229,7 @@ class PartModel:
 
             # objects
             objects = None
-            if cycle >= 6:
+            if cycle >= 6 and not scanned(*range(cycle - 6, cycle)):
                 source = cycle - 6
                 if beat_one[source]:
                     objects = crossing(source)

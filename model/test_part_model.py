@@ -9,7 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from stc_model import CODE_ENERGIES, Layout, Partition, module_objects  # noqa: E402
-from stc_part_model import Cycle, PartModel, objects_from_energies  # noqa: E402
+from stc_part_model import LONGEST_CHAIN, Cycle, PartModel, objects_from_energies  # noqa: E402
 
 LANES = 16
 ALL_OBJECTS = (1 << 96) - 1
@@ -209,6 +209,44 @@ def test_test_mode_loads_every_edge():
         energies = [CODE_ENERGIES[code] for code in codes[cycle - 13] + codes[cycle - 12]]
         expected = [word for word, _ in objects_from_energies(Layout(LANES), energies, 0, 0)]
         assert objects_of(outputs[cycle + 6]) == expected[:4]
+
+
+def shifted(length, data=0, test_mode=0):
+    """COLD written, then a shift of the given length and a read of COLD."""
+    cycles = configured(weights=0x40404040, cold=500, wsel=(0x55555555, 0x55555555))
+    cycles += [Cycle(cells=row([0x20] * LANES), beat=len(cycles) % 2, scan_en=1, cfg_wdata=data,
+                     test_mode=test_mode) for _ in range(length)]
+    while len(cycles) < length + 40:
+        cycles.append(Cycle(cells=row([0x20] * LANES), beat=len(cycles) % 2, density=64, cfg_addr=1))
+    return cycles, PartModel(LANES).run(cycles)
+
+
+def test_shift_of_zeros_clears_every_register():
+    # cycle 5 + LONGEST_CHAIN is the first with scan_en at 0, and reads COLD
+    first = 5 + LONGEST_CHAIN
+    cycles, outputs = shifted(LONGEST_CHAIN)
+    assert [outputs[cycle].cfg_unknown for cycle in range(first, first + 3)] == [0xFFFFFFFF, 0, 0]
+    assert outputs[first + 1].cfg_rdata == 0
+    assert outputs[first + 2].tap_unknown == 0 and outputs[first + 1].tap_unknown != 0
+
+    # The first crossing after it has beat 0 in cycle first + 1, and the
+    # products loaded from the beat 1 of cycle first. With COLD and WEIGHTS
+    # at 0 its objects carry the whole energy.
+    known = [cycle for cycle in range(first - 1, len(cycles)) if outputs[cycle].obj_unknown == 0]
+    assert known[0] == first + 8 and known == list(range(first + 8, len(cycles)))
+    energies = [CODE_ENERGIES[0x20]] * (2 * LANES)
+    expected = [word for word, _ in objects_from_energies(Layout(LANES), energies, 0, 0)]
+    assert objects_of(outputs[first + 8]) + objects_of(outputs[first + 9]) == expected
+
+
+@pytest.mark.parametrize("length, data, test_mode", [(LONGEST_CHAIN - 1, 0, 0), (LONGEST_CHAIN + 5, 1, 0),
+                                                     (LONGEST_CHAIN + 5, 0x100000, 1), (3, 0, 1)])
+def test_other_shifts_leave_the_registers_unknown(length, data, test_mode):
+    # too short, or data that the RTL would load and the chains would not
+    cycles, outputs = shifted(length, data, test_mode)
+    first = 5 + length
+    assert all(outputs[cycle].cfg_unknown == 0xFFFFFFFF for cycle in range(first, len(cycles)))
+    assert all(outputs[cycle].obj_unknown for cycle in range(first, len(cycles)))
 
 
 @pytest.mark.parametrize("seed", range(20))
