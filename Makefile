@@ -56,7 +56,8 @@ $(PART)/2_floorplan.odb: $(PART)/floorplan.stamp
 	$(call flow,stc_part,do-yosys do-1_synth do-floorplan)
 
 $(PART)/place.stamp: $(PART)/2_floorplan.odb $(PART_FLOW) flow/stc_part/place.mk \
-		flow/common/scan_stitch.tcl flow/common/tie_padding.tcl FORCE
+		flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/common/spares.tcl \
+		flow/common/spares_fixed.tcl FORCE
 	$(stamp)
 
 $(PART)/3_place.odb: $(PART)/place.stamp
@@ -76,7 +77,8 @@ $(PART)/grt.stamp: $(PART)/4_cts.odb $(PART_FLOW) flow/stc_part/route.mk flow/st
 $(PART)/5_1_grt.odb: $(PART)/grt.stamp
 	$(call flow,stc_part,do-5_1_grt)
 
-$(PART)/route.stamp: $(PART)/5_1_grt.odb $(PART_FLOW) flow/stc_part/route.mk FORCE
+$(PART)/route.stamp: $(PART)/5_1_grt.odb $(PART_FLOW) flow/stc_part/route.mk flow/common/route_repair.tcl \
+		flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(PART)/5_route.odb: $(PART)/route.stamp
@@ -185,7 +187,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
-	for step in flat-timing clock-insertion scan-shift fourstate fourstate-netlist port-detours; do \
+	for step in flat-timing clock-insertion scan-shift fourstate fourstate-netlist port-detours spare-check-routed; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \

@@ -4,3 +4,10 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_part/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
+
+# Nets that detailed routing left over a limit are repaired on their extracted wires, with a
+# tenth of each limit in hand, and routed again (flow/common/route_repair.tcl). A hold buffer of
+# the smallest drive once reached a load 135 um away at 0.79 ns of slew.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_repair.tcl
+export ROUTE_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTE_REPAIR_MARGIN = 10

@@ -57,6 +57,13 @@ export PLACE_DENSITY = 0.40
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -routability_target_rc_metric 0.8
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/stc_top/read_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stc_top/post_global_place.tcl
+# Spare cells for metal-only fixes, added at the end of that hook (flow/common/spares.tcl,
+# doc/plan.rst "Spare cells"). Gaps between macros under 55 um are the partitions' gaps.
+export SPARE_MIX = dfrtp_1 1 nand2_1 1 nor2_1 1 xor2_1 1 mux2_1 1 a21oi_1 1 o21ai_1 1 \
+  inv_2 1 inv_4 1 buf_2 1 buf_4 1
+export SPARE_REACH = 150
+export SPARE_PITCH = 20
+export SPARE_CHANNEL = 55
 # Chains 8, 9 and 11 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are
 # the partitions' own and pass through their ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
@@ -92,7 +99,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/global_route.tcl
 
 # Nets that detailed routing left over a limit are repaired on their extracted wires, with a
 # tenth of each limit in hand, and routed again (route_repair.tcl).
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_repair.tcl
 export ROUTE_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTE_REPAIR_MARGIN = 10
 

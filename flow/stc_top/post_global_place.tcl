@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 source $::env(PROJECT_DIR)/flow/stc_top/input_buffers.tcl
+
+# Spare cells for metal-only fixes
+source $::env(PROJECT_DIR)/flow/common/spares.tcl

@@ -68,7 +68,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PART_VIEWS) $(TOP_FLOW) flow/common/scan_stitch.tcl \
 		flow/stc_top/read_registers.tcl flow/stc_top/post_global_place.tcl \
-		flow/stc_top/input_buffers.tcl flow/stc_top/place_repair.tcl flow/common/tie_padding.tcl FORCE
+		flow/stc_top/input_buffers.tcl flow/stc_top/place_repair.tcl flow/common/tie_padding.tcl \
+		flow/common/spares.tcl flow/common/spares_fixed.tcl FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
@@ -89,7 +90,7 @@ $(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_gl
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call flow,stc_top,do-grt)
 
-$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_FLOW) flow/stc_top/route_repair.tcl flow/common/tie_padding.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_FLOW) flow/common/route_repair.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
