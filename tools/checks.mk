@@ -7,6 +7,7 @@ SIGNOFF_CHECKS := $(BUILD)/signoff/ci
 SIGNOFF_THREADS := 4
 
 .PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
+.PHONY: spare-check-routed spare-check-fault
 .PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq top-eq top-eq-fault early ci
 
 # Model, vectors and RTL
@@ -33,15 +34,79 @@ fourstate-netlist: $(PART)/6_final.def $(TOP_FINAL)/6_final.def
 	FOURSTATE_DIR=$(BUILD)/fourstate_netlist FOURSTATE_NETLISTS="$(PART)/6_final.v $(TOP_FINAL)/6_final.v" \
 		bash tools/fourstate.sh 1
 
-# Floorplan and scan targets of the placed levels
+# Floorplan, scan and spare-cell targets of the placed levels
+
+SPARE_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+spare_check_part = python3 scripts/check_spares.py --def $(1) --lef $(SPARE_CELL_LEF)
+spare_check_top = python3 scripts/check_spares.py --def $(1) --lef $(SPARE_CELL_LEF) \
+	--lef $(TOP)/views/stc_part.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef
 
 floorplan-check-part: $(PART)/3_place.def $(PART)/synth.v
-	python3 scripts/check_floorplan.py stc_part --def $(PART)/3_place.def --synth $(PART)/synth.v
+	@status=0; \
+	python3 scripts/check_floorplan.py stc_part --def $(PART)/3_place.def --synth $(PART)/synth.v || status=1; \
+	$(call spare_check_part,$(PART)/3_place.def) || status=1; \
+	exit $$status
 
 # The top's flow reads every corner view of the partition, while its synthesis asks only for the
 # slow one, so the views are made first.
-floorplan-check: part-abstract $(TOP)/3_place.def
-	python3 scripts/check_floorplan.py stc_top --def $(TOP)/3_place.def
+floorplan-check: part-abstract $(TOP)/3_place.def $(TOP)/views/stc_part.lef
+	@status=0; \
+	python3 scripts/check_floorplan.py stc_top --def $(TOP)/3_place.def || status=1; \
+	$(call spare_check_top,$(TOP)/3_place.def) || status=1; \
+	exit $$status
+
+# Spare cells of both routed levels
+
+spare-check-routed: $(PART)/6_final.def $(TOP)/6_final.def $(TOP)/views/stc_part.lef
+	@status=0; \
+	$(call spare_check_part,$(PART)/6_final.def) || status=1; \
+	$(call spare_check_top,$(TOP)/6_final.def) || status=1; \
+	exit $$status
+
+# The check's own tests on small layouts, then faults planted one at a time in copies of the
+# placed partition: the output of the first spare NAND2 on a logic net, its input A off the tie
+# net, the spare flop's clock pin on the clock port's net, a placement blockage over that NAND2,
+# and every spare XOR2 in the die's corner. The check must refuse each copy with the message of its fault.
+# Connection lists are edited in place, which holds because the layout writer puts each net's
+# connections on its first line.
+
+SPARE_FAULTS := $(CHECKS)/spare_faults
+
+spare-check-fault: $(PART)/3_place.def
+	python3 -m pytest -q -p no:cacheprovider scripts/test_check_spares.py
+	rm -rf $(SPARE_FAULTS)
+	mkdir -p $(SPARE_FAULTS)
+	@def=$(PART)/3_place.def; faults=$(SPARE_FAULTS); \
+	first() { awk -v master=sky130_fd_sc_hd__$$1 '$$1 == "-" && $$2 ~ /^spare_/ && $$3 == master { print $$2; exit }' $$def; }; \
+	gate=$$(first nand2_1); flop=$$(first dfrtp_1); \
+	net=$$(awk '/^NETS / { nets = 1 } nets && $$1 == "-" && $$2 ~ /^[A-Za-z0-9_]+$$/ && $$2 !~ /^spare_/ \
+		&& $$3 == "(" && $$4 != "PIN" { print $$2; exit }' $$def); \
+	corner=$$(awk -v name="$$gate" '$$1 == "-" && $$2 == name { for (i = 4; i < NF; i++) \
+		if ($$i == "PLACED" || $$i == "FIXED") { print $$(i + 2), $$(i + 3); exit } }' $$def); \
+	if [ -z "$$gate" ] || [ -z "$$flop" ] || [ -z "$$net" ] || [ -z "$$corner" ]; then \
+		echo "FAIL spare faults: no placed spare NAND2, spare flop or logic net in $$def"; exit 1; \
+	fi; \
+	set -- $$corner; \
+	sed "/^NETS /,/^END NETS/s/^\( *- $$net \)(/\1( $$gate Y ) (/" $$def > $$faults/output.def; \
+	sed "s/ ( $$gate A )//" $$def > $$faults/input.def; \
+	sed -e "s/ ( $$flop CLK )//" -e "/^NETS /,/^END NETS/s/^\( *- core_clk ( PIN core_clk )\)/\1 ( $$flop CLK )/" \
+		$$def > $$faults/clock.def; \
+	sed "/^SPECIALNETS /i BLOCKAGES 1 ;\n    - PLACEMENT RECT ( $$1 $$2 ) ( $$(($$1 + 1000)) $$(($$2 + 1000)) ) ;\nEND BLOCKAGES" \
+		$$def > $$faults/blockage.def; \
+	sed -E "/^ *- spare_[^ ]+ sky130_fd_sc_hd__xor2_1 /s/\( -?[0-9]+ -?[0-9]+ \)/( 0 0 )/" $$def > $$faults/reach.def; \
+	status=0; \
+	for fault in "output:$$gate/Y not open" "input:$$gate/A not tied" "clock:$$flop/CLK not tied (net core_clk" \
+		"blockage:$$gate in a placement blockage" "reach:FAIL reach: kinds beyond 100 um: xor2 "; do \
+		name=$${fault%%:*}; message=$${fault#*:}; \
+		if $(call spare_check_part,$$faults/$$name.def) > $$faults/$$name.log; then \
+			echo "FAIL spare fault $$name: the check passed it"; status=1; \
+		elif grep -qF "$$message" $$faults/$$name.log; then \
+			echo "PASS spare fault $$name: $$message"; \
+		else \
+			echo "FAIL spare fault $$name: no '$$message' in $$faults/$$name.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Testbench and mutants, each run in a folder of its own
 
@@ -157,7 +222,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # Continuous integration
 # One line per step, with the tail of each failed step's log at the end.
 
-CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check \
+CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check spare-check-fault \
 	bench mutants e7-fault part-bench part-mutants part-ci part-eq top-eq top-eq-fault early
 
 ci:
