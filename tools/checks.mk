@@ -8,7 +8,7 @@ SIGNOFF_THREADS := 4
 
 .PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
 .PHONY: spare-check-routed spare-check-fault
-.PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq top-eq top-eq-fault early ci
+.PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq part-eq-routed top-eq top-eq-layout top-eq-fault early ci
 
 # Model, vectors and RTL
 
@@ -150,18 +150,26 @@ part-ci: $(PART)/3_place.odb
 # is held at 0.
 
 PART_EQ := $(BUILD)/eqcheck/stc_part
+# The placed netlist by default; part-eq-routed takes the routed one
+PART_EQ_NETLIST := $(PART)/3_place.v
 
 $(PART)/3_place.v: $(PART)/3_place.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_verilog.tcl)
 
-part-eq: $(PART)/3_place.v tools/eqcheck_stc_part.yaml
+$(PART)/6_final.v: $(PART)/6_final.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_verilog.tcl)
+
+part-eq-routed: $(PART)/6_final.v
+	$(MAKE) --no-print-directory part-eq PART_EQ_NETLIST=$< PART_EQ=$(BUILD)/eqcheck/stc_part_routed
+
+part-eq: $(PART_EQ_NETLIST) tools/eqcheck_stc_part.yaml
 	rm -rf $(PART_EQ)
 	mkdir -p $(PART_EQ)/inputs
 	$(GATESYN) ref --top stc_part --lib $(SS_LIB) --remove-port scan_out \
 		--findings $(PART_EQ)/inputs/findings.txt -o $(PART_EQ)/inputs/reference.v $(PART_RTL)
 	sed -E -e '/^module /,/\);/{/^\s*scan_out,$$/d}' \
 		-e 's/^(\s*)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' \
-		$(PART)/3_place.v > $(PART_EQ)/inputs/netlist.v
+		$(PART_EQ_NETLIST) > $(PART_EQ)/inputs/netlist.v
 	cp $(SS_LIB) $(PART_EQ)/inputs/cells.lib
 	cp tools/eqcheck_stc_part.yaml $(PART_EQ)/job.yaml
 	cd "$$(realpath $(PART_EQ))" && timeout 900 eqcheck --config job.yaml
@@ -199,6 +207,40 @@ endif
 top-eq: $(TOP)/synth.v $(TOP_EQ)/inputs/reference.v
 	cp $(TOP)/synth.v $(TOP_EQ)/inputs/netlist.v
 	cd "$$(realpath $(TOP_EQ))" && timeout 900 eqcheck --config job.yaml
+
+# The placed and routed netlists carry the stitched chains: the scan outputs leave both
+# designs, as in the partition's proof, and scan_en and test_mode are held at 0.
+$(TOP)/3_place.v: $(TOP)/3_place.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_verilog.tcl)
+
+$(TOP)/6_final.v: $(TOP)/6_final.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(call layout,$(FLOW_HOME)/scripts/write_verilog.tcl)
+
+TOP_EQ_LAYOUT := $(BUILD)/eqcheck/stc_top_layout
+
+top-eq-layout: $(TOP)/3_place.v $(TOP)/6_final.v tools/eqcheck_stc_top.yaml $(TOP_EQ_LIBS)
+	@status=0; \
+	for stage in 3_place 6_final; do \
+		dir=$(TOP_EQ_LAYOUT)/$$stage; rm -rf $$dir; mkdir -p $$dir/inputs $$dir/frozen; \
+		git archive $(or $(FROZEN_RTL),HEAD) rtl | tar -x -C $$dir/frozen; \
+		(cd $$dir/frozen && $(GATESYN) ref --top stc_top --lib $(SS_LIB) \
+			$(foreach lib,$(TOP_EQ_LIBS),--lib $(abspath $(lib))) --blackbox stc_part --remove-port scan_out \
+			--findings ../inputs/findings.txt -o ../inputs/reference.v \
+			$$(ls rtl/common/*.sv rtl/top/*.sv | sort)) > $$dir/reference.log 2>&1 || status=1; \
+		sed -E -e '/^module stc_top/,/\);/{/^\s*scan_out,$$/d}' \
+			-e 's/^(\s*)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' \
+			$(TOP)/$$stage.v > $$dir/inputs/netlist.v; \
+		cp $(SS_LIB) $$dir/inputs/cells.lib; \
+		cp $(word 1,$(TOP_EQ_LIBS)) $$dir/inputs/sram.lib; \
+		cp $(word 2,$(TOP_EQ_LIBS)) $$dir/inputs/part.lib; \
+		cp tools/eqcheck_stc_top.yaml $$dir/job.yaml; \
+		if (cd "$$(realpath $$dir)" && timeout 900 eqcheck --config job.yaml > run.log 2>&1); then \
+			echo "PASS top-eq $$stage: $$(grep -m1 'Verdict' $$dir/run.log)"; \
+		else \
+			echo "FAIL top-eq $$stage: $$(grep -m1 'Verdict' $$dir/run.log || tail -3 $$dir/run.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 top-eq-fault: $(TOP)/synth.v $(TOP_EQ)/inputs/reference.v
 	python3 scripts/swap_gate_enables.py $(TOP)/synth.v $(TOP_EQ)/inputs/netlist.v \
