@@ -99,10 +99,11 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 kit_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 SS_LIB := $(call kit_lib,ss_100C_1v60)
 
-.PHONY: part-place-timing part-picture part-routed-picture part-abstract
+.PHONY: part-place-timing part-picture part-routed-picture part-spares-picture part-abstract
 part-place-timing: $(PART)/reports/place_func_ss.rpt $(PART)/reports/place_scan_ss.rpt
 part-picture: $(PART)/stc_part_placed.png
 part-routed-picture: $(PART)/stc_part_routed.png
+part-spares-picture: $(PART)/stc_part_spares.png
 part-abstract: $(PART)/abstract/stc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/abstract/stc_part_$(corner).lib \
 	$(PART)/parasitics/stc_part_$(corner).spef)
 
@@ -121,6 +122,11 @@ $(PART)/stc_part_placed.png: $(PART)/3_place.def flow/common/picture.tcl
 $(PART)/stc_part_routed.png: $(PART)/6_final.def flow/stc_part/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=700 \
 		openroad -no_init -exit flow/stc_part/picture.tcl > $(PART)/logs/routed_picture.log 2>&1
+
+# The routed partition with its spare clusters marked
+$(PART)/stc_part_spares.png: $(PART)/6_final.def flow/common/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+		openroad -no_init -exit flow/common/spares_picture.tcl > $(PART)/logs/spares_picture.log 2>&1
 
 # Views of the routed partition, which the top reads from abstract/
 # Each timing view is written in a session of its own, since a session with several corners

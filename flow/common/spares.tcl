@@ -1,14 +1,15 @@
 # Spare cells for metal-only fixes
-# Clusters sit on logic cells, chosen by a greedy cover of the logic, with more where a cell is
-# still out of reach and without those that no cell needs. Legalisation spreads a cluster over
-# a few rows, so clusters are placed for 15 um less than SPARE_REACH. Every input is tied low
-# through the cluster's tie cell, the flop's clock and reset too, and every output is open. A
-# fix that takes the flop joins its clock pin to the leaf net of the registers beside it (Design
-# plan, "Spare cells").
+# Clusters sit on logic cells or free rows, chosen by a greedy cover of the logic and of points
+# of the free rows, with more where a cell is still out of reach and without those that no
+# cell needs. A cluster spans 17 um of two rows and legalisation moves it a little, so clusters
+# are placed for 15 um less than SPARE_REACH. Every input is tied low through the cluster's tie
+# cell, the flop's clock and reset too, and every output is open. A fix that takes the flop joins its clock pin to the leaf net of the registers
+# beside it (Design plan, "Spare cells").
 #
 # SPARE_MIX gives master and count for each cluster, SPARE_PITCH the square in which candidate
-# sites are taken, and SPARE_CHANNEL the widest gap between two macros that counts as a
-# channel, in um. The spares take no part in repair, resizing or scan.
+# sites are taken, SPARE_CHANNEL the widest gap between two macros that counts as a channel and
+# SPARE_CLEARANCE the room a site keeps from a blocked area, in um. The spares take no part in
+# repair, resizing or scan.
 
 # The flow sources this inside a procedure, so its names live in a namespace of their own.
 namespace eval spares {
@@ -31,15 +32,26 @@ namespace eval spares {
   set spread [expr {round(15 * $dbu)}]
   set target [expr {$reach - $spread}]
 
-  # Blocked areas: placement blockages and the gaps between facing macros
-  set zones {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend zones [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  # Blocked areas: placement blockages and the gaps between facing macros. Legalisation may
+  # put a cell into a soft blockage, and moved a cluster's cells up to a row from the two rows
+  # that it is placed in, so a site keeps 10 um from a soft blockage across the rows. A macro's
+  # halo, a hard blockage or a gap between macros takes no cell that legalisation moves, and
+  # 4.5 um serves there.
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set zones {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set clearance [expr {[$blockage isSoft] ? 10.0 : 4.5}]
+    foreach macro $macros {
+      if {[$box xMin] <= [$macro xMin] && [$box yMin] <= [$macro yMin] &&
+          [$box xMax] >= [$macro xMax] && [$box yMax] >= [$macro yMax]} {
+        set clearance 4.5
+      }
+    }
+    lappend zones [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $clearance]
   }
   foreach a $macros {
     foreach b $macros {
@@ -47,25 +59,27 @@ namespace eval spares {
       set high [expr {min([$a yMax], [$b yMax])}]
       set gap [expr {[$b xMin] - [$a xMax]}]
       if {$high > $low && $gap > 0 && $gap < $channel} {
-        lappend zones [list [$a xMax] $low [$b xMin] $high]
+        lappend zones [list [$a xMax] $low [$b xMin] $high 4.5]
       }
       set left [expr {max([$a xMin], [$b xMin])}]
       set right [expr {min([$a xMax], [$b xMax])}]
       set gap [expr {[$b yMin] - [$a yMax]}]
       if {$right > $left && $gap > 0 && $gap < $channel} {
-        lappend zones [list $left [$a yMax] $right [$b yMin]]
+        lappend zones [list $left [$a yMax] $right [$b yMin] 4.5]
       }
     }
   }
 
-  # A cluster spans about 30 um of two rows, so a site keeps that far from a blocked area.
+  # A cluster spans about 17 um of the site's row and the row below, so a site keeps
+  # SPARE_CLEARANCE um from a blocked area along the rows, and the zone's own clearance across
+  # them.
   proc blocked {x y} {
     variable dbu
     variable zones
-    set dx [expr {round(20 * $dbu)}]
-    set dy [expr {round(3 * $dbu)}]
+    set dx [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
     foreach zone $zones {
-      lassign $zone x1 y1 x2 y2
+      lassign $zone x1 y1 x2 y2 clearance
+      set dy [expr {round($clearance * $dbu)}]
       if {$x > $x1 - $dx && $x < $x2 + $dx && $y > $y1 - $dy && $y < $y2 + $dy} {
         return 1
       }
@@ -88,8 +102,36 @@ namespace eval spares {
     if {![blocked [$box xCenter] [$box yCenter]]} { lappend anchors $cell }
   }
   if {![llength $anchors]} {
-    utl::error FLW 951 "Spares: no logic cell outside the blocked areas"
+    utl::error FLW 961 "Spares: no logic cell outside the blocked areas"
   }
+
+  # Points of the free rows, every SPARE_PITCH along every eighth row. Repair and the clock tree
+  # add cells after this stage, wherever a long net runs, so the free rows are covered as well
+  # as the logic that stands today. A cluster may stand on such a point too.
+  set macros_boxes [lmap box $macros { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set free 0
+  set index 0
+  foreach row [$block getRows] {
+    if {[incr index] % 8} continue
+    set box [$row getBBox]
+    set y [$box yCenter]
+    for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
+      set inside 0
+      foreach macro $macros_boxes {
+        lassign $macro x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside || [blocked $x $y]} continue
+      set point [list $x $y {}]
+      lappend cells $point
+      lappend anchors $point
+      incr free
+    }
+  }
+  puts "Spares: [llength $anchors] places to cover, $free of them points of the free rows"
 
   proc nearest {x y candidates} {
     set best {}
@@ -269,7 +311,7 @@ namespace eval spares {
   puts "Spares: [llength $sites] clusters, worst reach [format %.1f [expr {$reached / double($dbu)}]] um\
     before legalisation"
   if {[llength $skipped]} {
-    utl::warn FLW 952 "Spares: [llength $skipped] cells in blocked channels stay up to\
+    utl::warn FLW 962 "Spares: [llength $skipped] cells in blocked channels stay up to\
       [format %.1f [expr {$worst / double($dbu)}]] um from a cluster"
   }
 
@@ -297,7 +339,7 @@ namespace eval spares {
         lappend members $cell
       }
     }
-    # Side by side in two rows, centred on the site
+    # Side by side in the site's row and the row below, centred on the site
     set width 0
     foreach cell $members { incr width [[$cell getMaster] getWidth] }
     set left [expr {$x - $width / 4}]
@@ -305,7 +347,7 @@ namespace eval spares {
     foreach cell $members {
       set lane [expr {$offset < $width / 2 ? 0 : 1}]
       set column [expr {$lane ? $offset - $width / 2 : $offset}]
-      $cell setLocation [expr {$left + $column}] [expr {$y - $row + $lane * $row}]
+      $cell setLocation [expr {$left + $column}] [expr {$y - $row / 2 - $lane * $row}]
       $cell setPlacementStatus PLACED
       incr offset [[$cell getMaster] getWidth]
       $cell setDoNotTouch 1

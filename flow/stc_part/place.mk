@@ -11,4 +11,5 @@ export SPARE_MIX = dfrtp_1 1 nand2_1 1 nor2_1 1 xor2_1 1 mux2_1 1 a21oi_1 1 o21a
 export SPARE_REACH = 100
 export SPARE_PITCH = 20
 export SPARE_CHANNEL = 55
+export SPARE_CLEARANCE = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares_fixed.tcl

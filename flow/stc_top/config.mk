@@ -27,12 +27,14 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # The die follows from the partition and SRAM outlines and these bands and gaps, in um
 # (die.tcl). The floorplan script places the macros with the same figures. The south band
 # carries about 650 nets across its centre, and takes the height that the channel and the
-# north band can spare under the die goal.
+# north band can spare under the die goal. The channel between the SRAM rows held most of the
+# global route's overflow and the north band none, so the channel takes 13.6 um of the north
+# band: row B moves up by two of its grid steps and the die stays as it was.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/stc_top/die.tcl
 export TOP_SOUTH_BAND = 260
-export TOP_ROW_CHANNEL = 60
+export TOP_ROW_CHANNEL = 73.8
 export TOP_COLUMN_GAP = 150
-export TOP_NORTH_BAND = 60
+export TOP_NORTH_BAND = 46.2
 # 1 fences each unit at its data for global placement (regions.tcl). The fences keep every
 # other cell out, and global routing then overflowed in all the arrangements tried, so they
 # stay off.
@@ -64,6 +66,7 @@ export SPARE_MIX = dfrtp_1 1 nand2_1 1 nor2_1 1 xor2_1 1 mux2_1 1 a21oi_1 1 o21a
 export SPARE_REACH = 150
 export SPARE_PITCH = 20
 export SPARE_CHANNEL = 55
+export SPARE_CLEARANCE = 20
 # Chains 8, 9 and 11 take the core_clk flops and chain 10 the hclk flops. Chains 0 to 7 are
 # the partitions' own and pass through their ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl

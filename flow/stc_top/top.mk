@@ -22,7 +22,7 @@ export PART_ABSTRACT PART_GDS
 include tools/top.mk
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-timing top-congestion top-picture
-.PHONY: top-cts top-grt top-route top-finish top-gds top-routed-picture top-power-sources top-congestion-map
+.PHONY: top-cts top-grt top-route top-finish top-gds top-routed-picture top-spares-picture top-power-sources top-congestion-map
 top-views: $(TOP)/views/stc_part.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -36,6 +36,7 @@ top-route: $(TOP)/5_route.odb
 top-finish: $(TOP)/6_final.def
 top-gds: $(TOP)/stc_top.gds
 top-routed-picture: $(TOP)/stc_top_routed.png
+top-spares-picture: $(TOP)/stc_top_spares.png
 top-congestion-map: $(TOP)/congestion_map.png
 
 # Run-time copies of the macro views
@@ -113,6 +114,12 @@ $(TOP)/stc_top_routed.png: $(TOP)/6_final.def $(TOP)/views/stc_part.lef flow/stc
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1400 \
 		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
 		openroad -gui -no_init flow/stc_top/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
+
+# The routed top with its spare clusters marked
+$(TOP)/stc_top_spares.png: $(TOP)/6_final.def $(TOP)/views/stc_part.lef flow/common/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
+		PICTURE_LEFS="$(TOP)/views/$(SRAM).lef $(TOP)/views/stc_part.lef" \
+		openroad -no_init -exit flow/common/spares_picture.tcl > $(TOP)/logs/spares_picture.log 2>&1
 
 # Tracks over capacity per gcell at the first global route, with the macros outlined
 $(TOP)/congestion_map.png: $(TOP)/5_1_grt.odb $(TOP)/3_place.def scripts/congestion_map.py
