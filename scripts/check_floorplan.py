@@ -256,6 +256,9 @@ def check_chains(block, settings, level):
     scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
     plain_flops = [inst for inst in block.getInsts()
                    if PLAIN_FLOP.search(inst.getMaster().getName()) and inst.findITerm("SCD") is None]
+    # Spare flops stay off the chains by design (scripts/check_spares.py checks their ties)
+    spare_flops = [inst for inst in plain_flops if inst.getName().startswith("spare_")]
+    plain_flops = [inst for inst in plain_flops if not inst.getName().startswith("spare_")]
     partitions = partitions_by_module(block) if level == "stc_top" else []
     clock_of = {chain: clock for clock, chains in expected.items() for chain in chains}
     chains = sorted(clock_of)
@@ -326,6 +329,8 @@ def check_chains(block, settings, level):
     if unshifted:
         problems.append(f"{len(unshifted)} scan flops with SCE not from scan_en, such as {unshifted[0]}")
     text = f"{len(chains)} chains ({', '.join(lengths)}), {len(scan_flops)} scan flops"
+    if spare_flops:
+        text += f", {len(spare_flops)} spare flops off the chains"
     if problems:
         text += "; " + "; ".join(problems)
     report("scan chains", not problems, text)
