@@ -111,10 +111,19 @@ if {[catch {
   set file [open $reports/clock_arrivals.tsv w]
   puts $file "pin\tclock\tgroup\tlate\tearly"
   set unclocked 0
+  set spares 0
   set written {}
   foreach pin $sinks {
     set name [get_full_name $pin]
     if {[dict exists $written $name]} continue
+    # A spare flop's clock pin is tied low by design (Design plan, "Spare cells"): it is
+    # counted, not timed, and only where its net is its cluster's tie net.
+    set net [get_nets -quiet -of_objects $pin]
+    if {[regexp {(^|/)spare_[0-9]+_flop/CLK$} $name] && $net ne ""
+        && [regexp {(^|/)spare_[0-9]+_low$} [get_full_name $net]]} {
+      incr spares
+      continue
+    }
     dict set written $name 1
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {[llength $clocks] != 1} {
@@ -139,6 +148,7 @@ if {[catch {
   }
   close $file
   if {$unclocked} { error "$unclocked register clock pins without exactly one clock arrival" }
+  puts "Spare flops with their clock pin tied, not timed: $spares"
 
   set summary [format "%s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f boundary_setup %.3f boundary_hold %.3f sinks %d" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold [dict size $written]]
