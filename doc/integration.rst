@@ -787,6 +787,110 @@ clocks, and the SRAMs are not on any chain. In the functional mode both
 test pins are 0. The chains are checked by the shift simulation only, and
 no test patterns come with the block.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare cells in their base layers, so that a later change
+of function can be made in the metal and via layers alone. The design plan
+("Spare cells") gives their mix, count, reach and the reason for each.
+
+Census
+~~~~~~
+
+Each cluster holds one ``dfrtp_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
+``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_2``, ``inv_4``, ``buf_2`` and
+``buf_4``, and one ``conb_1`` as its tie cell. Cluster ``N`` has the cells
+``spare_N_flop``, ``spare_N_nand2``, ``spare_N_nor2``, ``spare_N_xor2``,
+``spare_N_mux2``, ``spare_N_aoi21``, ``spare_N_oai21``, ``spare_N_inv2``,
+``spare_N_inv4``, ``spare_N_buf2`` and ``spare_N_buf4``, the tie cell
+``spare_N_tie`` and the tie net ``spare_N_low``. The figures below are
+those of the release run (``runs/release-2.1.rst``), read from the routed
+DEF by ``make spare-check-routed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 48
+
+   * - Level
+     - Clusters
+     - Spares
+     - Tie cells
+     - Worst distance from a logic cell to a spare of each kind
+   * - ``stc_part``, each of the four copies
+     - 40
+     - 440
+     - 40
+     - 93.6 um (``inv4``) (limit 100 um)
+   * - ``stc_top``
+     - 74
+     - 814
+     - 74
+     - 143.8 um (``xor2``) (limit 150 um); 1,217 logic cells in the gaps
+       between the partitions and the channels between the SRAM columns,
+       where no spare may stand, lie up to 383 um from one
+
+Across the core that is 2,574 spares in 234 clusters.
+
+Layers a metal-only fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layers stay: wells, diffusion, poly, the contacts to them and
+``li1``, which hold every cell, spares and tie cells included, and the
+fill and tap cells. The router draws no ``li1`` wire of its own at either
+level: ``li1`` appears in the routed DEF only as the lower end of an
+``mcon``. A fix may change:
+
+- in ``stc_part``: ``mcon``, ``met1`` to ``met4`` and ``via`` to ``via3``
+  (the partition routes up to ``met4``, and its supply pins are on
+  ``met4``);
+- in ``stc_top``: ``mcon``, ``met1`` to ``met5`` and ``via`` to ``via4``.
+
+A fix inside the partition changes all four copies, since the top places
+one abstract four times; a fix at the top leaves the partition's GDS as it
+is.
+
+Picking and connecting a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Find the clusters nearest the changed logic in the routed database, by
+   the places of the cells named ``spare_*``. The census above bounds how
+   far the nearest spare of each kind can be. Take the nearest cluster
+   whose cells of the needed kinds are still unused, that is, whose inputs
+   are all on its ``spare_N_low`` net. ``scripts/check_spares.py`` on the
+   fixed DEF then reports the spares that a fix has taken as no longer
+   tied.
+2. Take each needed input off ``spare_N_low`` and onto its new net. The tie
+   net stays on the inputs that the fix does not use, and the tie cell
+   stays even when no input is left on it.
+3. Join the spare's output to the nets that it now drives. Its outputs are
+   open until then.
+4. A spare flop's ``CLK`` is tied low like its data and reset. A fix that
+   uses it joins ``CLK`` to the clock tree's leaf net that clocks the
+   registers beside it, and ``RESET_B`` to the reset net of those
+   registers, so that the flop arrives with its neighbours and resets with
+   them. Its sign-off then shows skew and hold again with the new sink.
+5. Destroy the wires of every net whose pins changed, route those nets
+   again incrementally, and fill the gaps of the rows as before. The ECO
+   stages in ``flow/eco`` hold these steps.
+
+Every spare and tie net is dont-touch, so a later repair in the same
+database leaves the unused spares alone. The spares are not on a scan
+chain, and a flop taken by a fix is not either.
+
+Holding a fix to the base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix's sign-off configuration compares the fixed layout with the routed
+database of release 2.1 under ``[frozen]``, with
+``keep = ["base_layers", "pins", "outline"]``: the same cells in the same
+places, fill cells too, the same pin shapes and the same die and core.
+Since a fix that uses a spare only moves its pins to other nets, no cell
+is added, removed, resized or moved, and no entry under ``except`` is
+needed. A fix that adds or moves a cell fails ``frozen``, as it should,
+because that cell would need new base layers. ``frozen`` judges the cells;
+which wiring layers changed is read from the fixed GDS against the 2.1
+GDS, layer by layer, with the list above.
+
 Left to the chip
 ----------------
 

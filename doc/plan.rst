@@ -417,7 +417,7 @@ core edge.
    * - Band, south to north
      - Height (um)
      - Top edge (um)
-     - Release 1.1 (um)
+     - Release 2.0 (um)
    * - South margin, 2 rows
      - 5.44
      - 5.44
@@ -429,17 +429,17 @@ core edge.
    * - Partitions
      - 919.36
      - 941.12
-     - 764.32
-   * - South band, 260 um, 60 um below row A and 0.96 um of alignment
+     - 919.36
+   * - South band, 240 um, 60 um below row A and 7.36 um of alignment
+     - 307.36
+     - 1,248.48
      - 320.96
-     - 1,262.08
-     - 323.68
    * - SRAM row A
      - 397.50
-     - 1,659.58
+     - 1,645.98
      - 397.50
-   * - Channel between the rows, 60 um and 2.18 um of alignment
-     - 62.18
+   * - Channel between the rows, 70 um and 5.78 um of alignment
+     - 75.78
      - 1,721.76
      - 62.18
    * - SRAM row B
@@ -453,18 +453,25 @@ core edge.
    * - North margin, 2 rows and rounding to whole microns
      - 5.56
      - 2,187.00
-     - 5.88
+     - 5.56
+
+Release 2.1 moved row A down by 13.6 um, two of its grid steps, and gave
+the height to the channel between the rows: in the first 2.1 layouts that
+channel held most of the global route's overflow, and the stage's repairs
+ended with up to 82 gcell edges short of free tracks there (run record of
+release 2.1, "Release 2.1 layouts"). The south band keeps 307 um.
 
 The floorplan prints ``Die: partitions 463.22 x 919.36 um, 6 SRAMs 479.78 x
 397.50 um, core 1971.56 x 2176.00 um, die 2003 x 2187 um``. The die is
 4,380,561 um2, of which the six SRAMs take 1.14 mm2 and the four partitions
 1.70 mm2.
 
-Row A's target is 941.12 + 260 + 60 = 1,261.12 um. The first placement row
-above it, 1,262.08 um, puts the write edge 0.62 um into its routing cell,
-so row A stands there. Row B's target is 1,659.58 + 60 = 1,719.58 um, and
-the first row above it, 1,721.76 um, puts its north edge 0.96 um into its
-cell. The rule was changed after the first 2.0 layout, whose script
+Row A's target is 941.12 + 240 + 60 = 1,241.12 um. The first placement row
+at or above it that puts the write edge 0.5 to 1.5 um into its routing
+cell is 1,248.48 um, so row A stands there. Row B's target is 1,645.98 +
+70 = 1,715.98 um, and the first such row above it, 1,721.76 um, puts its
+north edge 0.96 um into its cell. In release 2.0 the south band was 260 um
+and the channel 60 um, and row A stood at 1,262.08 um. The rule was changed after the first 2.0 layout, whose script
 weighed the distance from the target at only 0.01 per micron against the
 pin offset. It took 1,275.68 um for row A (0.82 um into the cell) in place
 of 1,262.08 um (0.62 um), and so spent 13.6 um of die height on 0.2 um of
@@ -1529,6 +1536,135 @@ synchroniser, and the macros are not on any chain. The chain lengths
 above come from the top laid out with the third chain on 4 threads, and
 the scan shift simulation passes through all 12 chains of that layout.
 
+Spare cells
+-----------
+
+Release 2.1 puts spare cells into the base layers of both levels, so that
+a later change of function can be made in the metal and via layers alone.
+They change no function. Every input is tied low, every output is open,
+and no path of the design runs through them.
+
+Mix
+~~~
+
+A metal fix of this design most likely changes a condition in the control
+logic, a select or an enable of a register, or adds a stage or a sticky
+bit. Each needs a few gates close to the logic that it changes, and at
+most one register. A cluster therefore holds one fix's worth of cells, and
+we spread many clusters rather than build large ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``dfrtp_1``
+     - 1
+     - A new register or stage, with the core's reset
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - A changed condition, or an AND and OR with an inverter
+   * - ``xor2_1``
+     - 1
+     - A changed polarity or comparison
+   * - ``mux2_1``
+     - 1
+     - A select, a hold or a bypass
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - A set or clear term added to an enable
+   * - ``inv_2``, ``inv_4``
+     - 1 each
+     - A polarity
+   * - ``buf_2``, ``buf_4``
+     - 1 each
+     - Drive for a rewired net, which reaches further than the net it
+       replaces
+   * - ``conb_1``
+     - 1
+     - The cluster's tie cell, whose low output holds every input
+
+A cluster takes 88.8 um2 (11 spares and the tie), about 33 um of one row,
+and the stage places it over two rows.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+A fix wires a spare into the logic beside it, and its new wire costs the
+changed path delay. We therefore place clusters for reach, not count. Every
+logic cell has each kind of spare within 100 um in the partition and
+150 um in the top, measured centre to centre in a straight line. The stage
+(``flow/common/spares.tcl``) runs after global placement. It chooses
+sites by a greedy cover of the placed logic and of points of the free rows
+(every 20 um along every eighth row), 15 um inside the reach to allow for
+legalisation, then adds a site beside any cell still out of reach and drops
+sites that nothing needs. The free rows are covered because repair and the
+clock tree add cells after the stage: in one top layout a repair buffer
+landed 157 um from the nearest cluster of a cover of the logic alone. Clusters stand on logic, never in
+a placement blockage or in a gap narrower than 55 um between two macros,
+which in the top are the channels between the SRAM columns, the strip over
+the partitions, the macro halos and the gaps between the partitions. A site
+keeps 20 um from a blocked area along the rows and 4.5 um across them, and
+10 um across the rows from a soft blockage, since legalisation may put a
+cell into a soft blockage and once moved a cluster's flop a row into one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Level
+     - Clusters
+     - Spares
+     - Share of synthesised cells
+     - Worst reach, routed
+   * - ``stc_part``
+     - 40
+     - 440
+     - 1.9% of 23,535
+     - 93.6 um (``inv4``)
+   * - ``stc_top``
+     - 74
+     - 814
+     - 3.9% of 21,023
+     - 143.8 um (``xor2``)
+
+The partition's count lies at the aim of about 2%, since its logic fills
+its core and 40 clusters about 70 um apart cover it. The top's logic lies
+in long narrow bands (the south band, the row channel between the SRAM
+rows, the north band, the side margins and the strip of input buffers under
+the partitions), and a band 50 to 80 um high needs a cluster every 250 to 270 um
+along it whatever its number of cells. The top's count is therefore about
+twice its aim. The repair buffers that timing repair placed inside the
+soft-blocked channels between the SRAM columns, and the clock buffers in
+the gaps between the partitions, lie up to 383 um from a spare (1,217 such
+cells in the release layout), since no spare may stand there. A fix there
+would rewire a repeater of a long net or a branch of the clock tree, which
+needs no spare.
+
+The flop's clock
+~~~~~~~~~~~~~~~~
+
+The spare flop's clock pin is tied low with its data and reset, not put on
+the clock tree. On the tree, the top's spare flops in the strip under the
+partitions got branches of their own, 0.44 to 0.56 ns ahead of the earliest
+register, and flat skew at ss rose to 1.215 ns against the specification's
+0.7 ns. Tied, the spares load no tree and draw no clock power. A fix that
+takes a spare flop joins its clock pin to the leaf net of the registers
+beside it, so the flop arrives with them, and the fix's sign-off shows skew
+and hold again with the new sink. The flop's reset is tied low too, so it
+holds 0 and its output never switches.
+
+The spares and their tie nets are dont-touch, so repair, resizing and
+buffering leave them as they are. They are not scan flops and join no
+chain. Once legalised they are held in place, since later legalisation
+after repair and the clock tree spread an unconnected cluster up to 122 um
+in the first layout. Sign-off needs no entry for them: its ``structure``,
+``equiv`` and ``rtl`` checks pass on both levels with the spares in place,
+and the project's equivalence of the placed and routed netlists with the
+RTL passes too (see the run record of release 2.1).
+
 Functional ECO
 --------------
 
@@ -1541,8 +1677,7 @@ went into the gaps of the rows with every start cell locked, only the
 touched nets were repaired and routed again, and a sign-off configuration
 of its own held the result to the start layout's pins, placement and clock
 tree. Release 2.0 builds version 2 from its sources, so no ECO is applied.
-The ECO stages stay in ``flow/stc_top_eco1`` with their scripts, for a
-later ECO on the routed 2.0 top.
+The ECO scripts stay in ``flow/eco``, for a later ECO on a routed top.
 
 Measured and estimated figures
 ------------------------------

@@ -124,6 +124,27 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - as closure-2.0, byte for byte
      - release-2.0.rst
+   * - top-2.1-spares
+     - stc_top
+     - GDS (the 2.0 floorplan with the final spare stage)
+     - +0.40 at global route
+     - 0
+     - not run
+     - 1,533 first route, 82 edges short of free tracks at the stage's end
+     - 0 (router)
+     - 4,380,561 die
+     - release-2.1.rst
+   * - release-2.1-attempt
+     - both
+     - GDS, sign-off whole and with ``--release`` (partition), the checks
+     - +0.170 (flat, with commit 63beb69's script), +0.853 (sign-off, top),
+       +0.171 (sign-off, partition)
+     - 0
+     - +0.073 (flat and sign-off, top), +0.100 (sign-off, partition)
+     - 5,251 first route, no edge short of free tracks
+     - 0
+     - 4,380,561 and 425,866 die, 36,791 top and 4 x 30,485 cells placed
+     - release-2.1.rst
    * - part-l24-place
      - stc_part
      - detailed placement

@@ -1,31 +1,31 @@
 name,figure,value
-stc_part,cell_area_um2,268513
+stc_part,cell_area_um2,271234
 stc_part,core_area_um2,412468
 stc_part,die_area_um2,425866
 stc_part,excepted_endpoints,0
 stc_part,exceptions,4
-stc_part,hold_slack_ns,0.102676
+stc_part,hold_slack_ns,0.099831
 stc_part,period_ns,12.5
-stc_part,power_mw,26.6626
-stc_part,setup_slack_ns,0.214659
+stc_part,power_mw,26.4556
+stc_part,setup_slack_ns,0.170907
 stc_part,synth_cells,23535
 stc_part,timed_endpoints,14110
-stc_part,wire_length_um,1.26045e+06
+stc_part,wire_length_um,1.26533e+06
 stc_top,bench_cycles_per_crossing,2
 stc_top,bench_latency_cycles,11
-stc_top,cell_area_um2,361689
+stc_top,cell_area_um2,375608
 stc_top,core_area_um2,4.29011e+06
 stc_top,die_area_um2,4.38056e+06
 stc_top,excepted_endpoints,1876
 stc_top,exceptions,10
-stc_top,hold_slack_ns,0.138138
+stc_top,hold_slack_ns,0.073061
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,182.949
-stc_top,setup_slack_ns,0.808061
-stc_top,synth_cells,20890
+stc_top,power_mw,181.743
+stc_top,setup_slack_ns,0.85331
+stc_top,synth_cells,21023
 stc_top,timed_endpoints,25897
-stc_top,wire_length_um,3.44895e+06
+stc_top,wire_length_um,3.48697e+06
 stc_top_eco1,bench_cycles_per_crossing,2
 stc_top_eco1,bench_latency_cycles,10
 stc_top_eco1,cell_area_um2,266040
