@@ -169,9 +169,11 @@ not made. What failed, with its cause:
   the release run) flat timing then passes: setup +0.170 ns (``func``,
   ss) and +1.099 ns (``scan``, ss), hold +0.073 ns (ff) in both modes,
   19,023 clock sinks, 234 spare flops counted apart; the partition
-  budgets pass with 0.673 ns late and 0.151 ns early margin. The check
-  has not yet been seen to fail on a bad input since the change, and
-  sign-off's ``faults`` has not been run on it.
+  budgets pass with 0.673 ns late and 0.151 ns early margin. On that
+  copy, ``signoff run signoff/stc_top.toml --only faults`` with the
+  mended script gives ``PASS faults 10 of 10 items passed`` (``SIGNOFF
+  PARTIAL``, since the other checks were left out). The mended check has
+  not yet been seen to fail on a bad input of its own.
 - Port detours::
 
      ERROR g_part[2].u_part/obj_data[118]: net net28232 after max_cap32330/X has no load
@@ -264,8 +266,9 @@ Open at the end of this session
 -------------------------------
 
 - ``stc_top`` is not signed off: ``faults`` failed in the release run
-  through the flat-timing script, mended since on commit 63beb69 but not
-  yet run through sign-off.
+  through the flat-timing script, mended since on commit 63beb69; on the
+  same layout sign-off's ``faults`` alone then passes 10 of 10, but no
+  whole sign-off run has been made on that commit.
 - The port detour check fails on a load buffer without a load.
 - The release commit's ``--release`` run of the top was started again and
   its verdict is not part of this record.
