@@ -50,9 +50,8 @@ Release 2.1 layouts
 -------------------
 
 Every layout below is built with 8 threads from the committed sources of
-its step; the figures of global routing are the router's own
-(``GRT-9010``, ``GRT-9014``, ``GRT-9016`` and ``GRT-1288`` in
-``5_1_grt.log``). "First route" is the end of the stage's first
+its step; the figures of global routing are the router's own, from the
+log of the global-route stage. "First route" is the end of the stage's first
 ``global_route``; "stage end" is after its repairs of design, timing,
 power and antennas, the last incremental route included. Release 2.0's
 first route ended 769 tracks over the adjusted capacity, with no gcell
