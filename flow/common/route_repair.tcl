@@ -9,6 +9,7 @@
 set block [ord::get_db_block]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
 source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
+source $::env(PROJECT_DIR)/flow/common/dead_buffers.tcl
 
 set settled 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -20,12 +21,13 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
 
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+  set fed [remove_dead_buffers $block]
 
   # Cells that repair added or resized
   set changed {}
@@ -38,8 +40,10 @@ for {set round 1} {$round <= 6} {incr round} {
   # The padding of tie cells is not checked here: diodes of the route's antenna passes stand
   # beside some of them already, and only the new cells move.
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  # By name, since a buffer without a load may have been removed since
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
   }
 
   set nets {}
@@ -49,13 +53,14 @@ for {set round 1} {$round <= 6} {incr round} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
     }
   }
-  set nets [lsort -unique $nets]
+  set nets [lsort -unique [concat $nets $fed]]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "Route repair, round $round: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+  puts "Route repair, round $round: [llength $changed] cells added or resized,\
+    [llength $fed] buffers without a load removed, [llength $nets] nets routed again"
   global_route -end_incremental
-  if {![llength $changed]} {
+  if {![llength $changed] && ![llength $fed]} {
     set settled 1
     break
   }
@@ -68,4 +73,8 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 if {!$settled} {
   utl::error FLW 941 "Route repair: still changing cells after [expr {$round - 1}] rounds"
+}
+set dead [dead_buffers $block]
+if {[llength $dead]} {
+  utl::error FLW 942 "Route repair: [llength $dead] buffers without a load remain, such as [[lindex $dead 0] getName]"
 }
