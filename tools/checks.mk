@@ -304,6 +304,25 @@ scan-shift:
 partition-budgets:
 	BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) FLAT_DONE=$(FLAT_DONE) bash tools/partition_budgets.sh
 
+# The flat-timing check on a planted fault: a copy of the top's netlist in which one functional
+# flop's clock pin is on a spare cluster's tie net, where only spare flops' clock pins may be.
+# The check must fail on the unclocked pin.
+.PHONY: flat-timing-fault
+FLAT_FAULT_OUT := $(BUILD)/checks/flat_timing_fault
+flat-timing-fault:
+	@mkdir -p $(FLAT_FAULT_OUT); \
+	if BUILD=$(BUILD) TOP_BUILD=$(notdir $(TOP_FINAL)) FLAT_FAULT=clock FLAT_OUT=$(FLAT_FAULT_OUT) \
+			bash tools/flat_timing.sh > $(FLAT_FAULT_OUT)/run.log 2>&1; then \
+		echo "FAIL flat timing fault: the check passed a functional flop clocked from a spare tie net"; exit 1; \
+	elif grep -q '^clock_fault: ' $(FLAT_FAULT_OUT)/run.log && \
+			grep -q '^FAIL flat timing func ss_100C_1v60: 1 register clock pins without exactly one clock arrival' \
+			$(FLAT_FAULT_OUT)/run.log; then \
+		grep '^clock_fault: ' $(FLAT_FAULT_OUT)/run.log; \
+		echo "PASS flat timing fault: the check refused the planted unclocked flop"; \
+	else \
+		echo "FAIL flat timing fault: not refused for the planted flop, see $(FLAT_FAULT_OUT)/run.log"; exit 1; \
+	fi
+
 # Census of the top's cells
 # Each stage is dumped and timed in a session of one thread, four stages at a time. The
 # synthesised netlist and the floorplan are dumped as well, because the repair cells are told

@@ -2,7 +2,8 @@
 # Flat timing of the assembled core in laypnr, in each mode at the slow and fast corner
 # Usage: tools/flat_timing.sh   (BUILD is the build folder, FLAT_OUT the work folder, TOP_BUILD the
 # folder of the top's final layout and of its sign-off run, stc_top by default; FLAT_STC_PART_DEF
-# and FLAT_STC_TOP_DEF name routed layouts in place of BUILD/LEVEL/6_final.def)
+# and FLAT_STC_TOP_DEF name routed layouts in place of BUILD/LEVEL/6_final.def; FLAT_FAULT=clock
+# runs func at ss alone on a copy of the top's netlist with a planted clock fault)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,6 +66,18 @@ for level in stc_part stc_top; do
   fi
   echo "$level: netlist and parasitics extracted from $layout"
 done
+
+# Planted fault: one functional flop of the top with its clock pin on a spare cluster's tie net.
+# The flat timing script must count that pin as unclocked and fail.
+if [[ ${FLAT_FAULT:-} == clock ]]; then
+  python3 scripts/clock_fault.py "${netlist[stc_top]}" "$out/clock_fault_stc_top.v"
+  netlist[stc_top]=$out/clock_fault_stc_top.v
+  modes=(func)
+  corners=(ss_100C_1v60)
+elif [[ -n ${FLAT_FAULT:-} ]]; then
+  echo "FAIL flat timing: unknown fault '$FLAT_FAULT'"
+  exit 1
+fi
 
 # One session for each mode and corner
 failed=0
