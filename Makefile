@@ -193,7 +193,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
-	for step in flat-timing clock-insertion scan-shift fourstate fourstate-netlist port-detours spare-check-routed \
+	for step in flat-timing flat-timing-fault clock-insertion scan-shift fourstate fourstate-netlist port-detours spare-check-routed \
 		part-eq part-eq-routed top-eq-layout; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
