@@ -22,6 +22,7 @@ command = "python3 scripts/check_floorplan.py stc_top"
 says = "FAIL sram orientation"
 needs = [
   "build/stc_top/3_place.def",
+  "build/stc_top/views/sky130_fd_sc_hd_merged.lef",
   "build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
   "build/stc_top/views/stc_part.lef",
 ]
