@@ -36,6 +36,9 @@ export TOP_SOUTH_BAND = 240
 export TOP_ROW_CHANNEL = 70
 export TOP_COLUMN_GAP = 150
 export TOP_NORTH_BAND = 60
+# The side pins are centred 130 um above the partitions, the middle of release 2.0's south
+# band, and keep their positions of that release, which the chip's floorplan holds.
+export TOP_SIDE_PIN_HEIGHT = 130
 # 1 fences each unit at its data for global placement (regions.tcl). The fences keep every
 # other cell out, and global routing then overflowed in all the arrangements tried, so they
 # stay off.

@@ -61,9 +61,9 @@ place_pin -pin_name core_clk -layer met2 -location [list [expr {($p1_right + $p2
 # Output slots and fast command, 13 met2 tracks apart, centred on the gaps of the macro field
 spread_pins [concat [ports_matching {^slot_}] [ports_matching {^fast_cmd}]] met2 north [expr {($die_left + $die_right) / 2}] 5.98
 
-# South band, which the side pins face
+# Side pins, facing the south band
 set partition_top [expr {[[[lindex $partitions 0] getBBox] yMax] / double($dbu)}]
-set band_middle [expr {$partition_top + $::env(TOP_SOUTH_BAND) / 2.0}]
+set band_middle [expr {$partition_top + $::env(TOP_SIDE_PIN_HEIGHT)}]
 
 # AHB-Lite on the east, with hclk amid its ports, three met3 tracks apart
 set ahb [ports_matching {^h}]
