@@ -28,3 +28,13 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n] -to [get_pi
 # core_clk registers get three functional cycles here, within the tester's period.
 set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# Partition outputs at their budgets
+# The partitions' timing views give their outputs as they are, about 1.1 ns after the mean
+# clock arrival at the partition's registers, while the plan lets an output come 2.6 ns after
+# it (obj_data: 12.5 - 9.5 - 0.4 ns). Timed on the views, the top spends that difference, and
+# one layout left obj_data[4] of copy 2 with 0.03 ns of its budget. A view's obj_data arc is
+# about 3.1 ns from the clock pin (1.6 ns of insertion inside), and 4.2 ns is the budget, so
+# the layout times the partitions' data arcs 1.4 times late and repairs the top against the
+# budgets. Sign-off and flat timing use the mode files, which hold no such derate.
+set_timing_derate -late -cell_delay -data 1.4 [get_cells -filter "ref_name == stc_part" *]
