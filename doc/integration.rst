@@ -10,14 +10,17 @@ output slots leave on the north edge, so the link receivers sit along the
 south side of the block and the serializers along the north side. AHB-Lite
 comes in on the east edge, and reset and test on the west edge.
 
-This is release 2.0, which builds 24 lanes per partition with version 2 of
-the design, so ``ID`` reads 0x5354_0218. Every figure below comes from the
-closure run of commit d5f2e2c, that is ``make signoff`` in a fresh clone
-of that commit, which rebuilt both levels to GDS, wrote the hand-off and
-ended SIGNOFF PASS at both levels. Where a figure needed a session that
-this run does not hold, the section says how we obtained it on the
-closure run's own files. The closure is recorded in the run record
-"Release 2.0 from the RTL freeze to closure".
+This is release 2.1, commit 0f258bb. It builds 24 lanes per partition with
+version 2 of the design, so ``ID`` reads 0x5354_0218, and its RTL is that
+of release 2.0. Its layouts are those of release 2.0 with spare cells in
+the base layers of both levels (see "Spare cells and metal-only fixes"),
+and its pins, outlines and clocks are those of 2.0. Every figure below
+comes from the release run of commit 0f258bb, that is ``make signoff`` in
+a fresh clone of that commit with an empty build folder, which rebuilt
+both levels to GDS, wrote the hand-off and ended SIGNOFF PASS at both
+levels. Where a figure needed a session that this run does not hold, the
+section says how we obtained it on the release run's own files. The
+release run is recorded in the run record "Release 2.1".
 
 What the chip receives
 ----------------------
@@ -77,14 +80,14 @@ and corner.
      - Reference pin of ``core_clk``
      - Reference pin of ``hclk``
    * - ss_100C_1v60
-     - ``u_sums.g_entry[63].value[10]$_DFF_P_/CLK``
-     - ``u_ahb_slave.addr[6]$_DFFE_PP_/CLK``
+     - ``u_compaction.early_rank[0][4][1]$_DFF_P_/CLK``
+     - ``u_ahb_slave.wdata[1]$_DFFE_PP_/CLK``
    * - tt_025C_1v80
-     - ``u_compaction.early_object[0][4][22]$_DFF_P_/CLK``
-     - ``u_ahb_slave.hrdata[21]$_DFFE_PP_/CLK``
+     - ``u_sums.g_entry[35].value[10]$_DFF_P_/CLK``
+     - ``u_ahb_slave.wdata[25]$_DFFE_PP_/CLK``
    * - ff_n40C_1v95
-     - ``u_compaction.late_stored[1][2][0]$_DFF_P_/CLK``
-     - ``u_ahb_slave.hrdata[9]$_DFFE_PP_/CLK``
+     - ``u_compaction.early_object[0][2][9]$_DFF_P_/CLK``
+     - ``u_ahb_slave.wdata[27]$_DFFE_PP_/CLK``
 
 The Liberty views are written without driving cells and without on-chip
 variation, so that the chip applies its own to the block's arcs. The SRAM
@@ -109,7 +112,7 @@ Outline and pins
 The block is 2,003 x 2,187 um, and its core is 1,971.56 x 2,176 um. The
 LEF obstructs every layer from the wells to met5 over the whole outline,
 so the chip may route no wire across the block. The block uses met5 for
-its own power straps and for signal wires (93 mm of them in the closure
+its own power straps and for signal wires (89 mm of them in the release
 layout).
 
 All signal pins lie on the die edge, on met2 (south and north, shapes of
@@ -175,14 +178,18 @@ Note that ``hclk`` sits between ``hrdata[28]`` and ``hrdata[29]``. Each
 module's input pin of bit *i* lies at exactly the x of ``cell_in[i]`` of
 the partition that serves it, which is 22 um above the edge, so each
 receiver should abut the south edge below its group. The exact shapes are in
-``stc_top.lef`` and in the routed DEF of the top.
+``stc_top.lef`` and in the routed DEF of the top. The pins are unchanged
+from release 2.0, and every one of the 892 signal pin shapes in
+``stc_top.lef`` is the same as in 2.0.
 
 The partition is 463.22 x 919.36 um. Its four copies ``g_part[0].u_part``
 to ``g_part[3].u_part`` stand at x = 15.64, 518.42, 1,021.20 and
 1,523.98 um, all at y = 21.76 um and in orientation R0, with channels of
 39.56 um between them. The SRAMs ``g_memory[0]`` to ``g_memory[2]`` stand
-at y = 1,262.08 um and ``g_memory[3]`` to ``g_memory[5]`` at
-y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um.
+at y = 1,248.48 um and ``g_memory[3]`` to ``g_memory[5]`` at
+y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um. The
+lower row stands 13.6 um lower than in release 2.0, which widens the
+channel between the rows. The partitions and the upper row have not moved.
 
 The pin plan ``stc_part_pins.tsv`` gives every one of the partition's 493
 signal pins with its side, layer and centre in the partition's own frame,
@@ -274,107 +281,108 @@ figure divided by 1.05. They are the same in both modes.
    * - ss_100C_1v60
      - ``core_clk``, all
      - 18,937
-     - 3.377
-     - 3.662
-     - 3.817
+     - 3.825
+     - 4.102
+     - 4.235
    * -
      - Partition flops
      - 13,580
-     - 3.578
-     - 3.731
-     - 3.817
+     - 4.060
+     - 4.160
+     - 4.235
    * -
      - Top registers
      - 5,345
-     - 3.377
-     - 3.486
-     - 3.656
+     - 3.825
+     - 3.954
+     - 4.226
    * -
      - SRAM clock pins
      - 12
-     - 3.408
-     - 3.509
-     - 3.584
+     - 3.825
+     - 3.955
+     - 4.144
    * -
      - ``hclk``
      - 86
-     - 1.202
-     - 1.210
-     - 1.271
+     - 0.942
+     - 0.964
+     - 1.006
    * - tt_025C_1v80
      - ``core_clk``, all
      - 18,937
-     - 1.848
-     - 2.030
-     - 2.151
+     - 2.093
+     - 2.261
+     - 2.349
    * -
      - Partition flops
      - 13,580
-     - 1.951
-     - 2.075
-     - 2.151
+     - 2.224
+     - 2.297
+     - 2.349
    * -
      - Top registers
      - 5,345
-     - 1.848
-     - 1.914
-     - 2.029
+     - 2.093
+     - 2.171
+     - 2.319
    * -
      - SRAM clock pins
      - 12
-     - 1.865
-     - 1.940
-     - 1.984
+     - 2.129
+     - 2.178
+     - 2.266
    * -
      - ``hclk``
      - 86
-     - 0.679
-     - 0.682
-     - 0.702
+     - 0.525
+     - 0.543
+     - 0.567
    * - ff_n40C_1v95
      - ``core_clk``, all
      - 18,937
-     - 1.221
-     - 1.347
-     - 1.433
+     - 1.387
+     - 1.499
+     - 1.560
    * -
      - Partition flops
      - 13,580
-     - 1.303
-     - 1.379
-     - 1.433
+     - 1.471
+     - 1.523
+     - 1.560
    * -
      - Top registers
      - 5,345
-     - 1.221
-     - 1.266
-     - 1.331
+     - 1.387
+     - 1.437
+     - 1.517
    * -
      - SRAM clock pins
      - 12
-     - 1.226
-     - 1.276
-     - 1.300
+     - 1.396
+     - 1.428
+     - 1.477
    * -
      - ``hclk``
      - 86
-     - 0.461
-     - 0.462
-     - 0.467
+     - 0.356
+     - 0.370
+     - 0.381
 
-The latest arrival is 3.817 ns at ss, 2.18 ns inside the specification's
-6.0 ns, on a flop of copy 3. The skew of ``core_clk`` across partitions,
-top registers and SRAMs is 0.440 ns at ss, 0.303 ns at tt and 0.212 ns at
-ff, against 0.7 ns. At ss and ff the figures of each group and the skew
-are those of ``make clock-insertion`` in the closure run
+The latest arrival is 4.235 ns at ss, 1.77 ns inside the specification's
+6.0 ns, on a flop of copy 0 (``g_part[0].u_part/sums.shape[11]``). The
+skew of ``core_clk`` across partitions, top registers and SRAMs is
+0.410 ns at ss, 0.256 ns at tt and 0.172 ns at ff, against 0.7 ns. At ss
+and ff the figures of the top registers and SRAMs and the skew are those
+of ``make clock-insertion`` in the release run
 (``build/handoff/flat_timing/clock_insertion.txt``). ``make handoff-timing``
 times the flat core from the hand-off files at all three corners, and at
 ss and ff it gives every one of the 19,023 arrivals of ``make
 flat-timing`` exactly. The minimum, mean and maximum of each set are those
-of ``make insertion-stats``, which reads its clock arrivals. The closure
-run itself timed the hand-off at ss and ff; the tt figures come from
-``make handoff-timing insertion-stats`` run afterwards in the same clone on
-its files.
+of ``make insertion-stats``, which reads its clock arrivals. The release
+run timed the hand-off at all three corners, and we ran the script of
+``make insertion-stats`` (``scripts/insertion_stats.py``) afterwards on
+those reports.
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +393,7 @@ the mean arrival at the top's registers, because every top port budget
 counts from it, and the reference pins of the written constraints lie on
 it. Sign-off measures it without the on-chip variation, which the chip
 adds in its own analysis. With the 5% of the table above the same
-registers arrive at 3.486 ns at ss.
+registers arrive at 3.954 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -396,27 +404,28 @@ registers arrive at 3.486 ns at ss.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 3.319
-     - 1.823
-     - 1.205
+     - 3.766
+     - 2.068
+     - 1.369
    * - ``hclk``
-     - 1.152
-     - 0.650
-     - 0.440
+     - 0.918
+     - 0.517
+     - 0.352
 
 The chip's tree should therefore clock the receivers and serializers
-3.32 ns after the edge at the block's ``core_clk`` pin at ss, 1.82 ns at tt
-and 1.21 ns at ff. The block's own port registers lie within 0.056 ns of
-these figures (sign-off ``clocks``, 104 port registers of ``core_clk``).
+3.77 ns after the edge at the block's ``core_clk`` pin at ss, 2.07 ns at tt
+and 1.37 ns at ff. The block's own port registers lie within 0.103 ns of
+these figures at ss, 0.039 ns at tt and 0.025 ns at ff (sign-off
+``clocks``, 104 port registers of ``core_clk``).
 The chip may miss a figure by what the port's slack allows. A receiver
-clocked early eats its hold slack, which is 0.259 ns at ff on the module
+clocked early eats its hold slack, which is 0.253 ns at ff on the module
 inputs, and a serializer clocked late eats the slots' hold slack of
-0.234 ns at ff. In the other direction either has more than 4.5 ns of setup
+0.261 ns at ff. In the other direction either has more than 4.5 ns of setup
 slack at ss (see "Port timing"). We therefore ask for the figure within
 0.2 ns at every corner. For example, a receiver clocked 0.3 ns ahead of
-1.21 ns at ff misses hold by about 0.04 ns. The AHB fabric is held the
-same way to the ``hclk`` figures, with 0.138 ns of hold slack on the AHB
-inputs and 0.260 ns on the outputs at ff, so it should match within
+1.37 ns at ff misses hold by about 0.05 ns. The AHB fabric is held the
+same way to the ``hclk`` figures, with 0.134 ns of hold slack on the AHB
+inputs and 0.296 ns on the outputs at ff, so it should match within
 0.1 ns.
 
 Port timing
@@ -432,7 +441,7 @@ block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input (a
 on every transition.
 
 The slacks are the worst over the group's pins in sign-off's timing of the
-closure layout, in the ``func`` mode for the functional ports and in the
+release layout, in the ``func`` mode for the functional ports and in the
 ``scan`` mode for the scan ports.
 
 .. list-table::
@@ -450,77 +459,77 @@ closure layout, in the ``func`` mode for the functional ports and in the
    * - ``mod0_cells`` to ``mod3_cells``
      - core_clk
      - 5.0 in
-     - 4.705
-     - 0.889
-     - 6.364
-     - 0.259
+     - 4.548
+     - 0.934
+     - 6.308
+     - 0.253
      - 0.4
    * - ``fast_cmd``
      - core_clk
      - 6.5 in
-     - 3.817
-     - 0.623
-     - 5.011
-     - 0.185
+     - 3.818
+     - 0.513
+     - 4.972
+     - 0.190
      - 0.4
    * - ``slot_data``, ``slot_first``, ``slot_trunc``
      - core_clk
      - 6.0 out
-     - 4.507
-     - 0.789
-     - 5.564
-     - 0.234
+     - 4.510
+     - 0.902
+     - 5.565
+     - 0.261
      - 0.4
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``
      - hclk
      - 9.0 in
-     - 7.984
-     - 0.619
-     - 9.691
-     - 0.138
+     - 7.838
+     - 0.602
+     - 9.651
+     - 0.134
      - 0.6
    * - ``hresetn``, recovery and removal at the slave
      - hclk
      - 9.0 in
-     - 8.712
-     - 0.500
-     - 9.775
-     - 0.183
+     - 8.792
+     - 0.689
+     - 9.790
+     - 0.266
      - 0.6
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 10.0 out
-     - 7.669
-     - 0.894
-     - 8.844
-     - 0.260
+     - 7.019
+     - 1.007
+     - 8.644
+     - 0.296
      - 0.6
    * - ``scan_in`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 in
-     - 31.635
-     - 0.622
-     - 34.294
-     - 0.180
+     - 31.971
+     - 0.545
+     - 34.403
+     - 0.163
      - 0.4
    * - ``scan_out`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 out
-     - 31.214
-     - 1.486
-     - 34.104
-     - 0.514
+     - 31.350
+     - 1.543
+     - 34.159
+     - 0.484
      - 0.4
 
 The setup uncertainty is that of the capturing clock, and the hold
 uncertainty is 50 ps on both. ``hresetn`` also enters the core domain
-through a synchroniser, on a path bounded at 12.5 ns that keeps 1.113 ns
+through a synchroniser, on a path bounded at 12.5 ns that keeps 1.145 ns
 at ss. ``scan_en`` and ``test_mode`` are held constant in both modes, so
 they carry no timed path, and the tester sets them well before it shifts.
 ``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
-hold check, since it is released through synchronisers. They keep 8.413 ns
-at ss in ``func`` and 3.661 ns in ``scan``, where ``test_mode`` carries the
+hold check, since it is released through synchronisers. They keep 8.230 ns
+at ss in ``func`` and 4.815 ns in ``scan``, where ``test_mode`` carries the
 reset round the synchronisers and straight into the partitions.
 
 .. list-table::
@@ -537,18 +546,18 @@ reset round the synchronisers and straight into the partitions.
      - 40 ns on both
      - ``scan_en`` and ``test_mode`` held at 1
 
-The assembled core timed flat with both levels extracted keeps +0.210 ns
-of setup at ss in ``func`` and +1.113 ns in ``scan``, and +0.056 ns of hold
+The assembled core timed flat with both levels extracted keeps +0.170 ns
+of setup at ss in ``func`` and +1.145 ns in ``scan``, and +0.097 ns of hold
 at ff in both modes (``make flat-timing``). At tt, ``make handoff-timing``
-gives +2.240 ns of setup and +0.216 ns of hold.
+gives +2.269 ns of setup and +0.232 ns of hold.
 
 The partition's own budgets, against which it is signed off alone, are in
 the design plan, section "Port budgets", and resolved in
 ``stc_part_MODE_CORNER.sdc``. They matter only to a top that is
 implemented again. ``make partition-budgets`` requires 0.50 ns of late and
-0.10 ns of early margin at every pin of every copy, and the closure layout
-keeps 0.546 ns late (``obj_data`` of copy 2 at ss) and 0.116 ns early
-(``cfg_write`` of copy 1 at ff).
+0.10 ns of early margin at every pin of every copy, and the release layout
+keeps 0.984 ns late (``obj_data`` of copy 1 at ss) and 0.196 ns early
+(``density`` of copy 0 at ff).
 
 Resets and configuration
 ------------------------
@@ -689,19 +698,20 @@ straps.
      - Limit
      - Basis
    * - Top grid
-     - 0.221% (3.97 mV) on ``VDD``, 0.210% (3.79 mV) on ``VSS``
+     - 0.219% (3.95 mV) on ``VDD``, 0.208% (3.74 mV) on ``VSS``
      - 2%
-     - Each partition counts with the 26.66 mW of its own sign-off run
+     - Each partition counts with the 26.46 mW of its own sign-off run
        and each SRAM with 9.08 mW (below). An estimate
    * - Partition
-     - 0.010% (0.18 mV)
+     - 0.0079% (0.142 mV) on ``VDD``, 0.0087% (0.157 mV) on ``VSS``
      - 1%
      - The partition's own workload run
 
-The worst point of the top is in copy 1, at (757.62, 481.44) um. The two
-levels together drop 0.231% at most.
+The worst point of the top is in copy 1, at (757.62, 481.44) um, on
+``VDD``, and in copy 2, at (1,246.60, 481.44) um, on ``VSS``. The two
+levels together drop 0.227% at most (on ``VDD``).
 
-On the top's workload at tt the block draws 182.9 mW. This is an estimate,
+On the top's workload at tt the block draws 181.6 mW. This is an estimate,
 because the SRAMs' share rests on their typical view and on the 6 mW that
 the specification assumes for each.
 
@@ -713,8 +723,8 @@ the specification assumes for each.
      - Power (mW)
      - Basis
    * - Four partitions
-     - 106.65
-     - 26.66 mW each, from the workload run of the partition's own
+     - 105.82
+     - 26.46 mW each, from the workload run of the partition's own
        sign-off
    * - Six SRAMs
      - 54.47
@@ -722,10 +732,10 @@ the specification assumes for each.
        workload's activity and the 6 mW that the specification assumes,
        added to it. An estimate
    * - Top's own cells
-     - 21.83
+     - 21.27
      - The top bench's workload (406 us)
    * - Block
-     - 182.95
+     - 181.56
      -
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -739,7 +749,7 @@ Scan
 The block has 12 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. The chains are stitched by location after placement, and the
 top's 5,345 ``core_clk`` registers are cut into three strips of equal count
-from west to east (design plan, "Scan"). The closure run's scan shift
+from west to east (design plan, "Scan"). The release run's scan shift
 simulation flushed every chain of the routed netlist with 0 wrong bits,
 and no chain inverts its data.
 
@@ -822,14 +832,14 @@ DEF by ``make spare-check-routed``.
      - 40
      - 93.6 um (``inv4``) (limit 100 um)
    * - ``stc_top``
-     - 74
-     - 814
-     - 74
-     - 143.8 um (``xor2``) (limit 150 um); 1,217 logic cells in the gaps
+     - 78
+     - 858
+     - 78
+     - 142.2 um (``mux2``) (limit 150 um); 1,304 logic cells in the gaps
        between the partitions and the channels between the SRAM columns,
-       where no spare may stand, lie up to 383 um from one
+       where no spare may stand, lie up to 452 um from one
 
-Across the core that is 2,574 spares in 234 clusters.
+Across the core that is 2,618 spares in 238 clusters.
 
 Layers a metal-only fix may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -916,28 +926,29 @@ layout.
 These were not run or stay open:
 
 - Metal density fill and the density rules.
-- Global routing of the top ends 769 tracks over the adjusted capacity on
-  704 gcell edges, with no edge short of free tracks, mostly in the
-  channel between the SRAM rows and in the south band. Detailed routing
-  ends without a violation, and DRC is clean.
+- Global routing of the top ends its first route 934 tracks over the
+  adjusted capacity on 896 gcell edges, and the stage 667 tracks over on
+  633 edges, with no edge short of free tracks. The most crowded area is
+  near (786.6, 1,669.8) um, in the channel between the SRAM rows.
+  Detailed routing ends without a violation, and DRC is clean.
 - The flat core is timed at ss and ff by ``make flat-timing``, and at all
-  three corners from the hand-off by ``make handoff-timing``. The closure
-  run's own hand-off timing covered ss and ff; its tt figures were run
-  afterwards on the same files (see "Clocks").
+  three corners from the hand-off by ``make handoff-timing``. The release
+  run's own hand-off timing covered all three corners, and the insertion
+  figures were read from its reports afterwards (see "Clocks").
 - Test patterns. Only the shift through the chains was simulated.
-- The early margin of the partition's port budgets is 0.108 ns against
+- The early margin of the partition's port budgets is 0.151 ns against
   0.10 ns on the hand-off parasitics, the closest margin to its limit.
-- Three mutants of the top and one of the partition survive, each in
-  behaviour that the specification leaves open (run record
-  "Verification of release 2.0").
+- Three mutants of the top survive, each in behaviour that the
+  specification leaves open (run record "Verification of release 2.1").
+  Every mutant of the partition is caught.
 - A layout of the top moves by tenths of a nanosecond when any input
   changes. It repeats exactly for the same inputs, so these notes hold for
-  the views of commit d5f2e2c only.
+  the views of commit 0f258bb only.
 
 Timing the core from the hand-off views
 ---------------------------------------
 
-The hand-off holds the flat timing of the assembled core from the closure
+The hand-off holds the flat timing of the assembled core from the release
 run in ``flat_timing``, with the worst paths (``setup.rpt``,
 ``hold.rpt``), the paths across the partition boundary
 (``boundary_setup.rpt``, ``boundary_hold.rpt``) and the clock arrivals of
@@ -965,11 +976,12 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
    report_checks -path_delay min_max
 
 ``make handoff-timing`` runs the project's flat timing session in just this
-way on the hand-off files, in both modes at ss and ff, and writes its
-reports to ``build/checks/handoff_timing``. In the closure run it gave the
-setup of ``make flat-timing`` in every mode and corner (+0.210 ns at ss in
-``func``, +1.113 ns in ``scan``, +2.682 ns at ff) and hold of +0.494 ns at
-ss and +0.112 ns at ff, against +0.343 ns and +0.056 ns on the flow's own
-extraction. The clock arrivals of the two sessions are equal pin for pin.
+way on the hand-off files, in both modes at ss, tt and ff, and writes its
+reports to ``build/checks/handoff_timing``. In the release run it gave the
+setup of ``make flat-timing`` in every mode and corner (+0.170 ns at ss in
+``func``, +1.145 ns in ``scan``, +2.714 ns at ff) and hold of +0.458 ns at
+ss and +0.119 ns at ff, against +0.441 ns and +0.097 ns in ``make
+flat-timing``, which times the same parasitics with the project's mode
+constraints. The clock arrivals of the two sessions are equal pin for pin.
 The partition's port budgets hold in all four copies in the hand-off's
-session too, with 0.546 ns late and 0.108 ns early margin.
+session too, with 0.984 ns late and 0.151 ns early margin.

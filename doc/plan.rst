@@ -738,13 +738,13 @@ costs little against that. The other edges are lightly loaded.
    * - East
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
      - 92
-     - 186 um, centred on the south band
+     - 186 um, centred 130 um above the partitions (y = 978.18 to 1,163.82 um)
      - 2.04 um (3 tracks), met3
    * - West
      - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 27
-     - 177 um, centred on the south band
+     - 177 um, centred 130 um above the partitions (y = 982.94 to 1,159.74 um)
      - 6.80 um (10 tracks), met3
 
 The partition spreads its 168 ``cell_in`` pins evenly along the south
@@ -1625,10 +1625,10 @@ cell into a soft blockage and once moved a cluster's flop a row into one.
      - 1.9% of 23,535
      - 93.6 um (``inv4``)
    * - ``stc_top``
-     - 74
-     - 814
-     - 3.9% of 21,023
-     - 143.8 um (``xor2``)
+     - 78
+     - 858
+     - 4.1% of 21,023
+     - 142.2 um (``mux2``)
 
 The partition's count lies at the aim of about 2%, since its logic fills
 its core and 40 clusters about 70 um apart cover it. The top's logic lies
@@ -1638,7 +1638,7 @@ the partitions), and a band 50 to 80 um high needs a cluster every 250 to 270 um
 along it whatever its number of cells. The top's count is therefore about
 twice its aim. The repair buffers that timing repair placed inside the
 soft-blocked channels between the SRAM columns, and the clock buffers in
-the gaps between the partitions, lie up to 383 um from a spare (1,217 such
+the gaps between the partitions, lie up to 452 um from a spare (1,304 such
 cells in the release layout), since no spare may stand there. A fix there
 would rewire a repeater of a long net or a branch of the clock tree, which
 needs no spare.

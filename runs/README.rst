@@ -136,14 +136,63 @@ estimate in tracks. Records of the runs are beside this file.
      - release-2.1.rst
    * - release-2.1-attempt
      - both
-     - GDS, sign-off whole and with ``--release`` (partition), the checks
-     - +0.170 (flat, with commit 63beb69's script), +0.853 (sign-off, top),
-       +0.171 (sign-off, partition)
+     - GDS on commit a708637: partition SIGNOFF PASS whole and with
+       ``--release``; top SIGNOFF FAIL (``faults``, through the flat-timing
+       script), port detours FAIL
+     - +0.853 (sign-off, top), +0.171 (sign-off, partition)
      - 0
-     - +0.073 (flat and sign-off, top), +0.100 (sign-off, partition)
+     - +0.073 (sign-off, top), +0.100 (sign-off, partition)
      - 5,251 first route, no edge short of free tracks
      - 0
      - 4,380,561 and 425,866 die, 36,791 top and 4 x 30,485 cells placed
+     - release-2.1.rst
+   * - release-2.1-second-attempt
+     - both
+     - GDS on commit 270ad39: SIGNOFF PASS at both levels whole, and with
+       ``--release`` for the partition; the top's ``--release`` run failed
+       ``faults`` on a file missing from the check's copy; side pins 10.2
+       um below 2.0's
+     - +0.170 (flat), +0.851 (sign-off, top)
+     - 0
+     - +0.073 (flat and sign-off, top)
+     - 5,251 first route, no edge short of free tracks
+     - 0
+     - 36,792 top and 4 x 30,485 cells placed
+     - release-2.1.rst
+   * - release-2.1-third-attempt
+     - both
+     - GDS on commit 493aead (the layout of 270ad39): SIGNOFF PASS at both
+       levels whole and for the partition with ``--release``; the top's
+       ``--release`` run stopped unfinished once the side pins were found
+       moved
+     - as release-2.1-second-attempt
+     - 0
+     - as release-2.1-second-attempt
+     - as release-2.1-second-attempt
+     - 0
+     - as release-2.1-second-attempt
+     - release-2.1.rst
+   * - top-2.1-pins
+     - stc_top
+     - GDS, project checks (commit 7689a2b, side pins at 2.0's positions)
+     - +0.170 (flat)
+     - 0
+     - +0.048 (flat)
+     - 4,488 first route, no edge short of free tracks
+     - 0
+     - partition budget FAIL: late margin 0.029 at copy 2's obj_data[4]
+     - release-2.1.rst
+   * - release-2.1
+     - both
+     - GDS on commit 0f258bb: SIGNOFF PASS at both levels whole and with
+       ``--release``; flat timing, budgets, port detours, spares and
+       hand-off PASS
+     - +0.170 (flat), +1.002 (sign-off, top), +0.171 (sign-off, partition)
+     - 0
+     - +0.097 (flat), +0.119 (sign-off, top), +0.100 (sign-off, partition)
+     - 934 first route, no edge short of free tracks
+     - 0
+     - 4,380,561 and 425,866 die, 36,747 top and 4 x 30,485 cells placed
      - release-2.1.rst
    * - part-l24-place
      - stc_part

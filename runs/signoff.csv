@@ -13,19 +13,19 @@ stc_part,timed_endpoints,14110
 stc_part,wire_length_um,1.26533e+06
 stc_top,bench_cycles_per_crossing,2
 stc_top,bench_latency_cycles,11
-stc_top,cell_area_um2,375608
+stc_top,cell_area_um2,370738
 stc_top,core_area_um2,4.29011e+06
 stc_top,die_area_um2,4.38056e+06
 stc_top,excepted_endpoints,1876
 stc_top,exceptions,10
-stc_top,hold_slack_ns,0.073061
+stc_top,hold_slack_ns,0.11864
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,181.743
-stc_top,setup_slack_ns,0.85331
+stc_top,power_mw,181.557
+stc_top,setup_slack_ns,1.00161
 stc_top,synth_cells,21023
 stc_top,timed_endpoints,25897
-stc_top,wire_length_um,3.48697e+06
+stc_top,wire_length_um,3.52158e+06
 stc_top_eco1,bench_cycles_per_crossing,2
 stc_top_eco1,bench_latency_cycles,10
 stc_top_eco1,cell_area_um2,266040
