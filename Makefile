@@ -178,6 +178,9 @@ TOP_FINAL ?= $(TOP)
 # Detours on the partitions' port nets in the routed top
 -include flow/detours.mk
 
+# Release 2.2: version 3 as a metal-only fix on the routed top
+-include flow/stc_top_eco2/eco.mk
+
 # Sign-off of every level from a clean build: each level to GDS, the hand-off views, the
 # sign-off command on the partition and the top, with their figures recorded, the project's own
 # checks of the assembled core and the whole hand-off. Every step runs, and the target fails if any did. Both levels are
