@@ -165,9 +165,9 @@ FORCE:
 # Top level
 -include flow/stc_top/top.mk
 
-# The top as it is handed over and judged by the checks of the assembled core. A functional ECO
-# on the routed top points this at its own folder.
-TOP_FINAL ?= $(TOP)
+# The top as it is handed over and judged by the checks of the assembled core: release 2.2's
+# metal-only fix of the routed top, in a folder of its own
+TOP_FINAL ?= $(BUILD)/stc_top_eco2
 
 # Checks of the project and continuous integration
 -include tools/checks.mk
@@ -180,6 +180,7 @@ TOP_FINAL ?= $(TOP)
 
 # Release 2.2: version 3 as a metal-only fix on the routed top
 -include flow/stc_top_eco2/eco.mk
+-include tools/eco2.mk
 
 # Sign-off of every level from a clean build: each level to GDS, the hand-off views, the
 # sign-off command on the partition and the top, with their figures recorded, the project's own
