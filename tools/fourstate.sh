@@ -1,8 +1,9 @@
 #!/bin/bash
 # Four-state reset check of stc_top in Poppy
 # Usage: tools/fourstate.sh [SEED ...]   (default seeds 1 2 3; FOURSTATE_DIR sets the work folder,
-# FOURSTATE_RTL a folder of RTL in place of rtl/, and FOURSTATE_NETLISTS the routed netlists of
-# the partition and the top in place of any RTL)
+# FOURSTATE_RTL a folder of RTL in place of rtl/, FOURSTATE_NETLISTS the routed netlists of
+# the partition and the top in place of any RTL, and FOURSTATE_TESTS a tests/ folder in place of
+# tests/, for a patched version of the bench)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +26,7 @@ defines=()
   else
     ls "$rtl"/common/*.sv "$rtl"/part/*.sv "$rtl"/top/*.sv | grep -v '/stc_pkg\.sv$'
   fi
-  echo tests/fourstate/fourstate_tb.sv
+  echo ${FOURSTATE_TESTS:-tests}/fourstate/fourstate_tb.sv
 } > "$out/files.f"
 [[ -n ${FOURSTATE_NETLISTS:-} ]] && defines=(-DNETLIST)
 
