@@ -11,13 +11,17 @@ partition's port budgets depend on it.
 Where a figure depends on it, the formula is given too, and both levels also
 build at the other legal value, 16, which releases 1.0 to 1.2 used.
 
-Two versions of the design are described. Version 1 was the design of
+Three versions of the design are described. Version 1 was the design of
 releases 1.0 to 1.1, built at 16 lanes. Version 2 adds the register
 ``TRUNC_COUNT``, which counts truncated frames, and reads 2 in the version
 field of ``ID``. It was made in release 1.2 as a functional change of the
 routed top, and from release 2.0 on it is the design, built at 24 lanes.
-Nothing else differs between the two. Where this page says nothing of a
-version, the text holds for both.
+Version 3 adds ``STATUS.PHASE_LOST``, which records a BCR that moved a beat
+phase that was already set, and reads 3 in the version field of ``ID``. It
+is made in release 2.2 as a metal-only change of the routed top of release
+2.1. Nothing else differs between the versions: registers, objects, latency
+and throughput are those of version 2. Where this page says nothing of a
+version, the text holds for all of them.
 
 Cycle numbering
 ---------------
@@ -208,6 +212,29 @@ and ``slot_trunc`` low) up to cycle *c* + 18 of the first BCR, no update is
 made and no pointer moves. Two BCRs less than 8 cycles apart are not
 supported, and the effect of the second one is not specified.
 ``STATUS.PHASE_VALID`` shows that the phase has been set.
+
+A BCR that moves a phase that was already set means that the fast-command
+stream and the module data disagree, and in versions 1 and 2 the blanked
+cycles are the only trace of it. Version 3 records it in
+``STATUS.PHASE_LOST``. The BCR acts in cycle *c* + 2, and the bit is set at
+the rising edge that ends that cycle, edge *c* + 3, when ``PHASE_VALID`` is
+already 1 in cycle *c* + 2. The first BCR after a core reset sets the phase
+and not ``PHASE_LOST``, and a BCR in phase sets neither. The bit stays 1
+until software writes 1 to it or the core is reset.
+
+A read returns ``STATUS`` as it stands at one ``core_clk`` edge during the
+transfer (see "AHB-Lite slave"), so ``PHASE_LOST`` can first be read in
+cycle *c* + 3. A read whose address phase is taken after rising edge
+*c* + 3 returns 1, a read that ends before that edge returns 0, and a read
+that spans it may return either. For example, a BCR at the pins in cycle
+100 that moves the phase sets the bit at edge 103, 37.5 ns after edge 100,
+and a read whose address phase is taken by an ``hclk`` edge after that
+returns ``STATUS`` = 0x0000_0017 (clear done, phase valid, table ready, no
+truncated frame). We checked the cycle in the simulator with a copy of the
+run ``+test=phase_lost`` that also printed the edge at which the core
+answered each read of its read sweep (24 reads across a phase move). The 8
+reads answered with ``STATUS`` as it stood in cycle *c* + 2 or earlier
+returned 0, and the 16 answered from cycle *c* + 3 on returned 1.
 
 Bunch classes
 -------------
@@ -432,6 +459,10 @@ answered. The number of wait states is not fixed, and the next transfer
 waits until the handshake has returned to idle. ``hrdata`` holds read data
 in the cycle in which a read ends with OKAY.
 
+The core domain takes each transfer at one ``core_clk`` edge inside it, and
+which edge is not specified. A write takes effect at that edge, and a read
+returns the registers as they stand in the cycle that the edge starts.
+
 A transfer ends with the two-cycle ERROR response when:
 
 - ``hsize`` is not 2, ``haddr[1:0]`` is not 0, or ``haddr`` is not in the
@@ -458,8 +489,9 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0218 (0x5354_0210 at ``LANES`` = 16)
-     - 31:16 0x5354, 15:8 version (1 in releases 1.0 to 1.1), 7:0 ``LANES``
+     - 0x5354_0318 (0x5354_0310 at ``LANES`` = 16)
+     - 31:16 0x5354, 15:8 version (1 in releases 1.0 to 1.1, 2 in releases
+       1.2 to 2.1, 3 from release 2.2), 7:0 ``LANES``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -467,10 +499,11 @@ Register map
      - 0 ``UPDATE_EN``
    * - 0x0008
      - ``STATUS``
-     - RO, bit 3 W1C (a new frame with ``slot_trunc`` wins over a clear
-       in the same cycle)
+     - RO, bits 3 and 4 W1C (a new frame with ``slot_trunc``, or a phase
+       move, wins over a clear in the same cycle)
      - 0
-     - 0 ``CLEAR_DONE``, 1 ``PHASE_VALID``, 2 ``TABLE_READY``, 3 ``TRUNC_SEEN``
+     - 0 ``CLEAR_DONE``, 1 ``PHASE_VALID``, 2 ``TABLE_READY``, 3 ``TRUNC_SEEN``,
+       4 ``PHASE_LOST`` (version 3)
    * - 0x000C
      - ``ORBIT``
      - RW
@@ -509,7 +542,17 @@ Register map
      - word *w* of memory *j*, 0x8000 to 0x97FC in all
 
 Version 1 answers a transfer to 0x0014 with ERROR, as it does every address
-outside its map.
+outside its map. In versions 1 and 2, ``STATUS`` bit 4 is unused: it reads 0
+and a write to it is ignored.
+
+``PHASE_LOST`` is set by every BCR that moves a phase that was already set
+(see "Fast command and the beat phase"). A write of 1 to bit 4 of
+``STATUS`` clears it at the edge at which the core domain takes the write,
+and a write of 0 leaves it. A phase move at that same edge wins, as a frame
+does over a clear of ``TRUNC_SEEN``, and the bit stays 1. Only the core
+reset clears it otherwise. Firmware that reads it as 1 knows that at least
+one phase move has blanked 14 cycles of frames since the last clear, and
+clears it by writing 0x10 to ``STATUS``.
 
 ``TRUNC_COUNT`` counts up by one for each truncated frame and stays at 65535
 (0xFFFF) once it gets there, so firmware that reads 65535 knows only that at
@@ -570,6 +613,21 @@ Requests that meet
        the beat phase"
    * - ``TRUNC_COUNT`` write and a counted frame in the same cycle
      - The frame wins: the count becomes 1 (version 2)
+   * - Write of 1 to ``STATUS.PHASE_LOST`` and a phase move that sets it at
+       the same edge
+     - The phase move wins: the bit stays 1 (version 3)
+   * - ``STATUS`` read while a phase move sets ``PHASE_LOST``
+     - The read returns ``STATUS`` at one ``core_clk`` edge during the
+       transfer, so ``PHASE_LOST`` reads 0 or 1 when edge *c* + 3 of the
+       BCR falls inside the transfer. A read whose address phase is taken
+       after that edge reads 1 (version 3)
+   * - ``hresetn`` alone while ``PHASE_LOST`` is 1
+     - The bit stays 1, and a read in the first ``hclk`` cycle after
+       ``hresetn`` rises returns it (version 3)
+   * - ``core_rst_n`` alone while ``PHASE_LOST`` is 1
+     - The bit is 0 from the first transfer that the slave serves after the
+       reset. The first BCR after the reset sets the phase and not
+       ``PHASE_LOST`` (version 3)
    * - ``TRUNC_COUNT`` read while truncated frames are sent
      - The read returns the count at one ``core_clk`` edge during the
        transfer. Whether a frame counted during the transfer is included is
@@ -600,7 +658,8 @@ Resets
      - 4 ``hclk`` periods (80 ns)
      - every core-domain register that holds state or control, the
        partitions, the bunch counter, the phase, the registers of the
-       register map (``TRUNC_COUNT`` to 0 in version 2) and the pointers;
+       register map (``TRUNC_COUNT`` to 0 in version 2, ``PHASE_LOST``
+       to 0 in version 3) and the pointers;
        then the hardware clear runs
    * - ``hresetn``
      - 4 ``hclk`` periods (80 ns)
@@ -638,7 +697,9 @@ until the first BCR after the core reset. ``TRUNC_COUNT`` is therefore 0
 from the core reset until the first truncated frame, which leaves the pins
 no earlier than 19 cycles after the first BCR, and a transfer served before
 that reads 0. A core reset in the middle of a count clears it, whatever was
-counted before. The AHB reset alone leaves the count as it is.
+counted before. The AHB reset alone leaves the count as it is. The same
+holds for ``PHASE_LOST`` in version 3: the core reset clears it, and
+``hresetn`` alone leaves it.
 
 In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
 the clock gates are held open. The core reset then acts and releases at once
