@@ -180,13 +180,15 @@ TOP_FINAL ?= $(BUILD)/stc_top_eco2
 
 # Release 2.2: version 3 as a metal-only fix on the routed top
 -include flow/stc_top_eco2/eco.mk
+-include flow/stc_top_eco2/layers.mk
 -include tools/eco2.mk
 
-# Sign-off of every level from a clean build: each level to GDS, the hand-off views, the
-# sign-off command on the partition and the top, with their figures recorded, the project's own
-# checks of the assembled core and the whole hand-off. Every step runs, and the target fails if any did. Both levels are
-# built before either sign-off, because the partition's pin plan, which its sign-off compares
-# with the committed one, is read from the routed top.
+# Sign-off of every level from a clean build: each level to GDS, release 2.1's top and its
+# metal-only fix, the hand-off views, the sign-off command on the partition, 2.1's top and the
+# fixed top, with their figures recorded, the project's own checks of the assembled core (as
+# handed over, with the fixed top) and the whole hand-off. Every step runs, and the target fails
+# if any did. Both levels are built before either sign-off, because the partition's pin plan,
+# which its sign-off compares with the committed one, is read from the routed top.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
@@ -194,13 +196,15 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory part-place part-gds part-abstract part-routed-picture || status=1; \
 	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
+	$(MAKE) --no-print-directory eco2-source eco2-synth eco2-gds eco2-picture || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
-	for step in flat-timing flat-timing-fault clock-insertion scan-shift fourstate fourstate-netlist port-detours spare-check-routed \
-		part-eq part-eq-routed top-eq-layout; do \
+	signoff run signoff/stc_top_eco2.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top_eco2 || status=1; \
+	for step in flat-timing flat-timing-fault clock-insertion scan-shift fourstate fourstate-eco2 port-detours \
+		spare-check-routed part-eq part-eq-routed top-eq-layout eco2-eq eco2-layers eco2-layers-fault; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault eco2-paths || status=1; \
 	exit $$status
