@@ -35,5 +35,5 @@ built = "build/handoff/stc_top/*.sdc"
 start = "build/stc_top/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_72_flop"]
-reason = "the spare flop spare_72_flop holds PHASE_LOST, a new sink of the core_clk leaf net that clocks u_regs.trunc_seen"
+except = ["spare_54_flop"]
+reason = "the spare flop spare_54_flop holds PHASE_LOST, a new sink of the core_clk leaf net that clocks u_regs.trunc_seen"

@@ -34,23 +34,30 @@ set fix_taps {
 # rdata8_terms the OR of version 2's terms of acc_rdata[8], through a buf_2 into a22o A1 of
 #              rdata[8]
 
-# Gates by group. Each group takes one spare cluster, picked by its distance to the nets
-# named as the group's anchors.
+# Gates by group. Each group takes one spare cluster, picked by its distance to the wiring of
+# the nets named as the group's anchors. The flop goes to the cluster nearest the clock leaf's
+# wiring, because every um of its clock branch loads the leaf's buffer, whose pins had 108 ps
+# of slew at tt against the limit of 150 ps. Its next-state logic stays beside the nets it
+# reads, and a buf_2 and a buf_4 drive the two long wires between them.
 set fix_anchors {
   set  {phase_move phase_valid}
-  flag {clock reset local_write wdata4 status_miss}
+  flop {clock}
+  flag {local_write wdata4 status_miss}
   read {status_hit answer_n rdata4_next id_hit rdata8_terms}
 }
 set fix_groups {
   set {
     set_n      nand2 {A phase_move B phase_valid Y eco2_phase_set_n}
   }
+  flop {
+    phase_lost flop  {CLK clock RESET_B reset D eco2_phase_lost_d Q eco2_phase_lost}
+    flag_out   buf4  {A eco2_phase_lost X eco2_phase_lost_read}
+  }
   flag {
-    phase_lost flop  {CLK clock RESET_B reset D eco2_phase_lost_next Q eco2_phase_lost}
     clear_n    nand2 {A local_write B wdata4 Y eco2_clear_n}
-    keep_n     oai21 {A1 eco2_clear_n A2 status_miss B1 eco2_phase_lost Y eco2_keep_n}
+    keep_n     oai21 {A1 eco2_clear_n A2 status_miss B1 eco2_phase_lost_read Y eco2_keep_n}
     next       aoi21 {A1 eco2_phase_set_n A2 eco2_keep_n Y eco2_phase_lost_next}
-    flag_read  buf4  {A eco2_phase_lost X eco2_phase_lost_read}
+    next_out   buf2  {A eco2_phase_lost_next X eco2_phase_lost_d}
   }
   read {
     read4_n    nand2 {A status_hit B eco2_phase_lost_read Y eco2_read4_n}

@@ -24,10 +24,6 @@ proc center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Nets of the start layout that the fix reads, by register pin or by name
 array set start_net {}
 foreach {alias kind name pin} $fix_taps {
@@ -50,8 +46,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The cluster of each group: the one nearest, in sum over the pins that the group taps and
-# drives, to the nearest pin of each such net, among clusters not yet taken
+# Where each anchor net can be tapped: the rectangles of its wiring, or its pins where it has
+# no wiring
+array set tap_boxes {}
+foreach alias [array names start_net] {
+  set boxes {}
+  set wire [$start_net($alias) getWire]
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  foreach iterm [$start_net($alias) getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set tap_boxes($alias) $boxes
+}
+
+proc box_distance {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
+}
+
+# The cluster of each group: the one nearest, in sum over the group's anchor nets, to the
+# wiring of each such net, among clusters not yet taken
 set taken {}
 set chosen {}
 foreach {group gates} $fix_groups {
@@ -63,8 +86,8 @@ foreach {group gates} $fix_groups {
     set cost 0
     foreach alias [dict get $fix_anchors $group] {
       set nearest ""
-      foreach iterm [$start_net($alias) getITerms] {
-        set d [distance $here [center $iterm]]
+      foreach box $tap_boxes($alias) {
+        set d [box_distance $here $box]
         if {$nearest eq "" || $d < $nearest} { set nearest $d }
       }
       incr cost $nearest
