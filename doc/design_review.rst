@@ -5,7 +5,7 @@ Rows R1 to R10 are the faults found when the plan was first reviewed
 against the requirements, rows S1 to S5 those of a second review of the
 plan, rows C1 and C2 those found while closing the first full pass, and
 rows H1 to H3 those found when release 1.0 was rebuilt from a fresh clone,
-rows F1 to F8 those of a review of the revised floorplan of release
+rows P1 to P8 those of a review of the revised floorplan of release
 1.1, made from the requirements and the revised plan alone, and rows E1 to
 E10 those of a review of the functional ECO of release 1.2, made from the
 requirements, the plan and the change with its ECO method before any layout
@@ -183,7 +183,7 @@ are named by their ``+test`` value and vector cases by their name in
      - Low
      - A release is named by its commit, in the README and in ``runs/``
      - Release 1.0.1 run, fresh clone
-   * - F1
+   * - P1
      - The revised south band of 220 um (296 um below row A) counted 500
        nets across its centre against 741 tracks. The groups left out
        cell energies to the far update slices, differences back to the sums,
@@ -196,7 +196,7 @@ are named by their ``+test`` value and vector cases by their name in
        counts about 650 nets against 809 tracks
      - Release 1.1 run: global routing 188 tracks over the derated
        capacity, no router violation
-   * - F2
+   * - P2
      - The plan's unit regions cover 89% of the band's width, and a placer
        that treats them as fences leaves about 50,600 um2 for the 12,000
        gates that join no region and for every repair buffer
@@ -206,7 +206,7 @@ are named by their ``+test`` value and vector cases by their name in
        fences stay off, and only the compaction's slot registers are held,
        at the middle of the object pins
      - ``runs/release-1.1.rst``, attempts 2a to 2c
-   * - F3
+   * - P3
      - The plan named copy 3 safe and copy 0 at most 550 um from the
        compaction, but every partition is placed R0 with its outputs to the
        east, and 0.22 ns separates release 1.0's margin of 0.717 ns from the
@@ -216,26 +216,26 @@ are named by their ``+test`` value and vector cases by their name in
        keeps 1.03 ns of late margin, copy 0 the least. One layout without
        them had 0.428 ns and failed
      - ``make partition-budgets`` in the release 1.1 run
-   * - F4
+   * - P4
      - Units gathered next to the partitions' north edges could take the
        early margin of ``tap_cells`` (0.205 ns) under 0.10 ns
      - Medium
      - No unit is fenced, and the strip of 8 rows above the partitions stays
        free of cells. ``tap_cells`` keeps 0.149 ns at ff
      - ``make partition-budgets`` in the release 1.1 run
-   * - F5
+   * - P5
      - The update's control, planned at the channel's centre, sits in the
        soft blockage of the column gap
      - Low
      - No region is used. The control settles beside the gap
      - Release 1.1 layout picture
-   * - F6
+   * - P6
      - The plan put the reset synchroniser with the register block at the
        east end, while ``core_rst_n`` enters on the west edge
      - Low
      - The synchroniser is left to the placer
      - Release 1.1 run, recovery slack +0.146 ns on the reset tree
-   * - F7
+   * - P7
      - "Only the output bits and the fast command cross the macro field" is
        false: tap energies, differences, addresses and row B's clock cross
        it too
@@ -243,7 +243,7 @@ are named by their ``+test`` value and vector cases by their name in
      - The plan names them. They take about 160 of 326 met2 and 163 met4
        tracks in the column gap
      - Plan, "Channels and gaps"
-   * - F8
+   * - P8
      - The read-data half cycle takes a 10% derate on a typical-only SRAM
        view, where 2 to 2.5 times is more likely at ss, and 0.25 ns of skew
        under the tree's own bound of 0.3 ns
@@ -524,3 +524,80 @@ both levels extracted, at ss unless a row says otherwise.
      - None needed
      - Sign-off ``ir`` of ``stc_top`` once the partition's workload gives
        its power, and ``size`` at both levels
+
+Release 2.2 review
+------------------
+
+Rows F1 to F4 are those of a review of the release 2.2 plan, version 3 as a
+metal-only fix on the routed top of release 2.1, made by reading the plan
+before any layout work. The fixes were made in the fix's scripts, and the
+figures are those of the fixed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The spare flop was to take the clock and reset "of the registers
+       beside it". The register block lies among the 16 range registers,
+       each clocked through a gate that only its own write opens, and the
+       running sums nearby are gated and have no reset. A flop on the leaf
+       of ``RANGE3`` loads only when ``RANGE3`` is written, so a phase move at
+       any other edge is lost
+     - High
+     - The flop takes the ``core_clk`` leaf net that clocks
+       ``u_regs.trunc_seen`` and that register's reset net, which no clock
+       gate or partition pin feeds. Its cluster is the one nearest that
+       leaf's wiring (``spare_54``, 99 um of new branch), because each um of
+       branch loads the leaf's buffer
+     - Sign-off ``equiv`` and ``rtl`` of ``stc_top_eco2`` against the patched
+       RTL, ``make eco2-eq``, sign-off ``clocks`` (146 ps of slew at tt on
+       the leaf, against 150 ps), flat timing and ``make clock-insertion``
+       with the new sink
+   * - F2
+     - Routing every changed net again cannot hold via3 to met5. The set
+       term reads ``phase_move``, whose inverted copies run on met4, and a
+       router held to met3 tears out a net's met4 wiring and moves its
+       neighbours. Antenna repair would add diodes, which change the base
+       layers
+     - High
+     - Every net that the fix leaves alone is held as special wiring in the
+       routing session. A tapped net on met1 to met3 keeps its wiring as its
+       own there, and the router only adds the branch. A tapped net with
+       met4 wiring (two of them) is held too, and the new pin and one of its
+       old pins form a branch net, spliced into it afterwards. Only the new
+       nets and the nets whose loads change are routed again, on met1 to met3.
+       No antenna repair was needed
+     - Sign-off ``frozen`` of ``stc_top_eco2`` (base layers and via3 to
+       met5 held), ``make eco2-layers`` and its planted met4 fault
+       ``make eco2-layers-fault``
+   * - F3
+     - Slew, not the period, binds the new wires. Every spare drives like a
+       size-1 cell, no existing driver may be resized or buffered, and the
+       nearest cluster may be 140 um away
+     - High
+     - Each new branch is estimated at ss before routing
+       (``reports/eco_slew_estimate.rpt``). The first routed layout still
+       showed 0.92 ns at ss on the ``nand4_1`` that fed read-data bit 4's
+       a22o, so the bit's term now joins after that a22o. Spare ``buf_4`` and
+       ``buf_2`` cells drive the long wires between the flop and its logic
+     - Sign-off ``electrical`` and ``slack`` of ``stc_top_eco2``, run by
+       ``--only`` before the whole run, and ``make eco2-paths``
+   * - F4
+     - "A phase move wins over a clear at one edge" cannot be seen at the
+       ports, because the interface fixes neither the edge at which a BCR
+       acts nor the one at which the core takes a write. A patched RTL in
+       which the clear wins passes every port test, and equivalence would
+       then prove the layout equal to the wrong RTL
+     - Medium
+     - An assertion and a cover for a set and a clear of ``PHASE_LOST`` at
+       one edge in the patched register block
+     - ``+test=phase_lost``, which sends phase-moving BCRs 9 cycles apart
+       under back-to-back clears until the cover is reached, and
+       ``make f4-fault``, in which the fault copy
+       ``tests/faults/f4_clear_wins.patch`` fails on the assertion (in CI)

@@ -1669,15 +1669,157 @@ Functional ECO
 --------------
 
 Release 1.2 made version 2 as a functional ECO on the routed top of
-release 1.1, and its record ("Release 1.2") keeps the figures. The
-patched sources were synthesised as the reference. The routed netlist got
-the counter's fan-in cone copied cell by cell from that reference and a
-gate in front of each register whose next state changed. The new cells
-went into the gaps of the rows with every start cell locked, only the
-touched nets were repaired and routed again, and a sign-off configuration
-of its own held the result to the start layout's pins, placement and clock
-tree. Release 2.0 builds version 2 from its sources, so no ECO is applied.
-The ECO scripts stay in ``flow/eco``, for a later ECO on a routed top.
+release 1.1, with new cells placed in the gaps of the rows, and its record
+("Release 1.2") keeps the figures. Release 2.0 builds version 2 from its
+sources. Release 2.2 makes version 3 as a metal-only fix on the routed top
+of release 2.1. The cells of that layout stay where they are, and the fix
+wires spare cells of its base layers into the logic, so that only the
+metal and via masks up to met3 change. The partitions, the SRAMs, the
+outlines and the pins are those of release 2.1.
+
+Version 3
+~~~~~~~~~
+
+Version 3 adds ``STATUS.PHASE_LOST`` (Interface, "Register map" and "Fast
+command and the beat phase") and reads ``ID`` as version 3. The RTL of
+release 2.1 stays in ``rtl/``, and version 3 is a patch to it in
+``eco/eco2/rtl.patch``, with the matching patches to the model, the top
+bench and the four-state bench beside it. ``make eco2-source`` applies them
+to a copy under ``build/stc_top_eco2/src``, and ``make eco2-synth``
+synthesises the patched RTL as the reference of the fix. In the register
+block, the flag's next state is
+
+    next = set | (flag & ~clear), with set = phase_move & phase_valid and
+    clear = local_write & status_hit & acc_wdata[4],
+
+and read data takes ``status_hit & flag`` in bit 4 and ``id_hit`` in bit 8.
+
+Gates and clusters
+~~~~~~~~~~~~~~~~~~
+
+The fix needs 13 spares in four groups. ``flow/stc_top_eco2/fix.tcl`` lists
+them with the start nets that they read. Each group takes the spare
+cluster nearest, in sum, to the wiring of its anchor nets, which
+``patch.tcl`` finds by query, and no cluster serves two groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Group
+     - Cells
+     - Cluster
+     - Placed by
+   * - set
+     - ``nand2_1``
+     - ``spare_64``
+     - ``phase_move`` and ``phase_valid``, beside the bunch counter (21 um
+       summed)
+   * - flop
+     - ``dfrtp_1``, ``buf_4``
+     - ``spare_54``
+     - The ``core_clk`` leaf of ``u_regs.trunc_seen`` (88 um)
+   * - flag
+     - ``nand2_1``, ``o21ai_1``, ``a21oi_1``, ``buf_2``
+     - ``spare_72``
+     - The register write, ``acc_wdata[4]`` and the ``STATUS`` decode (250 um
+       summed)
+   * - read
+     - ``nand2_1``, ``inv_2``, ``o21ai_1``, ``buf_4``, ``nor2_1``, ``inv_4``
+     - ``spare_67``
+     - The read-data registers' next states and the ``STATUS`` and ``ID``
+       decodes (383 um summed)
+
+The flop takes the leaf net and the reset net of ``u_regs.trunc_seen``
+(review row F1). Its cluster is chosen for the clock alone, because every
+um of new branch loads the leaf's ``buf_6``. That leaf had 108 ps of slew at
+tt in release 2.1, and the limit is 150 ps. With the flop beside its logic
+in ``spare_72`` the branch was 124 um long and the leaf reached 162 ps. In
+``spare_54`` it is 99 um and 146 ps. The flag's logic stays in ``spare_72``,
+beside the nets that it reads, and a ``buf_2`` and a ``buf_4`` drive the two
+wires between the clusters. The set gate is a ``nand2_1`` reading
+``phase_move`` and ``phase_valid``. The clear is ``nand2_1(local_write,
+acc_wdata[4])`` and ``o21ai_1`` with the inverted ``STATUS`` decode and the
+flag, and an ``a21oi_1`` with its third input on the tie net forms the NAND
+of the two. Bit 8 of read data ORs ``id_hit`` into the input of its
+register's a22o (``nor2_1`` and ``inv_4``). Bit 4 takes ``answer &
+status_hit & flag`` after its register's a22o (``nand2_1``, ``inv_2``,
+``o21ai_1`` and a ``buf_4`` back to the D pin). That a22o's input comes from
+a ``nand4_1``, which reached 0.92 ns of slew at ss on the wire to the
+cluster in a first layout (review row F3). The unused inputs of a used
+spare stay on their cluster's tie net.
+
+Routing
+~~~~~~~
+
+Every net that the fix taps keeps its wiring and gains a branch from its
+met1 to met3 shapes, and only new nets and nets that lose a pin are routed
+again (review row F2). ``route.tcl`` routes in a scratch session from the
+patched DEF, in which every other net is held as special wiring that the
+router does not touch. A tapped net whose wiring stays on met1 to met3
+keeps it as its own wiring in that session, so the router only adds the
+branch to the new pin, and the splice then checks that no shape of it was
+lost. A tapped net with wires on met4 would lose them to a router held to
+met3. It is held too, and the new pin and the nearest of its old pins that
+the router can reach form a branch net, whose wiring is added to the tapped
+net. New wiring stays on met1 to met3, and no antenna repair is run.
+``scripts/eco_splice.py`` writes the routed wiring into the patched DEF, and
+``finish.tcl`` checks that no other net was routed over a contact that the
+session had left out. The result stands in for the flow's fill stage, and
+the flow's report and GDS stages finish it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Nets
+     - Count
+     - Wiring
+   * - New nets
+     - 13
+     - Routed on met1 to met3
+   * - Nets cut (a pin moves to a new net)
+     - 6
+     - Routed again on met1 to met3: the next state of ``rdata[4]``, the
+       input of ``rdata[8]``'s a22o and the tie nets of the four used
+       clusters
+   * - Tapped nets, joined
+     - 8
+     - Wiring kept, one branch added
+   * - Tapped nets, branched
+     - 2
+     - Wiring kept, a branch from an old pin spliced in (``phase_move`` and
+       the copy of ``acc_wdata[4]`` at the range registers, which run on
+       met4)
+
+So the fix changes six masks: mcon, met1, via, met2, via2 and met3.
+``signoff/stc_top_eco2.toml`` holds it to release 2.1's routed top with
+``[frozen]`` (base layers, ports, pins, pin order, outline, the clock tree
+with the one new sink, and the wiring on via3 to met5), and ``make
+eco2-layers`` compares the two GDS files layer by layer. The new flop is
+not on a scan chain, so scan does not reach it.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Step
+   * - ``make eco2-patch``
+     - Netlist edits on release 2.1's routed top, the clusters and the slew
+       estimate of every new branch at ss (``reports/eco_slew_estimate.rpt``)
+   * - ``make eco2-route``
+     - Routing in the scratch session and the splice
+   * - ``make eco2-gds``
+     - The checked layout, the flow's final report and the GDS
+   * - ``make eco2-picture``
+     - The fixed top with the used spares and routed nets marked
+   * - ``make eco2-eq``, ``eco2-layers``, ``eco2-paths``
+     - Equivalence with the patched RTL, the layer comparison, and the
+       slack and slew of the new paths at ss and ff
 
 Measured and estimated figures
 ------------------------------

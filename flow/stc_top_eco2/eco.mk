@@ -42,11 +42,13 @@ $(ECO2)/synth.v: $(ECO2)/synth.stamp
 ECO2_FLOW = ECO_DIR=$(PROJECT_DIR)/flow/stc_top_eco2
 ECO2_STAGES := flow/stc_top_eco2/fix.tcl
 
-$(ECO2)/0_start.odb: $(TOP)/6_final.odb $(TOP)/6_final.sdc $(TOP)/views/stc_part.lef
+# The fix takes no flop into a chain, so the chains are those of release 2.1.
+$(ECO2)/0_start.odb: $(TOP)/6_final.odb $(TOP)/6_final.sdc $(TOP)/views/stc_part.lef $(TOP)/scan_chains.txt
 	@mkdir -p $(ECO2)/logs $(ECO2)/reports
 	rm -rf $(ECO2)/views
 	cp -r $(TOP)/views $(ECO2)/views
 	cp $(TOP)/6_final.sdc $(ECO2)/0_start.sdc
+	cp $(TOP)/scan_chains.txt $(ECO2)/scan_chains.txt
 	cp $< $@
 
 # Stage 1: the netlist edits on the spares, and the estimate of each new branch's slew
