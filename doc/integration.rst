@@ -10,26 +10,29 @@ output slots leave on the north edge, so the link receivers sit along the
 south side of the block and the serializers along the north side. AHB-Lite
 comes in on the east edge, and reset and test on the west edge.
 
-This is release 2.1, commit 0f258bb. It builds 24 lanes per partition with
-version 2 of the design, so ``ID`` reads 0x5354_0218, and its RTL is that
-of release 2.0. Its layouts are those of release 2.0 with spare cells in
-the base layers of both levels (see "Spare cells and metal-only fixes"),
-and its pins, outlines and clocks are those of 2.0. Every figure below
-comes from the release run of commit 0f258bb, that is ``make signoff`` in
-a fresh clone of that commit with an empty build folder, which rebuilt
-both levels to GDS, wrote the hand-off and ended SIGNOFF PASS at both
-levels. Where a figure needed a session that this run does not hold, the
-section says how we obtained it on the release run's own files. The
-release run is recorded in the run record "Release 2.1".
+This is release 2.2, commit a148dc7. It builds 24 lanes per
+partition with version 3 of the design, so ``ID`` reads 0x5354_0318. Version
+3 adds ``STATUS.PHASE_LOST`` and changes nothing else at the ports or in
+the other registers (see "Version 3 as a metal-only fix"). The partitions,
+SRAMs, outlines, pins and clocks are those of release 2.1, and the top is
+release 2.1's routed top with version 3 wired into its spare cells in mcon,
+met1 to met3 and their vias. Every figure below comes from the release run
+of commit a148dc7, that is ``make signoff`` in a fresh clone of that
+commit with an empty build folder, which rebuilt both levels of release 2.1
+to GDS, made the fix, wrote the hand-off and ended SIGNOFF PASS for the
+partition, release 2.1's top and the fixed top. Where a figure needed a
+session that this run does not hold, the section says how we obtained it
+on the release run's own files. The release run is recorded in the run
+record "Release 2.2".
 
 What the chip receives
 ----------------------
 
-``make handoff`` writes everything from the routed layouts into
-``build/handoff``, one folder per level and one for the flat timing of the
-assembled core. ``MANIFEST.tsv`` lists every file with its size, its
-SHA-256 and the commit it was made from, and says whether the tree had
-uncommitted changes. The chip needs the ``stc_top`` folder. The
+``make handoff`` writes everything from the routed layouts, the fixed top
+for ``stc_top``, into ``build/handoff``, one folder per level and one for
+the flat timing of the assembled core. ``MANIFEST.tsv`` lists every file
+with its size, its SHA-256 and the commit it was made from, and says
+whether the tree had uncommitted changes. The chip needs the ``stc_top`` folder. The
 ``stc_part`` folder serves flat timing and a top that is implemented
 again.
 
@@ -80,13 +83,13 @@ and corner.
      - Reference pin of ``core_clk``
      - Reference pin of ``hclk``
    * - ss_100C_1v60
-     - ``u_compaction.early_rank[0][4][1]$_DFF_P_/CLK``
+     - ``u_compaction.early_rank[0][5][3]$_DFF_P_/CLK``
      - ``u_ahb_slave.wdata[1]$_DFFE_PP_/CLK``
    * - tt_025C_1v80
-     - ``u_sums.g_entry[35].value[10]$_DFF_P_/CLK``
+     - ``u_sums.g_entry[35].value[11]$_DFF_P_/CLK``
      - ``u_ahb_slave.wdata[25]$_DFFE_PP_/CLK``
    * - ff_n40C_1v95
-     - ``u_compaction.early_object[0][2][9]$_DFF_P_/CLK``
+     - ``u_sums.g_entry[40].value[11]$_DFF_P_/CLK``
      - ``u_ahb_slave.wdata[27]$_DFFE_PP_/CLK``
 
 The Liberty views are written without driving cells and without on-chip
@@ -179,8 +182,8 @@ module's input pin of bit *i* lies at exactly the x of ``cell_in[i]`` of
 the partition that serves it, which is 22 um above the edge, so each
 receiver should abut the south edge below its group. The exact shapes are in
 ``stc_top.lef`` and in the routed DEF of the top. The pins are unchanged
-from release 2.0, and every one of the 892 signal pin shapes in
-``stc_top.lef`` is the same as in 2.0.
+from releases 2.0 and 2.1, and every one of the 892 signal pin shapes in
+the release run's ``stc_top.lef`` is the same as in 2.1's hand-off.
 
 The partition is 463.22 x 919.36 um. Its four copies ``g_part[0].u_part``
 to ``g_part[3].u_part`` stand at x = 15.64, 518.42, 1,021.20 and
@@ -189,7 +192,8 @@ to ``g_part[3].u_part`` stand at x = 15.64, 518.42, 1,021.20 and
 at y = 1,248.48 um and ``g_memory[3]`` to ``g_memory[5]`` at
 y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um. The
 lower row stands 13.6 um lower than in release 2.0, which widens the
-channel between the rows. The partitions and the upper row have not moved.
+channel between the rows. The partitions and the upper row stand where
+release 2.0 had them, and release 2.2 moves no block.
 
 The pin plan ``stc_part_pins.tsv`` gives every one of the partition's 493
 signal pins with its side, layer and centre in the partition's own frame,
@@ -255,7 +259,7 @@ Clocks
 
 Both clocks shift at 25 MHz in the ``scan`` mode. Inside the block one
 tree carries ``core_clk`` from its pin to the four partition clock pins,
-the top's 5,345 ``core_clk`` registers and both clock pins of each SRAM,
+the top's 5,346 ``core_clk`` registers and both clock pins of each SRAM,
 and each partition has its own tree behind its pin (design plan, "Clock
 tree").
 
@@ -280,27 +284,27 @@ figure divided by 1.05. They are the same in both modes.
      - Maximum (ns)
    * - ss_100C_1v60
      - ``core_clk``, all
-     - 18,937
-     - 3.825
+     - 18,938
+     - 3.826
      - 4.102
-     - 4.235
+     - 4.236
    * -
      - Partition flops
      - 13,580
      - 4.060
      - 4.160
-     - 4.235
+     - 4.236
    * -
      - Top registers
-     - 5,345
-     - 3.825
-     - 3.954
+     - 5,346
+     - 3.826
+     - 3.955
      - 4.226
    * -
      - SRAM clock pins
      - 12
-     - 3.825
-     - 3.955
+     - 3.826
+     - 3.956
      - 4.144
    * -
      - ``hclk``
@@ -310,8 +314,8 @@ figure divided by 1.05. They are the same in both modes.
      - 1.006
    * - tt_025C_1v80
      - ``core_clk``, all
-     - 18,937
-     - 2.093
+     - 18,938
+     - 2.094
      - 2.261
      - 2.349
    * -
@@ -322,8 +326,8 @@ figure divided by 1.05. They are the same in both modes.
      - 2.349
    * -
      - Top registers
-     - 5,345
-     - 2.093
+     - 5,346
+     - 2.094
      - 2.171
      - 2.319
    * -
@@ -340,7 +344,7 @@ figure divided by 1.05. They are the same in both modes.
      - 0.567
    * - ff_n40C_1v95
      - ``core_clk``, all
-     - 18,937
+     - 18,938
      - 1.387
      - 1.499
      - 1.560
@@ -352,7 +356,7 @@ figure divided by 1.05. They are the same in both modes.
      - 1.560
    * -
      - Top registers
-     - 5,345
+     - 5,346
      - 1.387
      - 1.437
      - 1.517
@@ -369,7 +373,7 @@ figure divided by 1.05. They are the same in both modes.
      - 0.370
      - 0.381
 
-The latest arrival is 4.235 ns at ss, 1.77 ns inside the specification's
+The latest arrival is 4.236 ns at ss, 1.76 ns inside the specification's
 6.0 ns, on a flop of copy 0 (``g_part[0].u_part/sums.shape[11]``). The
 skew of ``core_clk`` across partitions, top registers and SRAMs is
 0.410 ns at ss, 0.256 ns at tt and 0.172 ns at ff, against 0.7 ns. At ss
@@ -377,12 +381,18 @@ and ff the figures of the top registers and SRAMs and the skew are those
 of ``make clock-insertion`` in the release run
 (``build/handoff/flat_timing/clock_insertion.txt``). ``make handoff-timing``
 times the flat core from the hand-off files at all three corners, and at
-ss and ff it gives every one of the 19,023 arrivals of ``make
+ss and ff it gives every one of the 19,024 arrivals of ``make
 flat-timing`` exactly. The minimum, mean and maximum of each set are those
 of ``make insertion-stats``, which reads its clock arrivals. The release
 run timed the hand-off at all three corners, and we ran the script of
 ``make insertion-stats`` (``scripts/insertion_stats.py``) afterwards on
 those reports.
+
+The flop of ``PHASE_LOST`` (``spare_54_flop``), the one sink that release
+2.2 adds, hangs on the leaf ``clknet_leaf_138_core_clk`` and arrives at
+4.030 ns at ss. Its clock pin sees the slowest clock transition of the
+top, 145.8 ps at tt against the 150 ps that sign-off allows (sign-off
+``clocks`` of the fixed top).
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +403,7 @@ the mean arrival at the top's registers, because every top port budget
 counts from it, and the reference pins of the written constraints lie on
 it. Sign-off measures it without the on-chip variation, which the chip
 adds in its own analysis. With the 5% of the table above the same
-registers arrive at 3.954 ns at ss.
+registers arrive at 3.955 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +424,8 @@ registers arrive at 3.954 ns at ss.
 
 The chip's tree should therefore clock the receivers and serializers
 3.77 ns after the edge at the block's ``core_clk`` pin at ss, 2.07 ns at tt
-and 1.37 ns at ff. The block's own port registers lie within 0.103 ns of
-these figures at ss, 0.039 ns at tt and 0.025 ns at ff (sign-off
+and 1.37 ns at ff. The block's own port registers lie within 0.102 ns of
+these figures at ss, 0.040 ns at tt and 0.025 ns at ff (sign-off
 ``clocks``, 104 port registers of ``core_clk``).
 The chip may miss a figure by what the port's slack allows. A receiver
 clocked early eats its hold slack, which is 0.253 ns at ff on the module
@@ -459,7 +469,7 @@ release layout, in the ``func`` mode for the functional ports and in the
    * - ``mod0_cells`` to ``mod3_cells``
      - core_clk
      - 5.0 in
-     - 4.548
+     - 4.547
      - 0.934
      - 6.308
      - 0.253
@@ -467,9 +477,9 @@ release layout, in the ``func`` mode for the functional ports and in the
    * - ``fast_cmd``
      - core_clk
      - 6.5 in
-     - 3.818
-     - 0.513
-     - 4.972
+     - 3.817
+     - 0.514
+     - 4.971
      - 0.190
      - 0.4
    * - ``slot_data``, ``slot_first``, ``slot_trunc``
@@ -508,15 +518,15 @@ release layout, in the ``func`` mode for the functional ports and in the
    * - ``scan_in`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 in
-     - 31.971
-     - 0.545
-     - 34.403
+     - 31.965
+     - 0.544
+     - 34.401
      - 0.163
      - 0.4
    * - ``scan_out`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 out
-     - 31.350
+     - 31.349
      - 1.543
      - 34.159
      - 0.484
@@ -529,7 +539,7 @@ at ss. ``scan_en`` and ``test_mode`` are held constant in both modes, so
 they carry no timed path, and the tester sets them well before it shifts.
 ``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
 hold check, since it is released through synchronisers. They keep 8.230 ns
-at ss in ``func`` and 4.815 ns in ``scan``, where ``test_mode`` carries the
+at ss in ``func`` and 4.814 ns in ``scan``, where ``test_mode`` carries the
 reset round the synchronisers and straight into the partitions.
 
 .. list-table::
@@ -556,7 +566,7 @@ the design plan, section "Port budgets", and resolved in
 ``stc_part_MODE_CORNER.sdc``. They matter only to a top that is
 implemented again. ``make partition-budgets`` requires 0.50 ns of late and
 0.10 ns of early margin at every pin of every copy, and the release layout
-keeps 0.984 ns late (``obj_data`` of copy 1 at ss) and 0.196 ns early
+keeps 0.983 ns late (``obj_data`` of copy 1 at ss) and 0.196 ns early
 (``density`` of copy 0 at ff).
 
 Resets and configuration
@@ -591,7 +601,7 @@ cycle-level detail. A chip brings the block up in this order:
    the first ``hclk`` cycle after ``hresetn`` rises is taken.
 #. The block clears its pileup table and running sums in 256 cycles and
    then sets ``STATUS.CLEAR_DONE``.
-#. Firmware reads ``ID`` (0x5354_0218), writes the bunch-class ranges, the
+#. Firmware reads ``ID`` (0x5354_0318), writes the bunch-class ranges, the
    orbit length, the median step and the partition registers, and sets
    ``CTRL.UPDATE_EN``.
 #. The chip sends the first bunch-counter reset (BCR, code 1 on
@@ -602,10 +612,10 @@ cycle-level detail. A chip brings the block up in this order:
 
 Until the first BCR the module data and fast commands are ignored. In
 normal running each later BCR is expected to fall in phase. One that moves
-the phase blanks the slots for 14 cycles. For a crossing whose beat 0 is
-at the module inputs in cycle *T*, slots 0 to 3 are at the output pins in
-cycle *T* + 11 with ``slot_first`` = 1 and slots 4 to 7 in cycle *T* + 12
-(Interface, "Output frames").
+the phase blanks the slots for 14 cycles and sets ``STATUS.PHASE_LOST``.
+For a crossing whose beat 0 is at the module inputs in cycle *T*, slots 0
+to 3 are at the output pins in cycle *T* + 11 with ``slot_first`` = 1 and
+slots 4 to 7 in cycle *T* + 12 (Interface, "Output frames").
 
 The register map is given in full in the Interface section "Register map".
 All transfers are 32-bit and word-aligned. The main registers are these:
@@ -619,13 +629,14 @@ All transfers are 32-bit and word-aligned. The main registers are these:
      - Use
    * - 0x0000
      - ``ID``
-     - Reads 0x5354_0218: 0x5354, version 2, 24 lanes
+     - Reads 0x5354_0318: 0x5354, version 3, 24 lanes
    * - 0x0004
      - ``CTRL``
      - Bit 0 ``UPDATE_EN`` starts the median update
    * - 0x0008
      - ``STATUS``
-     - ``CLEAR_DONE``, ``PHASE_VALID``, ``TABLE_READY``, ``TRUNC_SEEN``
+     - ``CLEAR_DONE``, ``PHASE_VALID``, ``TABLE_READY``, ``TRUNC_SEEN``,
+       ``PHASE_LOST``
    * - 0x000C, 0x0010
      - ``ORBIT``, ``STEP``
      - Orbit length (3564 after reset) and median step (1)
@@ -657,7 +668,8 @@ same way.
 
 The chip's ring must feed the block at the strap ends on the core
 boundary, which are the sources of sign-off's IR analysis ([power] sources
-of ``signoff/stc_top.toml``, printed from the routed layout by
+of ``signoff/stc_top.common.toml``, which both sign-off configurations of
+the top include, printed from the routed layout by
 ``make top-power-sources``):
 
 .. list-table::
@@ -732,10 +744,10 @@ the specification assumes for each.
        workload's activity and the 6 mW that the specification assumes,
        added to it. An estimate
    * - Top's own cells
-     - 21.27
+     - 21.28
      - The top bench's workload (406 us)
    * - Block
-     - 181.56
+     - 181.57
      -
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -748,10 +760,11 @@ Scan
 
 The block has 12 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. The chains are stitched by location after placement, and the
-top's 5,345 ``core_clk`` registers are cut into three strips of equal count
-from west to east (design plan, "Scan"). The release run's scan shift
-simulation flushed every chain of the routed netlist with 0 wrong bits,
-and no chain inverts its data.
+top's 5,345 scanned ``core_clk`` registers (all but ``PHASE_LOST``) are cut
+into three strips of equal count from west to east (design plan, "Scan").
+The release run's scan shift simulation flushed every chain of the routed
+netlists, the fixed top's included, with 0 wrong bits, and no chain
+inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -793,9 +806,14 @@ For shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds
 directly, and holds the clock gates open. The ports of the chains are
 timed with 4.0 ns in and out at 40 ns ("Port timing"). One load takes
 1,782 x 40 ns = 71.3 us, set by chains 8 and 9. No chain mixes the two
-clocks, and the SRAMs are not on any chain. In the functional mode both
-test pins are 0. The chains are checked by the shift simulation only, and
-no test patterns come with the block.
+clocks, and the SRAMs are not on any chain. Version 3's register
+``PHASE_LOST`` is a spare flop wired in by the metal-only fix and is on no
+chain either: scan neither loads nor observes it. It is clocked while the
+chains shift and takes its functional next state from whatever the chains
+hold, so its value after a shift is not defined until a core reset. Its
+logic can be tested only by functional patterns. In the functional mode
+both test pins are 0. The chains are checked by the shift simulation only,
+and no test patterns come with the block.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -814,8 +832,10 @@ Each cluster holds one ``dfrtp_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
 ``spare_N_mux2``, ``spare_N_aoi21``, ``spare_N_oai21``, ``spare_N_inv2``,
 ``spare_N_inv4``, ``spare_N_buf2`` and ``spare_N_buf4``, the tie cell
 ``spare_N_tie`` and the tie net ``spare_N_low``. The figures below are
-those of the release run (``runs/release-2.1.rst``), read from the routed
-DEF by ``make spare-check-routed``.
+those of release 2.1's routed layouts, read from the routed DEFs by ``make
+spare-check-routed`` in the release run. That check still runs on release
+2.1's top, because on the fixed top its tie rule reports every spare that
+the fix took.
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +859,10 @@ DEF by ``make spare-check-routed``.
        between the partitions and the channels between the SRAM columns,
        where no spare may stand, lie up to 452 um from one
 
-Across the core that is 2,618 spares in 238 clusters.
+Across the core that is 2,618 spares in 238 clusters. The fix of release
+2.2 took 13 spares of the top in clusters 54, 64, 67 and 72 (see "Version 3
+as a metal-only fix"), so the fixed top keeps 845 unused spares and the
+core 2,605.
 
 Layers a metal-only fix may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,26 +885,37 @@ is.
 Picking and connecting a spare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Find the clusters nearest the changed logic in the routed database, by
-   the places of the cells named ``spare_*``. The census above bounds how
-   far the nearest spare of each kind can be. Take the nearest cluster
+Release 2.2's fix (``flow/stc_top_eco2``) follows these steps, and a later
+fix can take its scripts as they are, with its own gate list in
+``fix.tcl``.
+
+1. Find the clusters nearest the wiring of the nets that the fix reads, by
+   the places of the cells named ``spare_*``. Take the nearest cluster
    whose cells of the needed kinds are still unused, that is, whose inputs
    are all on its ``spare_N_low`` net. ``scripts/check_spares.py`` on the
-   fixed DEF then reports the spares that a fix has taken as no longer
-   tied.
+   fixed DEF reports the spares that a fix has taken as no longer tied.
 2. Take each needed input off ``spare_N_low`` and onto its new net. The tie
    net stays on the inputs that the fix does not use, and the tie cell
    stays even when no input is left on it.
 3. Join the spare's output to the nets that it now drives. Its outputs are
    open until then.
 4. A spare flop's ``CLK`` is tied low like its data and reset. A fix that
-   uses it joins ``CLK`` to the clock tree's leaf net that clocks the
-   registers beside it, and ``RESET_B`` to the reset net of those
-   registers, so that the flop arrives with its neighbours and resets with
-   them. Its sign-off then shows skew and hold again with the new sink.
-5. Destroy the wires of every net whose pins changed, route those nets
-   again incrementally, and fill the gaps of the rows as before. The ECO
-   stages in ``flow/eco`` hold these steps.
+   uses it joins ``CLK`` to a clock leaf that no clock gate or partition
+   pin feeds, such as the leaf of the register whose function it extends,
+   and ``RESET_B`` to that register's reset net. A leaf behind a clock gate
+   loads the flop only when the gate opens. Each um of new branch loads
+   the leaf's buffer, so the flop's cluster is picked for its distance to
+   the leaf, and its sign-off shows slew, skew and hold again with the new
+   sink.
+5. Estimate every new branch at ss from its real driver before routing.
+   Every spare drives like a size-1 cell, and no existing driver may be
+   resized. In the first layout of release 2.2 one routed wire reached
+   0.920 ns of slew against its estimate of 0.583 ns, so a spare ``buf_4``
+   or ``buf_2`` drives each long wire.
+6. Route only the new nets and the nets that lost a pin, on met1 to met3,
+   with every other net held, and let a tapped net keep its wiring and gain
+   a branch. ``route.tcl`` does this in a scratch session from the DEF, and
+   ``scripts/eco_splice.py`` writes the result into the patched DEF.
 
 Every spare and tie net is dont-touch, so a later repair in the same
 database leaves the unused spares alone. The spares are not on a scan
@@ -890,16 +924,81 @@ chain, and a flop taken by a fix is not either.
 Holding a fix to the base layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix's sign-off configuration compares the fixed layout with the routed
-database of release 2.1 under ``[frozen]``, with
-``keep = ["base_layers", "pins", "outline"]``: the same cells in the same
-places, fill cells too, the same pin shapes and the same die and core.
-Since a fix that uses a spare only moves its pins to other nets, no cell
-is added, removed, resized or moved, and no entry under ``except`` is
-needed. A fix that adds or moves a cell fails ``frozen``, as it should,
-because that cell would need new base layers. ``frozen`` judges the cells;
-which wiring layers changed is read from the fixed GDS against the 2.1
-GDS, layer by layer, with the list above.
+``signoff/stc_top_eco2.toml`` compares the fixed layout with the routed
+database of release 2.1 under ``[frozen]``, with ``keep`` set to the base
+layers, ports, pins, pin order, outline and clock tree, and ``layers`` set
+to via3, met4, via4 and met5: the same cells in the same places, fill
+cells too, the same pins and die, the clock tree with one new sink (listed
+under ``except``, with its reason) and the same wiring above met3. A fix
+that adds or moves a cell fails ``frozen``, as it should, because that
+cell would need new base layers. ``make eco2-layers`` then compares the two
+GDS files layer by layer and fails on a change outside mcon, met1 to met3
+and their vias.
+
+Version 3 as a metal-only fix
+-----------------------------
+
+Release 2.2 changes the function of the top in metal and vias alone. At
+the ports nothing changes. In the registers, ``STATUS`` bit 4 is the new
+W1C flag ``PHASE_LOST`` (reset by ``core_rst_n`` only), and ``ID`` reads
+version 3 (Interface, "Register map"). Latency, throughput and every other
+register are those of version 2.
+
+Spares used
+~~~~~~~~~~~
+
+The fix uses 13 spares of four clusters of the top, and none of the
+partition. The design plan ("Functional ECO") gives each gate's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Cluster
+     - Tie cell's centre (um)
+     - Spares used
+     - Function
+   * - ``spare_64``
+     - (624, 1,231), beside the bunch counter
+     - ``nand2``
+     - The set term, ``phase_move & phase_valid``
+   * - ``spare_54``
+     - (778, 1,244)
+     - ``flop``, ``buf4``
+     - ``PHASE_LOST`` on the ``core_clk`` leaf and the reset net of
+       ``u_regs.trunc_seen``, and its drive to the other clusters
+   * - ``spare_72``
+     - (613, 1,127), beside the register block
+     - ``nand2``, ``oai21``, ``aoi21``, ``buf2``
+     - The clear term and the next state
+   * - ``spare_67``
+     - (791, 1,111), beside the read-data registers
+     - ``nand2``, ``inv2``, ``oai21``, ``buf4``, ``nor2``, ``inv4``
+     - Read data bits 4 and 8
+
+The top keeps 845 unused spares: 74 clusters untouched, and in the four
+used clusters the ``xor2``, ``mux2``, ``nor2``, ``aoi21``, ``oai21``,
+inverters and buffers that the fix did not take. Every partition keeps its
+440. ``PHASE_LOST`` is not on a scan chain, so scan neither loads nor
+observes it, and the scan chains are those of release 2.1.
+
+In the release run the paths through the new gates keep at least
+2.982 ns of setup at ss (read data bit 4) and 0.472 ns of hold at ff. The
+slowest transition on a new wire is 0.528 ns at ss, on the next state of
+``PHASE_LOST`` behind the spare ``buf_2``, against the 0.75 ns limit
+(``make eco2-paths``).
+
+Masks that the fix changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix changes six masks of the top: ``mcon``, ``met1``, ``via``,
+``met2``, ``via2`` and ``met3``. Every cell stands where it stood in release
+2.1, and ``via3``, ``met4``, ``via4`` and ``met5`` are unchanged, which the
+fix's sign-off (``frozen``) and ``make eco2-layers`` show. The partition's
+GDS is release 2.1's. Of the top's nets, 29 changed their wiring: the 13
+new nets, 6 nets that lost a pin to a new net and were routed again on
+met1 to met3 (four of them the tie nets of the used clusters), and the 10
+tapped nets, which keep their wiring and gain one branch each.
 
 Left to the chip
 ----------------
@@ -929,21 +1028,35 @@ These were not run or stay open:
 - Global routing of the top ends its first route 934 tracks over the
   adjusted capacity on 896 gcell edges, and the stage 667 tracks over on
   633 edges, with no edge short of free tracks. The most crowded area is
-  near (786.6, 1,669.8) um, in the channel between the SRAM rows.
-  Detailed routing ends without a violation, and DRC is clean.
+  near (786.6, 1,669.8) um, in the channel between the SRAM rows. These
+  are the figures of release 2.1's top, which the release run rebuilt.
+  The fix routed only the nets it changed, in a scratch session of its
+  own, and ran no global routing of the whole top, so it has no such
+  figures. Detailed routing ends without a violation at both steps, and
+  DRC of the fixed top is clean.
 - The flat core is timed at ss and ff by ``make flat-timing``, and at all
   three corners from the hand-off by ``make handoff-timing``. The release
   run's own hand-off timing covered all three corners, and the insertion
   figures were read from its reports afterwards (see "Clocks").
 - Test patterns. Only the shift through the chains was simulated.
 - The early margin of the partition's port budgets is 0.151 ns against
-  0.10 ns on the hand-off parasitics, the closest margin to its limit.
+  0.10 ns in the hand-off's timing, the closest margin to its limit. The
+  hand-off's mode constraints count the module inputs from the top's
+  register nearest the mean clock arrival of the top's own registers,
+  while ``make partition-budgets`` times the flat core, where that mean
+  also covers the partitions' registers, whose clock arrives later. Every
+  module input therefore arrives about 0.13 ns earlier in the hand-off's
+  timing, and the flat session reads 0.284 ns on ``cell_in`` of
+  ``g_part[0]`` at ss. Its own closest early margin,
+  0.196 ns, is ``density`` at ff, which does not depend on the reference.
+  A chip team that times the core from the hand-off sees 0.151 ns.
 - Three mutants of the top survive, each in behaviour that the
   specification leaves open (run record "Verification of release 2.1").
-  Every mutant of the partition is caught.
+  The same three survive on the patched RTL of version 3 in the fixed
+  top's sign-off. Every mutant of the partition is caught.
 - A layout of the top moves by tenths of a nanosecond when any input
   changes. It repeats exactly for the same inputs, so these notes hold for
-  the views of commit 0f258bb only.
+  the views of commit a148dc7 only.
 
 Timing the core from the hand-off views
 ---------------------------------------
@@ -984,4 +1097,4 @@ ss and +0.119 ns at ff, against +0.441 ns and +0.097 ns in ``make
 flat-timing``, which times the same parasitics with the project's mode
 constraints. The clock arrivals of the two sessions are equal pin for pin.
 The partition's port budgets hold in all four copies in the hand-off's
-session too, with 0.984 ns late and 0.151 ns early margin.
+session too, with 0.983 ns late and 0.151 ns early margin.

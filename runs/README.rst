@@ -194,6 +194,41 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 4,380,561 and 425,866 die, 36,747 top and 4 x 30,485 cells placed
      - release-2.1.rst
+   * - eco2-first
+     - stc_top (fix)
+     - the fix's GDS, sign-off with ``--only`` on its layout and timing
+       classes; ``electrical`` FAIL (0.920 ns at ss on the read-data wire),
+       ``routing`` FAIL (7 markers at tap pins)
+     - +1.002 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - not run (the fix's own scratch route only)
+     - 7 (router's checker)
+     - 13 spares used, 0 cells moved
+     - release-2.2.rst
+   * - eco2-second
+     - stc_top (fix)
+     - the same; ``clocks`` FAIL (162.2 ps of slew at tt on the new flop's
+       leaf), the rest of those classes PASS
+     - +1.002 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - not run
+     - 0
+     - 13 spares used, 0 cells moved
+     - release-2.2.rst
+   * - release-2.2
+     - all three
+     - GDS on commit a148dc7: SIGNOFF PASS on ``stc_part``, ``stc_top`` and
+       ``stc_top_eco2`` whole and with ``--release``; flat timing, budgets,
+       port detours, layer comparison and hand-off PASS on the fixed top
+     - +0.170 (flat), +1.002 (sign-off, fixed top)
+     - 0
+     - +0.097 (flat), +0.119 (sign-off, fixed top)
+     - release 2.1's
+     - 0
+     - 29 nets rerouted, 0 cells moved, 6 masks changed
+     - release-2.2.rst
    * - part-l24-place
      - stc_part
      - detailed placement

@@ -41,3 +41,18 @@ stc_top_eco1,setup_slack_ns,0.145311
 stc_top_eco1,synth_cells,15686
 stc_top_eco1,timed_endpoints,19827
 stc_top_eco1,wire_length_um,2.3238e+06
+stc_top_eco2,bench_cycles_per_crossing,2
+stc_top_eco2,bench_latency_cycles,11
+stc_top_eco2,cell_area_um2,370738
+stc_top_eco2,core_area_um2,4.29011e+06
+stc_top_eco2,die_area_um2,4.38056e+06
+stc_top_eco2,excepted_endpoints,1878
+stc_top_eco2,exceptions,10
+stc_top_eco2,hold_slack_ns,0.11864
+stc_top_eco2,max_delays_ns,22.5
+stc_top_eco2,period_ns,12.5
+stc_top_eco2,power_mw,181.567
+stc_top_eco2,setup_slack_ns,1.00161
+stc_top_eco2,synth_cells,20897
+stc_top_eco2,timed_endpoints,25901
+stc_top_eco2,wire_length_um,3.5237e+06
