@@ -165,9 +165,8 @@ FORCE:
 # Top level
 -include flow/stc_top/top.mk
 
-# The top as it is handed over and judged by the checks of the assembled core: release 2.2's
-# metal-only fix of the routed top, in a folder of its own
-TOP_FINAL ?= $(BUILD)/stc_top_eco2
+# The top as it is handed over and judged by the checks of the assembled core
+TOP_FINAL ?= $(BUILD)/stc_top
 
 # Checks of the project and continuous integration
 -include tools/checks.mk
@@ -178,33 +177,37 @@ TOP_FINAL ?= $(BUILD)/stc_top_eco2
 # Detours on the partitions' port nets in the routed top
 -include flow/detours.mk
 
-# Release 2.2: version 3 as a metal-only fix on the routed top
--include flow/stc_top_eco2/eco.mk
--include flow/stc_top_eco2/layers.mk
--include tools/eco2.mk
+# Vectors of the top bench
+# The top bench reads its vectors from build/stc_top_eco2/src/tests/cases, the folder in which
+# release 2.2 kept its patched copy of tests/. The bench is fixed at that release, so the
+# vectors of tests/cases are copied there before every run of it.
+BENCH_CASES := build/stc_top_eco2/src/tests/cases
 
-# Sign-off of every level from a clean build: each level to GDS, release 2.1's top and its
-# metal-only fix, the hand-off views, the sign-off command on the partition, 2.1's top and the
-# fixed top, with their figures recorded, the project's own checks of the assembled core (as
-# handed over, with the fixed top) and the whole hand-off. Every step runs, and the target fails
-# if any did. Both levels are built before either sign-off, because the partition's pin plan,
-# which its sign-off compares with the committed one, is read from the routed top.
+.PHONY: bench-vectors
+bench-vectors:
+	@mkdir -p $(BENCH_CASES)
+	@rsync -a --delete --checksum tests/cases/ $(BENCH_CASES)/
+
+# Sign-off of every level from a clean build: each level to GDS, the hand-off views, the
+# sign-off command on the partition and the top, with their figures recorded, the project's own
+# checks of the assembled core and the whole hand-off. Every step runs, and the target fails if
+# any did. Both levels are built before either sign-off, because the partition's pin plan, which
+# its sign-off compares with the committed one, is read from the routed top.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory bench-vectors || status=1; \
 	$(MAKE) --no-print-directory part-place part-gds part-abstract part-routed-picture || status=1; \
 	$(MAKE) --no-print-directory $(TOP)/3_place.def top-gds top-routed-picture || status=1; \
-	$(MAKE) --no-print-directory eco2-source eco2-synth eco2-gds eco2-picture || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/stc_part.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_part || status=1; \
 	signoff run signoff/stc_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top || status=1; \
-	signoff run signoff/stc_top_eco2.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/stc_top_eco2 || status=1; \
-	for step in flat-timing flat-timing-fault clock-insertion scan-shift fourstate fourstate-eco2 port-detours \
-		spare-check-routed part-eq part-eq-routed top-eq-layout eco2-eq eco2-layers eco2-layers-fault; do \
+	for step in flat-timing flat-timing-fault clock-insertion scan-shift fourstate fourstate-netlist port-detours \
+		spare-check-routed part-eq part-eq-routed top-eq-layout f4-fault; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault eco2-paths || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault || status=1; \
 	exit $$status

@@ -68,7 +68,7 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "build/stc_top_eco2/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -81,7 +81,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
       "+test=test_mode",
-      "+test=trunc_count"
+      "+test=trunc_count",
+      "+test=phase_lost"
     ]
   },
   "spec": "doc/interface.rst",

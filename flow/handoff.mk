@@ -111,9 +111,6 @@ $(HANDOFF_TOP)/stc_top.def: $(TOP_FINAL)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-# A metal-only fix keeps every pin, the outline and the layers in use, so the top's abstract is
-# written from the routed top that the fix starts from. Written from the fixed database, which
-# is read back from DEF, it holds the same lines with the supply pin first.
 $(HANDOFF_TOP)/stc_top.lef: $(TOP)/6_final.def flow/common/abstract_lef.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$(TOP)/6_final.odb VIEW_FILE=$@ $(call layout,flow/common/abstract_lef.tcl) > $(TOP)/logs/handoff_lef.log

@@ -1134,6 +1134,8 @@ def check_r8(case, model, outputs):
         assert outputs[move + BLANK_FIRST] == (0, 0, 0) and outputs[move + BLANK_LAST] == (0, 0, 0)
         assert outputs[move + BLANK_LAST + 1][1] == 1
         assert crossing_at(model, move + 8).bunch == 0
+    # the first BCR sets the phase and the later moves set PHASE_LOST
+    assert model.moves[0] < 130 and model.phase_lost
 
 
 def check_table_map(case, model, outputs):

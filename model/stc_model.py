@@ -11,7 +11,7 @@ ESTIMATE_MAX = 0xFFFF
 DENSITY_MAX = 0xFFFF
 SUM_MASK = 0xFFFFFF
 TRUNC_COUNT_MAX = 0xFFFF
-VERSION = 2
+VERSION = 3
 
 ADDRESS_ID = 0x0000
 ADDRESS_CTRL = 0x0004
@@ -36,6 +36,10 @@ RANGE_RESET = 0x00000FFF
 FRAME_DELAY = 11
 BLANK_FIRST = 5
 BLANK_LAST = 18
+
+# A BCR at the pins in cycle c acts in cycle c + 2, so a phase move sets
+# PHASE_LOST at edge c + PHASE_LOST_EDGE.
+PHASE_LOST_EDGE = 3
 
 
 def code_energy(code):
@@ -202,6 +206,16 @@ def next_trunc_count(count, frame, clear):
     return count
 
 
+def next_phase_lost(lost, move, clear):
+    """PHASE_LOST after one core_clk edge. A phase move at the edge of a
+    clearing write wins, so the bit stays 1."""
+    if move:
+        return True
+    if clear:
+        return False
+    return lost
+
+
 def pack_slots(slots):
     value = 0
     for index, item in enumerate(slots):
@@ -213,8 +227,8 @@ class StcModel:
     """State after the hardware clear, configured over AHB, then run on one stream."""
 
     def __init__(self, lanes=16, version=VERSION):
-        if version not in (1, 2):
-            raise ValueError("the interface has versions 1 and 2")
+        if version not in (1, 2, 3):
+            raise ValueError("the interface has versions 1 to 3")
         self.version = version
         self.layout = Layout(lanes)
         self.update_enable = 0
@@ -230,6 +244,7 @@ class StcModel:
         self.phase_valid = False
         self.trunc_seen = False
         self.trunc_count = 0
+        self.phase_lost = False
         self.crossings = []
         self.moves = []
         self.last_change = None
@@ -261,6 +276,8 @@ class StcModel:
         elif address == ADDRESS_STATUS:
             if data & 8:
                 self.trunc_seen = False
+            if data & 0x10 and self.version >= 3:
+                self.phase_lost = False
         elif address == ADDRESS_ORBIT:
             self.orbit = data & 0xFFF
         elif address == ADDRESS_STEP:
@@ -295,7 +312,9 @@ class StcModel:
             return self.update_enable
         if address == ADDRESS_STATUS:
             table_ready = self.update_enable == 0
-            return 1 | (self.phase_valid << 1) | (table_ready << 2) | (self.trunc_seen << 3)
+            lost = self.phase_lost and self.version >= 3
+            return (1 | (self.phase_valid << 1) | (table_ready << 2) | (self.trunc_seen << 3)
+                    | (lost << 4))
         if address == ADDRESS_ORBIT:
             return self.orbit
         if address == ADDRESS_STEP:
@@ -402,11 +421,12 @@ class StcModel:
             crossing.bunch_class = self.bunch_class(bunch)
         return moves, crossings
 
-    def run(self, stream, clears=()):
+    def run(self, stream, clears=(), phase_clears=()):
         """Run a stream of (fast_cmd, [mod0 .. mod3 lane codes]) and return the
         per-cycle outputs (slot_data, slot_first, slot_trunc). clears holds the
         core_clk edges at which writes to TRUNC_COUNT are taken, edge n being
-        the one that starts cycle n."""
+        the one that starts cycle n, and phase_clears those of writes of 1 to
+        STATUS.PHASE_LOST."""
         if self.phase_valid:
             raise RuntimeError("the model runs one stream after the clear")
         length = len(stream)
@@ -479,4 +499,14 @@ class StcModel:
                 frame = edge <= length and outputs[edge - 1][1] == 1 and outputs[edge - 1][2] == 1
                 count = next_trunc_count(count, frame, edge in clears)
             self.trunc_count = count
+
+        # every phase move after the first sets PHASE_LOST
+        if self.version >= 3:
+            sets = {move + PHASE_LOST_EDGE for move in moves[1:]}
+            phase_clears = set(phase_clears)
+            last = max([length] + list(sets) + list(phase_clears))
+            lost = self.phase_lost
+            for edge in range(1, last + 1):
+                lost = next_phase_lost(lost, edge in sets, edge in phase_clears)
+            self.phase_lost = lost
         return outputs

@@ -9,7 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_cases import input_line  # noqa: E402
 from stc_model import (  # noqa: E402
-    CODE_ENERGIES, Layout, Partition, StcModel, energy_code, module_objects, next_trunc_count,
+    CODE_ENERGIES, Layout, Partition, StcModel, energy_code, module_objects, next_phase_lost,
+    next_trunc_count,
 )
 
 BOTH = pytest.mark.parametrize("lanes", (16, 24))
@@ -276,7 +277,7 @@ def test_last_cell_and_id(lanes):
     # the last lane of beat 1 is the north-east cell of the last super-cell
     last_code = {16: 17, 24: 28}[lanes]
     assert outputs[20][0] == object_word(3, last_code, 8, 8, 0x40)
-    assert model.read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
+    assert model.read(0x0000) == {16: 0x53540310, 24: 0x53540318}[lanes]
 
 
 @BOTH
@@ -397,7 +398,8 @@ def test_core_reset_clears_trunc_count():
 
 @BOTH
 def test_versions(lanes):
-    assert StcModel(lanes).read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
+    assert StcModel(lanes).read(0x0000) == {16: 0x53540310, 24: 0x53540318}[lanes]
+    assert StcModel(lanes, version=2).read(0x0000) == {16: 0x53540210, 24: 0x53540218}[lanes]
     old = StcModel(lanes, version=1)
     assert old.read(0x0000) == {16: 0x53540110, 24: 0x53540118}[lanes]
     with pytest.raises(ValueError):
@@ -406,3 +408,86 @@ def test_versions(lanes):
         old.write(0x0014, 0)
     old.run(truncating_stream(2, lanes))
     assert old.trunc_count == 0 and old.trunc_seen
+
+
+# PHASE_LOST (version 3)
+
+def bcr_stream(bcrs, length=80, lanes=16):
+    return [(1 if cycle in bcrs else 0, idle(lanes)) for cycle in range(length)]
+
+
+@BOTH
+def test_phase_lost_not_set_by_the_first_bcr(lanes):
+    model = StcModel(lanes)
+    model.run(bcr_stream({3}, lanes=lanes))
+    assert model.read(0x0008) == 0x7
+
+
+def test_phase_lost_not_set_by_in_phase_bcrs():
+    # 10, 20 and 36 cycles after the first: all in phase
+    model = StcModel(16)
+    model.run(bcr_stream({4, 14, 24, 40}))
+    assert model.moves == [4]
+    assert model.read(0x0008) == 0x7
+
+
+@BOTH
+def test_phase_lost_set_by_a_phase_move(lanes):
+    model = StcModel(lanes)
+    model.run(bcr_stream({4, 13}, lanes=lanes))
+    assert model.moves == [4, 13]
+    assert model.read(0x0008) == 0x17
+
+
+def test_phase_lost_write_one_clears_and_zero_keeps():
+    model = StcModel(16)
+    model.run(bcr_stream({4, 13}))
+    for data in (0, 0x8, 0xFFFFFFEF):
+        model.write(0x0008, data)
+        assert model.read(0x0008) & 0x10
+    model.write(0x0008, 0x10)
+    assert model.read(0x0008) == 0x7
+
+
+def test_phase_lost_move_wins_over_clear():
+    assert next_phase_lost(False, True, True)
+    assert next_phase_lost(True, True, True)
+    assert not next_phase_lost(True, False, True)
+    assert next_phase_lost(True, False, False)
+    assert not next_phase_lost(False, False, False)
+
+    # the BCR at the pins in cycle 13 sets the bit at edge 16
+    lost = {}
+    for edge in range(13, 20):
+        model = StcModel(16)
+        model.run(bcr_stream({4, 13}), phase_clears=[edge])
+        lost[edge] = bool(model.read(0x0008) & 0x10)
+    assert lost == {13: True, 14: True, 15: True, 16: True, 17: False, 18: False, 19: False}
+
+
+def test_phase_lost_sets_again_after_a_clear():
+    # moves in cycles 4, 13 and 22, cleared at edge 18 between the two sets
+    model = StcModel(16)
+    model.run(bcr_stream({4, 13, 22}), phase_clears=[18])
+    assert model.read(0x0008) & 0x10
+    model = StcModel(16)
+    model.run(bcr_stream({4, 13, 22}), phase_clears=[18, 40])
+    assert not model.read(0x0008) & 0x10
+
+
+def test_core_reset_clears_phase_lost():
+    model = StcModel(16)
+    model.run(bcr_stream({4, 13}))
+    assert model.read(0x0008) & 0x10
+    model.core_reset()
+    assert model.read(0x0008) == 0x5
+    model.run(bcr_stream({7}))
+    assert model.read(0x0008) == 0x7
+
+
+def test_version_2_has_no_phase_lost():
+    model = StcModel(16, version=2)
+    model.run(bcr_stream({4, 13}))
+    assert model.read(0x0008) == 0x7
+    model.write(0x0008, 0x10)
+    assert model.read(0x0008) == 0x7
