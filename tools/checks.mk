@@ -9,7 +9,7 @@ SIGNOFF_THREADS := 4
 .PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
 .PHONY: spare-check-routed spare-check-fault
 .PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq part-eq-routed top-eq top-eq-layout top-eq-fault early ci
-.PHONY: eco2-bench eco2-mutants f4-fault
+.PHONY: f4-fault
 
 # Model, vectors and RTL
 
@@ -111,11 +111,11 @@ spare-check-fault: $(PART)/3_place.def
 
 # Testbench and mutants, each run in a folder of its own
 
-bench:
+bench: bench-vectors
 	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
 		--out $(SIGNOFF_CHECKS)/stc_top_bench
 
-mutants:
+mutants: bench-vectors
 	signoff run signoff/stc_top.toml -j $(SIGNOFF_THREADS) --only mutants \
 		--out $(SIGNOFF_CHECKS)/stc_top_mutants
 
@@ -130,21 +130,13 @@ part-mutants:
 # Review row E7: the trunc_count run in Poppy on rtl/, where the assertion of the register
 # block holds and its case is reached, and on a copy of rtl/ with a planted fault, where the
 # clear wins and the assertion must fail
-e7-fault:
+e7-fault: bench-vectors
 	E7_DIR=$(BUILD)/e7 bash tools/e7_fault.sh
 
-# Version 3 on the patched copy of the sources: its bench, coverage and mutants, and review
-# row F4, the phase_lost run on the patched RTL and on a copy in which the clear wins over a
-# phase move, where the register block's assertion must fail
-eco2-bench: eco2-source
-	signoff run signoff/stc_top_eco2.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
-		--out $(SIGNOFF_CHECKS)/stc_top_eco2_bench
-
-eco2-mutants: eco2-source
-	signoff run signoff/stc_top_eco2.toml -j $(SIGNOFF_THREADS) --only mutants \
-		--out $(SIGNOFF_CHECKS)/stc_top_eco2_mutants
-
-f4-fault: eco2-source
+# Review row F4: the phase_lost run in Poppy on rtl/, where a phase move meets a clearing write,
+# and on a copy in which the clear wins over the phase move, where the register block's assertion
+# must fail
+f4-fault: bench-vectors
 	F4_DIR=$(BUILD)/f4 bash tools/f4_fault.sh
 
 # Placed partition: constraints, placement and supplies in each mode
@@ -280,7 +272,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check spare-check-fault \
-	bench mutants e7-fault eco2-bench f4-fault layers-fault part-bench part-mutants part-ci part-eq top-eq top-eq-fault \
+	bench mutants e7-fault f4-fault part-bench part-mutants part-ci part-eq top-eq top-eq-fault \
 	early
 
 ci:

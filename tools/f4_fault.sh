@@ -1,36 +1,29 @@
 #!/bin/bash
-# Review row F4 in Poppy: the bench's phase_lost run on the version 3 copy (make eco2-source),
-# which must pass and reach a phase move at the edge of a clearing write, and on a copy of its
-# RTL with the planted fault of tests/faults/f4_clear_wins.patch, which must fail on the
-# register block's assertion. F4_DIR sets the work folder.
+# Review row F4 in Poppy: the bench's phase_lost run on rtl/, which must pass and reach a phase
+# move at the edge of a clearing write, and on a copy of rtl/ with the planted fault of
+# tests/faults/f4_clear_wins.patch, which must fail on the register block's assertion. F4_DIR sets the work folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${F4_DIR:-build/f4}
-source_dir=build/stc_top_eco2/src
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 assertion='PHASE_LOST reads 0 after a phase move met a clearing write'
 cover='cover F4:'
 
-if [[ ! -f $source_dir/applied ]]; then
-  echo "FAIL f4: no patched copy in $source_dir, run make eco2-source first"
-  exit 1
-fi
-
 rm -rf "$out"
 mkdir -p "$out/fault"
-cp -r "$source_dir/rtl" "$out/fault/"
+cp -r rtl "$out/fault/"
 patch -s -p1 -d "$out/fault" --no-backup-if-mismatch < tests/faults/f4_clear_wins.patch
 
 # The design's files from its JSON, with the RTL taken from the given folder, then the bench
 files() {
   python3 -c 'import json, sys
-design = json.load(open("designs/stc_top_eco2.json"))
+design = json.load(open("designs/stc_top.json"))
 source, rtl = sys.argv[1], sys.argv[2]
 for name in design["files"]:
-    print(rtl + name[len(source):] if rtl else name)
+    print(rtl + name[len(source):] if rtl and name.startswith(source) else name)
 for name in design["bench"]["files"]:
-    print(name)' "$source_dir/rtl" "$1"
+    print(name)' rtl "$1"
 }
 
 # The bench runs from the project's root, as sign-off runs it.
@@ -39,7 +32,7 @@ simulate() {
   files "$rtl" > "$out/$name.f"
   timeout 600 poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 4 \
     -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-    -I"$source_dir/tb" -f "$out/$name.f" --top stc_tb --seed 1 +test=phase_lost +period_ns=12.5 \
+    -Itb -f "$out/$name.f" --top stc_tb --seed 1 +test=phase_lost +period_ns=12.5 \
     > "$out/$name.log" 2>&1 || status=$?
   echo $status
 }
