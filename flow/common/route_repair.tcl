@@ -13,7 +13,9 @@ source $::env(PROJECT_DIR)/flow/common/dead_buffers.tcl
 
 set settled 0
 for {set round 1} {$round <= 6} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $::env(ROUTE_REPAIR_RULES)
+  extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RULES)
+  write_spef $::env(RESULTS_DIR)/route_repair.spef
+  read_spef $::env(RESULTS_DIR)/route_repair.spef
 
   set masters [dict create]
   set locked {}

@@ -13,7 +13,9 @@ if {[info exists ::env(VIEW_SPEF)] || [info exists ::env(VIEW_RULES)]} {
   if {[info exists ::env(VIEW_SPEF)]} {
     read_spef $::env(VIEW_SPEF)
   } else {
-    extract_parasitics -for_timing -ext_model_file $::env(VIEW_RULES)
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    write_spef [file rootname $::env(VIEW_FILE)].spef
+    read_spef [file rootname $::env(VIEW_FILE)].spef
   }
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
