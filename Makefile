@@ -177,6 +177,9 @@ TOP_FINAL ?= $(BUILD)/stc_top
 # Detours on the partitions' port nets in the routed top
 -include flow/detours.mk
 
+# Power by level, unit and register group of the sign-off runs
+-include flow/power.mk
+
 # Vectors of the top bench
 # The top bench reads its vectors from build/stc_top_eco2/src/tests/cases, the folder in which
 # release 2.2 kept its patched copy of tests/. The bench is fixed at that release, so the
