@@ -113,6 +113,20 @@ module tb;
   int unknowns;
   int frames;
   int filled;
+  int gates;
+  int gate_unknowns;
+  bit gates_armed;
+
+  // Data registers have no reset and are flushed by the running clock, so enables that come
+  // from them are watched once the pipeline from the module pins to the arrival register, about
+  // nine cycles deep, has been flushed after the first reset.
+  localparam int FLUSH_CYCLES = 16;
+
+  initial begin
+    wait (data_armed);
+    repeat (FLUSH_CYCLES) @(posedge core_clk);
+    gates_armed = 1'b1;
+  end
 
   function automatic void unknown(string text);
     unknowns++;
@@ -341,9 +355,44 @@ module tb;
       $error("outputs not exercised: %0d frames, %0d cycles with objects", frames, filled);
     if (unknowns != 0)
       $error("%0d unknown control outputs", unknowns);
+`ifndef NETLIST
+    if (gates == 0) begin
+      $error("no clock-gate enable was watched");
+      gate_unknowns++;
+    end
+    if (gate_unknowns != 0)
+      $error("%0d unknown clock-gate enables", gate_unknowns);
+    $display("clock gates: %0d enables watched, %0d unknown samples", gates, gate_unknowns);
+`endif
     $display("fourstate: %0d core_clk and %0d hclk samples, %0d frames, %0d cycles with objects, %0d unknown",
-             core_samples, ahb_samples, frames, filled, unknowns);
+             core_samples, ahb_samples, frames, filled, unknowns + gate_unknowns);
     $finish;
   end
 
 endmodule
+
+`ifndef NETLIST
+// Every clock gate's enable is known once the core domain has left its first reset and the
+// pipeline has been flushed, so that no gated register takes an unknown clock.
+module gate_enable_watch (
+  input logic clk,
+  input logic enable
+);
+
+  initial tb.gates++;
+
+  always @(negedge clk) begin
+    if (tb.gates_armed && $isunknown(enable)) begin
+      tb.gate_unknowns++;
+      if (tb.gate_unknowns <= 20)
+        $display("X at %0.3f ns: enable of %m", $realtime);
+    end
+  end
+
+endmodule
+
+bind stc_clock_gate gate_enable_watch u_enable_watch (
+  .clk    (clk),
+  .enable (enable)
+);
+`endif
