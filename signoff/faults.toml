@@ -87,3 +87,25 @@ needs = [
   "build/stc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
   "build/stc_top/views/stc_part.lef",
 ]
+
+# Partition positions that form no object: the output register keeps its object when the code is
+# zero, and the merge's energy register keeps the last pair's energy when the pair is empty. The
+# directed bench of alternating positions must fail on each.
+[[fault]]
+name = "part_output_held_on_code_zero"
+build = "sed -i \"s/obj_data\\[j\\] <= '0;/obj_data[j] <= obj_data[j];/\" rtl/part/stc_part_divider.sv"
+command = "bash tools/directed_bench.sh stc_part"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "part_energy_held_on_empty_pair"
+build = "sed -i \"s/^\\( *\\)\\(object_energy\\[j\\] <= .*own_energy.*neighbour_energy.*\\)$/\\1if ((own_energy != '0) | (neighbour_energy != '0)) \\2/\" rtl/part/stc_part_merge.sv"
+command = "bash tools/directed_bench.sh stc_part"
+says = "BENCH FAIL"
+
+# Four-state reset: a merge gate whose enable is left open, so its registers take an unknown clock
+[[fault]]
+name = "merge_gate_enable_open"
+build = "sed -i '0,/\\.enable    (forms_object),/s//.enable    (),/' rtl/part/stc_part_merge.sv"
+command = "bash tools/fourstate.sh 1"
+says = "FAIL fourstate"

@@ -95,3 +95,10 @@ built = "build/handoff/stc_part/*.sdc"
 [[rebuilt]]
 committed = "views/stc_part/*.tsv"
 built = "build/handoff/stc_part/*.tsv"
+
+# Full and empty positions in turn, within and across crossings, as the gated registers behind
+# the output must never show a previous crossing's object or sums
+[[extra_bench]]
+top = "stc_part_alternate_tb"
+files = ["tb/directed/stc_part_alternate_tb.sv"]
+plusargs = ["+test=part_alternate"]

@@ -591,3 +591,9 @@ sources.VSS = [
   ["met5", 1986.200, 971.040],
   ["met5", 1986.200, 998.240],
 ]
+
+# Table and running-sum accesses right after CTRL.UPDATE_EN clears while traffic runs
+[[extra_bench]]
+top = "stc_top_table_ready_tb"
+files = ["tb/ahb_master.sv", "tb/vector_player.sv", "tb/directed/stc_top_table_ready_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
