@@ -9,7 +9,7 @@ SIGNOFF_THREADS := 4
 .PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
 .PHONY: spare-check-routed spare-check-fault
 .PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq part-eq-routed top-eq top-eq-layout top-eq-fault early ci
-.PHONY: f4-fault
+.PHONY: f4-fault part-alternate power-report-test
 
 # Model, vectors and RTL
 
@@ -18,6 +18,9 @@ lint-lanes:
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py model/test_part_model.py
+
+power-report-test:
+	python3 -m pytest -q -p no:cacheprovider scripts/test_power_report.py
 
 cases-check:
 	rm -rf $(CHECKS)/cases
@@ -138,6 +141,19 @@ e7-fault: bench-vectors
 # must fail
 f4-fault: bench-vectors
 	F4_DIR=$(BUILD)/f4 bash tools/f4_fault.sh
+
+# Review row G1: the partition's directed bench of full and empty positions in turn, on rtl/,
+# where it must pass, and on a copy for each planted fault of a register that holds while its
+# position forms no object, where it must fail. Its vectors are made again and compared first.
+PART_ALTERNATE_FAULTS := part_output_held_on_code_zero part_energy_held_on_empty_pair
+
+part-alternate:
+	rm -rf $(CHECKS)/directed
+	python3 scripts/gen_part_alternate.py --out $(CHECKS)/directed
+	for file in part_alternate.hex part_alternate_mask.hex; do \
+		cmp tests/directed/$$file $(CHECKS)/directed/$$file || exit 1; \
+	done
+	DIRECTED_DIR=$(BUILD)/directed bash tools/directed_bench.sh stc_part $(PART_ALTERNATE_FAULTS)
 
 # Placed partition: constraints, placement and supplies in each mode
 
@@ -271,8 +287,8 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # Continuous integration
 # One line per step, with the tail of each failed step's log at the end.
 
-CI_STEPS := lint-lanes model-test cases-check fourstate floorplan-check-part floorplan-check spare-check-fault \
-	bench mutants e7-fault f4-fault part-bench part-mutants part-ci part-eq top-eq top-eq-fault \
+CI_STEPS := lint-lanes model-test power-report-test cases-check fourstate floorplan-check-part floorplan-check spare-check-fault \
+	bench mutants e7-fault f4-fault part-bench part-mutants part-alternate part-ci part-eq top-eq top-eq-fault \
 	early
 
 ci:
