@@ -5,14 +5,17 @@
 # limit at ss. Here the routed wires are extracted with the slow corner's rules, the nets over a
 # limit are repaired, and the cells and nets that changed are placed and routed again. The new
 # nets were judged on estimates, and routing them again moves wires of their neighbours, so a
-# round runs again until repair finds nothing to change on the routed wires.
+# round runs again until repair finds nothing to change on the routed wires. The changes fall by
+# about half a round. The top took five rounds at version 3, and with the power recovery after
+# its tree it still changed 11 cells in the sixth, so ten rounds are allowed. Where
+# ROUTE_REPAIR_SETUP_MARGIN is set, setup is repaired in each round as well.
 set block [ord::get_db_block]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
 source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
 source $::env(PROJECT_DIR)/flow/common/dead_buffers.tcl
 
 set settled 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RULES)
   write_spef $::env(RESULTS_DIR)/route_repair.spef
   read_spef $::env(RESULTS_DIR)/route_repair.spef
@@ -28,7 +31,15 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 
   global_route -start_incremental
+  if {$round == 1 && [info exists ::env(POWER_RECOVERY_ROUTE_MARGIN)]} {
+    set ::power_recovery_margin $::env(POWER_RECOVERY_ROUTE_MARGIN)
+    set ::power_recovery_hold_margin $::env(POWER_RECOVERY_ROUTE_HOLD_MARGIN)
+    source $::env(PROJECT_DIR)/flow/common/power_recovery.tcl
+  }
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+  if {[info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
+  }
   set fed [remove_dead_buffers $block]
 
   # Cells that repair added or resized

@@ -92,6 +92,14 @@ export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.5
 # Setup closes with margin, and rebuilt cones of logic only added cells.
 export SKIP_PIN_SWAP = 1
+# Power recovery after the tree (flow/common/power_recovery.tcl) keeps the same half nanosecond
+# on every path, for the partitions' budgets. It does not run again on the routed top: there it
+# made 6,610 cells smaller, and route repair was still changing cells after six rounds.
+export POWER_RECOVERY_SLACK = 0.6
+export POWER_RECOVERY_CTS_MARGIN = 0.5
+export POWER_RECOVERY_SLEW = 0.6
+export POWER_RECOVERY_ROUNDS = 4
+export POWER_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing
 # Antenna diodes at the SRAM and partition pins raise the slew of long nets, so repair keeps
@@ -109,6 +117,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_repair.tcl
 export ROUTE_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTE_REPAIR_MARGIN = 10
+# Setup is repaired there too, to the half nanosecond of the tree's repair. Without it the
+# version 3 top routed with a path 0.45 ns short at ss in sign-off, and a top with the power
+# recovery after its tree one 0.22 ns short.
+export ROUTE_REPAIR_SETUP_MARGIN = 0.5
 
 # Finishing
 # The GDS takes the SRAM from the kit and the partition from its own signed-off run.
