@@ -37,8 +37,10 @@ for {set round 1} {$round <= 10} {incr round} {
     source $::env(PROJECT_DIR)/flow/common/power_recovery.tcl
   }
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
+  # Buffers are not removed, since a removal joins two routed nets without a cell to show it.
   if {[info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)]} {
-    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap \
+      -skip_buffer_removal
   }
   set fed [remove_dead_buffers $block]
 
@@ -73,7 +75,19 @@ for {set round 1} {$round <= 10} {incr round} {
   puts "Route repair, round $round: [llength $changed] cells added or resized,\
     [llength $fed] buffers without a load removed, [llength $nets] nets routed again"
   global_route -end_incremental
-  if {![llength $changed] && ![llength $fed]} {
+
+  # Nets that repair left without wires, whatever changed them
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  if {$unwired} {
+    puts "Route repair, round $round: $unwired more nets without wires are routed again"
+  }
+  if {![llength $changed] && ![llength $fed] && !$unwired} {
     set settled 1
     break
   }

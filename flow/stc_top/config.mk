@@ -117,10 +117,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/stc_top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_repair.tcl
 export ROUTE_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTE_REPAIR_MARGIN = 10
-# Setup is repaired there too, to the half nanosecond of the tree's repair. Without it the
-# version 3 top routed with a path 0.45 ns short at ss in sign-off, and a top with the power
-# recovery after its tree one 0.22 ns short.
-export ROUTE_REPAIR_SETUP_MARGIN = 0.5
+# Setup is repaired there too, to 0.2 ns. Without it the version 3 top routed with a path
+# 0.45 ns short at ss in sign-off, and a top with the power recovery after its tree one 0.22 ns
+# short. A repair to the tree's 0.5 ns took ten rounds, chasing 15 compaction paths near 0.42 ns
+# with 1,498 buffers in its first round.
+export ROUTE_REPAIR_SETUP_MARGIN = 0.2
 
 # Finishing
 # The GDS takes the SRAM from the kit and the partition from its own signed-off run.
