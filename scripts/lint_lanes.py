@@ -101,7 +101,7 @@ def check_model(lanes):
     layout = model.layout
     sizes = (2 * lanes, lanes // 2, lanes // 2, lanes // 4)
     report(f"model sizes at {lanes}", (layout.cells, layout.supercells, layout.group, layout.memories) == sizes
-           and model.read(ADDRESS_ID) == 0x53540200 | lanes,
+           and model.read(ADDRESS_ID) == 0x53540300 | lanes,
            f"{layout.cells} cells, {layout.supercells} super-cells, groups of {layout.group} on"
            f" {layout.memories} memories, ID {model.read(ADDRESS_ID):#010x}")
 
