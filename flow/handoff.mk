@@ -197,6 +197,27 @@ pin-plan-fault: $(PART)/abstract/stc_part.lef $(TOP_FINAL)/6_final.def
 	grep -F 'FAIL pin plan: cell_in[0] is at' $(PIN_FAULT)/moved_pin.log
 	@echo "PASS pin plan fault: the check refused a LEF with cell_in[0] moved by 2 um"
 
+# Pin positions against release 2.2
+# The chip's floorplan holds the partition's pins, so every pin keeps the direction, side, layer
+# and position that it had in release 2.2. The fault moves one pin of a copy of the plan by
+# 0.46 um, two tracks, which the check must refuse.
+PIN_REFERENCE := tests/pins/stc_part_pins_2.2.tsv
+
+.PHONY: pin-positions-check pin-positions-fault
+pin-positions-check: $(HANDOFF_PART)/stc_part_pins.tsv $(PIN_REFERENCE) scripts/compare_pin_positions.py
+	python3 scripts/compare_pin_positions.py --reference $(PIN_REFERENCE) --plan $<
+
+pin-positions-fault: $(HANDOFF_PART)/stc_part_pins.tsv $(PIN_REFERENCE) scripts/compare_pin_positions.py
+	@mkdir -p $(PIN_FAULT)
+	awk -F '\t' -v OFS='\t' '$$1 == "cell_in[3]" { $$5 = sprintf("%.3f", $$5 + 0.46) } { print }' $< \
+		> $(PIN_FAULT)/moved_plan.tsv
+	if python3 scripts/compare_pin_positions.py --reference $(PIN_REFERENCE) --plan $(PIN_FAULT)/moved_plan.tsv \
+			> $(PIN_FAULT)/moved_plan.log; then \
+		echo "FAIL pin positions fault: the check passed a plan with cell_in[3] moved"; exit 1; \
+	fi
+	grep -F 'cell_in[3] is input south met2' $(PIN_FAULT)/moved_plan.log
+	@echo "PASS pin positions fault: the check refused a plan with cell_in[3] moved by 0.46 um"
+
 # Hand-off parasitics against sign-off's
 # Each SPEF must hold the same nets as sign-off's of that level and corner, and a total
 # capacitance within 1% of it.
