@@ -204,10 +204,10 @@ part-eq: $(PART_EQ_NETLIST) tools/eqcheck_stc_part.yaml
 # fault run swaps the enables of two range gates in a copy of the netlist and must fail.
 
 TOP_EQ := $(BUILD)/eqcheck/stc_top
-# The reference is the RTL of release 2.0's freeze with the third top scan chain of review row
-# D6 (112ba55), the only RTL change after the freeze (e3cdf05); empty, it is the RTL of the
-# checkout.
-FROZEN_RTL := 112ba55
+# The reference is the RTL of the checkout (committed RTL for the layout netlists). Releases 2.0
+# to 2.2 compared with the RTL of release 2.0's freeze with the third top scan chain (112ba55);
+# release 2.3 changes the RTL, so a commit named here would compare with an older design.
+FROZEN_RTL :=
 TOP_EQ_LIBS := $(TOP)/views/$(SRAM)_TT_1p8V_25C.lib $(PART_ABSTRACT)/stc_part_ss_100C_1v60.lib
 
 $(TOP_EQ)/inputs/reference.v: tools/eqcheck_stc_top.yaml $(TOP_EQ_LIBS)
