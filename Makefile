@@ -212,6 +212,8 @@ signoff:
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory partition-budgets FLAT_DONE=1 || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault \
-		pin-positions-check pin-positions-fault || status=1; \
+	for step in handoff handoff-parasitics handoff-timing pin-plan-check pin-plan-fault \
+		pin-positions-check pin-positions-fault; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
 	exit $$status

@@ -3,7 +3,7 @@
 # smaller drive of their family, one step a round. A round is taken back cell by cell on every
 # path that then falls under the caller's ::power_recovery_margin, and where a new output slew
 # passes POWER_RECOVERY_SLEW. repair_timing -recover_power resized nothing on the partition and
-# took its own pass back (RSZ-9930), so the cells are swapped here with replace_cell.
+# took its own pass back, so the cells are swapped here with replace_cell.
 set block [ord::get_db_block]
 set slack_needed $::env(POWER_RECOVERY_SLACK)
 set slew_limit $::env(POWER_RECOVERY_SLEW)
