@@ -531,7 +531,8 @@ Release 2.2 review
 Rows F1 to F4 are those of a review of the release 2.2 plan, version 3 as a
 metal-only fix on the routed top of release 2.1, made by reading the plan
 before any layout work. The fixes were made in the fix's scripts, and the
-figures are those of the fixed layout.
+figures are those of the fixed layout. The fix's configuration and make
+targets named below are those of release 2.2's commit, a148dc7.
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +602,118 @@ figures are those of the fixed layout.
        under back-to-back clears until the cover is reached, and
        ``make f4-fault``, in which the fault copy
        ``tests/faults/f4_clear_wins.patch`` fails on the assertion (in CI)
+
+Release 2.3 review
+------------------
+
+Rows G1 to G5 are those of a review of the release 2.3 plan, version 3 in
+the RTL and the core's power brought down, made by reading the plan before
+any RTL or layout work. The fixes were made in the RTL and the flow of
+release 2.3, and the figures are those of its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gated the registers of a position that forms no object,
+       the output register and the divisor among them. A position counts
+       as empty only by its energy code, and these data registers have no
+       reset. A crossing with an object at position 0 and the next one
+       with none there leaves the old object in the output register, so
+       the top compacts it a second time. With eight real objects in the
+       frame the copy sets ``slot_trunc`` and pushes out the eighth. A
+       gated super-cell sums register likewise adds the previous
+       crossing's energy and moments into a cold pair
+     - High
+     - The super-cell sums, the pair energy, the divisor and the output
+       register with its code load in every cycle. Only the pair moments
+       and whole parts (merge), the remainders, upper quotient bits,
+       triple divisor and shape (divider) and the density sample are
+       gated, and a zero energy gives code 0 and an all-zero output word
+       whatever the gated registers hold. At the top only the 17 bits
+       beside each object's code are gated, and the codes, ranks and
+       counts load in every cycle
+     - ``+test=part_alternate``, a directed bench beside the locked one
+       that turns every position and all 29 footprints from full to empty
+       within and across crossings and checks every output bit (1,866
+       cycles), and its two planted faults
+       ``part_output_held_on_code_zero`` and
+       ``part_energy_held_on_empty_pair`` (sign-off ``faults`` of
+       ``stc_top``); the
+       locked benches of both levels on RTL and netlists (sign-off
+       ``bench`` and ``gatesim``)
+   * - G2
+     - The plan listed cold super-cells among the arithmetic to hold
+       still. With ``COLD`` = 16, super-cells of E = 5, X = 2 and E = 6,
+       X = 3 form a pair of E = 11 and X = 17, whose centroid is 12
+       eighths. With the second held at zero the object has E = 5 and a
+       centroid of 3
+     - High
+     - No super-cell is held. A merge gate opens on a nonzero energy of
+       either member of the pair, so a cold super-cell that joins a pair
+       brings its sums. Only the divider of a position with a zero pair
+       energy stands still, because its gated input registers do
+     - The locked benches of both levels with the merge cases
+       ``r2_merge_row`` and ``r3_north_pairs``, and ``+test=part_alternate``,
+       which forms every east and north pair
+   * - G3
+     - The plan's split took 6 mW for each SRAM and 31.1 mW for each
+       partition. In sign-off of release 2.2 each SRAM draws 9.08 mW,
+       because the specification's 6 mW is added to the 3.08 mW of its
+       typical view, and each partition copy counts with the 26.46 mW of
+       its own run. The part that the RTL and layouts can move is
+       therefore 127.1 mW, not 145.6 mW, and taking a tenth of it off
+       181.6 mW ends at 168.9 mW, above the plan's target of 167.0 mW
+     - Medium
+     - The split is restated from sign-off's figures of release 2.2, and
+       the target is a tenth of 127.1 mW off, at most 169.0 mW, as a goal
+       on ``power_mw`` in the top's locked limits
+     - Sign-off ``goals`` of ``stc_top`` (166.83 mW in the release
+       run), and ``make power-report``, which splits the power by level,
+       unit and register group and fails when its total differs from
+       sign-off's by more than 0.1%
+   * - G4
+     - The plan bounded the layout's power recovery by setup alone. The
+       partition's hold delay on ``obj_data`` sits on paths with about
+       1 ns of late margin, so removing cells on paths with positive slack
+       takes it first and fails hold at ff and the 0.10 ns early budget
+       margin. A clock leaf buffer shrunk from ``clkbuf_16`` to
+       ``clkbuf_8`` at 100 fF moves its slew from 118 ps to 181 ps,
+       over the 150 ps allowed at tt
+     - Medium
+     - Recovery only makes logic cells smaller and removes none. It takes
+       back every change on a path that falls under the stage's setup
+       margin or past 0.6 ns of output slew, and never touches hold, port,
+       antenna or delay cells, the clock tree, clock gates or registers.
+       Hold repair and the partition budget check run after it. The
+       partition's leaves are sized by the tree builder to 0.21 ns of
+       slew at ss in clusters of 32 sinks, not shrunk one by one. Route
+       repair keeps every buffer and repairs hold on the routed partition
+       only below 0.05 ns, since a repair to 0.1 ns once added 236 hold
+       buffers and left an ``obj_data`` output 0.12 ns short of its budget
+     - Sign-off ``slack``, ``electrical`` and ``clocks`` of both levels
+       (clock slew 130.5 ps in the partition and
+       116.2 ps in the top at tt), ``make partition-budgets``
+       (0.581 ns late and 0.227 ns early margin) and ``make
+       flat-timing``
+   * - G5
+     - The plan kept release 2.2's committed views. The partition's LEF
+       holds per-pin antenna areas from its routing, and its pin plan names
+       the top's nets in each copy, so a new routing changes both. Either
+       ``rebuilt`` fails or stale antenna figures reach the chip. With the
+       fix's configuration gone, nothing compares the committed top views
+       with the build
+     - Medium
+     - The outlines, pin names, layers and positions are held by the
+       floorplan and checked against release 2.2's pin plan. Every view is
+       committed again from the release 2.3 layouts, and the top's
+       ``[[rebuilt]]`` entries now stand in its own sign-off configuration
+     - Sign-off ``rebuilt`` and ``macros`` of both levels, ``make
+       pin-positions-check`` against release 2.2's plan with its planted
+       fault ``make pin-positions-fault``, and ``make pin-plan-check``

@@ -10,29 +10,34 @@ output slots leave on the north edge, so the link receivers sit along the
 south side of the block and the serializers along the north side. AHB-Lite
 comes in on the east edge, and reset and test on the west edge.
 
-This is release 2.2, commit a148dc7. It builds 24 lanes per
-partition with version 3 of the design, so ``ID`` reads 0x5354_0318. Version
-3 adds ``STATUS.PHASE_LOST`` and changes nothing else at the ports or in
-the other registers (see "Version 3 as a metal-only fix"). The partitions,
-SRAMs, outlines, pins and clocks are those of release 2.1, and the top is
-release 2.1's routed top with version 3 wired into its spare cells in mcon,
-met1 to met3 and their vias. Every figure below comes from the release run
-of commit a148dc7, that is ``make signoff`` in a fresh clone of that
-commit with an empty build folder, which rebuilt both levels of release 2.1
-to GDS, made the fix, wrote the hand-off and ended SIGNOFF PASS for the
-partition, release 2.1's top and the fixed top. Where a figure needed a
-session that this run does not hold, the section says how we obtained it
-on the release run's own files. The release run is recorded in the run
-record "Release 2.2".
+This is release 2.3, commit fe4e1ce. It builds 24 lanes per partition
+with version 3 of the design, so ``ID`` reads 0x5354_0318 and
+``STATUS.PHASE_LOST`` records a bunch-counter reset that moves the beat
+phase (Interface, "Register map"). Release 2.2 made version 3 as a
+metal-only fix of release 2.1's routed top. Release 2.3 has version 3 in
+its RTL and builds both levels again from the RTL to GDS, with clock gates
+and layout steps that bring the core's power down (see "Power"). At the
+ports the block behaves exactly as release 2.2 did.
+
+The outlines, the pin names, layers and positions, the partition's pin
+plan, its port budgets and the places of the partitions and SRAMs are those
+of releases 2.1 and 2.2, so a chip floorplan made for 2.2 takes 2.3
+unchanged. The views themselves are written again from the new layouts,
+because the partition's LEF carries antenna figures from its routing and
+the pin plan names the top's nets. Every figure below comes from the
+release run of commit fe4e1ce, that is ``make signoff`` in a fresh clone
+with an empty build folder, which built both levels to GDS, wrote the
+hand-off and ran sign-off and the project's own checks on both levels. The
+release run is recorded in the run record "Release 2.3".
 
 What the chip receives
 ----------------------
 
-``make handoff`` writes everything from the routed layouts, the fixed top
-for ``stc_top``, into ``build/handoff``, one folder per level and one for
-the flat timing of the assembled core. ``MANIFEST.tsv`` lists every file
-with its size, its SHA-256 and the commit it was made from, and says
-whether the tree had uncommitted changes. The chip needs the ``stc_top`` folder. The
+``make handoff`` writes everything from the routed layouts into
+``build/handoff``, one folder per level and one for the flat timing of the
+assembled core. ``MANIFEST.tsv`` lists every file with its size, its
+SHA-256 and the commit it was made from, and says whether the tree had
+uncommitted changes. The chip needs the ``stc_top`` folder. The
 ``stc_part`` folder serves flat timing and a top that is implemented
 again.
 
@@ -73,7 +78,8 @@ other files of the project, so they cannot be read outside it. We hand
 over the written files instead. In them each port budget names its
 reference pin, the register nearest the mean clock arrival of its clock.
 That register differs between corners, so there is one file for each mode
-and corner.
+and corner. The clock gates of release 2.3 moved the mean, so the
+reference pins are not those of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +89,14 @@ and corner.
      - Reference pin of ``core_clk``
      - Reference pin of ``hclk``
    * - ss_100C_1v60
-     - ``u_compaction.early_rank[0][5][3]$_DFF_P_/CLK``
-     - ``u_ahb_slave.wdata[1]$_DFFE_PP_/CLK``
+     - ``u_regs.range_first[171]$_DFF_PP1_/CLK``
+     - ``u_ahb_slave.addr[12]$_DFFE_PP_/CLK``
    * - tt_025C_1v80
-     - ``u_sums.g_entry[35].value[11]$_DFF_P_/CLK``
-     - ``u_ahb_slave.wdata[25]$_DFFE_PP_/CLK``
+     - ``u_compaction.g_module[2].g_position[2].late_bits[14]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hrdata[0]$_DFFE_PP_/CLK``
    * - ff_n40C_1v95
-     - ``u_sums.g_entry[40].value[11]$_DFF_P_/CLK``
-     - ``u_ahb_slave.wdata[27]$_DFFE_PP_/CLK``
+     - ``u_sums.g_entry[6].value[8]$_DFF_P_/CLK``
+     - ``u_ahb_slave.wdata[12]$_DFFE_PP_/CLK``
 
 The Liberty views are written without driving cells and without on-chip
 variation, so that the chip applies its own to the block's arcs. The SRAM
@@ -107,7 +113,9 @@ chip's constraints must say so, which leaves these arcs untimed.
 The small views (LEF, Liberty, SDC and the pin plan) are also kept in the
 repository under ``views/``, and ``make views`` copies them there. The
 sign-off of each level compares the committed copies with a fresh
-hand-off.
+hand-off (``[[rebuilt]]`` in the sign-off configurations of ``stc_part``
+and ``stc_top``), so a view that no longer matches its layout fails
+sign-off.
 
 Outline and pins
 ----------------
@@ -115,8 +123,8 @@ Outline and pins
 The block is 2,003 x 2,187 um, and its core is 1,971.56 x 2,176 um. The
 LEF obstructs every layer from the wells to met5 over the whole outline,
 so the chip may route no wire across the block. The block uses met5 for
-its own power straps and for signal wires (89 mm of them in the release
-layout).
+its own power straps and for signal wires (97 mm of them in the
+release layout).
 
 All signal pins lie on the die edge, on met2 (south and north, shapes of
 0.14 x 0.49 um) or met3 (east and west, 0.80 x 0.30 um). Positions are the
@@ -181,19 +189,14 @@ Note that ``hclk`` sits between ``hrdata[28]`` and ``hrdata[29]``. Each
 module's input pin of bit *i* lies at exactly the x of ``cell_in[i]`` of
 the partition that serves it, which is 22 um above the edge, so each
 receiver should abut the south edge below its group. The exact shapes are in
-``stc_top.lef`` and in the routed DEF of the top. The pins are unchanged
-from releases 2.0 and 2.1, and every one of the 892 signal pin shapes in
-the release run's ``stc_top.lef`` is the same as in 2.1's hand-off.
+``stc_top.lef`` and in the routed DEF of the top.
 
 The partition is 463.22 x 919.36 um. Its four copies ``g_part[0].u_part``
 to ``g_part[3].u_part`` stand at x = 15.64, 518.42, 1,021.20 and
 1,523.98 um, all at y = 21.76 um and in orientation R0, with channels of
 39.56 um between them. The SRAMs ``g_memory[0]`` to ``g_memory[2]`` stand
 at y = 1,248.48 um and ``g_memory[3]`` to ``g_memory[5]`` at
-y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um. The
-lower row stands 13.6 um lower than in release 2.0, which widens the
-channel between the rows. The partitions and the upper row stand where
-release 2.0 had them, and release 2.2 moves no block.
+y = 1,721.76 um, in columns at x = 131.56, 761.76 and 1,391.50 um.
 
 The pin plan ``stc_part_pins.tsv`` gives every one of the partition's 493
 signal pins with its side, layer and centre in the partition's own frame,
@@ -231,9 +234,23 @@ north edge at y = 918.96 um, from west to east in these groups:
      - 456.55
      - 457.93
 
-``make pin-plan-check`` holds the plan to the partition's LEF and to the
-routed top, and ``make pin-plan-fault`` shows that it refuses a pin moved
-by 2 um.
+Release 2.3 keeps all of this from release 2.2, and two checks of ``make
+signoff`` hold it there. The floorplan scripts are those of release 2.2,
+and ``make pin-positions-check`` compares the direction, side, layer and
+position of every partition pin in the new pin plan with release 2.2's
+committed plan. ``make pin-positions-fault`` moves one pin of a copy by two
+tracks and must see that check refuse it. ``make pin-plan-check`` holds the
+plan to the partition's LEF and to the routed top, and ``make
+pin-plan-fault`` shows that it refuses a pin moved by 2 um. In the release
+run the pin plan keeps the direction, side, layer and position of release
+2.2's plan at all 493 pins, and a plan with ``cell_in[3]`` moved by 0.46 um
+is refused. The pin plan check of the hand-off finds all 493 pins in the
+partition's LEF within 0.01 um and all 1,972 pins of the four copies on
+their top nets where the plan puts them. Compared with release 2.2's
+hand-off, all 892 signal pin shapes of the release run's ``stc_top.lef``
+and all 493 of its ``stc_part.lef`` are the same in layer and rectangle,
+and so are the supply pin shapes of both. The partitions and SRAMs stand at
+the places given above in the release run's routed DEF of the top.
 
 Clocks
 ------
@@ -259,9 +276,13 @@ Clocks
 
 Both clocks shift at 25 MHz in the ``scan`` mode. Inside the block one
 tree carries ``core_clk`` from its pin to the four partition clock pins,
-the top's 5,346 ``core_clk`` registers and both clock pins of each SRAM,
-and each partition has its own tree behind its pin (design plan, "Clock
-tree").
+the top's 5,346 ``core_clk`` registers and both clock pins of
+each SRAM, and each partition has its own tree behind its pin (design
+plan, "Clock tree"). Release 2.3 adds clock gates at both levels (see
+"Power"), so part of each tree now runs behind a gate. Every gate is
+a ``sky130_fd_sc_hd__sdlclkp`` held open by ``scan_en`` or ``test_mode``.
+The partition's tree is built for 0.21 ns of slew at ss with clusters of
+32 sinks, in place of the stock settings of release 2.2.
 
 Insertion
 ~~~~~~~~~
@@ -285,114 +306,105 @@ figure divided by 1.05. They are the same in both modes.
    * - ss_100C_1v60
      - ``core_clk``, all
      - 18,938
-     - 3.826
-     - 4.102
-     - 4.236
+     - 3.772
+     - 4.092
+     - 4.359
    * -
      - Partition flops
      - 13,580
      - 4.060
-     - 4.160
-     - 4.236
+     - 4.149
+     - 4.246
    * -
      - Top registers
      - 5,346
-     - 3.826
-     - 3.955
-     - 4.226
+     - 3.772
+     - 3.945
+     - 4.359
    * -
      - SRAM clock pins
      - 12
-     - 3.826
-     - 3.956
-     - 4.144
+     - 3.799
+     - 3.963
+     - 4.255
    * -
      - ``hclk``
      - 86
-     - 0.942
-     - 0.964
-     - 1.006
+     - 2.013
+     - 2.067
+     - 2.076
    * - tt_025C_1v80
      - ``core_clk``, all
      - 18,938
-     - 2.094
-     - 2.261
-     - 2.349
+     - 2.050
+     - 2.233
+     - 2.354
    * -
      - Partition flops
      - 13,580
-     - 2.224
-     - 2.297
-     - 2.349
+     - 2.208
+     - 2.269
+     - 2.322
    * -
      - Top registers
      - 5,346
-     - 2.094
-     - 2.171
-     - 2.319
+     - 2.050
+     - 2.142
+     - 2.354
    * -
      - SRAM clock pins
      - 12
-     - 2.129
-     - 2.178
-     - 2.266
+     - 2.083
+     - 2.156
+     - 2.295
    * -
      - ``hclk``
      - 86
-     - 0.525
-     - 0.543
-     - 0.567
+     - 1.104
+     - 1.144
+     - 1.150
    * - ff_n40C_1v95
      - ``core_clk``, all
      - 18,938
-     - 1.387
-     - 1.499
-     - 1.560
+     - 1.347
+     - 1.467
+     - 1.528
    * -
      - Partition flops
      - 13,580
-     - 1.471
-     - 1.523
-     - 1.560
+     - 1.452
+     - 1.492
+     - 1.528
    * -
      - Top registers
      - 5,346
-     - 1.387
-     - 1.437
-     - 1.517
+     - 1.347
+     - 1.405
+     - 1.520
    * -
      - SRAM clock pins
      - 12
-     - 1.396
-     - 1.428
-     - 1.477
+     - 1.354
+     - 1.410
+     - 1.480
    * -
      - ``hclk``
      - 86
-     - 0.356
-     - 0.370
-     - 0.381
+     - 0.732
+     - 0.762
+     - 0.766
 
-The latest arrival is 4.236 ns at ss, 1.76 ns inside the specification's
-6.0 ns, on a flop of copy 0 (``g_part[0].u_part/sums.shape[11]``). The
-skew of ``core_clk`` across partitions, top registers and SRAMs is
-0.410 ns at ss, 0.256 ns at tt and 0.172 ns at ff, against 0.7 ns. At ss
-and ff the figures of the top registers and SRAMs and the skew are those
-of ``make clock-insertion`` in the release run
-(``build/handoff/flat_timing/clock_insertion.txt``). ``make handoff-timing``
-times the flat core from the hand-off files at all three corners, and at
-ss and ff it gives every one of the 19,024 arrivals of ``make
-flat-timing`` exactly. The minimum, mean and maximum of each set are those
-of ``make insertion-stats``, which reads its clock arrivals. The release
-run timed the hand-off at all three corners, and we ran the script of
-``make insertion-stats`` (``scripts/insertion_stats.py``) afterwards on
-those reports.
-
-The flop of ``PHASE_LOST`` (``spare_54_flop``), the one sink that release
-2.2 adds, hangs on the leaf ``clknet_leaf_138_core_clk`` and arrives at
-4.030 ns at ss. Its clock pin sees the slowest clock transition of the
-top, 145.8 ps at tt against the 150 ps that sign-off allows (sign-off
-``clocks`` of the fixed top).
+The latest arrival is 4.359 ns at ss, 1.64 ns inside the specification's
+6.0 ns, on the compaction's arrival register
+(``u_compaction.arrived_code[136]``). The skew of ``core_clk`` across
+partitions, top registers and SRAMs is 0.587 ns at ss, 0.304 ns at tt and
+0.181 ns at ff, against 0.7 ns (``make clock-insertion`` in the release
+run). The rows at ss and ff are those of ``make clock-insertion``, and
+those at tt come from the release run's hand-off timing (``make
+handoff-timing``), summarised by ``scripts/insertion_stats.py``. The
+slowest clock transition at a register of the top is 116.2 ps at tt, and in
+the partition 130.5 ps, against the 150 ps that sign-off allows (sign-off
+``clocks``).
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,8 +414,7 @@ balanced to the same insertion figure as the core. The figure to match is
 the mean arrival at the top's registers, because every top port budget
 counts from it, and the reference pins of the written constraints lie on
 it. Sign-off measures it without the on-chip variation, which the chip
-adds in its own analysis. With the 5% of the table above the same
-registers arrive at 3.955 ns at ss.
+adds in its own analysis.
 
 .. list-table::
    :header-rows: 1
@@ -414,28 +425,30 @@ registers arrive at 3.955 ns at ss.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 3.766
-     - 2.068
-     - 1.369
+     - 3.757
+     - 2.040
+     - 1.338
    * - ``hclk``
-     - 0.918
-     - 0.517
-     - 0.352
+     - 1.969
+     - 1.090
+     - 0.726
 
-The chip's tree should therefore clock the receivers and serializers
-3.77 ns after the edge at the block's ``core_clk`` pin at ss, 2.07 ns at tt
-and 1.37 ns at ff. The block's own port registers lie within 0.102 ns of
-these figures at ss, 0.040 ns at tt and 0.025 ns at ff (sign-off
-``clocks``, 104 port registers of ``core_clk``).
-The chip may miss a figure by what the port's slack allows. A receiver
-clocked early eats its hold slack, which is 0.253 ns at ff on the module
-inputs, and a serializer clocked late eats the slots' hold slack of
-0.261 ns at ff. In the other direction either has more than 4.5 ns of setup
-slack at ss (see "Port timing"). We therefore ask for the figure within
-0.2 ns at every corner. For example, a receiver clocked 0.3 ns ahead of
-1.37 ns at ff misses hold by about 0.05 ns. The AHB fabric is held the
-same way to the ``hclk`` figures, with 0.134 ns of hold slack on the AHB
-inputs and 0.296 ns on the outputs at ff, so it should match within
+The chip's tree should therefore clock the receivers and serializers at
+these figures after the edge at the block's ``core_clk`` pin. Note that
+``hclk`` now arrives about 1 ns later than in release 2.2 (0.918 ns at ss
+then), so an AHB fabric balanced to release 2.2 must be balanced again.
+The ``core_clk`` figures moved by less than 0.04 ns. The block's
+own port registers lie within 0.149 ns of them at ss,
+0.044 ns at tt and 0.032 ns at ff (sign-off ``clocks``, 104
+port registers of ``core_clk``). The chip may miss a figure by what the
+port's slack allows. A receiver clocked early eats its hold slack, which is
+0.305 ns at ff on the module inputs, and a serializer clocked late
+eats the slots' hold slack of 0.233 ns at ff. In the other
+direction either has more than 4.0 ns of setup slack at ss (see
+"Port timing"). We therefore ask for the figure within 0.2 ns at every
+corner, as for release 2.2. The AHB fabric is held the same way to the
+``hclk`` figures, with 0.135 ns of hold slack on the AHB inputs
+and 0.272 ns on the outputs at ff, so it should match within
 0.1 ns.
 
 Port timing
@@ -469,78 +482,79 @@ release layout, in the ``func`` mode for the functional ports and in the
    * - ``mod0_cells`` to ``mod3_cells``
      - core_clk
      - 5.0 in
-     - 4.547
-     - 0.934
-     - 6.308
-     - 0.253
+     - 4.349
+     - 0.985
+     - 6.245
+     - 0.305
      - 0.4
    * - ``fast_cmd``
      - core_clk
      - 6.5 in
-     - 3.817
-     - 0.514
-     - 4.971
-     - 0.190
+     - 3.278
+     - 0.885
+     - 4.913
+     - 0.224
      - 0.4
    * - ``slot_data``, ``slot_first``, ``slot_trunc``
      - core_clk
      - 6.0 out
-     - 4.510
-     - 0.902
-     - 5.565
-     - 0.261
+     - 4.075
+     - 0.717
+     - 5.388
+     - 0.233
      - 0.4
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``
      - hclk
      - 9.0 in
-     - 7.838
-     - 0.602
-     - 9.651
-     - 0.134
+     - 6.865
+     - 0.624
+     - 9.270
+     - 0.135
      - 0.6
    * - ``hresetn``, recovery and removal at the slave
      - hclk
      - 9.0 in
-     - 8.792
-     - 0.689
-     - 9.790
-     - 0.266
+     - 8.925
+     - 0.433
+     - 9.812
+     - 0.192
      - 0.6
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 10.0 out
-     - 7.019
-     - 1.007
-     - 8.644
-     - 0.296
+     - 7.276
+     - 0.968
+     - 8.726
+     - 0.272
      - 0.6
    * - ``scan_in`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 in
-     - 31.965
-     - 0.544
-     - 34.401
-     - 0.163
+     - 30.454
+     - 0.706
+     - 33.957
+     - 0.183
      - 0.4
    * - ``scan_out`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 out
-     - 31.349
-     - 1.543
-     - 34.159
-     - 0.484
+     - 30.444
+     - 1.756
+     - 33.875
+     - 0.571
      - 0.4
 
 The setup uncertainty is that of the capturing clock, and the hold
 uncertainty is 50 ps on both. ``hresetn`` also enters the core domain
-through a synchroniser, on a path bounded at 12.5 ns that keeps 1.145 ns
-at ss. ``scan_en`` and ``test_mode`` are held constant in both modes, so
-they carry no timed path, and the tester sets them well before it shifts.
-``core_rst_n`` has no budget. Its paths are bounded at 10 ns and have no
-hold check, since it is released through synchronisers. They keep 8.230 ns
-at ss in ``func`` and 4.814 ns in ``scan``, where ``test_mode`` carries the
-reset round the synchronisers and straight into the partitions.
+through a synchroniser, on a path bounded at 12.5 ns that keeps
+0.502 ns at ss. ``scan_en`` and ``test_mode`` are held constant
+in both modes, so they carry no timed path, and the tester sets them well
+before it shifts. ``core_rst_n`` has no budget. Its paths are bounded at
+10 ns and have no hold check, since it is released through synchronisers.
+They keep 7.865 ns at ss in ``func`` and 4.435 ns in
+``scan``, where ``test_mode`` carries the reset round the synchronisers and
+straight into the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -556,18 +570,20 @@ reset round the synchronisers and straight into the partitions.
      - 40 ns on both
      - ``scan_en`` and ``test_mode`` held at 1
 
-The assembled core timed flat with both levels extracted keeps +0.170 ns
-of setup at ss in ``func`` and +1.145 ns in ``scan``, and +0.097 ns of hold
-at ff in both modes (``make flat-timing``). At tt, ``make handoff-timing``
-gives +2.269 ns of setup and +0.232 ns of hold.
+The assembled core timed flat with both levels extracted keeps
++0.152 ns of setup at ss in ``func`` and +0.502 ns
+in ``scan``, and +0.074 ns of hold at ff (``make flat-timing``).
+At tt, ``make handoff-timing`` gives +1.901 ns of setup and +0.196 ns of hold.
 
 The partition's own budgets, against which it is signed off alone, are in
 the design plan, section "Port budgets", and resolved in
 ``stc_part_MODE_CORNER.sdc``. They matter only to a top that is
-implemented again. ``make partition-budgets`` requires 0.50 ns of late and
-0.10 ns of early margin at every pin of every copy, and the release layout
-keeps 0.983 ns late (``obj_data`` of copy 1 at ss) and 0.196 ns early
-(``density`` of copy 0 at ff).
+implemented again. The clock gates of release 2.3 add insertion inside the
+partition and move its port registers against the mean, so the budgets
+were measured again in all four copies. ``make partition-budgets``
+requires 0.50 ns of late and 0.10 ns of early margin at every pin of every
+copy, and the release layout keeps 0.581 ns late (``scan_out`` of
+copy 3 at ss) and 0.227 ns early (``cell_in`` of copy 1 at ff).
 
 Resets and configuration
 ------------------------
@@ -661,16 +677,14 @@ Power
 
 The block has one supply, ``VDD``, nominally 1.8 V, and one ground,
 ``VSS``. The top's grid has met1 rails, met4 straps 1.6 um wide every
-54.28 um and met5 straps 3.2 um wide every 27.2 um. The LEF gives these straps as the shapes
-of the ``VDD`` and ``VSS`` pins. The partitions have their own met4 straps,
-which the top's met5 straps join, and the SRAMs' met4 rings are joined the
-same way.
+54.28 um and met5 straps 3.2 um wide every 27.2 um. The LEF gives these
+straps as the shapes of the ``VDD`` and ``VSS`` pins. The partitions have
+their own met4 straps, which the top's met5 straps join, and the SRAMs'
+met4 rings are joined the same way. The grid is that of release 2.2.
 
 The chip's ring must feed the block at the strap ends on the core
 boundary, which are the sources of sign-off's IR analysis ([power] sources
-of ``signoff/stc_top.common.toml``, which both sign-off configurations of
-the top include, printed from the routed layout by
-``make top-power-sources``):
+of ``signoff/stc_top.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -710,61 +724,186 @@ straps.
      - Limit
      - Basis
    * - Top grid
-     - 0.219% (3.95 mV) on ``VDD``, 0.208% (3.74 mV) on ``VSS``
+     - 0.194% (3.48 mV) on ``VDD``, 0.183% (3.30 mV) on ``VSS``
      - 2%
-     - Each partition counts with the 26.46 mW of its own sign-off run
-       and each SRAM with 9.08 mW (below). An estimate
+     - Each partition counts with the 23.40 mW of its own sign-off
+       run and each SRAM with 9.08 mW (below). An estimate
    * - Partition
-     - 0.0079% (0.142 mV) on ``VDD``, 0.0087% (0.157 mV) on ``VSS``
+     - 0.0079% (0.143 mV) on ``VDD``, 0.0081% (0.145 mV) on ``VSS``
      - 1%
      - The partition's own workload run
 
 The worst point of the top is in copy 1, at (757.62, 481.44) um, on
 ``VDD``, and in copy 2, at (1,246.60, 481.44) um, on ``VSS``. The two
-levels together drop 0.227% at most (on ``VDD``).
+levels together drop 0.202% at most (on ``VDD``).
 
-On the top's workload at tt the block draws 181.6 mW. This is an estimate,
-because the SRAMs' share rests on their typical view and on the 6 mW that
-the specification assumes for each.
+Power by level
+~~~~~~~~~~~~~~
+
+Sign-off measures power at tt on the locked workload: the top bench's
+workload run for the top, and the partition's own workload run for each
+of its four copies. Release 2.2 drew 181.6 mW, and release 2.3 must draw
+at most 169.0 mW, a goal on ``power_mw`` in the top's locked limits. The
+figure is an estimate, because the SRAMs' share rests on their typical
+view and on the 6 mW that the specification assumes for each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 58
+   :widths: 30 17 17 36
 
    * - Part
-     - Power (mW)
+     - Release 2.2 (mW)
+     - Release 2.3 (mW)
      - Basis
+   * - Partition, own run
+     - 26.46
+     - 23.40
+     - The workload run of the partition's own sign-off
    * - Four partitions
      - 105.82
-     - 26.46 mW each, from the workload run of the partition's own
-       sign-off
+     - 93.58
+     - Four times the partition's own run
    * - Six SRAMs
+     - 54.47
      - 54.47
      - 9.08 mW each, that is 3.08 mW from the typical view on the
        workload's activity and the 6 mW that the specification assumes,
        added to it. An estimate
    * - Top's own cells
      - 21.28
+     - 18.78
      - The top bench's workload (406 us)
    * - Block
      - 181.57
-     -
+     - 166.83
+     - Sign-off ``power`` of ``stc_top``, against the goal of 169.0 mW
+
+Every macro is read and written in every cycle, so the SRAMs' share does
+not move. The saving comes from the partitions and the top's own cells.
+Sign-off splits each level's own cells as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Clock tree (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - Total (mW)
+   * - Partition, release 2.2
+     - 5.01
+     - 11.00
+     - 10.45
+     - 26.46
+   * - Partition, release 2.3
+     - 4.33
+     - 9.44
+     - 9.62
+     - 23.40
+   * - Top, release 2.2
+     - 8.78
+     - 9.20
+     - 3.29
+     - 21.28
+   * - Top, release 2.3
+     - 8.03
+     - 6.63
+     - 4.12
+     - 18.78
+
+``make power-report`` splits the same figures by unit and register group,
+and its totals equal sign-off's at both levels. On the workload the gated
+merge and divider registers of the partition load in 45.7% of the cycles
+and the density sample in half of them. The compaction's gated object bits
+load in less than 1% of the cycles, because few objects of the top's
+workload are nonzero. The largest units are now the super-cell sums (5.31
+mW) and the divider (4.46 mW) in the partition, and the compaction (6.19
+mW) and the clock tree above the units (6.67 mW) in the top.
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The chip's own grid analysis should take the SRAM power from
 its own figures. The drop of the chip's ring up to the strap ends comes on
 top of the block's.
 
+Clock gates added
+~~~~~~~~~~~~~~~~~
+
+Release 2.3 gives enables to register groups that load in every cycle
+although the next stage ignores them in most. All gates go through the
+project's clock-gate wrapper, ``stc_clock_gate``, which holds the
+``sdlclkp`` open while ``scan_en`` or ``test_mode`` is 1, so every gated
+register stays on its scan chain and shifts like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 10 14 26
+
+   * - Level and unit
+     - Registers behind the gate
+     - Gates
+     - Registers
+     - Enable
+   * - Partition, merge
+     - Pair moments and whole parts of each of the six positions
+     - 6
+     - 6 x 48
+     - Nonzero pair energy
+   * - Partition, divider
+     - Remainders, upper quotient bits, triple divisor and shape of
+       each of the six positions
+     - 6
+     - 6 x 76
+     - Nonzero object energy
+   * - Partition, products
+     - Density sample
+     - 1
+     - 16
+     - ``beat`` at the pins
+   * - Top, compaction
+     - The 17 bits beside the code of each of the 24 objects in the
+       arrival register
+     - 24
+     - 24 x 17
+     - Nonzero code at the partition pins
+   * - Top, compaction
+     - The same bits in the early and late registers
+     - 48
+     - 48 x 17
+     - Nonzero code and the half's phase
+
+Each partition copy thus has 13 new gates on 760 registers, and the top
+72 new gates on 1,224 registers. Registers that a later stage reads to
+decide whether a position or an object is empty still load in every
+cycle: the super-cell sums, the pair energy, the divisor, the
+partition's output register with its code, and the compaction's codes,
+ranks and counts. The data registers have no reset, so a gate there would
+hand one crossing's values to the next (Design review, "Release 2.3
+review", row G1). Placed cells are 30,931 per partition against
+30,485 in release 2.2, and 40,816 in the top against
+36,747.
+
+Besides the gates, both levels make logic cells one drive smaller where
+their paths keep setup slack (``flow/common/power_recovery.tcl``). Both
+run it after the clock tree with a margin of 0.5 ns, and the partition
+runs it again on its routed wires with 0.3 ns. A change is taken back
+when a path falls under the margin or an output slew passes 0.6 ns, and
+hold, port, antenna and delay cells, the clock tree, the clock gates and
+the registers are never touched. Hold repair and the partition budget
+check run after it. The routed top has its setup repaired to 0.2 ns in
+route repair, which keeps every buffer and may take up to ten rounds.
+
 Scan
 ----
 
 The block has 12 scan chains, with ``scan_in`` and ``scan_out`` on the
 west edge. The chains are stitched by location after placement, and the
-top's 5,345 scanned ``core_clk`` registers (all but ``PHASE_LOST``) are cut
-into three strips of equal count from west to east (design plan, "Scan").
-The release run's scan shift simulation flushed every chain of the routed
-netlists, the fixed top's included, with 0 wrong bits, and no chain
-inverts its data.
+top's 5,346 ``core_clk`` registers, ``PHASE_LOST`` among them,
+are cut into three strips of equal count from west to east (design plan,
+"Scan"). The registers behind the new clock gates are on their chains like
+any other. The release run's scan shift simulation flushed every chain of
+the routed netlists with 0 wrong bits, and no chain inverts
+its data.
 
 .. list-table::
    :header-rows: 1
@@ -797,23 +936,28 @@ inverts its data.
      - The top's ``hclk`` registers
    * - 11
      - core_clk
-     - 1,781
+     - 1,782
      - The east strip
 
 For shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds
 ``core_rst_n`` and ``hresetn`` high and clocks both clock pins at 25 MHz.
 ``test_mode`` bypasses the reset synchronisers, letting ``core_rst_n`` act
-directly, and holds the clock gates open. The ports of the chains are
-timed with 4.0 ns in and out at 40 ns ("Port timing"). One load takes
-1,782 x 40 ns = 71.3 us, set by chains 8 and 9. No chain mixes the two
-clocks, and the SRAMs are not on any chain. Version 3's register
-``PHASE_LOST`` is a spare flop wired in by the metal-only fix and is on no
-chain either: scan neither loads nor observes it. It is clocked while the
-chains shift and takes its functional next state from whatever the chains
-hold, so its value after a shift is not defined until a core reset. Its
-logic can be tested only by functional patterns. In the functional mode
-both test pins are 0. The chains are checked by the shift simulation only,
-and no test patterns come with the block.
+directly, and holds every clock gate open. The ports of the chains are
+timed with 4.0 ns in and out at 40 ns ("Port timing"). One load takes 1,782
+x 40 ns = 71.3 us, set by chains 8, 9 and 11. No chain mixes the two
+clocks, and the SRAMs are not on any chain. In the functional mode both
+test pins are 0. The chains are checked by the shift simulation only, and
+no test patterns come with the block.
+
+The four-state simulation of the release run starts both levels from
+unknown values, resets them and checks that no control output is unknown
+afterwards. It also watches the enable of every clock gate from 16 cycles
+after the first core reset, once the running clock has flushed the data
+registers that some enables come from. In the release run it passed on the
+RTL with seeds 1 to 3 and on the routed netlists of both levels with seed
+1, each with no unknown sample, and the planted fault
+``merge_gate_enable_open``, a merge gate with its enable left open, fails
+it (sign-off ``faults``).
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -821,6 +965,8 @@ Spare cells and metal-only fixes
 Both levels carry spare cells in their base layers, so that a later change
 of function can be made in the metal and via layers alone. The design plan
 ("Spare cells") gives their mix, count, reach and the reason for each.
+Release 2.3 places them again with the rest of each level, by the rules
+of release 2.1, and no spare is used.
 
 Census
 ~~~~~~
@@ -832,10 +978,8 @@ Each cluster holds one ``dfrtp_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
 ``spare_N_mux2``, ``spare_N_aoi21``, ``spare_N_oai21``, ``spare_N_inv2``,
 ``spare_N_inv4``, ``spare_N_buf2`` and ``spare_N_buf4``, the tie cell
 ``spare_N_tie`` and the tie net ``spare_N_low``. The figures below are
-those of release 2.1's routed layouts, read from the routed DEFs by ``make
-spare-check-routed`` in the release run. That check still runs on release
-2.1's top, because on the fixed top its tie rule reports every spare that
-the fix took.
+those of the release run's routed layouts, read from the routed DEFs by
+``make spare-check-routed``.
 
 .. list-table::
    :header-rows: 1
@@ -847,22 +991,22 @@ the fix took.
      - Tie cells
      - Worst distance from a logic cell to a spare of each kind
    * - ``stc_part``, each of the four copies
-     - 40
-     - 440
-     - 40
-     - 93.6 um (``inv4``) (limit 100 um)
+     - 41
+     - 451
+     - 41
+     - 92.4 um (``buf4``) (limit 100 um)
    * - ``stc_top``
-     - 78
-     - 858
-     - 78
-     - 142.2 um (``mux2``) (limit 150 um); 1,304 logic cells in the gaps
+     - 81
+     - 891
+     - 81
+     - 139.4 um (``buf4``) (limit 150 um); 1,898 logic cells in the gaps
        between the partitions and the channels between the SRAM columns,
-       where no spare may stand, lie up to 452 um from one
+       where no spare may stand, lie up to 387 um from one
 
-Across the core that is 2,618 spares in 238 clusters. The fix of release
-2.2 took 13 spares of the top in clusters 54, 64, 67 and 72 (see "Version 3
-as a metal-only fix"), so the fixed top keeps 845 unused spares and the
-core 2,605.
+Across the core that is 2,695 spares in 245 clusters, all unused. The
+count follows each level's synthesized cells, about 2% of them, so the
+new layouts have one cluster more in the partition and three more in the
+top than release 2.1 had (40 and 78).
 
 Layers a metal-only fix may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -879,126 +1023,56 @@ level: ``li1`` appears in the routed DEF only as the lower end of an
 - in ``stc_top``: ``mcon``, ``met1`` to ``met5`` and ``via`` to ``via4``.
 
 A fix inside the partition changes all four copies, since the top places
-one abstract four times; a fix at the top leaves the partition's GDS as it
-is.
+one abstract four times. A fix at the top leaves the partition's GDS as it
+is. The fewer layers a fix touches, the fewer masks it costs. Holding it
+to ``met3`` and below, as release 2.2 did, leaves ``via3`` to ``met5``
+of the top as they are.
 
-Picking and connecting a spare
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Making a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2's fix (``flow/stc_top_eco2``) follows these steps, and a later
-fix can take its scripts as they are, with its own gate list in
-``fix.tcl``.
+A fix is made on the routed database of the release, not on a new
+layout, and every cell keeps its place. Release 2.2's commit a148dc7 holds
+a worked example: version 3 made on release 2.1's routed top with 13
+spares of four clusters, its scripts, its sign-off configuration and its
+records. Main no longer holds that flow. A later fix follows the same
+steps:
 
-1. Find the clusters nearest the wiring of the nets that the fix reads, by
-   the places of the cells named ``spare_*``. Take the nearest cluster
-   whose cells of the needed kinds are still unused, that is, whose inputs
-   are all on its ``spare_N_low`` net. ``scripts/check_spares.py`` on the
-   fixed DEF reports the spares that a fix has taken as no longer tied.
-2. Take each needed input off ``spare_N_low`` and onto its new net. The tie
-   net stays on the inputs that the fix does not use, and the tie cell
-   stays even when no input is left on it.
-3. Join the spare's output to the nets that it now drives. Its outputs are
-   open until then.
-4. A spare flop's ``CLK`` is tied low like its data and reset. A fix that
+#. Find the clusters nearest the wiring of the nets that the fix reads,
+   by the places of the cells named ``spare_*``. A spare is unused while
+   all its inputs are on its ``spare_N_low`` net, and ``make
+   spare-check-routed`` reports every spare that is no longer tied.
+#. Take each needed input off ``spare_N_low`` and onto its new net. The
+   tie net stays on the inputs that the fix does not use, and the tie cell
+   stays even when no input is left on it. Join the spare's output, which
+   is open until then, to the nets that it now drives.
+#. A spare flop's ``CLK`` is tied low like its data and reset. A fix that
    uses it joins ``CLK`` to a clock leaf that no clock gate or partition
    pin feeds, such as the leaf of the register whose function it extends,
-   and ``RESET_B`` to that register's reset net. A leaf behind a clock gate
-   loads the flop only when the gate opens. Each um of new branch loads
-   the leaf's buffer, so the flop's cluster is picked for its distance to
-   the leaf, and its sign-off shows slew, skew and hold again with the new
-   sink.
-5. Estimate every new branch at ss from its real driver before routing.
-   Every spare drives like a size-1 cell, and no existing driver may be
-   resized. In the first layout of release 2.2 one routed wire reached
-   0.920 ns of slew against its estimate of 0.583 ns, so a spare ``buf_4``
-   or ``buf_2`` drives each long wire.
-6. Route only the new nets and the nets that lost a pin, on met1 to met3,
-   with every other net held, and let a tapped net keep its wiring and gain
-   a branch. ``route.tcl`` does this in a scratch session from the DEF, and
-   ``scripts/eco_splice.py`` writes the result into the patched DEF.
+   and ``RESET_B`` to that register's reset net. A leaf behind a clock
+   gate loads the flop only when the gate opens, and release 2.3 has more
+   such leaves than release 2.2. Each um of new branch loads the leaf's
+   buffer, so the flop's cluster is picked for its distance to the leaf.
+#. Estimate every new branch at ss from its real driver before routing.
+   Every spare drives like a size-1 cell and no existing driver may be
+   resized, so slew rather than the period binds the new wires, and a
+   spare ``buf_4`` or ``buf_2`` drives each long one. In release 2.2 one
+   routed wire reached 0.920 ns at ss against its estimate of 0.583 ns.
+#. Route only the new nets and the nets that lost a pin, on the layers
+   that the fix may change, with every other net held. A net that the fix
+   taps keeps its wiring and gains a branch from its lower shapes, since
+   routing it again would remove its upper layers. Antenna repair may add
+   no diode, because a diode is a new cell.
 
-Every spare and tie net is dont-touch, so a later repair in the same
-database leaves the unused spares alone. The spares are not on a scan
-chain, and a flop taken by a fix is not either.
-
-Holding a fix to the base layers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/stc_top_eco2.toml`` compares the fixed layout with the routed
-database of release 2.1 under ``[frozen]``, with ``keep`` set to the base
-layers, ports, pins, pin order, outline and clock tree, and ``layers`` set
-to via3, met4, via4 and met5: the same cells in the same places, fill
-cells too, the same pins and die, the clock tree with one new sink (listed
-under ``except``, with its reason) and the same wiring above met3. A fix
-that adds or moves a cell fails ``frozen``, as it should, because that
-cell would need new base layers. ``make eco2-layers`` then compares the two
-GDS files layer by layer and fails on a change outside mcon, met1 to met3
-and their vias.
-
-Version 3 as a metal-only fix
------------------------------
-
-Release 2.2 changes the function of the top in metal and vias alone. At
-the ports nothing changes. In the registers, ``STATUS`` bit 4 is the new
-W1C flag ``PHASE_LOST`` (reset by ``core_rst_n`` only), and ``ID`` reads
-version 3 (Interface, "Register map"). Latency, throughput and every other
-register are those of version 2.
-
-Spares used
-~~~~~~~~~~~
-
-The fix uses 13 spares of four clusters of the top, and none of the
-partition. The design plan ("Functional ECO") gives each gate's function.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 20 40
-
-   * - Cluster
-     - Tie cell's centre (um)
-     - Spares used
-     - Function
-   * - ``spare_64``
-     - (624, 1,231), beside the bunch counter
-     - ``nand2``
-     - The set term, ``phase_move & phase_valid``
-   * - ``spare_54``
-     - (778, 1,244)
-     - ``flop``, ``buf4``
-     - ``PHASE_LOST`` on the ``core_clk`` leaf and the reset net of
-       ``u_regs.trunc_seen``, and its drive to the other clusters
-   * - ``spare_72``
-     - (613, 1,127), beside the register block
-     - ``nand2``, ``oai21``, ``aoi21``, ``buf2``
-     - The clear term and the next state
-   * - ``spare_67``
-     - (791, 1,111), beside the read-data registers
-     - ``nand2``, ``inv2``, ``oai21``, ``buf4``, ``nor2``, ``inv4``
-     - Read data bits 4 and 8
-
-The top keeps 845 unused spares: 74 clusters untouched, and in the four
-used clusters the ``xor2``, ``mux2``, ``nor2``, ``aoi21``, ``oai21``,
-inverters and buffers that the fix did not take. Every partition keeps its
-440. ``PHASE_LOST`` is not on a scan chain, so scan neither loads nor
-observes it, and the scan chains are those of release 2.1.
-
-In the release run the paths through the new gates keep at least
-2.982 ns of setup at ss (read data bit 4) and 0.472 ns of hold at ff. The
-slowest transition on a new wire is 0.528 ns at ss, on the next state of
-``PHASE_LOST`` behind the spare ``buf_2``, against the 0.75 ns limit
-(``make eco2-paths``).
-
-Masks that the fix changes
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fix changes six masks of the top: ``mcon``, ``met1``, ``via``,
-``met2``, ``via2`` and ``met3``. Every cell stands where it stood in release
-2.1, and ``via3``, ``met4``, ``via4`` and ``met5`` are unchanged, which the
-fix's sign-off (``frozen``) and ``make eco2-layers`` show. The partition's
-GDS is release 2.1's. Of the top's nets, 29 changed their wiring: the 13
-new nets, 6 nets that lost a pin to a new net and were routed again on
-met1 to met3 (four of them the tie nets of the used clusters), and the 10
-tapped nets, which keep their wiring and gain one branch each.
+The fix then gets a sign-off configuration of its own that includes the
+locked limits and holds it to the release's routed database under
+``[frozen]``: base layers, ports, pins, pin order, outline, the clock tree
+with each new sink listed with its reason, and the wiring layers that it
+may not change. A layer-by-layer comparison of the two GDS files shows
+that nothing outside the allowed layers moved. Every spare and tie net is
+dont-touch, so a repair in the same database leaves the unused spares
+alone. The spares are not on a scan chain, and a flop taken by a fix is
+not either, so scan neither loads nor observes it.
 
 Left to the chip
 ----------------
@@ -1025,38 +1099,37 @@ layout.
 These were not run or stay open:
 
 - Metal density fill and the density rules.
-- Global routing of the top ends its first route 934 tracks over the
-  adjusted capacity on 896 gcell edges, and the stage 667 tracks over on
-  633 edges, with no edge short of free tracks. The most crowded area is
-  near (786.6, 1,669.8) um, in the channel between the SRAM rows. These
-  are the figures of release 2.1's top, which the release run rebuilt.
-  The fix routed only the nets it changed, in a scratch session of its
-  own, and ran no global routing of the whole top, so it has no such
-  figures. Detailed routing ends without a violation at both steps, and
-  DRC of the fixed top is clean.
-- The flat core is timed at ss and ff by ``make flat-timing``, and at all
-  three corners from the hand-off by ``make handoff-timing``. The release
-  run's own hand-off timing covered all three corners, and the insertion
-  figures were read from its reports afterwards (see "Clocks").
+- Global routing of the top leaves the channel between the SRAM rows
+  crowded: 8% of the die asks for more than detailed routing can fill, up
+  to 140% near (759.0, 1,669.8) um, with no gcell edge short of free
+  tracks. Detailed routing ends without a violation, and DRC is clean at
+  both levels.
 - Test patterns. Only the shift through the chains was simulated.
-- The early margin of the partition's port budgets is 0.151 ns against
-  0.10 ns in the hand-off's timing, the closest margin to its limit. The
-  hand-off's mode constraints count the module inputs from the top's
-  register nearest the mean clock arrival of the top's own registers,
-  while ``make partition-budgets`` times the flat core, where that mean
-  also covers the partitions' registers, whose clock arrives later. Every
-  module input therefore arrives about 0.13 ns earlier in the hand-off's
-  timing, and the flat session reads 0.284 ns on ``cell_in`` of
-  ``g_part[0]`` at ss. Its own closest early margin,
-  0.196 ns, is ``density`` at ff, which does not depend on the reference.
-  A chip team that times the core from the hand-off sees 0.151 ns.
-- Three mutants of the top survive, each in behaviour that the
-  specification leaves open (run record "Verification of release 2.1").
-  The same three survive on the patched RTL of version 3 in the fixed
-  top's sign-off. Every mutant of the partition is caught.
+- Every one of the 30 mutants drawn in the top is caught, and 17 of the 20
+  in its control logic. The three survivors are ``u_ahb_core.accept`` stuck
+  at 1, ``u_ahb_core.u_hresetn_sync.q`` stuck at 1, and the test enable of
+  one partition merge gate stuck at 0, which only matters in the ``scan``
+  mode. In the partition 29 of 30 are caught and all 20 in control logic.
+  Its survivor holds a merge gate's enable at 1, which loads the gated
+  registers in every cycle and changes only the power.
+- The port detour check (``make port-detours``) fails in the release run on
+  three of 2,136 partition pin connections routed more than three times and
+  300 um longer than their pin distance: ``cfg_wdata[7]`` (1,748 um for 534
+  um) and ``cfg_wdata[25]`` (1,609 um for 517 um) of copy 3, and
+  ``obj_data[105]`` of copy 1 (663 um for 216 um). Every timing and slew
+  check on these nets passes.
+- The partition's port budgets fail in the timing session on the hand-off
+  files at ss, where ``scan_out[0]`` of copy 3 keeps 0.282 ns of late
+  margin against 0.50 ns. The flat timing with the project's mode
+  constraints keeps 0.581 ns on the same pin. The two sessions time the
+  same netlists and parasitics and differ only in their constraints, and
+  the cause of the difference on this pin is not yet known.
+- Equivalence of the top's RTL with its netlist rests on 20,000 random
+  cycles for one of 17,586 compare points (``u_sums.operand[10]``), not on
+  a proof.
 - A layout of the top moves by tenths of a nanosecond when any input
   changes. It repeats exactly for the same inputs, so these notes hold for
-  the views of commit a148dc7 only.
+  the views of commit fe4e1ce only.
 
 Timing the core from the hand-off views
 ---------------------------------------
@@ -1091,10 +1164,13 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
 ``make handoff-timing`` runs the project's flat timing session in just this
 way on the hand-off files, in both modes at ss, tt and ff, and writes its
 reports to ``build/checks/handoff_timing``. In the release run it gave the
-setup of ``make flat-timing`` in every mode and corner (+0.170 ns at ss in
-``func``, +1.145 ns in ``scan``, +2.714 ns at ff) and hold of +0.458 ns at
-ss and +0.119 ns at ff, against +0.441 ns and +0.097 ns in ``make
-flat-timing``, which times the same parasitics with the project's mode
-constraints. The clock arrivals of the two sessions are equal pin for pin.
-The partition's port budgets hold in all four copies in the hand-off's
-session too, with 0.983 ns late and 0.151 ns early margin.
+setup of ``make flat-timing`` in every mode at ss and ff (+0.152 ns at ss
+in ``func``, +0.502 ns in ``scan``, +2.463 ns at ff), +1.901 ns at tt, and
+hold of +0.400 ns at ss and +0.123 ns at ff, against +0.298 ns and +0.074
+ns in ``make flat-timing``, which times the same parasitics with the
+project's mode constraints. The clock arrivals of the two sessions are
+equal pin for pin at ss and ff. The partition's port budgets hold in the
+hand-off's session at tt and ff. At ss, ``scan_out[0]`` of copy 3 keeps
+only 0.282 ns of late margin there against the 0.50 ns required (0.581 ns
+in ``make partition-budgets``), so ``make handoff-timing`` fails, and the
+closest early margin is 0.149 ns (``cell_in`` of copy 1).

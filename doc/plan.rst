@@ -18,7 +18,10 @@ this plan cites by section. A figure measured on a layout is that of the
 layout of the RTL freeze (commit e3cdf05) unless the text names the first
 2.0 layout, whose figures are kept where they explain a decision. A figure
 that no layout measures is a planning estimate (see "Measured and
-estimated figures").
+estimated figures"). Release 2.3 builds version 3 (Interface, "Register
+map") on the same floorplan, pins, budgets and spare clusters, and lowers
+the core's power; "Power" gives its figures, which come from the release
+run of 2.3.
 
 Lanes
 -----
@@ -1471,45 +1474,158 @@ west edges (162 and 160). ``make top-power-sources`` prints them from the
 routed layout for the sign-off configuration.
 
 The specification allows 3% of static drop per rail, assuming 6 mW per
-SRAM, 36 mW for the six. Each level is analysed alone. The partition is
-fed at its met4 straps, and the top is analysed from the core boundary to
-the partition pins and the macro pins. A cell in a partition sees the two
-drops in series, so the 3% is shared out as 2% for the top (36 mV of
-1.8 V) and 1% for the partition (18 mV), and both are locked in the
-specification's limits. The top gets the larger share because its straps
-carry the current of the whole core in from the edges.
+SRAM. Each level is analysed alone. The partition is fed at its met4
+straps, and the top is analysed from the core boundary to the partition
+pins and the macro pins, with each partition drawing the power of its own
+sign-off run. A cell in a partition sees the two drops in series, so the
+3% is shared out as 2% for the top (36 mV of 1.8 V) and 1% for the
+partition (18 mV), and both are locked in the specification's limits. The
+top gets the larger share because its straps carry the current of the
+whole core in from the edges. In the release run of 2.3 the top drops
+0.194% (3.48 mV on ``VDD``, at a partition) and the partition 0.008%
+(0.14 mV).
+
+Power by level
+~~~~~~~~~~~~~~
+
+Sign-off counts power at tt on the workload of each level's bench: the
+partition on its own bench, and the top on its bench with each partition
+copy at the power of the partition's run and each SRAM at its typical view
+plus the 6 mW that the specification assumes. ``make power-report``
+splits both runs into clock (the tree and the clock gates), registers and
+logic, by unit and by register group. The baseline is version 3 built
+with the layout flow of release 2.2, before any power change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 20 20 20
 
-   * - Level
-     - Static drop
-     - Limit
-     - Basis
-   * - Top grid
-     - 0.16% (2.95 mV on ``VSS``, 2.77 mV on ``VDD``)
-     - 2%
-     - Sign-off's analysis of the first 2.0 layout (die 2,001 x 2,201 um),
-       with 6 mW assumed per SRAM. The records hold no such analysis of
-       the layout of the freeze, whose straps are the same. An estimate,
-       and it leaves out the partitions' current (see below)
-   * - Partition
-     - about 0.015%
-     - 1%
-     - Planning estimate. Release 1.0 measured 0.007% (0.12 mV) at
-       17.8 mW, and the 24-lane partition has about 1.45 times the cells
-       on straps 1.2 times as long
+   * - Part
+     - Baseline (mW)
+     - Release 2.3 (mW)
+     - Change (mW)
+   * - Partition, own run: clock
+     - 5.006
+     - 4.327
+     - -0.679
+   * - Partition, own run: registers
+     - 11.003
+     - 9.444
+     - -1.559
+   * - Partition, own run: logic
+     - 10.447
+     - 9.624
+     - -0.823
+   * - Partition, own run
+     - 26.456
+     - 23.395
+     - -3.061
+   * - Four partition copies
+     - 105.823
+     - 93.581
+     - -12.242
+   * - Six SRAMs
+     - 54.469
+     - 54.469
+     - 0
+   * - Top's own cells: clock, registers, logic
+     - 9.106, 9.205, 3.106
+     - 8.027, 6.630, 4.122
+     - -1.079, -2.575, +1.016
+   * - Top's own cells
+     - 21.416
+     - 18.780
+     - -2.636
+   * - Core (goal at most 169.0)
+     - 181.708
+     - 166.830
+     - -14.878
 
-The top's analysis takes each partition's power from the partition's own
-sign-off. In the first 2.0 layout that sign-off has no power figure yet,
-since the workload run that gives its activity stopped on the vector
-files, so the top's analysis draws 71.9 mW for its own cells and the six
-macros and nothing for the partitions, whose current its straps carry in
-from the edges. Release 1.0 measured 17.8 mW per partition, and four
-24-lane partitions may draw about 100 mW, so we expect the top's true drop
-at two to three times the figure above, still well under 2%. The
-partition's own drop is not measured yet for the same reason.
+Every SRAM is read and written in every cycle of the workload, so its
+share does not move, and a milliwatt saved in the partition's run saves
+four at the top. The partition's units before and after are input 0.866
+and 0.868, tap 1.307 and 1.302, config 0.771 and 0.756, products 1.094
+and 0.366, subtract 3.950 and 3.916, sums 5.374 and 5.312, pairing 0.350
+and 0.339, merge 2.930 and 2.719, divider 5.290 and 4.459, and the clock
+tree above the gates 4.523 and 3.356 mW. At the top the compaction went
+from 8.518 to 6.185 mW, and the clock tree above the gates from 6.982 to
+6.671 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group gets a gate where about eight or more registers share an
+enable that is low for a good share of the cycles. Every gate is the
+wrapper ``stc_clock_gate`` (a latch-based ``sdlclkp`` held open by
+``scan_en`` or ``test_mode``), so every gated register stays on its scan
+chain. The enables come from data registers that have no reset, and the
+four-state run checks each of them known once the pipeline has flushed
+after the first reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Registers
+     - Gates
+     - Enable
+     - Share of cycles loaded (workload)
+   * - Merge: both moments and whole parts of a position (48)
+     - 6 per partition
+     - nonzero pair energy
+     - 45.6% over the six positions (66 to 88% for even positions, 16 to 18% for odd)
+   * - Divider: remainders, quotient bits, triple divisor and shape of a position (76)
+     - 6 per partition
+     - nonzero object energy
+     - as the merge's, one cycle later
+   * - Products: density sample (16)
+     - 1 per partition
+     - ``beat`` at the pins
+     - 50%
+   * - Compaction: arrival register, the 17 bits behind an object's code
+     - 24
+     - nonzero code at the partition pins
+     - the share of nonempty objects
+   * - Compaction: early and late registers, the 17 bits behind an object's code
+     - 24 and 24
+     - nonzero code and the half's phase
+     - half the share of nonempty objects
+
+The super-cell sums, the divisor, the object energy and shape, and the
+output word with its code load every cycle. Later stages read them to
+decide what is empty, and a held one would hand the previous crossing's
+value to the next (Design review, row G1). Cold super-cells are not held
+either, since their sums form the merged pairs (row G2). A position that
+forms no object keeps stale moments and remainders, which nothing reads:
+its energy is zero, so its code is zero and the output word is zero. The
+directed bench of the partition (``tb/directed``) turns every position and
+every footprint from full to empty within and between crossings.
+
+Power recovery in the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the clock tree, and on the partition's routed and extracted wires
+as well, ``flow/common/power_recovery.tcl`` makes logic cells one drive
+smaller where their worst path keeps at least 0.6 ns of setup slack. A
+round is taken back cell by cell on every path that falls under the
+stage's margin (0.5 ns after the tree, 0.3 ns on the routed partition) and
+wherever an output slew passes 0.6 ns, and hold is repaired after it only
+below the stage's hold margin. Hold, port, antenna and delay cells (the
+``obj_data`` hold delay among them), the clock tree, the gates and the
+registers are never changed. At the top it runs only after the tree,
+where it keeps the half nanosecond that the partitions' budgets need; run
+again on the routed top it changed 6,610 cells, and route repair was
+still changing cells after six rounds. The routed top then has its setup
+repaired to 0.2 ns inside route repair, without buffer removal.
+
+The partition's tree aims its leaves at 0.21 ns of slew at ss with
+clusters of 32 sinks, in place of the stock tree's 0.16 ns. Its slew at
+tt rose from 108 to 131 ps (limit 150 ps). The top keeps the stock
+leaves: a top tree aimed at 0.2 ns saved 0.8 mW in a trial but raised the
+skew across partitions and macros to 1.06 ns at ss, over the 0.7 ns
+limit. The top's half-nanosecond repair margin stays, since the port
+budgets need it, and so does the 1.4 times layout derate on the
+partitions' data arcs.
 
 Scan
 ----
@@ -1669,157 +1785,26 @@ Functional ECO
 --------------
 
 Release 1.2 made version 2 as a functional ECO on the routed top of
-release 1.1, with new cells placed in the gaps of the rows, and its record
-("Release 1.2") keeps the figures. Release 2.0 builds version 2 from its
-sources. Release 2.2 makes version 3 as a metal-only fix on the routed top
-of release 2.1. The cells of that layout stay where they are, and the fix
-wires spare cells of its base layers into the logic, so that only the
-metal and via masks up to met3 change. The partitions, the SRAMs, the
-outlines and the pins are those of release 2.1.
-
-Version 3
-~~~~~~~~~
+release 1.1, with new cells placed in the gaps of the rows, and release
+2.0 built version 2 from its sources. Release 2.2 made version 3 as a
+metal-only fix on the routed top of release 2.1: 13 spare cells of the
+top's base layers were wired into the register block, and only mcon, met1
+to met3 and their vias changed. Its scripts, configuration and figures
+stay at its commit (a148dc7) and in its record ("Release 2.2"), which a
+later metal-only fix can follow step by step. Release 2.3 builds version 3
+from its sources.
 
 Version 3 adds ``STATUS.PHASE_LOST`` (Interface, "Register map" and "Fast
-command and the beat phase") and reads ``ID`` as version 3. The RTL of
-release 2.1 stays in ``rtl/``, and version 3 is a patch to it in
-``eco/eco2/rtl.patch``, with the matching patches to the model, the top
-bench and the four-state bench beside it. ``make eco2-source`` applies them
-to a copy under ``build/stc_top_eco2/src``, and ``make eco2-synth``
-synthesises the patched RTL as the reference of the fix. In the register
-block, the flag's next state is
+command and the beat phase") and reads ``ID`` as version 3. In the register
+block the flag's next state is
 
     next = set | (flag & ~clear), with set = phase_move & phase_valid and
     clear = local_write & status_hit & acc_wdata[4],
 
 and read data takes ``status_hit & flag`` in bit 4 and ``id_hit`` in bit 8.
-
-Gates and clusters
-~~~~~~~~~~~~~~~~~~
-
-The fix needs 13 spares in four groups. ``flow/stc_top_eco2/fix.tcl`` lists
-them with the start nets that they read. Each group takes the spare
-cluster nearest, in sum, to the wiring of its anchor nets, which
-``patch.tcl`` finds by query, and no cluster serves two groups.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 14 52
-
-   * - Group
-     - Cells
-     - Cluster
-     - Placed by
-   * - set
-     - ``nand2_1``
-     - ``spare_64``
-     - ``phase_move`` and ``phase_valid``, beside the bunch counter (21 um
-       summed)
-   * - flop
-     - ``dfrtp_1``, ``buf_4``
-     - ``spare_54``
-     - The ``core_clk`` leaf of ``u_regs.trunc_seen`` (88 um)
-   * - flag
-     - ``nand2_1``, ``o21ai_1``, ``a21oi_1``, ``buf_2``
-     - ``spare_72``
-     - The register write, ``acc_wdata[4]`` and the ``STATUS`` decode (250 um
-       summed)
-   * - read
-     - ``nand2_1``, ``inv_2``, ``o21ai_1``, ``buf_4``, ``nor2_1``, ``inv_4``
-     - ``spare_67``
-     - The read-data registers' next states and the ``STATUS`` and ``ID``
-       decodes (383 um summed)
-
-The flop takes the leaf net and the reset net of ``u_regs.trunc_seen``
-(review row F1). Its cluster is chosen for the clock alone, because every
-um of new branch loads the leaf's ``buf_6``. That leaf had 108 ps of slew at
-tt in release 2.1, and the limit is 150 ps. With the flop beside its logic
-in ``spare_72`` the branch was 124 um long and the leaf reached 162 ps. In
-``spare_54`` it is 99 um and 146 ps. The flag's logic stays in ``spare_72``,
-beside the nets that it reads, and a ``buf_2`` and a ``buf_4`` drive the two
-wires between the clusters. The set gate is a ``nand2_1`` reading
-``phase_move`` and ``phase_valid``. The clear is ``nand2_1(local_write,
-acc_wdata[4])`` and ``o21ai_1`` with the inverted ``STATUS`` decode and the
-flag, and an ``a21oi_1`` with its third input on the tie net forms the NAND
-of the two. Bit 8 of read data ORs ``id_hit`` into the input of its
-register's a22o (``nor2_1`` and ``inv_4``). Bit 4 takes ``answer &
-status_hit & flag`` after its register's a22o (``nand2_1``, ``inv_2``,
-``o21ai_1`` and a ``buf_4`` back to the D pin). That a22o's input comes from
-a ``nand4_1``, which reached 0.92 ns of slew at ss on the wire to the
-cluster in a first layout (review row F3). The unused inputs of a used
-spare stay on their cluster's tie net.
-
-Routing
-~~~~~~~
-
-Every net that the fix taps keeps its wiring and gains a branch from its
-met1 to met3 shapes, and only new nets and nets that lose a pin are routed
-again (review row F2). ``route.tcl`` routes in a scratch session from the
-patched DEF, in which every other net is held as special wiring that the
-router does not touch. A tapped net whose wiring stays on met1 to met3
-keeps it as its own wiring in that session, so the router only adds the
-branch to the new pin, and the splice then checks that no shape of it was
-lost. A tapped net with wires on met4 would lose them to a router held to
-met3. It is held too, and the new pin and the nearest of its old pins that
-the router can reach form a branch net, whose wiring is added to the tapped
-net. New wiring stays on met1 to met3, and no antenna repair is run.
-``scripts/eco_splice.py`` writes the routed wiring into the patched DEF, and
-``finish.tcl`` checks that no other net was routed over a contact that the
-session had left out. The result stands in for the flow's fill stage, and
-the flow's report and GDS stages finish it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 48
-
-   * - Nets
-     - Count
-     - Wiring
-   * - New nets
-     - 13
-     - Routed on met1 to met3
-   * - Nets cut (a pin moves to a new net)
-     - 6
-     - Routed again on met1 to met3: the next state of ``rdata[4]``, the
-       input of ``rdata[8]``'s a22o and the tie nets of the four used
-       clusters
-   * - Tapped nets, joined
-     - 8
-     - Wiring kept, one branch added
-   * - Tapped nets, branched
-     - 2
-     - Wiring kept, a branch from an old pin spliced in (``phase_move`` and
-       the copy of ``acc_wdata[4]`` at the range registers, which run on
-       met4)
-
-So the fix changes six masks: mcon, met1, via, met2, via2 and met3.
-``signoff/stc_top_eco2.toml`` holds it to release 2.1's routed top with
-``[frozen]`` (base layers, ports, pins, pin order, outline, the clock tree
-with the one new sink, and the wiring on via3 to met5), and ``make
-eco2-layers`` compares the two GDS files layer by layer. The new flop is
-not on a scan chain, so scan does not reach it.
-
-Stages
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target
-     - Step
-   * - ``make eco2-patch``
-     - Netlist edits on release 2.1's routed top, the clusters and the slew
-       estimate of every new branch at ss (``reports/eco_slew_estimate.rpt``)
-   * - ``make eco2-route``
-     - Routing in the scratch session and the splice
-   * - ``make eco2-gds``
-     - The checked layout, the flow's final report and the GDS
-   * - ``make eco2-picture``
-     - The fixed top with the used spares and routed nets marked
-   * - ``make eco2-eq``, ``eco2-layers``, ``eco2-paths``
-     - Equivalence with the patched RTL, the layer comparison, and the
-       slack and slew of the new paths at ss and ff
+The assertion of review row F4 (a phase move at the edge of a clearing
+write leaves the flag set) stands in the RTL, and ``make f4-fault`` sees it
+fail on a copy in which the clear wins.
 
 Measured and estimated figures
 ------------------------------
