@@ -19,7 +19,7 @@ layout of the RTL freeze (commit e3cdf05) unless the text names the first
 2.0 layout, whose figures are kept where they explain a decision. A figure
 that no layout measures is a planning estimate (see "Measured and
 estimated figures"). Release 2.3 builds version 3 (Interface, "Register
-map") on the same floorplan, pins, budgets and spare clusters, and lowers
+map") on the same floorplan, pins, budgets and spare-cell rules, and lowers
 the core's power; "Power" gives its figures, which come from the release
 run of 2.3.
 

@@ -229,6 +229,40 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 29 nets rerouted, 0 cells moved, 6 masks changed
      - release-2.2.rst
+   * - base-2.3
+     - both
+     - GDS on commit e183c8b (version 3 with release 2.2's flow), whole
+       sign-off: top FAIL on ``slack``; 181.708 mW
+     - -0.451 (flat), -0.449 (sign-off, top)
+     - -8.06 (flat)
+     - +0.100 (flat)
+     - not read
+     - 0
+     - 37,292 top cells
+     - release-2.3.rst
+   * - power-2.3 attempts 1 to 4
+     - both
+     - partition alone to sign-off power (1); both levels to GDS or to a
+       failed route repair (2 to 4)
+     - top -0.218 (sign-off, attempt 3)
+     - not read
+     - not read
+     - not read
+     - 0 where routed
+     - partition 25.231 to 23.395 mW, core 165.5 mW (attempt 3)
+     - release-2.3.rst
+   * - release-2.3
+     - both
+     - GDS on commit fe4e1ce: SIGNOFF PASS on ``stc_part`` and ``stc_top``
+       whole and with ``--release``; flat timing, budgets, equivalence and
+       pin positions PASS; port detours and hand-off timing FAIL
+     - +0.152 (flat), +0.502 (sign-off, top), +0.205 (partition)
+     - 0
+     - +0.074 (flat), +0.123 (top), +0.131 (partition)
+     - not read
+     - 0
+     - 164,540 placed, 40,816 top cells; 166.830 mW
+     - release-2.3.rst
    * - part-l24-place
      - stc_part
      - detailed placement

@@ -1,31 +1,31 @@
 name,figure,value
-stc_part,cell_area_um2,271234
+stc_part,cell_area_um2,266357
 stc_part,core_area_um2,412468
 stc_part,die_area_um2,425866
 stc_part,excepted_endpoints,0
 stc_part,exceptions,4
-stc_part,hold_slack_ns,0.099831
+stc_part,hold_slack_ns,0.130948
 stc_part,period_ns,12.5
-stc_part,power_mw,26.4556
-stc_part,setup_slack_ns,0.170907
-stc_part,synth_cells,23535
-stc_part,timed_endpoints,14110
-stc_part,wire_length_um,1.26533e+06
+stc_part,power_mw,23.3952
+stc_part,setup_slack_ns,0.204959
+stc_part,synth_cells,23909
+stc_part,timed_endpoints,14136
+stc_part,wire_length_um,1.28888e+06
 stc_top,bench_cycles_per_crossing,2
 stc_top,bench_latency_cycles,11
-stc_top,cell_area_um2,370738
+stc_top,cell_area_um2,387898
 stc_top,core_area_um2,4.29011e+06
 stc_top,die_area_um2,4.38056e+06
-stc_top,excepted_endpoints,1876
+stc_top,excepted_endpoints,1886
 stc_top,exceptions,10
-stc_top,hold_slack_ns,0.11864
+stc_top,hold_slack_ns,0.123
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,181.557
-stc_top,setup_slack_ns,1.00161
-stc_top,synth_cells,21023
-stc_top,timed_endpoints,25897
-stc_top,wire_length_um,3.52158e+06
+stc_top,power_mw,166.83
+stc_top,setup_slack_ns,0.50223
+stc_top,synth_cells,21501
+stc_top,timed_endpoints,26051
+stc_top,wire_length_um,3.67983e+06
 stc_top_eco1,bench_cycles_per_crossing,2
 stc_top_eco1,bench_latency_cycles,10
 stc_top_eco1,cell_area_um2,266040
@@ -41,18 +41,3 @@ stc_top_eco1,setup_slack_ns,0.145311
 stc_top_eco1,synth_cells,15686
 stc_top_eco1,timed_endpoints,19827
 stc_top_eco1,wire_length_um,2.3238e+06
-stc_top_eco2,bench_cycles_per_crossing,2
-stc_top_eco2,bench_latency_cycles,11
-stc_top_eco2,cell_area_um2,370738
-stc_top_eco2,core_area_um2,4.29011e+06
-stc_top_eco2,die_area_um2,4.38056e+06
-stc_top_eco2,excepted_endpoints,1878
-stc_top_eco2,exceptions,10
-stc_top_eco2,hold_slack_ns,0.11864
-stc_top_eco2,max_delays_ns,22.5
-stc_top_eco2,period_ns,12.5
-stc_top_eco2,power_mw,181.567
-stc_top_eco2,setup_slack_ns,1.00161
-stc_top_eco2,synth_cells,20897
-stc_top_eco2,timed_endpoints,25901
-stc_top_eco2,wire_length_um,3.5237e+06
