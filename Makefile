@@ -64,7 +64,7 @@ $(PART)/3_place.odb: $(PART)/place.stamp
 	$(call flow,stc_part,do-place)
 
 $(PART)/cts.stamp: $(PART)/3_place.odb $(PART_FLOW) flow/stc_part/cts.mk \
-		flow/common/post_cts.tcl flow/common/tie_padding.tcl FORCE
+		flow/common/post_cts.tcl flow/common/power_recovery.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(PART)/4_cts.odb: $(PART)/cts.stamp
@@ -78,7 +78,7 @@ $(PART)/5_1_grt.odb: $(PART)/grt.stamp
 	$(call flow,stc_part,do-5_1_grt)
 
 $(PART)/route.stamp: $(PART)/5_1_grt.odb $(PART_FLOW) flow/stc_part/route.mk flow/common/route_repair.tcl \
-		flow/common/tie_padding.tcl FORCE
+		flow/common/power_recovery.tcl flow/common/dead_buffers.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(PART)/5_route.odb: $(PART)/route.stamp

@@ -78,7 +78,7 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 
 # Clock tree, routing and finishing
 $(TOP)/cts.stamp: $(TOP)/3_place.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_cts.tcl flow/stc_top/post_cts.tcl flow/common/post_cts.tcl \
-		flow/common/tie_padding.tcl FORCE
+		flow/common/power_recovery.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
@@ -91,7 +91,8 @@ $(TOP)/grt.stamp: $(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/stc_top/pre_gl
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call flow,stc_top,do-grt)
 
-$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_FLOW) flow/common/route_repair.tcl flow/common/tie_padding.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_FLOW) flow/common/route_repair.tcl flow/common/power_recovery.tcl \
+		flow/common/dead_buffers.tcl flow/common/tie_padding.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
