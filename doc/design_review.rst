@@ -717,3 +717,40 @@ release 2.3, and the figures are those of its release run.
      - Sign-off ``rebuilt`` and ``macros`` of both levels, ``make
        pin-positions-check`` against release 2.2's plan with its planted
        fault ``make pin-positions-fault``, and ``make pin-plan-check``
+
+Release 2.4
+-----------
+
+Row K1 is a fault of the AHB slave found after release 2.3 by reading its
+RTL against the Interface section "Resets". It was fixed in the RTL of
+release 2.4, which lays out the top again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The slave's view of the core reset was cleared by ``core_rst_n``
+       directly and fed the next state of its control registers, which
+       that reset does not clear. A fall just before an ``hclk`` edge,
+       while a transfer waits, could leave the request flop at 1 and the
+       state at ERROR. The request was cleared only in BUSY, so it stayed
+       up through the reset, the core domain made the refused write after
+       it, and the next transfer ended at once with that write's answer
+     - High
+     - ``core_rst_n`` is data to a two-flop synchroniser in the ``hclk``
+       domain, which gives the slave its view of the reset for the fall
+       as for the release, and every state but BUSY clears the request.
+       The 80 ns minimum covers the synchroniser's four edges. The crossing
+       constraints and sign-off's crossing entries name the synchroniser
+     - ``tb/directed/stc_top_core_reset_tb.sv``, which lets the reset
+       fall at random points of waiting transfers and also places the
+       split at the edge, with its planted fault
+       ``ahb_request_left_up_outside_busy`` (``make top-directed``), the
+       slave's assertion that the request drops one cycle after it leaves
+       BUSY, and sign-off ``crossings``

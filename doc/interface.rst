@@ -639,11 +639,13 @@ Requests that meet
        with the address and data of that transfer; otherwise the transfer
        has no effect
    * - ``core_rst_n`` during an AHB transfer
-     - If the acknowledge has already reached the slave, the transfer ends
-       with its own answer, because the core-side read data and error
-       registers are not reset. A write that ended so is then cleared by
-       the reset like every other register. Otherwise the slave ends the
-       transfer with ERROR
+     - If the acknowledge reaches the slave before the slave sees the
+       reset through its synchroniser, the transfer ends with its own
+       answer, because the core-side read data and error registers are not
+       reset. A write that ended so is then cleared by the reset like every
+       other register. Otherwise the slave ends the transfer with ERROR,
+       and a write that the core domain made before the reset is cleared
+       by it
 
 Resets
 ------
@@ -671,10 +673,12 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a two-flop
 synchroniser. When it is first sampled high at edge *n*, the core domain
 leaves reset after edge *n* + 1, so ``fast_cmd`` is sampled from edge
-*n* + 2 on. The slave sees the core domain's reset through its own
-synchroniser in the ``hclk`` domain. It answers ERROR from the first
-``hclk`` edge after ``core_rst_n`` falls until at most three ``hclk`` edges
-after it rises, and serves every transfer that starts later.
+*n* + 2 on. The slave sees ``core_rst_n`` through a two-flop synchroniser
+of its own in the ``hclk`` domain, for its fall as for its rise. Every
+transfer that starts after ``core_rst_n`` falls, up to at most three
+``hclk`` edges after it rises, ends with ERROR, and every transfer that
+starts later is served. The slave drops a request that waits for its
+acknowledge at most four ``hclk`` edges after ``core_rst_n`` falls.
 
 ``hresetn`` is used directly by the slave, so a transfer in the first
 ``hclk`` cycle after ``hresetn`` rises is taken. While ``hresetn`` is low
@@ -685,11 +689,11 @@ The address, write data and read data registers of the handshake have no
 reset. They are loaded only by a new transfer, so a transfer abandoned by
 either reset completes with its own values or not at all. ``hrdata`` is
 therefore unknown until the first read completes. The minimum lengths
-cover the core's two-flop view of ``hresetn`` with one edge lost to
-metastability and one edge to act (about 50 ns), rounded up to whole
-``hclk`` periods with one spare. The slave's view of the core reset is
-asserted at once and needs no length of its own, and we give the core
-reset the same minimum so that one figure serves both.
+cover a two-flop view of the other domain's reset, with one edge lost to
+metastability and one edge to act. For ``core_rst_n`` that is four
+``hclk`` periods, in which the slave drops its request before the core
+domain leaves reset. For ``hresetn`` it is about 50 ns of ``core_clk``
+edges, and we give it the same minimum so that one figure serves both.
 
 No port takes a transfer while the logic behind it is in reset. AHB
 transfers end with ERROR, and module data and fast commands are ignored
@@ -701,10 +705,11 @@ counted before. The AHB reset alone leaves the count as it is. The same
 holds for ``PHASE_LOST`` in version 3: the core reset clears it, and
 ``hresetn`` alone leaves it.
 
-In test mode (``test_mode`` = 1) the reset synchronisers are bypassed and
-the clock gates are held open. The core reset then acts and releases at once
-in both domains, so that with ``hresetn`` high a transfer that starts in the
-first ``hclk`` cycle after ``core_rst_n`` rises is served. A register behind
+In test mode (``test_mode`` = 1) the synchronisers of the core reset in
+both domains are bypassed and the clock gates are held open. The core reset
+then acts and releases at once in both domains, so that with ``hresetn``
+high a transfer that starts in the first ``hclk`` cycle after
+``core_rst_n`` rises is served. A register behind
 a clock gate loads on every ``core_clk`` edge, whatever its enable. The
 partition registers of all four modules therefore take the configuration
 write data on every edge, and that data is the ``hwdata`` of the last

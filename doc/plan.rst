@@ -975,12 +975,21 @@ synchronous reset and clear at the next ``core_clk`` edge, within 12.5 ns.
 Data registers without a reset keep whatever they hold, and their
 contents are ignored until the first BCR (Interface, "Fast command and the
 beat phase"). What takes longer is the AHB slave. It sees the core reset
-through two flops in the ``hclk`` domain and must drop its request before
-the core domain leaves reset, or the core would take the stale request as
-a new transfer. Counting ``hclk`` edges (20 ns each), we need one edge for
-the first flop to see the low level, one for the second flop, one for the
-slave to act and one spare for a first flop that resolves late. That is
-4 x 20 = 80 ns.
+through two flops in the ``hclk`` domain, for its assertion as for its
+release, and must drop its request before the core domain leaves reset, or
+the core would take the stale request as a new transfer. Counting ``hclk``
+edges (20 ns each), we need one edge for the first flop to see the low
+level, one for the second flop, one for the slave to act and one spare for
+a first flop that resolves late. That is 4 x 20 = 80 ns. The core domain's
+request synchroniser first samples at edge *n* + 2 of the release
+(Interface, "Resets"), more than 25 ns after ``core_rst_n`` rises, so the
+request is low by then with that much to spare.
+
+The slave's control registers never take their next state from the raw
+reset. If the fall reached them directly, the state register and the
+request flop could take it at different edges, and a request left up after
+an ERROR would be taken as a new transfer once the core domain leaves
+reset. For the same reason only the BUSY state keeps the request up.
 
 ``hresetn`` clears the slave within one ``hclk`` period. The core domain
 sees it through two flops in the ``core_clk`` domain and must drop its

@@ -103,6 +103,14 @@ build = "sed -i \"s/^\\( *\\)\\(object_energy\\[j\\] <= .*own_energy.*neighbour_
 command = "bash tools/directed_bench.sh stc_part"
 says = "BENCH FAIL"
 
+# AHB slave: the request is left up when a state other than BUSY is entered with it, as a
+# metastable view of the core reset's fall can leave it. The core reset bench must fail.
+[[fault]]
+name = "ahb_request_left_up_outside_busy"
+build = "sed -i '/Only BUSY owns the request/,/end/{/req <= 1.b0;/d}' rtl/top/stc_ahb_slave.sv"
+command = "bash tools/directed_bench.sh stc_top"
+says = "BENCH FAIL"
+
 # Four-state reset: a merge gate whose enable is left open, so its registers take an unknown clock
 [[fault]]
 name = "merge_gate_enable_open"

@@ -72,15 +72,23 @@ from = ["u_ahb_core.rdata", "u_ahb_core.resp_error"]
 reason = "held by the core side while its acknowledge is up; the slave takes them only after u_ack_sync shows the acknowledge"
 
 # Resets
-# core_rst_n is released through a two-flop synchroniser in each domain, and hresetn reaches
+# core_rst_n clears u_reset_sync, which releases the core_clk domain's reset, and reaches the
+# hclk domain only as data to the two-flop synchroniser u_ahb_slave.u_core_sync. hresetn reaches
 # the core domain through one. In scan mode test_mode routes core_rst_n round the
 # synchronisers, which the entry after these covers.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_sync.u_sync.first_stage", "u_reset_sync.u_sync.q", "u_ahb_slave.u_core_reset_sync.u_sync.first_stage", "u_ahb_slave.u_core_reset_sync.u_sync.q"]
+to = ["u_reset_sync.u_sync.first_stage", "u_reset_sync.u_sync.q"]
 modes = ["func"]
-reason = "asynchronous core reset, released through u_reset_sync in the core_clk domain and u_ahb_slave.u_core_reset_sync in the hclk domain"
+reason = "asynchronous core reset, released in the core_clk domain through u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ahb_slave.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "the AHB slave's view of the core reset: its fall and its rise reach the slave's control registers only through the two-flop synchroniser u_ahb_slave.u_core_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -93,7 +101,7 @@ reason = "hresetn is released on an hclk edge and seen in the core_clk domain th
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["scan"]
-reason = "test_mode bypasses the reset synchronisers, so the tester drives the resets of both domains directly and holds core_rst_n while the clocks shift"
+reason = "test_mode bypasses the core reset's synchronisers, so the tester drives the core domain's resets and the slave's view of them directly, and holds core_rst_n while the clocks shift"
 
 # Scan
 [[inserted]]
@@ -596,4 +604,10 @@ sources.VSS = [
 [[extra_bench]]
 top = "stc_top_table_ready_tb"
 files = ["tb/ahb_master.sv", "tb/vector_player.sv", "tb/directed/stc_top_table_ready_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# core_rst_n while an AHB transfer waits, with the slave's state split at the edge of the fall
+[[extra_bench]]
+top = "stc_top_core_reset_tb"
+files = ["tb/ahb_master.sv", "tb/vector_player.sv", "tb/directed/stc_top_core_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]

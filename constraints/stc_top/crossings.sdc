@@ -1,9 +1,14 @@
 # Core reset
-# core_rst_n is asserted without a clock and released through a synchroniser in each
-# domain, and in test mode it drives the resets directly. Its paths are bounded, not timed
-# against a clock, and have no hold check.
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# core_rst_n is asserted without a clock. In the core_clk domain it clears u_reset_sync, which
+# releases the domain's reset, and in test mode it drives the domain's resets directly. In the
+# hclk domain it is data to the two-flop synchroniser u_ahb_slave.u_core_sync. These paths are
+# bounded, not timed against a clock, and have no hold check. Test mode's path round that
+# synchroniser is constrained in the files that leave test_mode free.
+set core_reset_sample [get_cells {u_ahb_slave?u_core_sync?first_stage*}]
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports core_rst_n] -to $core_reset_sample
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sample
 
 # AHB to core
 # The request and hresetn cross through two-flop synchronisers, and the address, write flag

@@ -9,10 +9,11 @@ source constraints/stc_top/crossings.sdc
 
 # Test inputs into the AHB slave
 # Here scan_en and test_mode are free, and they also reach the hclk registers (scan enable,
-# reset bypass). The tester holds them steady while either clock runs, so these paths are
-# bounded by one core period and have no capture check.
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
-set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+# reset bypass), as core_rst_n does round the slave's synchroniser in test mode. The tester
+# holds them steady while either clock runs, so these paths are bounded by one core period and
+# have no capture check.
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports {scan_en test_mode core_rst_n}] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports {scan_en test_mode core_rst_n}] -to [get_clocks hclk]
 
 # core_rst_n into the partitions in test mode
 # In test mode the port reaches the partitions' synchronous resets round the synchronisers,
