@@ -9,7 +9,7 @@ SIGNOFF_THREADS := 4
 .PHONY: lint-lanes model-test cases-check fourstate fourstate-netlist floorplan-check-part floorplan-check
 .PHONY: spare-check-routed spare-check-fault
 .PHONY: bench mutants part-bench part-mutants e7-fault part-ci part-eq part-eq-routed top-eq top-eq-layout top-eq-fault early ci
-.PHONY: f4-fault part-alternate power-report-test
+.PHONY: f4-fault part-alternate top-directed power-report-test
 
 # Model, vectors and RTL
 
@@ -155,6 +155,13 @@ part-alternate:
 	done
 	DIRECTED_DIR=$(BUILD)/directed bash tools/directed_bench.sh stc_part $(PART_ALTERNATE_FAULTS)
 
+# The top's directed benches on rtl/, where each must pass, and on a copy whose AHB slave leaves
+# its request up outside BUSY, where one must fail
+TOP_DIRECTED_FAULTS := ahb_request_left_up_outside_busy
+
+top-directed: bench-vectors
+	DIRECTED_DIR=$(BUILD)/directed bash tools/directed_bench.sh stc_top $(TOP_DIRECTED_FAULTS)
+
 # Placed partition: constraints, placement and supplies in each mode
 
 PART_MODES := func scan
@@ -288,7 +295,7 @@ early: $(PART)/3_place.def part-abstract $(TOP)/3_place.def
 # One line per step, with the tail of each failed step's log at the end.
 
 CI_STEPS := lint-lanes model-test power-report-test cases-check fourstate floorplan-check-part floorplan-check spare-check-fault \
-	bench mutants e7-fault f4-fault part-bench part-mutants part-alternate part-ci part-eq top-eq top-eq-fault \
+	bench mutants e7-fault f4-fault part-bench part-mutants part-alternate top-directed part-ci part-eq top-eq top-eq-fault \
 	early
 
 ci:
