@@ -207,11 +207,12 @@ flight:
   crossings. They advance no pointer, and their frames fall inside the
   blanked cycles.
 
-After a core reset the output pins stay blank (empty slots, ``slot_first``
-and ``slot_trunc`` low) up to cycle *c* + 18 of the first BCR, no update is
-made and no pointer moves. Two BCRs less than 8 cycles apart are not
-supported, and the effect of the second one is not specified.
-``STATUS.PHASE_VALID`` shows that the phase has been set.
+From the fall of ``core_rst_n`` the output pins stay blank (empty slots,
+``slot_first`` and ``slot_trunc`` low) up to cycle *c* + 18 of the first
+BCR after the reset, no update is made and no pointer moves. Two BCRs less
+than 8 cycles apart are not supported, and the effect of the second one is
+not specified. ``STATUS.PHASE_VALID`` shows that the phase has been set.
+It rises at edge *c* + 3 of the first BCR after a core reset.
 
 A BCR that moves a phase that was already set means that the fast-command
 stream and the module data disagree, and in versions 1 and 2 the blanked
@@ -446,7 +447,8 @@ Hardware clear
 ~~~~~~~~~~~~~~
 
 After a core reset the table, the running sums and the pointers are
-cleared in 256 cycles. ``STATUS.CLEAR_DONE`` then rises.
+cleared in 256 cycles. ``STATUS.CLEAR_DONE`` then rises. Every crossing
+whose frame is sent before ``CLEAR_DONE`` uses a density of 0.
 
 AHB-Lite slave
 --------------
@@ -455,9 +457,10 @@ The slave accepts only 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are
 1. Each transfer crosses into the core domain by a four-phase handshake, so
 the slave inserts wait states (``hreadyout`` = 0) until the core domain has
-answered. The number of wait states is not fixed, and the next transfer
-waits until the handshake has returned to idle. ``hrdata`` holds read data
-in the cycle in which a read ends with OKAY.
+answered. The number of wait states is not fixed. At the rated clocks it
+is at most 15, and at most 17 for a transfer that a core reset ends with
+ERROR. The next transfer waits until the handshake has returned to idle.
+``hrdata`` holds read data in the cycle in which a read ends with OKAY.
 
 The core domain takes each transfer at one ``core_clk`` edge inside it, and
 which edge is not specified. A write takes effect at that edge, and a read
@@ -564,7 +567,13 @@ clears the count, waits a known number of orbits and reads it back.
 
 ``TABLE_READY`` is 1 when ``CLEAR_DONE`` is 1, ``UPDATE_EN`` is 0 and no
 update is left in the pipeline. Software clears ``UPDATE_EN`` and polls
-``TABLE_READY`` before it reads or loads the table.
+``TABLE_READY`` before it reads or loads the table. With ``CLEAR_DONE`` at
+1, it rises at most five ``core_clk`` edges after the edge that takes the
+write clearing ``UPDATE_EN``.
+
+A write to ``TABLEj_w`` changes no running sum, and a write to ``SUMm_k``
+no estimate, so software that loads the table writes the matching sums
+too.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -606,8 +615,14 @@ Requests that meet
        any beat at the inputs in the 12 cycles before or the cycle of the
        change are not specified. Later crossings use the new value
    * - ``RANGEk`` or ``ORBIT`` write while traffic runs
-     - Classes and bunch numbers of the next two crossings are not
-       specified
+     - Classes and bunch numbers of the crossings with beat 0 at the inputs
+       up to five cycles after the edge that takes the write are not
+       specified. Later crossings count on from the last of them with the
+       new value
+   * - ``SUMm_k`` write while crossings run
+     - The densities of crossings with beat 0 at the inputs in the 12
+       cycles after the write are not specified. Later crossings use the
+       written sum
    * - BCR while updates are in flight
      - In phase: no effect on them. Moving the phase: see "Fast command and
        the beat phase"
@@ -718,7 +733,8 @@ of a word to any partition register, every partition register of every
 module reads back that word cut to its width, as long as the following reads
 carry the same ``hwdata``. Test mode serves structural test, and the top's
 trigger outputs (``slot_data``, ``slot_first`` and ``slot_trunc``) are not
-specified in it, nor are ``STATUS.TRUNC_SEEN`` and ``TRUNC_COUNT``. The
+specified in it, nor are ``STATUS.TRUNC_SEEN``, ``TRUNC_COUNT``,
+``RANGEk`` and ``SUMm_k``. The
 partition's own outputs are, with ``scan_en`` = 0 (see "Partition
 ``stc_part``").
 

@@ -856,6 +856,18 @@ stable while the request is up. The data paths of the crossing therefore
 need only a bound on their delay of one ``core_clk`` period (12.5 ns), and
 no capture check.
 
+The Interface bounds the wait states of a transfer at 15, counting each
+synchroniser as losing one edge to metastability. A transfer that follows
+another at once may find the old acknowledge still up, and it drops
+within four ``core_clk`` cycles. The core domain then answers a table read
+within ten cycles (four to see and take the request, six for the SRAM).
+Each of these waits is rounded up to whole ``hclk`` periods, and the two
+synchronisers and the slave's own steps add five edges:
+ceil(4 x 12.5 / 20) + ceil(10 x 12.5 / 20) + 5 = 3 + 7 + 5 = 15. A
+transfer that a core reset ends waits up to two cycles more, because the
+slave sees the reset through its synchroniser and then gives the first
+ERROR cycle.
+
 Clock tree
 ~~~~~~~~~~
 
