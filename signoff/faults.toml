@@ -108,7 +108,7 @@ says = "BENCH FAIL"
 [[fault]]
 name = "ahb_request_left_up_outside_busy"
 build = "sed -i '/Only BUSY owns the request/,/end/{/req <= 1.b0;/d}' rtl/top/stc_ahb_slave.sv"
-command = "bash tools/directed_bench.sh stc_top"
+command = "DIRECTED_DEFINES=SLAVE_PROBES bash tools/directed_bench.sh stc_top"
 says = "BENCH FAIL"
 
 # Four-state reset: a merge gate whose enable is left open, so its registers take an unknown clock

@@ -173,16 +173,20 @@ module stc_top_core_reset_tb;
     player.core_reset_begin();
   endtask
 
-  // The slave drops a waiting request at most four hclk edges after the fall
+  // The slave drops a waiting request at most four hclk edges after the fall.
+  // SLAVE_PROBES reads and sets the slave's registers by name, so it serves
+  // the RTL only.
   bit    drop_pending = 1'b0;
   string trial_name = "";
 
+`ifdef SLAVE_PROBES
   always @(negedge hclk)
     if (drop_pending && ahb.edge_count >= fall_edge + 4) begin
       drop_pending = 0;
       if (dut.u_ahb_slave.req)
         fail($sformatf("%s: the AHB request is still up four hclk edges after core_rst_n fell", trial_name));
     end
+`endif
 
   task automatic core_reset_rise();
     core_rst_n = 1;
@@ -289,9 +293,11 @@ module stc_top_core_reset_tb;
   int request_cycles;
   bit counting = 1'b0;
 
+`ifdef SLAVE_PROBES
   always @(negedge hclk)
     if (counting && dut.u_ahb_slave.state == SLAVE_BUSY && dut.u_ahb_slave.req && !dut.u_ahb_slave.ack_seen)
       request_cycles++;
+`endif
 
   task automatic calibrate();
     waits_min = 1000;
@@ -311,9 +317,15 @@ module stc_top_core_reset_tb;
       if (request_cycles < request_cycles_min)
         request_cycles_min = request_cycles;
     end
+`ifdef SLAVE_PROBES
     $display("a write takes at least %0d wait states, with the request up for at least %0d cycles before the acknowledge",
              waits_min, request_cycles_min);
-    if (waits_min < 3 || request_cycles_min < 2)
+    if (request_cycles_min < 2)
+      fail("the request is up too briefly for the split trials");
+`else
+    $display("a write takes at least %0d wait states", waits_min);
+`endif
+    if (waits_min < 3)
       fail("the handshake is too short for the trials");
   endtask
 
@@ -403,6 +415,7 @@ module stc_top_core_reset_tb;
   int split_done [2];
   int split_missed;
 
+`ifdef SLAVE_PROBES
   task automatic split_trial(input int trial);
     int point;
     int edge_number;
@@ -464,6 +477,7 @@ module stc_top_core_reset_tb;
 
     after_release(what);
   endtask
+`endif
 
   initial begin
     errors = 0;
@@ -494,20 +508,26 @@ module stc_top_core_reset_tb;
     calibrate();
     for (int i = 0; i < NATURAL_TRIALS; i++)
       natural_trial(i);
+`ifdef SLAVE_PROBES
     for (int i = 0; i < SPLIT_TRIALS; i++)
       split_trial(i);
+`endif
 
     $display("%0d natural trials: %0d falls while a transfer waited, the transfer then ended OKAY %0d times and ERROR %0d times",
              NATURAL_TRIALS, waiting_falls, inflight_okay, inflight_error);
+`ifdef SLAVE_PROBES
     $display("%0d split trials: %0d before the request rose, %0d with the request up, %0d missed; %0d STATUS polls in all",
              SPLIT_TRIALS, split_done[0], split_done[1], split_missed, polls_total);
+`endif
     // The run must place its falls where it means to, or it shows nothing.
     if (waiting_falls < NATURAL_TRIALS * 3 / 4)
       fail($sformatf("only %0d of %0d natural falls came while a transfer waited", waiting_falls, NATURAL_TRIALS));
     if (inflight_error == 0)
       fail("no transfer cut by a natural fall ended with ERROR");
+`ifdef SLAVE_PROBES
     if (split_done[0] == 0 || split_done[1] == 0 || split_missed > SPLIT_TRIALS / 4)
       fail("the split trials did not reach both points of the handshake");
+`endif
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors + ahb.errors + player.errors == 0)
       $display("BENCH PASS");
