@@ -156,11 +156,13 @@ part-alternate:
 	DIRECTED_DIR=$(BUILD)/directed bash tools/directed_bench.sh stc_part $(PART_ALTERNATE_FAULTS)
 
 # The top's directed benches on rtl/, where each must pass, and on a copy whose AHB slave leaves
-# its request up outside BUSY, where one must fail
+# its request up outside BUSY, where one must fail. SLAVE_PROBES adds the core reset bench's
+# trials that set the slave's registers by name, which sign-off's netlist runs cannot take.
 TOP_DIRECTED_FAULTS := ahb_request_left_up_outside_busy
 
 top-directed: bench-vectors
-	DIRECTED_DIR=$(BUILD)/directed bash tools/directed_bench.sh stc_top $(TOP_DIRECTED_FAULTS)
+	DIRECTED_DIR=$(BUILD)/directed DIRECTED_DEFINES=SLAVE_PROBES bash tools/directed_bench.sh stc_top \
+		$(TOP_DIRECTED_FAULTS)
 
 # Placed partition: constraints, placement and supplies in each mode
 

@@ -2,7 +2,8 @@
 # Directed benches of a level in Poppy: every [[extra_bench]] run of signoff/LEVEL.toml on rtl/,
 # where each must pass, then on a copy of rtl/ for each named [[fault]] of signoff/faults.toml,
 # planted by that entry's build command, where one of them must fail.
-# Usage: tools/directed_bench.sh LEVEL [FAULT ...]. DIRECTED_DIR sets the work folder.
+# Usage: tools/directed_bench.sh LEVEL [FAULT ...]. DIRECTED_DIR sets the work folder, and
+# DIRECTED_DEFINES names macros to define in every run beside the entries' own.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +19,7 @@ mkdir -p "$out"
 # and its plusargs. rtl/ is taken from the folder given.
 runs() {
   python3 - "$level" "$1" "$out" <<'EOF'
-import json, sys, tomllib
+import json, os, sys, tomllib
 level, rtl, out = sys.argv[1:]
 config = tomllib.load(open(f"signoff/{level}.toml", "rb"))
 design = json.load(open(config["design"]))
@@ -30,7 +31,7 @@ period = design["clocks"][0]["period_ns"]
 for number, bench in enumerate(benches):
     files = [rtl + name[3:] if name.startswith("rtl/") else name for name in design["files"]]
     options = [f"-I{folder}" for folder in bench.get("inc", [])]
-    options += [f"-D{name}" for name in bench.get("defines", [])]
+    options += [f"-D{name}" for name in bench.get("defines", []) + os.environ.get("DIRECTED_DEFINES", "").split()]
     list_path = f"{out}/{bench['top']}_{number}.f"
     with open(list_path, "w") as handle:
         handle.write("\n".join(models + files + bench["files"]) + "\n")
