@@ -14,6 +14,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -ver
 source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
 source $::env(PROJECT_DIR)/flow/common/dead_buffers.tcl
 
+set setup_repair [info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)]
 set settled 0
 for {set round 1} {$round <= 10} {incr round} {
   extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RULES)
@@ -38,7 +39,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   # Buffers are not removed, since a removal joins two routed nets without a cell to show it.
-  if {[info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)]} {
+  if {$setup_repair} {
     repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap \
       -skip_buffer_removal
   }
@@ -77,19 +78,26 @@ for {set round 1} {$round <= 10} {incr round} {
   global_route -end_incremental
 
   # Nets that repair left without wires, whatever changed them
-  set unwired 0
+  set unwired {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unwired
+      lappend unwired [$net getName]
     }
   }
-  if {$unwired} {
-    puts "Route repair, round $round: $unwired more nets without wires are routed again"
+  if {[llength $unwired]} {
+    puts "Route repair, round $round: [llength $unwired] more nets without wires are routed again,\
+      such as [join [lrange $unwired 0 4] {, }]"
   }
-  if {![llength $changed] && ![llength $fed] && !$unwired} {
+  if {![llength $changed] && ![llength $fed] && ![llength $unwired]} {
     set settled 1
     break
+  }
+  # A setup repair that keeps no change still takes off the wires of the nets that it tried,
+  # so a path just short of the margin would lose them in every round. Once a round changes
+  # no cell, setup is not repaired again.
+  if {![llength $changed]} {
+    set setup_repair 0
   }
 
   detailed_route {*}$route_args
