@@ -90,6 +90,17 @@ foreach iterm $::sram_clock_pins {
   puts [format "SRAM clock pins: %s/%s driven by %s from %s, beside %s %.0f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$driver getName] [$parent getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # The tree builder sized the parent for its own leaves. Where it left a delay buffer of
+  # drive 1 or 2, the driver's wire of up to 150 um slowed the parent's edges to 1.0 ns at
+  # ss and made the pin and its leaf 0.9 ns later than the earliest registers, so such a
+  # parent gets drive 8 of its own family.
+  set source [[$parent getFirstOutput] getInst]
+  if {[regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv))_([0-9]+)$} [[$source getMaster] getName] -> family drive]
+      && $drive < 4} {
+    $source swapMaster [[ord::get_db] findMaster ${family}_8]
+    puts "SRAM clock pins: [$source getName] made ${family}_8 for the driver's wire"
+  }
 }
 global_connect
 estimate_parasitics -placement
