@@ -1,17 +1,71 @@
-# Partition clock pins behind two buffers
-# The tree builder balanced the partitions' registers against the top's own, but at ss, where
-# the long wires of the top's tree count for most, the partitions' registers came 0.3 to 0.45 ns
-# ahead of the top's registers and the SRAM clock pins, and flat skew reached 0.70 to 0.76 ns in
-# three layouts. Two buffers of the tree's own family ahead of each partition's clock pin add
-# about 0.37 ns at ss and a third of that at ff, where the skew was 0.23 ns. The hold repair
-# that follows sees the later partition clock through the timing views.
-foreach inst [[ord::get_db_block] getInsts] {
+# Partition clock pins balanced against the top's registers
+# The tree builder balances each partition's clock pin like a register's, but the partition's
+# own tree adds its insertion behind the pin, which the builder does not see. Buffers of drive
+# 1 go ahead of each pin, one at a time and at most two, as long as each brings the
+# partition's registers (the pin's arrival and the insertion of its timing view) closer to the
+# mean arrival at the top's core_clk registers at ss. The hold repair that follows sees the
+# partition clock through the timing views.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *stc_part_ss_*]
+set file [open $view]
+set text [read $file]
+close $file
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]+)"\)} $text -> values]} {
+  utl::error FLW 913 "no clock insertion in $view"
+}
+set values [split $values ,]
+set partition_insertion [lindex $values [expr {[llength $values] / 2}]]
+
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set name [get_full_name $pin]
+  if {[string match {u_ahb_slave.*} $name]} continue
+  if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match -nocase *inf* $arrival]} continue
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+if {!$count} {
+  utl::error FLW 914 "no core_clk register arrivals to balance the partitions against"
+}
+set top_mean [expr {$sum / $count}]
+puts [format "Partition clock pins: mean arrival at %d top registers %.3f ns, partition insertion %.3f ns" \
+  $count $top_mean $partition_insertion]
+
+# A buffer that brings the registers no closer to the mean is taken out again
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "stc_part"} continue
+  set clock_pin [$inst findITerm core_clk]
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == core_clk"]
-  for {set stage 0} {$stage < 2} {incr stage} {
+  set arrival [get_property $pin arrival_max_rise]
+  set stages 0
+  while {$stages < 2} {
+    set old_net [$clock_pin getNet]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_1 -load_pins $pin \
       -buffer_name partition_clock -net_name partition_clock
+    estimate_parasitics -placement
+    set later [get_property $pin arrival_max_rise]
+    if {abs($later + $partition_insertion - $top_mean) < abs($arrival + $partition_insertion - $top_mean)} {
+      set arrival $later
+      incr stages
+      continue
+    }
+    set new_net [$clock_pin getNet]
+    set buffer [[$new_net getFirstOutput] getInst]
+    $clock_pin disconnect
+    foreach iterm [$buffer getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    $clock_pin connect $old_net
+    estimate_parasitics -placement
+    break
   }
+  puts [format "Partition clock pins: %s behind %d buffers, its registers at %.3f ns" [$inst getName] $stages \
+    [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]]
 }
 
 # SRAM clock pins behind drivers of their own
