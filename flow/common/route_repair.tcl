@@ -10,10 +10,41 @@
 # its tree it still changed 11 cells in the sixth, so ten rounds are allowed. Where
 # ROUTE_REPAIR_SETUP_MARGIN is set, setup is repaired in each round as well.
 set block [ord::get_db_block]
+
+# Buffers and inverters that drive a pin bounded by ROUTE_REPAIR_SDC (::route_bounded_pins),
+# back to the first other cell, take drive 8 while the pin misses the setup margin. Repair
+# left such a path on drive 2 and 4 cells as it stood, since it rated the gain under its cost.
+proc size_up_bounded_paths {} {
+  set db [ord::get_db]
+  set sized 0
+  foreach pin $::route_bounded_pins {
+    set slack [get_property $pin slack_max]
+    if {[string match -nocase *inf* $slack] || $slack >= $::env(ROUTE_REPAIR_SETUP_MARGIN)} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
+        break
+      }
+      if {$drive < 8} {
+        # unlocked, so that legalisation can move the larger cell off its neighbours
+        $inst swapMaster [$db findMaster ${family}_8]
+        $inst setPlacementStatus PLACED
+        incr sized
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $sized
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
 source $::env(PROJECT_DIR)/flow/common/tie_padding.tcl
 source $::env(PROJECT_DIR)/flow/common/dead_buffers.tcl
 
+if {[info exists ::env(ROUTE_REPAIR_SDC)]} {
+  source $::env(ROUTE_REPAIR_SDC)
+}
 set setup_repair [info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)]
 set settled 0
 for {set round 1} {$round <= 10} {incr round} {
@@ -42,6 +73,9 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$setup_repair} {
     repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap \
       -skip_buffer_removal
+  }
+  if {[info exists ::route_bounded_pins]} {
+    puts "Route repair, round $round: [size_up_bounded_paths] cells on bounded paths take drive 8"
   }
   set fed [remove_dead_buffers $block]
 

@@ -122,6 +122,8 @@ export ROUTE_REPAIR_MARGIN = 10
 # short. A repair to the tree's 0.5 ns took ten rounds, chasing 15 compaction paths near 0.42 ns
 # with 1,498 buffers in its first round.
 export ROUTE_REPAIR_SETUP_MARGIN = 0.2
+# Route repair alone also holds the south band's signals into the partitions to a bound.
+export ROUTE_REPAIR_SDC = $(PROJECT_DIR)/constraints/stc_top/route.sdc
 
 # Finishing
 # The GDS takes the SRAM from the kit and the partition from its own signed-off run.
