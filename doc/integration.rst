@@ -10,25 +10,26 @@ output slots leave on the north edge, so the link receivers sit along the
 south side of the block and the serializers along the north side. AHB-Lite
 comes in on the east edge, and reset and test on the west edge.
 
-This is release 2.3, commit fe4e1ce. It builds 24 lanes per partition
+This is release 2.4, commit 2ab26de. It builds 24 lanes per partition
 with version 3 of the design, so ``ID`` reads 0x5354_0318 and
 ``STATUS.PHASE_LOST`` records a bunch-counter reset that moves the beat
-phase (Interface, "Register map"). Release 2.2 made version 3 as a
-metal-only fix of release 2.1's routed top. Release 2.3 has version 3 in
-its RTL and builds both levels again from the RTL to GDS, with clock gates
-and layout steps that bring the core's power down (see "Power"). At the
-ports the block behaves exactly as release 2.2 did.
+phase (Interface, "Register map"). Release 2.4 is release 2.3 with one fix
+in the AHB slave: it sees the fall of ``core_rst_n`` through a two-flop
+synchroniser of its own, as it sees the rise, and only its BUSY state holds
+the request (Design review, row K1). A core reset that fell while a transfer
+waited could otherwise leave the request up, so that a write refused with
+ERROR was made after the reset. The top is laid out again from its RTL,
+and the partition is release 2.3's, rebuilt to the same layout.
 
 The outlines, the pin names, layers and positions, the partition's pin
 plan, its port budgets and the places of the partitions and SRAMs are those
-of releases 2.1 and 2.2, so a chip floorplan made for 2.2 takes 2.3
-unchanged. The views themselves are written again from the new layouts,
-because the partition's LEF carries antenna figures from its routing and
-the pin plan names the top's nets. Every figure below comes from the
-release run of commit fe4e1ce, that is ``make signoff`` in a fresh clone
-with an empty build folder, which built both levels to GDS, wrote the
-hand-off and ran sign-off and the project's own checks on both levels. The
-release run is recorded in the run record "Release 2.3".
+of releases 2.1 to 2.3, so a chip floorplan made for them takes 2.4
+unchanged. The top's views are written again from the new layout, and the
+clock arrivals moved (see "Balancing the chip's tree"). Every figure below
+comes from the release run of commit 2ab26de, that is ``make signoff`` in a
+fresh clone with an empty build folder, which built both levels to GDS,
+wrote the hand-off and ran sign-off and the project's own checks on both
+levels. The release run is recorded in the run record "Release 2.4".
 
 What the chip receives
 ----------------------
@@ -78,8 +79,8 @@ other files of the project, so they cannot be read outside it. We hand
 over the written files instead. In them each port budget names its
 reference pin, the register nearest the mean clock arrival of its clock.
 That register differs between corners, so there is one file for each mode
-and corner. The clock gates of release 2.3 moved the mean, so the
-reference pins are not those of release 2.2.
+and corner. The new layout of release 2.4 moved the mean, so the
+reference pins are not those of release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -89,14 +90,14 @@ reference pins are not those of release 2.2.
      - Reference pin of ``core_clk``
      - Reference pin of ``hclk``
    * - ss_100C_1v60
-     - ``u_regs.range_first[171]$_DFF_PP1_/CLK``
-     - ``u_ahb_slave.addr[12]$_DFFE_PP_/CLK``
+     - ``u_sums.g_entry[52].value[14]$_DFF_P_/CLK``
+     - ``u_ahb_slave.wdata[7]$_DFFE_PP_/CLK``
    * - tt_025C_1v80
-     - ``u_compaction.g_module[2].g_position[2].late_bits[14]$_DFF_P_/CLK``
-     - ``u_ahb_slave.hrdata[0]$_DFFE_PP_/CLK``
+     - ``u_compaction.g_module[2].g_position[5].late_bits[10]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hrdata[23]$_DFFE_PP_/CLK``
    * - ff_n40C_1v95
-     - ``u_sums.g_entry[6].value[8]$_DFF_P_/CLK``
-     - ``u_ahb_slave.wdata[12]$_DFFE_PP_/CLK``
+     - ``u_sums.g_entry[25].value[18]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hrdata[26]$_DFFE_PP_/CLK``
 
 The Liberty views are written without driving cells and without on-chip
 variation, so that the chip applies its own to the block's arcs. The SRAM
@@ -234,7 +235,7 @@ north edge at y = 918.96 um, from west to east in these groups:
      - 456.55
      - 457.93
 
-Release 2.3 keeps all of this from release 2.2, and two checks of ``make
+Release 2.4 keeps all of this from release 2.2, and two checks of ``make
 signoff`` hold it there. The floorplan scripts are those of release 2.2,
 and ``make pin-positions-check`` compares the direction, side, layer and
 position of every partition pin in the new pin plan with release 2.2's
@@ -278,8 +279,8 @@ Both clocks shift at 25 MHz in the ``scan`` mode. Inside the block one
 tree carries ``core_clk`` from its pin to the four partition clock pins,
 the top's 5,346 ``core_clk`` registers and both clock pins of
 each SRAM, and each partition has its own tree behind its pin (design
-plan, "Clock tree"). Release 2.3 adds clock gates at both levels (see
-"Power"), so part of each tree now runs behind a gate. Every gate is
+plan, "Clock tree"). Release 2.3 added clock gates at both levels (see
+"Power"), so part of each tree runs behind a gate. Every gate is
 a ``sky130_fd_sc_hd__sdlclkp`` held open by ``scan_en`` or ``test_mode``.
 The partition's tree is built for 0.21 ns of slew at ss with clusters of
 32 sinks, in place of the stock settings of release 2.2.
@@ -306,103 +307,105 @@ figure divided by 1.05. They are the same in both modes.
    * - ss_100C_1v60
      - ``core_clk``, all
      - 18,938
-     - 3.772
-     - 4.092
-     - 4.359
+     - 3.215
+     - 3.384
+     - 3.902
    * -
      - Partition flops
      - 13,580
-     - 4.060
-     - 4.149
-     - 4.246
+     - 3.215
+     - 3.319
+     - 3.413
    * -
      - Top registers
      - 5,346
-     - 3.772
-     - 3.945
-     - 4.359
+     - 3.356
+     - 3.551
+     - 3.902
    * -
      - SRAM clock pins
      - 12
-     - 3.799
-     - 3.963
-     - 4.255
+     - 3.414
+     - 3.593
+     - 3.801
    * -
      - ``hclk``
      - 86
-     - 2.013
-     - 2.067
-     - 2.076
+     - 1.087
+     - 1.093
+     - 1.193
    * - tt_025C_1v80
      - ``core_clk``, all
      - 18,938
-     - 2.050
-     - 2.233
-     - 2.354
+     - 1.745
+     - 1.857
+     - 2.142
    * -
      - Partition flops
      - 13,580
-     - 2.208
-     - 2.269
-     - 2.322
+     - 1.745
+     - 1.823
+     - 1.881
    * -
      - Top registers
      - 5,346
-     - 2.050
+     - 1.839
+     - 1.945
      - 2.142
-     - 2.354
    * -
      - SRAM clock pins
      - 12
-     - 2.083
-     - 2.156
-     - 2.295
+     - 1.872
+     - 1.972
+     - 2.079
    * -
      - ``hclk``
      - 86
-     - 1.104
-     - 1.144
-     - 1.150
+     - 0.602
+     - 0.606
+     - 0.655
    * - ff_n40C_1v95
      - ``core_clk``, all
      - 18,938
-     - 1.347
-     - 1.467
-     - 1.528
+     - 1.155
+     - 1.229
+     - 1.396
    * -
      - Partition flops
      - 13,580
-     - 1.452
-     - 1.492
-     - 1.528
+     - 1.155
+     - 1.208
+     - 1.248
    * -
      - Top registers
      - 5,346
-     - 1.347
-     - 1.405
-     - 1.520
+     - 1.210
+     - 1.282
+     - 1.396
    * -
      - SRAM clock pins
      - 12
-     - 1.354
-     - 1.410
-     - 1.480
+     - 1.224
+     - 1.291
+     - 1.351
    * -
      - ``hclk``
      - 86
-     - 0.732
-     - 0.762
-     - 0.766
+     - 0.404
+     - 0.410
+     - 0.433
 
-The latest arrival is 4.359 ns at ss, 1.64 ns inside the specification's
-6.0 ns, on the compaction's arrival register
-(``u_compaction.arrived_code[136]``). The skew of ``core_clk`` across
-partitions, top registers and SRAMs is 0.587 ns at ss, 0.304 ns at tt and
-0.181 ns at ff, against 0.7 ns (``make clock-insertion`` in the release
-run). The rows at ss and ff are those of ``make clock-insertion``, and
+The latest arrival is 3.902 ns at ss, 2.10 ns inside the specification's
+6.0 ns, on an estimate register of update slice 5
+(``u_update.g_slice[5].u_slice.estimates[11]``). The skew of ``core_clk``
+across partitions, top registers and SRAMs is 0.688 ns at ss, 0.397 ns at
+tt and 0.240 ns at ff, against 0.7 ns (``make clock-insertion`` in the
+release run), so at ss only 0.012 ns is left. The partitions' registers now
+come first, because their clock pins no longer sit behind a fixed pair of
+buffers (design plan, "Clock tree"). The rows at ss and ff are those of ``make clock-insertion``, and
 those at tt come from the release run's hand-off timing (``make
 handoff-timing``), summarised by ``scripts/insertion_stats.py``. The
-slowest clock transition at a register of the top is 116.2 ps at tt, and in
+slowest clock transition at a register of the top is 113.5 ps at tt, and in
 the partition 130.5 ps, against the 150 ps that sign-off allows (sign-off
 ``clocks``).
 
@@ -425,31 +428,30 @@ adds in its own analysis.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 3.757
-     - 2.040
-     - 1.338
+     - 3.381
+     - 1.853
+     - 1.220
    * - ``hclk``
-     - 1.969
-     - 1.090
-     - 0.726
+     - 1.041
+     - 0.577
+     - 0.391
 
 The chip's tree should therefore clock the receivers and serializers at
 these figures after the edge at the block's ``core_clk`` pin. Note that
-``hclk`` now arrives about 1 ns later than in release 2.2 (0.918 ns at ss
-then), so an AHB fabric balanced to release 2.2 must be balanced again.
-The ``core_clk`` figures moved by less than 0.04 ns. The block's
-own port registers lie within 0.149 ns of them at ss,
-0.044 ns at tt and 0.032 ns at ff (sign-off ``clocks``, 104
-port registers of ``core_clk``). The chip may miss a figure by what the
-port's slack allows. A receiver clocked early eats its hold slack, which is
-0.305 ns at ff on the module inputs, and a serializer clocked late
-eats the slots' hold slack of 0.233 ns at ff. In the other
-direction either has more than 4.0 ns of setup slack at ss (see
-"Port timing"). We therefore ask for the figure within 0.2 ns at every
-corner, as for release 2.2. The AHB fabric is held the same way to the
-``hclk`` figures, with 0.135 ns of hold slack on the AHB inputs
-and 0.272 ns on the outputs at ff, so it should match within
-0.1 ns.
+both figures moved with the new top layout: ``core_clk`` arrives 0.38 ns
+earlier at ss than in release 2.3 (3.757 ns then) and ``hclk`` 0.93 ns
+earlier (1.969 ns then), so a chip balanced to release 2.3 must be
+balanced again. The block's own port registers lie within 0.139 ns of them
+at ss, 0.063 ns at tt and 0.039 ns at ff (sign-off ``clocks``, 105 port
+registers of ``core_clk``). The chip may miss a figure by what the port's
+slack allows. A receiver clocked early eats its hold slack, which is
+0.470 ns at ff on the module inputs, and a serializer clocked late eats the
+slots' hold slack of 0.237 ns at ff. In the other direction either has
+more than 3.9 ns of setup slack at ss (see "Port timing"). We therefore ask
+for the figure within 0.2 ns at every corner, as for release 2.3. The AHB
+fabric is held the same way to the ``hclk`` figures, with 0.136 ns of hold
+slack on the AHB inputs and 0.225 ns on the outputs at ff, so it should
+match within 0.1 ns.
 
 Port timing
 -----------
@@ -463,9 +465,10 @@ block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input (a
 ``clkbuf_4`` on each clock), 10 fF on every output and a limit of 0.75 ns
 on every transition.
 
-The slacks are the worst over the group's pins in sign-off's timing of the
-release layout, in the ``func`` mode for the functional ports and in the
-``scan`` mode for the scan ports.
+The slacks are the worst over the group's pins in the timing of the
+hand-off (its netlist, parasitics and written constraints, with the
+partitions as their views) of the release run, in the ``func`` mode for
+the functional ports and in the ``scan`` mode for the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -482,79 +485,81 @@ release layout, in the ``func`` mode for the functional ports and in the
    * - ``mod0_cells`` to ``mod3_cells``
      - core_clk
      - 5.0 in
-     - 4.349
-     - 0.985
-     - 6.245
-     - 0.305
+     - 3.932
+     - 1.450
+     - 6.086
+     - 0.470
      - 0.4
    * - ``fast_cmd``
      - core_clk
      - 6.5 in
-     - 3.278
-     - 0.885
-     - 4.913
-     - 0.224
+     - 3.307
+     - 0.896
+     - 4.902
+     - 0.258
      - 0.4
    * - ``slot_data``, ``slot_first``, ``slot_trunc``
      - core_clk
      - 6.0 out
-     - 4.075
-     - 0.717
-     - 5.388
-     - 0.233
+     - 3.925
+     - 0.795
+     - 5.380
+     - 0.237
      - 0.4
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``
      - hclk
      - 9.0 in
-     - 6.865
-     - 0.624
-     - 9.270
-     - 0.135
+     - 7.184
+     - 0.601
+     - 9.419
+     - 0.136
      - 0.6
-   * - ``hresetn``, recovery and removal at the slave
+   * - ``hresetn``, recovery and removal at the slave and the path
+       into the core domain's synchroniser
      - hclk
      - 9.0 in
-     - 8.925
-     - 0.433
-     - 9.812
-     - 0.192
+     - 0.664
+     - 0.610
+     - 2.501
+     - 0.261
      - 0.6
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 10.0 out
-     - 7.276
-     - 0.968
-     - 8.726
-     - 0.272
+     - 7.805
+     - 0.772
+     - 8.870
+     - 0.225
      - 0.6
    * - ``scan_in`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 in
-     - 30.454
-     - 0.706
-     - 33.957
-     - 0.183
+     - 30.059
+     - 0.456
+     - 33.777
+     - 0.172
      - 0.4
    * - ``scan_out`` (bit 10 on ``hclk``), ``scan`` mode
      - core_clk
      - 4.0 out
-     - 30.444
-     - 1.756
-     - 33.875
-     - 0.571
+     - 31.512
+     - 1.569
+     - 34.242
+     - 0.504
      - 0.4
 
 The setup uncertainty is that of the capturing clock, and the hold
 uncertainty is 50 ps on both. ``hresetn`` also enters the core domain
 through a synchroniser, on a path bounded at 12.5 ns that keeps
-0.502 ns at ss. ``scan_en`` and ``test_mode`` are held constant
+0.664 ns at ss and sets the row's setup figures. ``scan_en`` and ``test_mode`` are held constant
 in both modes, so they carry no timed path, and the tester sets them well
-before it shifts. ``core_rst_n`` has no budget. Its paths are bounded at
-10 ns and have no hold check, since it is released through synchronisers.
-They keep 7.865 ns at ss in ``func`` and 4.435 ns in
-``scan``, where ``test_mode`` carries the reset round the synchronisers and
-straight into the partitions.
+before it shifts. ``core_rst_n`` has no budget. Its paths to the core
+domain's reset synchroniser and to the first stage of the AHB slave's
+synchroniser are bounded at 10 ns and have no hold check. They keep
+8.561 ns at tt in ``func`` (recovery at ``u_reset_sync``) and 2.191 ns at
+ss in ``scan``, where ``test_mode`` carries the reset round the
+synchronisers and straight into the partitions and the slave.
 
 .. list-table::
    :header-rows: 1
@@ -571,19 +576,21 @@ straight into the partitions.
      - ``scan_en`` and ``test_mode`` held at 1
 
 The assembled core timed flat with both levels extracted keeps
-+0.152 ns of setup at ss in ``func`` and +0.502 ns
-in ``scan``, and +0.074 ns of hold at ff (``make flat-timing``).
-At tt, ``make handoff-timing`` gives +1.901 ns of setup and +0.196 ns of hold.
++0.152 ns of setup at ss in ``func`` and +0.664 ns
+in ``scan``, and +0.108 ns of hold at ff (``make flat-timing``).
+At tt, ``make handoff-timing`` gives +1.969 ns of setup and +0.170 ns of hold.
 
 The partition's own budgets, against which it is signed off alone, are in
 the design plan, section "Port budgets", and resolved in
 ``stc_part_MODE_CORNER.sdc``. They matter only to a top that is
-implemented again. The clock gates of release 2.3 add insertion inside the
-partition and move its port registers against the mean, so the budgets
-were measured again in all four copies. ``make partition-budgets``
-requires 0.50 ns of late and 0.10 ns of early margin at every pin of every
-copy, and the release layout keeps 0.581 ns late (``scan_out`` of
-copy 3 at ss) and 0.227 ns early (``cell_in`` of copy 1 at ff).
+implemented again. The partitions' clock pins moved against the top's
+registers in release 2.4, so the budgets were measured again in all four
+copies. ``make partition-budgets`` requires 0.50 ns of late and 0.10 ns of
+early margin at every pin of every copy, and the release layout keeps
+0.649 ns late (``obj_data`` of copy 3 at ss) and 0.139 ns early
+(``tap_cells`` of copy 1 at ff). ``make handoff-timing``, which times the
+same layout from the hand-off's own views and constraints, gives the same
+margins at ss and ff.
 
 Resets and configuration
 ------------------------
@@ -597,8 +604,9 @@ Resets and configuration
      - Assertion and release
    * - ``core_rst_n``
      - 80 ns
-     - Asynchronous. It is released through a two-flop synchroniser in
-       each domain inside the block, so its release needs no timing
+     - Asynchronous. Inside the block it is released through a two-flop
+       synchroniser in the ``core_clk`` domain and sampled by one in the
+       ``hclk`` domain, so neither its fall nor its rise needs timing
    * - ``hresetn``
      - 80 ns
      - Asserted by the AHB fabric and released on an ``hclk`` edge,
@@ -742,8 +750,9 @@ Power by level
 
 Sign-off measures power at tt on the locked workload: the top bench's
 workload run for the top, and the partition's own workload run for each
-of its four copies. Release 2.2 drew 181.6 mW, and release 2.3 must draw
-at most 169.0 mW, a goal on ``power_mw`` in the top's locked limits. The
+of its four copies. Release 2.2 drew 181.6 mW, and from release 2.3 on the
+block must draw at most 169.0 mW, a goal on ``power_mw`` in the top's
+locked limits. The
 figure is an estimate, because the SRAMs' share rests on their typical
 view and on the 6 mW that the specification assumes for each.
 
@@ -753,7 +762,7 @@ view and on the 6 mW that the specification assumes for each.
 
    * - Part
      - Release 2.2 (mW)
-     - Release 2.3 (mW)
+     - Release 2.4 (mW)
      - Basis
    * - Partition, own run
      - 26.46
@@ -771,16 +780,18 @@ view and on the 6 mW that the specification assumes for each.
        added to it. An estimate
    * - Top's own cells
      - 21.28
-     - 18.78
+     - 18.95
      - The top bench's workload (406 us)
    * - Block
      - 181.57
-     - 166.83
+     - 167.00
      - Sign-off ``power`` of ``stc_top``, against the goal of 169.0 mW
 
 Every macro is read and written in every cycle, so the SRAMs' share does
 not move. The saving comes from the partitions and the top's own cells.
-Sign-off splits each level's own cells as follows.
+Release 2.3 drew 166.83 mW, and the new top layout of release 2.4 draws
+0.17 mW more in its own cells. Sign-off splits each level's own cells as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +807,7 @@ Sign-off splits each level's own cells as follows.
      - 11.00
      - 10.45
      - 26.46
-   * - Partition, release 2.3
+   * - Partition, releases 2.3 and 2.4
      - 4.33
      - 9.44
      - 9.62
@@ -806,11 +817,11 @@ Sign-off splits each level's own cells as follows.
      - 9.20
      - 3.29
      - 21.28
-   * - Top, release 2.3
-     - 8.03
+   * - Top, release 2.4
+     - 8.18
      - 6.63
-     - 4.12
-     - 18.78
+     - 4.14
+     - 18.95
 
 ``make power-report`` splits the same figures by unit and register group,
 and its totals equal sign-off's at both levels. On the workload the gated
@@ -818,8 +829,8 @@ merge and divider registers of the partition load in 45.7% of the cycles
 and the density sample in half of them. The compaction's gated object bits
 load in less than 1% of the cycles, because few objects of the top's
 workload are nonzero. The largest units are now the super-cell sums (5.31
-mW) and the divider (4.46 mW) in the partition, and the compaction (6.19
-mW) and the clock tree above the units (6.67 mW) in the top.
+mW) and the divider (4.46 mW) in the partition, and the compaction (6.08
+mW) and the clock tree above the units (6.90 mW) in the top.
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The chip's own grid analysis should take the SRAM power from
@@ -880,7 +891,7 @@ partition's output register with its code, and the compaction's codes,
 ranks and counts. The data registers have no reset, so a gate there would
 hand one crossing's values to the next (Design review, "Release 2.3
 review", row G1). Placed cells are 30,931 per partition against
-30,485 in release 2.2, and 40,816 in the top against
+30,485 in release 2.2, and 40,575 in the top against
 36,747.
 
 Besides the gates, both levels make logic cells one drive smaller where
@@ -965,8 +976,8 @@ Spare cells and metal-only fixes
 Both levels carry spare cells in their base layers, so that a later change
 of function can be made in the metal and via layers alone. The design plan
 ("Spare cells") gives their mix, count, reach and the reason for each.
-Release 2.3 places them again with the rest of each level, by the rules
-of release 2.1, and no spare is used.
+Release 2.4 places them again with the rest of the top, by the rules of
+release 2.1, and no spare is used. The partition's are release 2.3's.
 
 Census
 ~~~~~~
@@ -996,17 +1007,17 @@ those of the release run's routed layouts, read from the routed DEFs by
      - 41
      - 92.4 um (``buf4``) (limit 100 um)
    * - ``stc_top``
-     - 81
-     - 891
-     - 81
-     - 139.4 um (``buf4``) (limit 150 um); 1,898 logic cells in the gaps
+     - 75
+     - 825
+     - 75
+     - 139.0 um (``nand2``) (limit 150 um); 1,718 logic cells in the gaps
        between the partitions and the channels between the SRAM columns,
-       where no spare may stand, lie up to 387 um from one
+       where no spare may stand, lie up to 356 um from one
 
-Across the core that is 2,695 spares in 245 clusters, all unused. The
-count follows each level's synthesized cells, about 2% of them, so the
-new layouts have one cluster more in the partition and three more in the
-top than release 2.1 had (40 and 78).
+Across the core that is 2,629 spares in 239 clusters, all unused. The
+count follows the cells that each layout has to cover, so the layouts
+have one cluster more in the partition and three fewer in the top than
+release 2.1 had (40 and 78).
 
 Layers a metal-only fix may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,7 +1112,7 @@ These were not run or stay open:
 - Metal density fill and the density rules.
 - Global routing of the top leaves the channel between the SRAM rows
   crowded: 8% of the die asks for more than detailed routing can fill, up
-  to 140% near (759.0, 1,669.8) um, with no gcell edge short of free
+  to 137% near (869.4, 1,683.6) um, with no gcell edge short of free
   tracks. Detailed routing ends without a violation, and DRC is clean at
   both levels.
 - Test patterns. Only the shift through the chains was simulated.
@@ -1112,24 +1123,14 @@ These were not run or stay open:
   mode. In the partition 29 of 30 are caught and all 20 in control logic.
   Its survivor holds a merge gate's enable at 1, which loads the gated
   registers in every cycle and changes only the power.
-- The port detour check (``make port-detours``) fails in the release run on
-  three of 2,136 partition pin connections routed more than three times and
-  300 um longer than their pin distance: ``cfg_wdata[7]`` (1,748 um for 534
-  um) and ``cfg_wdata[25]`` (1,609 um for 517 um) of copy 3, and
-  ``obj_data[105]`` of copy 1 (663 um for 216 um). Every timing and slew
-  check on these nets passes.
-- The partition's port budgets fail in the timing session on the hand-off
-  files at ss, where ``scan_out[0]`` of copy 3 keeps 0.282 ns of late
-  margin against 0.50 ns. The flat timing with the project's mode
-  constraints keeps 0.581 ns on the same pin. The two sessions time the
-  same netlists and parasitics and differ only in their constraints, and
-  the cause of the difference on this pin is not yet known.
-- Equivalence of the top's RTL with its netlist rests on 20,000 random
-  cycles for one of 17,586 compare points (``u_sums.operand[10]``), not on
-  a proof.
+- The flat skew at ss is 0.688 ns against 0.7 ns, so 0.012 ns is left.
+- The AHB slave's view of a core reset that falls just before an ``hclk``
+  edge cannot be shown by a simulation without delays. The project's
+  directed bench places the split outcome at the edge by a deposit in the
+  RTL, and only there, since the netlists carry other names.
 - A layout of the top moves by tenths of a nanosecond when any input
   changes. It repeats exactly for the same inputs, so these notes hold for
-  the views of commit fe4e1ce only.
+  the views of commit 2ab26de only.
 
 Timing the core from the hand-off views
 ---------------------------------------
@@ -1164,13 +1165,11 @@ the mode's written constraints. In an OpenSTA session at ss this reads:
 ``make handoff-timing`` runs the project's flat timing session in just this
 way on the hand-off files, in both modes at ss, tt and ff, and writes its
 reports to ``build/checks/handoff_timing``. In the release run it gave the
-setup of ``make flat-timing`` in every mode at ss and ff (+0.152 ns at ss
-in ``func``, +0.502 ns in ``scan``, +2.463 ns at ff), +1.901 ns at tt, and
-hold of +0.400 ns at ss and +0.123 ns at ff, against +0.298 ns and +0.074
+setup of ``make flat-timing`` in every mode and corner (+0.152 ns at ss in
+``func``, +0.664 ns in ``scan``, +2.501 ns at ff, +1.969 ns at tt), and
+hold of +0.320 ns at ss and +0.108 ns at ff, against +0.305 ns and +0.108
 ns in ``make flat-timing``, which times the same parasitics with the
-project's mode constraints. The clock arrivals of the two sessions are
-equal pin for pin at ss and ff. The partition's port budgets hold in the
-hand-off's session at tt and ff. At ss, ``scan_out[0]`` of copy 3 keeps
-only 0.282 ns of late margin there against the 0.50 ns required (0.581 ns
-in ``make partition-budgets``), so ``make handoff-timing`` fails, and the
-closest early margin is 0.149 ns (``cell_in`` of copy 1).
+project's mode constraints. The partition's port budgets hold in the
+hand-off's session at every corner, with 0.649 ns of late margin at ss
+(``obj_data`` of copy 3) and 0.139 ns of early margin at ff (``tap_cells``
+of copy 1), as in ``make partition-budgets``.

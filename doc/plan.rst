@@ -885,8 +885,8 @@ against it. The tree is built to a skew bound of 0.3 ns. In the layout of
 the freeze it has 853 buffers on 14 levels for 5,349 sinks, without the
 SRAM pins.
 
-Two fixes follow the tree builder, because its own balance missed the
-specification's skew in the 24-lane layouts before the freeze:
+Three fixes follow the tree builder, because its own balance missed the
+specification's skew in the 24-lane layouts:
 
 - The 12 SRAM clock pins are taken off the clock while the tree is built.
   Afterwards each joins the nearest leaf buffer that drives only
@@ -895,19 +895,30 @@ specification's skew in the 24-lane layouts before the freeze:
   158 um from their pins. Left as sinks, the macros' read clocks got
   branches of their own, and four of them arrived about 0.6 ns after the
   top's registers at ss (flat skew 0.87 and 0.91 ns in two layouts).
-- Two buffers of the tree's own family (``sky130_fd_sc_hd__buf_1``) are
-  inserted ahead of each partition clock pin, after the tree and before
-  timing repair, which sees the later partition clock through the timing
-  views. In the layout of the freeze they add 0.42 to 0.44 ns at ss and
-  about 0.16 ns at ff. The first 2.0 layout showed why: at ss the
-  partitions' registers arrived at a mean of 3.74 ns against the top's
-  4.06 ns, and the skew was 0.736 ns. A tighter bound (0.15 ns) and a tree
-  built at the slow corner alone made it worse (0.76 and 1.02 ns).
+- The pin's driver hangs on the parent of that leaf, which the tree
+  builder sized for its own leaves alone. A parent of drive 1 or 2 is
+  given drive 8 of its own family. In the first layout of release 2.4 a
+  ``buf_1`` parent drove 154 um of wire to SRAM 5's driver with 1.0 ns
+  edges at ss, and the pin and the leaf beside it came 0.9 ns after the
+  earliest registers.
+- The tree builder balances each partition clock pin as if it were a
+  register, without the partition's own insertion behind it (1.72 ns at
+  ss in the partition's view). After the tree, buffers of the tree's own
+  family (``sky130_fd_sc_hd__buf_1``, about 0.18 to 0.38 ns each at ss)
+  go ahead of each pin one at a time, at most two, and each stays only if
+  it brings the partition's registers closer to the mean arrival of the
+  top's registers. Timing repair then sees the partition clock through the
+  timing views. Releases 2.0 to 2.3 put two buffers on every pin, since
+  their top trees came later than the partitions' registers (a mean of
+  3.74 ns against 4.06 ns in the first 2.0 layout, skew 0.736 ns). In the
+  first balanced layout of release 2.4 the top's tree came out earlier,
+  the pair left the partitions 0.4 ns late (skew 0.731 ns), and no pin
+  keeps a buffer.
 
 The specification allows at most 6.0 ns of insertion to every flop and
 macro clock pin and 0.7 ns of skew across partitions and macros. Flat
 timing of the routed core, with both levels extracted, measures these
-arrivals of ``core_clk`` in the layout of the freeze, the same in both
+arrivals of ``core_clk`` in the release 2.4 layout, the same in both
 modes.
 
 .. list-table::
@@ -921,28 +932,30 @@ modes.
      - Insertion (ns)
      - Skew (ns)
    * - ss, 1.60 V, 100 C
-     - 4.70 to 4.97
-     - 4.46 to 5.01
-     - 4.65 to 5.01
-     - 5.014
-     - 0.559
+     - 3.22 to 3.41
+     - 3.36 to 3.90
+     - 3.41 to 3.80
+     - 3.902
+     - 0.688
    * - ff, 1.95 V, -40 C
-     - 1.64 to 1.77
-     - 1.55 to 1.75
-     - 1.60 to 1.75
-     - 1.773
-     - 0.223
+     - 1.16 to 1.25
+     - 1.21 to 1.40
+     - 1.22 to 1.35
+     - 1.396
+     - 0.240
 
-Insertion keeps 0.99 ns to its limit. Skew at ss keeps 0.14 ns, from a
-register of the density unit (4.455 ns) to a write-data register of update
-slice 1 (5.014 ns), so the spread of the top's own registers now sets it,
-and the partitions' registers lie inside that spread. Inside the partition
-the clock arrives about 2.0 ns after its clock pin at ss (pins at 2.78 to
-2.92 ns), with 0.14 ns of skew within a copy. The arrivals at the SRAM pins
-come from the standard-cell tree and are measured, while every delay inside
-the macro is an estimate. A layout of the top repeats exactly on a fixed
-thread count, but any change of its inputs has moved the skew by tenths of
-a nanosecond, so the 0.14 ns in hand is small.
+Insertion keeps 2.10 ns to its limit. Skew at ss keeps only 0.012 ns, from
+a divider register of copy 1 (3.215 ns) to an estimate register of update
+slice 5 (3.902 ns). The partitions' registers now come before the top's
+(means 3.29 to 3.34 ns against 3.55 ns), although their pins were
+balanced against the top's mean after the tree, because the routed wires
+delay the top's tree more than the estimate after the tree did. Inside the
+partition the clock arrives about 1.7 ns after its clock pin at ss, with
+0.14 ns of skew within a copy. The arrivals at the SRAM pins come from the
+standard-cell tree and are measured, while every delay inside the macro is
+an estimate. A layout of the top repeats exactly on a fixed thread count,
+but any change of its inputs has moved the skew by tenths of a
+nanosecond, so the 0.012 ns in hand is small.
 
 Modes
 ~~~~~
@@ -1502,7 +1515,7 @@ sign-off run. A cell in a partition sees the two drops in series, so the
 3% is shared out as 2% for the top (36 mV of 1.8 V) and 1% for the
 partition (18 mV), and both are locked in the specification's limits. The
 top gets the larger share because its straps carry the current of the
-whole core in from the edges. In the release run of 2.3 the top drops
+whole core in from the edges. In the release run of 2.4 the top drops
 0.194% (3.48 mV on ``VDD``, at a partition) and the partition 0.008%
 (0.14 mV).
 
@@ -1570,7 +1583,9 @@ and 0.366, subtract 3.950 and 3.916, sums 5.374 and 5.312, pairing 0.350
 and 0.339, merge 2.930 and 2.719, divider 5.290 and 4.459, and the clock
 tree above the gates 4.523 and 3.356 mW. At the top the compaction went
 from 8.518 to 6.185 mW, and the clock tree above the gates from 6.982 to
-6.671 mW.
+6.671 mW. Release 2.4 lays the top out again with the mended AHB slave, and
+its own cells then draw 18.952 mW (clock 8.178, registers 6.629, logic
+4.145), so the core draws 167.001 mW.
 
 Clock gates
 ~~~~~~~~~~~

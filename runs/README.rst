@@ -263,6 +263,30 @@ estimate in tracks. Records of the runs are beside this file.
      - 0
      - 164,540 placed, 40,816 top cells; 166.830 mW
      - release-2.3.rst
+   * - top-2.4 layouts 1 to 7
+     - stc_top
+     - GDS or a failed route repair, with flat timing and the project's
+       checks on the routed ones
+     - -3.50 (global-route parasitics, layout 1); +0.152 (flat, routed ones)
+     - not read
+     - +0.023 to +0.108 (flat)
+     - 3,120 to 6,579 tracks (first route)
+     - 0 where routed
+     - flat skew 0.905, 0.731 and 0.688 ns; ``tap_sel`` late margin 0.219
+       and 0.209 ns
+     - release-2.4.rst
+   * - release-2.4
+     - both
+     - GDS on commit 2ab26de: SIGNOFF PASS on ``stc_part`` and ``stc_top``
+       whole and with ``--release``; every project check of ``make
+       signoff`` PASS
+     - +0.152 (flat), +0.615 (sign-off, top), +0.205 (partition)
+     - 0
+     - +0.108 (flat), +0.108 (top), +0.131 (partition)
+     - 3,257 tracks, 232 edges short (first route)
+     - 0
+     - 164,299 placed, 40,575 top cells; 167.001 mW
+     - release-2.4.rst
    * - part-l24-place
      - stc_part
      - detailed placement

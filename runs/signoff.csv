@@ -13,19 +13,19 @@ stc_part,timed_endpoints,14136
 stc_part,wire_length_um,1.28888e+06
 stc_top,bench_cycles_per_crossing,2
 stc_top,bench_latency_cycles,11
-stc_top,cell_area_um2,387898
+stc_top,cell_area_um2,386945
 stc_top,core_area_um2,4.29011e+06
 stc_top,die_area_um2,4.38056e+06
-stc_top,excepted_endpoints,1886
-stc_top,exceptions,10
-stc_top,hold_slack_ns,0.123
+stc_top,excepted_endpoints,1800
+stc_top,exceptions,12
+stc_top,hold_slack_ns,0.108017
 stc_top,max_delays_ns,22.5
 stc_top,period_ns,12.5
-stc_top,power_mw,166.83
-stc_top,setup_slack_ns,0.50223
-stc_top,synth_cells,21501
-stc_top,timed_endpoints,26051
-stc_top,wire_length_um,3.67983e+06
+stc_top,power_mw,167.001
+stc_top,setup_slack_ns,0.615347
+stc_top,synth_cells,21221
+stc_top,timed_endpoints,26042
+stc_top,wire_length_um,3.55227e+06
 stc_top_eco1,bench_cycles_per_crossing,2
 stc_top_eco1,bench_latency_cycles,10
 stc_top_eco1,cell_area_um2,266040
