@@ -18,8 +18,9 @@ in the AHB slave: it sees the fall of ``core_rst_n`` through a two-flop
 synchroniser of its own, as it sees the rise, and only its BUSY state holds
 the request (Design review, row K1). A core reset that fell while a transfer
 waited could otherwise leave the request up, so that a write refused with
-ERROR was made after the reset. The top is laid out again from its RTL,
-and the partition is release 2.3's, rebuilt to the same layout.
+ERROR was made after the reset. The top is laid out again from its RTL.
+The partition is built from release 2.3's sources and flow, and its views
+equal release 2.3's.
 
 The outlines, the pin names, layers and positions, the partition's pin
 plan, its port budgets and the places of the partitions and SRAMs are those

@@ -6,8 +6,9 @@ Release 2.4 is commit 2ab26de: release 2.3 with the AHB slave mended
 The slave takes its view of ``core_rst_n`` from a two-flop synchroniser
 without reset, and every state but BUSY clears the request. The top is
 laid out again from its RTL, with three changes to its flow found on the
-way (below). The partition's sources and flow did not change, and its
-rebuilt layout is release 2.3's. This record holds the layouts on the way,
+way (below). The partition's sources and flow did not change: its
+rebuilt LEF, timing views and constraints equal release 2.3's committed
+views, and its sign-off figures are release 2.3's. This record holds the layouts on the way,
 the release run on commit 2ab26de (``make signoff`` in a fresh clone with an
 empty build folder, then the sign-off command with ``--release`` on both
 configurations in the same clone) and CI in another fresh clone.
@@ -40,8 +41,7 @@ Layouts on the way
 ------------------
 
 Every layout below is of the mended RTL with release 2.3's partition, which
-no change touched: its routed DEF, LEF and timing views are those of
-release 2.3's flow, rebuilt. Only the top was laid out again. Slack is the
+no change touched. Only the top was laid out again. Slack is the
 flow's own setup at ss with its constraints (the 1.4 derate on the
 partitions' arcs included) unless it says flat. Each row names the fix that
 the next layout carried.
