@@ -148,6 +148,10 @@ same time as ``make signoff``.
      - 18:45:09
      - 19:05:15
      - exit 0, 21 passed, 0 failed, 20.1 minutes
+   * - ``bash .ci/run`` on the records commit 10da84d
+     - 20:09:19
+     - 20:25:52
+     - exit 0, 21 passed, 0 failed, 16.6 minutes
 
 Verdict lines of the release run::
 
